@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the
+requirements alone, by working concrete cases through it. Each finding below
+failed the plan as it then stood. The table keeps the failing case, its
+severity, the fix that the plan took (or the reason for none) and the test or
+run that now covers it. Bench runs are named by their plusargs
+(``test=workload`` and so on), as listed in the verification plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A per-band drain of 491 cycles gives 98,304 / (49,152 + 3 x 491 + 40)
+       = 1.94 pixels per cycle over four bands, below the 1.99 goal.
+     - serious
+     - Bands stream back to back. Row 0 of the next band starts after column
+       6,143 while rows 1 to 3 finish the band before.
+     - ``test=workload`` prints ``FIGURE pixels_per_cycle`` over four bands,
+       and sign-off holds it to at least 1.99
+   * - R2
+     - With the row skew kept in cycles, one missing input beat after column
+       10 lets row 1 start column 10 before row 0's residual of column 11
+       exists, and rows 1 to 3 differ from the model for the rest of the band.
+     - serious
+     - The rows are scheduled in columns, each row has its own 7/16 register,
+       and rows 1 to 3 drain without row 0 input.
+     - ``test=gaps``, random input gaps and random output stalls checked bit
+       for bit
+   * - R3
+     - A two-entry output buffer as the only credit pool stops a
+       column-scheduled pipeline after two beats.
+     - serious
+     - The ``pr_out`` buffer is at least as deep as the input-to-output
+       latency plus the credit return, derived in the pipeline description.
+     - ``test=workload`` at full rate, ``test=backpressure`` with long output
+       stalls
+   * - R4
+     - The kit's SRAM models OR a write into the old word, and
+       ``fakeram7_128x64`` has no model, so a word written twice reads the OR
+       of both and March C- fails on every macro.
+     - serious
+     - The project has its own overwrite model for each SRAM type and names it
+       as the macro's model everywhere.
+     - ``test=registers`` writes one word twice on both table copies and the
+       tile, ``test=bist`` runs March C- on all twelve macros, on RTL and on
+       the final netlist
+   * - R5
+     - (a) A divider stopped during the AXI4-Lite reset gives its flops no
+       edge. (b) The divider's phase is invisible to the master, so a 1.25 ns
+       input budget can land on the capture edge.
+     - serious
+     - The divided clock is forwarded on ``s_axil_aclk`` and the channels are
+       timed from that pin. The AXI4-Lite logic leaves reset two divided edges
+       after the divider runs.
+     - ``test=reset_axil``, ``test=reset_min``, the four-state reset
+       simulation, sign-off timing of the AXI4-Lite ports
+   * - R6
+     - A table write accepted after enable is cleared, while rows 2 and 3
+       still drain, collides with lane 1's reads. During ``rst_n`` a window
+       write is answered OKAY and dropped.
+     - serious
+     - Window accesses are served only when the core is out of reset,
+       disabled and idle. Otherwise, and when ``rst_n`` cuts an access, the
+       response is SLVERR.
+     - ``test=disable``, ``test=reset_core``
+   * - R7
+     - A budget on ``s_axil_*`` also matched ``s_axil_aresetn``, an
+       asynchronous input.
+     - serious
+     - The channels are listed by name. Both resets are asynchronous inputs
+       with a maximum delay into their synchronizers.
+     - ``signoff run --early`` in CI, the full timing check in both modes
+   * - R8
+     - A centred bump grid puts every strap more than 12.5 um from its bump
+       when slices sit side by side, and an odd shift swaps VDD and VSS.
+     - serious
+     - Bumps lie at (25 + 50i, 25 + 50j) um from the block origin. M8 and M9
+       carry interleaved VDD and VSS straps, so either assignment is served.
+     - Sign-off IR at the nominal assignment, the project's own IR run at
+       1.25 times peak power for both assignments
+   * - R9
+     - The limit of 96,000 cells lets a netlist of up to 144,000 cells pass
+       the size check.
+     - serious
+     - None. The value is only the size check's ceiling. The size target of
+       about 48,000 placed cells is reached with ``PRIMARIES`` and tracked in
+       the run table.
+     - Run table entries at first synthesis and at placement
+   * - R10
+     - Without the modulo, column 100 of tile row 0 read word 12.
+     - minor
+     - Word = (line mod 32) x 4 + (column mod 32) / 8.
+     - ``test=registers`` streams with a tile of distinct thresholds
+   * - R11
+     - All pins of an error-line macro lie on one long side, so mirroring
+       cannot bring them all near the logic.
+     - minor
+     - Mirrored about x, read data lies at the top, write data in the middle
+       and address and control at the bottom, about 150 um from the logic.
+     - Placement and global-route runs of the first floorplan
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Holding the divider's gate open through ``s_axil_aresetn`` clocks the
+       master at 800 MHz for the whole reset, and timing analysis, which sees
+       only the 2.5 ns generated clocks, never shows it.
+     - serious
+     - The divider keeps dividing while either reset is asserted alone. It
+       stops, low, only while both are asserted, which can only lengthen a
+       low phase.
+     - ``test=reset_axil`` and ``test=reset_min`` measure every interval
+       between rising edges of ``s_axil_aclk``
+   * - S2
+     - A reset synchronizer that clears asynchronously lets ``rst_n`` reach
+       the core's synchronous-reset flops at any time, and a window response
+       crossing to the live AXI4-Lite side can be lost, so the bus hangs.
+     - serious
+     - Both synchronizers are plain flops that take the reset on their data
+       input, so assertion and release act on ``clk`` edges. The two stages
+       count in each reset's minimum length.
+     - ``test=reset_core`` and ``test=reset_min`` assert ``rst_n`` in every
+       cycle of a window access and expect SLVERR
+   * - S3
+     - Clearing ``ENABLE`` in mid-band leaves columns that rows 1 to 3 can't
+       finish, so ``BUSY`` either never falls or falls with pixels waiting
+       that a new table then corrupts.
+     - serious
+     - A cleared ``ENABLE`` takes effect after the band's last column has been
+       accepted. ``BUSY`` stays set until all four rows have finished and
+       ``px_in`` is empty.
+     - ``test=disable``
+   * - S4
+     - With BIST, window access and streaming each checked against idle
+       alone, two of them can meet on one single-port memory.
+     - serious
+     - One owner at a time. BIST and window accesses are refused with SLVERR
+       unless the core is disabled, idle and out of reset and no other owner
+       is active, and ``ENABLE`` can't be set during BIST. The slave serves
+       one transaction at a time.
+     - ``test=bist``, ``test=disable``
+   * - S5
+     - After ``rst_n`` in mid-band the counters restart on a beat that the
+       source sends as column 3,000, so every later band is misaligned.
+     - serious
+     - After a core reset the block accepts and drops beats until one carries
+       ``s_px_tuser``, and starts a new page there.
+     - ``test=reset_core``

@@ -1,0 +1,410 @@
+Corbina-HT interface
+====================
+
+Corbina-HT takes a band of four print rows as 8-bit coverage-table indices, one
+column per beat, and returns one 4-bit Neugebauer primary index per pixel. This
+page gives what you see at the ports and in the registers. The arithmetic and
+the pipeline are in the specification.
+
+Ports
+-----
+
+Every input is registered near its pin and every output comes from a register
+near its pin, except ``s_axil_aclk``, which is the divided clock itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - ``clk``
+     - core clock, 800 MHz, from the module PLL; the shift clock in scan mode
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``s_px_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - pixel beat valid
+   * - ``s_px_tready``
+     - out
+     - 1
+     - ``clk``
+     - pixel beat accepted
+   * - ``s_px_tdata``
+     - in
+     - 32
+     - ``clk``
+     - four indices of one column: row 0 in bits 7:0, row 1 in 15:8, row 2 in
+       23:16, row 3 in 31:24
+   * - ``s_px_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last column of a band (column 6,143)
+   * - ``s_px_tuser``
+     - in
+     - 1
+     - ``clk``
+     - first column of the first band of a page
+   * - ``m_pr_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - primary beat valid
+   * - ``m_pr_tready``
+     - in
+     - 1
+     - ``clk``
+     - primary beat taken
+   * - ``m_pr_tdata``
+     - out
+     - 16
+     - ``clk``
+     - four primaries of one column: row 0 in bits 3:0, row 1 in 7:4, row 2 in
+       11:8, row 3 in 15:12
+   * - ``m_pr_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last column of a band
+   * - ``m_pr_tuser``
+     - out
+     - 1
+     - ``clk``
+     - first column of the first band of a page
+   * - ``s_axil_aclk``
+     - out
+     - 1
+     - (is the clock)
+     - AXI4-Lite clock, 400 MHz, divided from ``clk``; the master runs on it
+   * - ``s_axil_aresetn``
+     - in
+     - 1
+     - asynchronous
+     - AXI4-Lite reset, active low
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - ``s_axil_aclk``
+     - write address handshake
+   * - ``s_axil_awaddr``
+     - in
+     - 13
+     - ``s_axil_aclk``
+     - byte address of the write
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - ``s_axil_aclk``
+     - write data handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``s_axil_aclk``
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``s_axil_aclk``
+     - byte enables, honoured by the read-write registers
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - ``s_axil_aclk``
+     - write response handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``s_axil_aclk``
+     - ``00`` OKAY or ``10`` SLVERR
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - ``s_axil_aclk``
+     - read address handshake
+   * - ``s_axil_araddr``
+     - in
+     - 13
+     - ``s_axil_aclk``
+     - byte address of the read
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - ``s_axil_aclk``
+     - read data handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``s_axil_aclk``
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``s_axil_aclk``
+     - ``00`` OKAY or ``10`` SLVERR
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - shift enable; also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - scan mode: opens the divider's clock gate and the scan data ports
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - chain inputs, gated by ``scan_mode``
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - chain outputs, gated by ``scan_mode``
+
+The pixel ports lie on the west edge, the primary ports on the east edge, the
+AXI4-Lite and scan ports on the north edge, and ``clk`` and ``rst_n`` on the
+south edge just east of the PLL keep-out.
+
+Pixel and primary streams
+-------------------------
+
+A band is 6,144 columns of four rows. One input beat carries one column, and
+one output beat carries the four primaries of one column, in column order. The
+block accepts at most one beat every two ``clk`` cycles and sends at most one
+every two cycles, so ``s_px_tready`` and ``m_pr_tvalid`` are never high in two
+cycles running while the stream is at full rate.
+
+Bands follow each other with no gap. The column count, not ``s_px_tlast``,
+ends a band: the beat after column 6,143 is column 0 of the next band.
+``m_pr_tlast`` is high on column 6,143 of every band.
+
+A page starts with a beat whose ``s_px_tuser`` is high. That beat is column 0
+of the first band of the page. Row 0 of that band takes no error from above,
+and the tile row count restarts at 0. ``m_pr_tuser`` is high on the output beat
+of that column.
+
+Malformed input is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``s_px_tlast`` high on a column other than 6,143, or low on column 6,143
+     - The beat is processed as its column. ``STATUS.TLAST_ERR`` is set.
+   * - ``s_px_tuser`` high on a column other than 0
+     - The bit is ignored and the beat is processed as its column.
+       ``STATUS.TUSER_ERR`` is set.
+   * - ``s_px_tuser`` high on column 0 of a later band
+     - A new page starts at that band.
+   * - any beat after ``rst_n`` before the first beat with ``s_px_tuser``
+     - The beat is accepted and dropped, and gives no output.
+       ``STATUS.SYNC_WAIT`` is high until a beat with ``s_px_tuser`` arrives.
+
+The block accepts beats only while it is enabled, or while a band that has
+started has columns left, as described under ``CTRL``.
+
+``m_pr_tready`` may be held low for any time. Output backpressure never
+changes the result, and the block stops taking input when its output buffer
+has no room for the columns already accepted.
+
+Register map
+------------
+
+All registers are 32 bits wide at word-aligned byte addresses. The slave
+serves one transaction at a time. When a read address and a complete write
+(address and data) are both waiting in the same cycle, the read is served
+first. ``s_axil_awready`` and ``s_axil_wready`` rise together, in the cycle
+after both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. An address
+outside the map, or one that is not word-aligned, returns SLVERR, reads 0 and
+changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE``
+   * - 0x004
+     - ``MODE``
+     - RW
+     - 0
+     - bit 0 ``DIFFUSION_OFF``, bit 1 ``FIXED_THRESHOLD``
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - see below
+     - bit 0 ``BUSY``, bit 1 ``BIST_RUN``, bit 2 ``CORE_RESET``, bit 3
+       ``SYNC_WAIT``, bit 8 ``TLAST_ERR`` (W1C), bit 9 ``TUSER_ERR`` (W1C)
+   * - 0x00C
+     - ``BIST_CTRL``
+     - WO
+     - 0
+     - bit 0 ``START``; reads 0
+   * - 0x010
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - bit 0 ``DONE``, bit 1 ``PASS``, bits 27:16 ``FAIL``, one bit a macro
+   * - 0x014
+     - ``ID``
+     - RO
+     - 0x4854_0010
+     - bits 7:0 the number of primaries, bits 31:16 0x4854
+   * - 0x020 to 0x02C
+     - ``WDATA0`` to ``WDATA3``
+     - RW
+     - 0
+     - staged data for window writes, ``WDATA0`` holding bits 31:0
+   * - 0x030 to 0x03C
+     - ``RDATA0`` to ``RDATA3``
+     - RO
+     - 0
+     - data of the last window read, ``RDATA0`` holding bits 31:0
+   * - 0x1000 + 4i, i < 256
+     - ``TABLE0[i]``
+     - window
+     -
+     - entry i of the table copy of lane 0
+   * - 0x1400 + 4i, i < 256
+     - ``TABLE1[i]``
+     - window
+     -
+     - entry i of the table copy of lane 1
+   * - 0x1800 + 4i, i < 128
+     - ``TILE[i]``
+     - window
+     -
+     - word i of the threshold tile
+
+``ID`` reads ``0x4854_00`` followed by ``PRIMARIES`` in hex, 0x4854_0010 for
+16 primaries.
+
+``STATUS`` reads ``BUSY`` high while any accepted column has not been
+processed by all four rows, or ``px_in`` holds a beat. ``BIST_RUN`` is high
+from an accepted ``BIST_CTRL.START`` until ``BIST_STATUS.DONE``.
+``CORE_RESET`` is high while the core is held in reset by ``rst_n``.
+``SYNC_WAIT`` is high while the block drops beats waiting for ``s_px_tuser``;
+it is high after every core reset. Writing 1 to ``TLAST_ERR`` or ``TUSER_ERR``
+clears it. An error event in the same cycle as the clearing write wins, so the
+bit stays set.
+
+Memory windows
+--------------
+
+A table entry is 128 bits. Primary k's coverage lies in bits 8k+7:8k. A tile
+word is 64 bits and holds eight thresholds, the one for column offset j in bits
+8j+7:8j. Tile word w holds tile row w / 4 and columns 8 (w mod 4) to
+8 (w mod 4) + 7.
+
+To write an entry, you write ``WDATA0`` to ``WDATA3`` (the tile uses
+``WDATA0`` and ``WDATA1``), then write any value to the window address. The
+data of the window write itself is not used. To read an entry, you read the
+window address. The response carries bits 31:0 of the entry, and ``RDATA0``
+to ``RDATA3`` then hold the whole entry. The two table copies must be loaded
+with the same contents.
+
+A window access is served only while the core is out of reset,
+``CTRL.ENABLE`` is 0, ``STATUS.BUSY`` is 0 and no BIST runs. Otherwise it gets
+SLVERR, a write changes nothing and a read returns 0 and leaves ``RDATA0`` to
+``RDATA3`` unchanged. A window access that is in progress when ``rst_n``
+asserts completes with SLVERR.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Window access while the core is enabled, busy or draining
+     - SLVERR, as above.
+   * - Window access while ``rst_n`` is asserted, or in progress when it asserts
+     - SLVERR. The memory keeps its contents or, for a write cut by the reset,
+       holds either the old or the new entry.
+   * - Window access while BIST runs
+     - SLVERR.
+   * - ``BIST_CTRL.START`` while ``CTRL.ENABLE`` is 1, ``BUSY`` is 1, a BIST
+       runs or the core is in reset
+     - SLVERR, and no BIST starts.
+   * - ``CTRL.ENABLE`` set to 1 while a BIST runs
+     - SLVERR, and ``ENABLE`` stays 0. Other bits of the write are ignored.
+   * - ``CTRL.ENABLE`` cleared in mid-band
+     - OKAY. The block accepts the rest of the current band, up to column
+       6,143, and then stops. ``BUSY`` falls when all four rows have finished
+       that band.
+   * - ``MODE`` written while a page runs
+     - OKAY. The new mode takes effect at the next page start, and the running
+       page keeps the mode it started with.
+   * - A read and a write of the same address waiting together
+     - The read is served first and returns the old value.
+   * - A write of ``CTRL`` and a window read waiting together
+     - The read is served first, with the old ``ENABLE``.
+
+BIST
+----
+
+Writing 1 to ``BIST_CTRL.START`` runs March C- on all twelve macros at once.
+``BIST_STATUS.DONE`` rises when every macro is finished. ``PASS`` is high when
+no macro failed. ``FAIL`` bit 16 is table copy 0, bit 17 table copy 1, bit 18
+the tile, and bits 19 to 27 the error-line macros 0 to 8, where macro
+3b + s is slice s of bank b. A new start clears ``DONE``, ``PASS`` and
+``FAIL``. The BIST overwrites every macro, so you load the tables and tile
+again after it. A core reset ends a BIST and clears ``BIST_STATUS``.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each passes through a two-stage
+synchronizer on ``clk`` whose flops take the reset on their data input, so
+assertion and release both act on ``clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+     - what it leaves alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles (5 ns)
+     - pixel input, lanes, skew buffers, output buffer, counters, window and
+       BIST sequencers, ``BIST_STATUS``; ``s_px_tready`` and ``m_pr_tvalid``
+       are low from the third ``clk`` edge after ``rst_n`` falls
+     - registers on the AXI4-Lite side, the contents of every macro
+   * - ``s_axil_aresetn``
+     - 8 ``clk`` cycles (10 ns, four ``s_axil_aclk`` periods)
+     - ``CTRL``, ``MODE``, ``STATUS`` error bits, staging and read-back
+       registers, the AXI4-Lite channels; the ready and valid outputs are low
+       from the third ``s_axil_aclk`` edge after ``s_axil_aresetn`` falls
+     - the core, which finishes its current band (``ENABLE`` is now 0) and
+       stops
+
+``s_axil_aclk`` keeps running at 400 MHz while either reset is asserted alone,
+so the master never sees a clock faster than 400 MHz. While both are asserted
+together the divider stops with ``s_axil_aclk`` low, and it starts again on
+the release of either. The AXI4-Lite logic leaves reset on a divided edge at
+least two divided edges after the divider runs, so it never sees a short
+cycle. Each reset alone leaves the other domain working: during ``rst_n`` the
+registers answer and window accesses get SLVERR, and during
+``s_axil_aresetn`` the streams keep running to the end of the band.

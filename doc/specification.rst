@@ -1,0 +1,136 @@
+Corbina-HT specification
+========================
+
+Corbina-HT is one slice of the press ASIC's halftoner. It drives one
+6,144-column module of a 1,200 dpi print bar. Pixels arrive as 8-bit
+coverage-table indices, four rows of a band in each beat, and leave as 4-bit
+Neugebauer primary indices, two pixels per cycle at 800 MHz. The block is
+built in ASAP7 as one flat level with twelve SRAM macros. The ports and
+registers are in the interface description (``interface.rst``).
+
+Rates
+-----
+
+A band is 6,144 columns by four rows, 24,576 pixels. At two pixels per cycle a
+band takes 12,288 cycles. The print bar asks for 250,000 lines per second, or
+62,500 bands per second, so the 800 MHz clock gives 12,800 cycles per band.
+The 512 cycles left over are the source's blanking and are no budget of the
+block. Bands stream back to back: row 0 of the next band starts in the slot
+after its last column while rows 1 to 3 finish the band before. The sustained
+rate must be at least 1.99 pixels per cycle, measured from the first accepted
+beat to the last output beat over four or more bands.
+
+Each of two lanes handles one pixel per cycle and alternates between its two
+rows. Lane 0 owns rows 0 and 1, lane 1 owns rows 2 and 3. Every row therefore
+advances one column every two cycles, one input beat is accepted every two
+cycles, and one output beat leaves every two cycles.
+
+Arithmetic
+----------
+
+The number of primaries is the parameter ``PRIMARIES``, written P below. The
+table entry, the error line and the ports keep their widths whatever P is.
+Primaries P to 15 are not used: their coverages are ignored and their error
+terms are 0.
+
+For the pixel at row r and column x of a band, with table index i, the lane
+computes the following, where every division is of integers.
+
+1. Coverage. ``c[k]`` is bits 8k+7:8k of table entry i, for k < P, an unsigned
+   value from 0 to 255.
+
+2. Error. ``e[k] = sat7(b[k] + q[k])``, where ``b[k]`` is the term from the row
+   above at column x and ``q[k]`` the term from the same row at column x - 1,
+   both defined below. ``sat7(y)`` clamps y to the range -64 to 63. With
+   ``MODE.DIFFUSION_OFF`` set, ``e[k] = 0``.
+
+3. Value. ``v[k] = sat8(c[k] + e[k])``, where ``sat8(y)`` clamps y to 0 to 255.
+
+4. Threshold. t is the 8-bit threshold at tile row ``l mod 32`` and tile
+   column ``x mod 32``, where l is the page line of the row (four times the
+   band's number within the page, plus r). With ``MODE.FIXED_THRESHOLD`` set,
+   t = 128.
+
+5. Choice. The prefix sums are ``S[k] = v[0] + ... + v[k]``, 12 bits unsigned.
+   The chosen primary p is the smallest k with ``S[k] > t``. If no prefix sum
+   exceeds t, p = P - 1.
+
+6. Residual. ``d[k] = v[k] - 255`` for k = p, and ``d[k] = v[k]`` otherwise,
+   a value from -255 to 255.
+
+7. Spreading. With ``w(n, d) = floor((n d + 8) / 16)``, the pixel passes
+   ``q = w(7, d)`` to column x + 1 of its row, and its row's term for the row
+   below at column x is
+   ``b_below[x][k] = sat7(w(1, d_x-1[k]) + w(5, d_x[k]) + w(3, d_x+1[k]))``,
+   where ``d_x`` is the residual of column x in this row.
+
+The edges are handled by leaving out what does not exist. At column 0 the term
+``q`` is 0, and ``b_below[0]`` has no ``w(1, d_-1)`` term. At column 6,143 the
+``q`` that would go to column 6,144 is dropped, and ``b_below[6143]`` has no
+``w(3, d_6144)`` term. Error never passes from one band's row to the next
+band in the same row.
+
+The term from above, ``b``, for row r > 0 is ``b_below`` of row r - 1 of the
+same band. For row 0 it is ``b_below`` of row 3 of the band before, taken from
+the error line. For row 0 of the first band of a page it is 0. With
+``MODE.DIFFUSION_OFF`` set, every ``b_below`` is 0, so the error line is
+written with zeros.
+
+The mode is taken when the first beat of a page is accepted and holds for the
+whole page, all four rows of every band included.
+
+Column schedule
+---------------
+
+The rows are scheduled in columns, not cycles. Row r + 1 may start column x
+only when row r's ``b_below`` for column x is in its skew buffer, which needs
+row r's residual at column x + 1, or when x is column 6,143. Each row slot
+fires only when its own inputs are present, and each row keeps its own
+``q`` register, so gaps on ``s_px_tvalid`` and stalls on ``m_pr_tready`` in
+any cycle never change the result. At the end of a band rows 1 to 3 finish
+without input for row 0, and row 0 of the next band may start in the next
+slot.
+
+The loop from one pixel's choice to the next pixel in the same row (the error
+add, prefix sum, compare, select, residual and 7/16 weight) takes exactly two
+cycles and is not pipelined further. The row interleave in each lane fills
+the loop's two stages.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - use
+   * - table copy
+     - ``fakeram_256x128``
+     - 2
+     - one per lane, 16 coverages of 8 bits per entry, one read per cycle
+   * - tile
+     - ``fakeram7_128x64``
+     - 1
+     - 1,024 thresholds of 8 bits, eight per word, word ``(l mod 32) * 4 + (x mod 32) / 8``
+   * - error line
+     - ``fakeram7_2048x39``
+     - 9
+     - column x in bank ``x / 2048`` at address ``x mod 2048``, three slices
+       of 39 bits per bank
+
+An error-line entry holds ``b_below`` of one column as 16 values of 7 bits,
+primary k in bits 7k+6:7k. Slice 0 of a bank holds bits 38:0, slice 1 bits
+77:39 and slice 2 bits 111:78 in its low 34 bits. Its top five bits are
+written 0.
+
+Every macro is single-port with a registered read. The read data is unknown
+after a cycle without ``ce_in``. The kit's simulation models OR a write into
+the old word, and the kit ships no model at all for ``fakeram7_128x64``. The
+project therefore has its own model for each of the three types, in which a
+write replaces the word, the read is registered, and the read data is unknown
+after a cycle without ``ce_in`` or with an unknown address. These models are
+named as the macros' models in every simulation. Every macro view is
+typical-only, so timing takes a 10% derate on its arcs, and figures that rest
+on these views are estimates.
