@@ -1,0 +1,221 @@
+Power grid
+==========
+
+Corbina-HT is fed from bumps on a 50 um checkerboard over the whole outline.
+The chip places each slice on the bump grid, so the block sees bumps at
+(25 + 50i, 25 + 50j) um from its origin, VDD where i + j is even and VSS
+where it is odd, or the same grid with the nets swapped. M9 and M8 carry no
+signals and are filled with interleaved VDD and VSS straps, dense enough that
+straps of both nets lie under every bump pad, so the grid serves either
+assignment. M7, M6 and M5 carry the current down to the M1 and M2 rails of
+the rows and to the M4 supply pins of the macros. The grid is built by
+``flow/pdn.tcl``.
+
+Straps
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of one net (um)
+     - first VSS, VDD (um from the die origin)
+     - share of the layer's tracks
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - on the rows
+     - (cell rails)
+   * - M5
+     - vertical
+     - 0.12
+     - 5.376
+     - 2.556, 5.244
+     - 8.9%
+   * - M6
+     - horizontal
+     - 0.16
+     - 5.376
+     - 2.576, 5.264
+     - 11.9%
+   * - M7
+     - vertical
+     - 0.288
+     - 10.752
+     - 2.576, 7.952
+     - 8.3%
+   * - M8
+     - horizontal
+     - 1.8
+     - 10.0
+     - 2.5, 7.5
+     - supply only
+   * - M9
+     - vertical
+     - 1.8
+     - 10.0
+     - 2.5, 7.5
+     - supply only
+
+The M5 to M7 straps are centred on routing tracks, and their pitches are
+whole numbers of tracks (112 on M5, 84 on M6, 168 on M7), so every strap
+blocks the same tracks. A track counts as taken where a minimum-width wire
+on it would break the 0.072 um spacing to a strap. The grid takes 8.9%, 11.9%
+and 8.3% of the M5, M6 and M7 tracks over the core. The share is kept near
+10% on each layer to leave the router room to close timing, which is why M6
+uses narrow straps at a short pitch and M7 wide ones at a long pitch.
+
+The vias between the straps need a cut pitch above the technology LEF's
+minimum. V6 and V7 take a pitch of 0.078 um and V8 one of 0.114 um, because
+the rule deck wants 45 nm between V6 and V7 cuts and more than the LEF's
+spacing between V8 cuts. Rails join M5 through a stack of V2 to V4 at every
+crossing.
+
+Each macro's supply pins are M4 stripes across its whole width. A macro grid
+joins them to every M5 strap that crosses them. With VDD and VSS straps
+alternating every 2.688 um, each error-line macro is crossed by seven or
+eight straps and each table copy and the tile by six or seven.
+
+Bumps and feed points
+---------------------
+
+Bump pads are taken as 25 um across. The M8 and M9 straps repeat every 10 um
+with VSS at 2.5 um and VDD at 7.5 um in each 10 um, so a pad centred at
+25 + 50i covers exactly two whole straps of each net in each direction, in
+either assignment. A bump feeds its own net's straps under its pad, at the
+four points where its net's M9 and M8 straps cross, which is where V8 joins
+them. Only bumps whose centre lies on the die are counted. At the present
+outline (324.54 x 231.66 um) that is six columns by five rows, 15 VDD and 15
+VSS bumps, since the column at x = 325 um lies just beyond the east edge. Pads of the top row reach past the die, so three VSS bumps there
+have only one whole M8 strap under them.
+
+``scripts/bump_sources.py`` reads the floorplan's DEF and writes the feed
+points as ``[power] sources`` for sign-off into
+``signoff/corbina_ht_bumps.toml`` (60 VDD and 54 VSS points in the nominal
+assignment). You regenerate it whenever the outline changes:
+
+.. code-block:: text
+
+   python3 scripts/bump_sources.py build/flow/2_floorplan.def -o signoff/corbina_ht_bumps.toml
+   python3 scripts/bump_sources.py build/flow/2_floorplan.def --swap -o build/ir/corbina_ht_bumps_swapped.toml
+
+The second command writes the swapped assignment for the project's own IR
+run. The sign-off configuration must include the first file.
+
+IR budget
+---------
+
+The limit is 3% per rail at 1.25 times the power of the peak workload, the
+full-rate noise image. Static drop is linear in the current, so this is the
+specification's 2.4% at the workload's power. The workload's power is
+measured at the typical corner, at 0.70 V, so each rail may drop 21 mV at
+1.25 times that power.
+
+The memories count 1.5 mW for each error-line macro, 3 mW for each table copy
+and 1 mW for the tile, 20.5 mW in all. The logic has not been measured yet,
+and the grid is sized for an estimate of 50 mW, about 1 uW for each of the
+48,000 planned cells at 800 MHz with the activity of a noise image. That is
+70.5 mW for the workload (estimate), 88.1 mW at 1.25 times, or 126 mA per
+rail.
+
+Placement packs the logic. In the first placed design, cells cover up to 55%
+of the area near the table column and in the channel mouths. The logic's
+estimate then draws up to 8.5 uA/um2 there at 1.25 times. The lower layers
+are sized for that density, the M8 and M9 mesh for twice the average current
+of a bump. The drop of each layer follows from the current that it carries
+between two feeds of the layer above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - what sets it
+     - drop at 1.25 times (mV, estimate)
+   * - M1 and M2 rails
+     - rails fed every 5.376 um by M5
+     - 0.5
+   * - V2 to V4 stacks
+     - 25 uA through each rail crossing
+     - 0.5
+   * - M5 straps
+     - fed every 5.376 um by M6
+     - 0.6
+   * - V5
+     - 0.24 mA through four cuts
+     - 0.7
+   * - M6 straps
+     - fed every 10.752 um by M7
+     - 1.6
+   * - V6
+     - 0.49 mA through two cuts
+     - 2.0
+   * - M7 straps
+     - fed every 10 um by M8
+     - 1.6
+   * - V7
+     - 0.9 mA through 92 cuts
+     - 0.1
+   * - M8 and M9 mesh
+     - 17.6 mA from a 25 um pad into 2.2 ohm a square
+     - 4.1
+   * - total
+     -
+     - 11.7 (1.7%)
+
+A sheet resistance of 0.401 ohm a square on M7 to M9 and 8.2 ohm a cut on V6
+and V7 are the values that sign-off uses. The hand figures leave about 9 mV
+of the 21 mV for what they miss: hot spots that are smaller than a bump's
+share of the area, edges, and the placement moving. The solver gives the
+figures below.
+
+Results
+-------
+
+``scripts/ir_bumps.tcl`` solves the static drop of each rail, on a routed or
+placed database, at 1.25 times each instance's workload power from
+sign-off's ``power/instances.tsv`` plus the memory power above, for both
+assignments, against 3%. Until the workload's power exists, the run below
+used the logic's estimate of 50 mW, shared among the placed cells by their
+area (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - assignment
+     - rail
+     - drop at 1.25 times
+     - share of 0.70 V
+   * - nominal
+     - VDD
+     - 12.64 mV
+     - 1.81%
+   * - nominal
+     - VSS
+     - 14.43 mV
+     - 2.06%
+   * - swapped
+     - VDD
+     - 13.65 mV
+     - 1.95%
+   * - swapped
+     - VSS
+     - 13.90 mV
+     - 1.99%
+
+On the same placement, M5 straps of 0.216 um every 10.752 um with M6 of
+0.288 um every 10.752 um and M8 and M9 of 1.6 um gave 3.0% to 3.4%. M5 of
+0.12 um every 5.376 um brought that to 2.5%, and M6 of 0.16 um every 5.376 um
+with M8 and M9 of 1.8 um gave the figures above. Scaled linearly, the grid
+holds the limit for logic power up to about 70 mW at this placement. If the
+measured workload draws more, M6 of 0.288 um every 5.376 um (16.7% of its
+tracks) lowers the drop by another 0.2 points.
+
+The script runs in the layout tool from the repository root, once the
+routed database and sign-off's power table exist (``tools/`` holds the
+command). ``IR_DATABASE`` and ``IR_POWER`` name other inputs than
+``build/flow/6_final.odb`` and ``build/signoff/corbina_ht/power/instances.tsv``,
+and ``IR_SWAPPED`` another swapped source file. It prints the worst drop and instance for each rail and assignment and ends
+with ``ir_bumps: PASS`` or ``ir_bumps: FAIL``.
