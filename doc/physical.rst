@@ -1,0 +1,287 @@
+Placement, scan, clock tree and routing
+=======================================
+
+Corbina-HT is placed and routed flat, as one block of about 48,000 placed
+cells and twelve SRAM macros. The floorplan fixes the outline, the macros, the
+PLL keep-out, the pins and the power grid. The stages described here take that
+database to a routed, filled layout and a merged GDS. Each stage is a Tcl
+script of OpenROAD commands in ``flow/`` that reads the previous stage's
+database from ``build/flow/`` and writes its own. ``tools/README.rst`` names
+the tool that runs each script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - reads
+     - writes
+   * - placement
+     - ``flow/3_place.tcl``
+     - ``2_floorplan.odb``
+     - ``3_place.odb``, ``3_place.def``, ``reports/scan_chains.tsv``
+   * - clock tree
+     - ``flow/4_cts.tcl``
+     - ``3_place.odb``
+     - ``4_cts.odb``
+   * - routing
+     - ``flow/5_route.tcl``
+     - ``4_cts.odb``
+     - ``5_route.odb``
+   * - finishing
+     - ``flow/6_finish.tcl``
+     - ``5_route.odb``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+
+You run them with ``make place``, ``make cts``, ``make route`` and
+``make finish``. Every stage times the design against
+``constraints/corbina_ht_flow.sdc``, which holds ``clk`` and ``scan_clk`` on
+one port as physically exclusive clocks. One database therefore closes setup
+and hold of the functional paths and hold of the shift paths together.
+
+Placement
+---------
+
+The placement stage first checks the floorplan and the constraints, and it
+stops with an error on any of the following:
+
+- a warning while the constraints are read, such as a pattern that matches
+  nothing,
+- a macro that is not fixed, lies outside the die, is off the manufacturing
+  grid or overlaps another macro,
+- a supply net whose shapes are not all connected (``check_power_grid``),
+- a register clock pin without a clock, a generated clock without a master or
+  a combinational loop,
+- an unconstrained endpoint. The output port ``s_axil_aclk`` carries the
+  forwarded clock itself and is the only exception.
+
+The stage then swaps in the scan flops, places the design globally, stitches
+the scan chains by location, repairs slew, capacitance and fanout, and
+legalizes. It reports timing at the slow corner (SS, 0.63 V, 100 C) with ideal
+clocks, 5% OCV and the specification's uncertainty.
+
+The core is 322.4 by 230.0 um, or 74,160 um2. Less the macros (33,653 um2)
+and the keep-out (2,500 um2), about 38,000 um2 of rows are left for about
+5,900 um2 of standard cells and taps, an average density of 16%. Global
+placement is run at a target density of 0.68 so that the logic gathers beside
+the table copies, the pixel pins and the error-line channels instead of
+spreading over the whole band. A padding of one site on each side of every
+cell leaves room for the repair and hold buffers that the later stages add.
+Global routing of this placement uses 7.4% of the routing resources and has no
+overflow.
+
+Scan
+----
+
+Every flop is a scan flop. ``flow/scan_swap.tcl`` runs on the floorplan and
+replaces each ``DFFHQNx*`` by the ``SDFHx*`` of the same drive and threshold
+voltage (``DFFLQNx*`` by ``SDFLx*``). The scan flops have only an inverted
+output, like the flops that they replace, so each flop keeps the state and the
+polarity of the synthesized netlist. Synthesis uses no other flop, and the swap
+stops with an error if it finds one.
+
+``flow/scan_stitch.tcl`` runs after global placement and builds eight chains
+from ``scan_in[i]`` to ``scan_out[i]``:
+
+1. The die is cut into eight vertical stripes that hold equal numbers of
+   flops. Each stripe becomes one chain, matched to the ``scan_in`` pins from
+   west to east, so chains differ in length by at most one flop.
+2. Within a stripe the flops of the core clock are linked down the west half
+   and back up the east half in bands 2.16 um high, alternating direction from
+   band to band, so both ends of the chain lie near the north edge where the
+   scan pins are.
+3. Flops of another clock branch (the divider's ``axil_clk``) follow in a
+   group of their own at the end of the chain. A lockup latch
+   (``DLLx1_ASAP7_75t_R``) on the clock of the flop before it sits at the one
+   crossing. The latch is transparent while its clock is low, which gives the
+   crossing half a shift period (5 ns) of hold margin against the skew
+   between the branches.
+4. A flop that samples an input port and feeds exactly one other flop, which
+   is the first stage of a reset synchronizer, is kept directly ahead of its
+   second stage. No chain ends on a first stage, and the first stage feeds
+   nothing but its second stage.
+5. ``scan_in[i]`` reaches the chain through an ``AND2x2`` with ``scan_mode``,
+   and the last flop drives ``scan_out[i]`` through another, so that both
+   ports are constant in functional mode.
+6. ``scan_en`` drives every scan flop and every clock gate's test enable
+   through a buffer tree of ``BUFx4`` cells, each driving at most 32 pins of a
+   cluster cut from the placement by repeated halving.
+
+The chain order is written to ``build/flow/reports/scan_chains.tsv``, which the
+scan shift simulation and the floorplan check read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``chain``
+     - chain number i, from ``scan_in[i]`` to ``scan_out[i]``
+   * - ``position``
+     - place in the chain, 0 next to ``scan_in``
+   * - ``kind``
+     - ``flop`` or ``lockup``
+   * - ``instance``
+     - instance name in the netlist
+   * - ``clocks``
+     - clocks at the clock pin in the flow constraints
+   * - ``x_um``, ``y_um``
+     - placed location after global placement
+
+Note that each scan flop inverts the bit that it shifts, and a lockup latch
+does not. A chain of n flops therefore delivers the input bit at ``scan_out``
+after n shift cycles, inverted when n is odd.
+
+``scripts/scan_shift_sim.py prepare`` writes the chain lengths and the
+instance of the top into ``build/scan_sim`` with copies of the kit's cell
+models. ``scripts/scan_shift_sim.sv`` is the testbench. It shifts a random
+pattern of twice the longest chain plus 64 bits through all eight chains at
+100 MHz on the final netlist, with ``scan_mode`` and ``scan_en`` high, drives
+the inputs after the falling edge and strobes the outputs 1 ns ahead of the
+rising edge. Every bit after the first n cycles of a chain is compared, and an
+unknown or wrong bit fails the run. ``scripts/scan_shift_sim.py check LOG``
+then fails unless all eight chains pass. The copies of the flop and latch
+models get a 20 ps output delay. In a zero-delay netlist a flop behind more
+clock buffers could otherwise take its neighbour's new value in the same edge,
+depending on the order in which the simulator runs the events.
+
+Clock tree
+----------
+
+The ``clk`` pin lies on the south edge just east of the PLL keep-out. The
+tree is built from that pin into the logic band by ``clock_tree_synthesis``
+with ``BUFx16f`` at the root and ``BUFx4`` to ``BUFx12f`` below, clusters of at
+most 20 sinks within 40 um, and the branches behind clock gates balanced
+against the rest of the tree. Clock wires are estimated as M5 wires
+(19 ohm/um), in place of the platform's clock estimate (51 ohm/um), which
+overstates the latency.
+
+The tree is built to a clock-path slew of 60 ps at the slow corner. That is
+ASAP7's limit on clock pins at the typical corner, where slews are about a
+third lower. The divider's ``axil_clk`` branch hangs behind the
+divider's clock gate and is balanced against the core tree like any gated
+branch.
+
+The tree builder drives the output port ``s_axil_aclk`` from high up in the
+divided branch, about 100 ps ahead of the AXI4-Lite registers at the slow
+corner. The AXI4-Lite port delays count from that port, so the stage moves it
+onto the leaf of its own branch that lies nearest to it. Its edge then comes
+within a few picoseconds of the registers' edges.
+
+The SRAM clock pins stay on ``clk`` through the build and come out on the
+register tree. The stage reads the clock arrival of every register and every
+SRAM at the slow corner and stops with an error if an SRAM is clocked more than
+30 ps outside the registers' range, which is the sign-off window for port
+registers. A tree builder that puts the macros on a separate, earlier tree
+fails here.
+
+After the tree is built, the constraints are read again with
+``::clock_tree_built`` set, so that the port delays count from the mean clock
+arrival, and the clocks are propagated. Setup is then repaired with a margin of
+10 ps, and hold with a margin of 10 ps at the slow and the fast corner. Because
+the flow constraints hold both modes, the hold repair covers the shift paths
+through ``SI`` as well. Most hold buffers lie on those paths, where a flop
+drives the next one directly.
+
+``scripts/clock_report.tcl`` reports the clock tree of a database for one
+mode and one corner. You run it with ``CLOCK_MODE`` set to ``func`` or
+``shift``, ``CLOCK_CORNER`` set to ``ss``, ``tt`` or ``ff``, and optionally
+``CLOCK_DATABASE`` (default ``build/flow/6_final.odb``). It extracts a routed
+database and estimates an unrouted one. For each clock it writes the number of
+sinks, the least, greatest and mean insertion delay and the skew to
+``build/flow/reports/clock_MODE_CORNER.rpt``, with the SRAMs listed apart. It
+then reads the slew at every pin of every clock network, from the source port
+through buffers, gates and muxes to the register, latch and macro clock pins.
+If the mode's constraints set ``set_max_transition -clock_path``, the script
+fails on any pin over that limit. The report also gives the clock arrival at each
+forwarded clock port and, for each clock, the mean clock arrival of the port
+registers (those that a path from or to a data port starts or ends on) with
+how far the earliest and latest lie from it.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+the supply straps under the bumps, and M1 is used only to reach cell pins.
+Every routing layer has its capacity reduced by a quarter for global routing,
+and global routing must end with no overflow, since ``global_route`` stops
+with an error otherwise. Timing is then repaired once more on the global
+routes, with a margin of 5 ps, and the cells are legalized again.
+
+Antenna repair runs before detailed routing. ASAP7's technology LEF has no
+antenna rules, so it finds nothing, and it is kept for a kit that has them.
+
+Detailed routing runs up to 64 iterations and writes its remaining violations
+to ``build/flow/reports/5_route_drc.rpt``. The stage writes ``5_route.odb``
+and then stops with an error if any violation remains. Otherwise it extracts
+the routed wires and reports setup at the slow corner and hold at the fast
+corner.
+
+Finishing
+---------
+
+The finishing stage fills the empty sites with ``FILLER`` and ``FILLERxp5``
+cells. Decap cells are not used there, because decap placed after routing
+can break spacing to the wires above it. It checks the placement and both
+supply nets again, writes the final database, DEF, netlist (without fillers
+and taps) and SPEF, and merges the GDS.
+
+``flow/merge_gds.py`` reads the final DEF into KLayout with the platform's
+layer map and the technology, cell and macro LEF files, replaces every
+standard cell's abstract with its layout from the platform's GDS files, and
+writes ``build/flow/6_final.gds``. The kit ships no layout for the fakeram
+macros, so each macro stays as its LEF abstract (outline and pins). The
+script stops with an error if any other cell has no layout.
+
+Results
+-------
+
+These figures come from the first complete run of the full netlist. Timing
+after routing is read in a fresh session from extracted parasitics, with the
+sign-off constraints of each mode. The fakeram views are typical-only, so
+every figure that includes a macro arc is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - scan flops, chains
+     - 8,164 in 8 chains of 1,020 or 1,021 flops
+   * - lockup latches, synchronizer pairs
+     - 2 and 2
+   * - ``scan_en`` tree
+     - 264 buffers in 2 levels
+   * - logic cells (taps aside), floorplan to routing
+     - 30,924, 33,003 placed, 36,687 with the tree, 38,675 routed
+   * - hold buffers in the routed design
+     - 4,321
+   * - SLVT cells, routed
+     - 1,327 (3.4%)
+   * - utilization, routed (cells, taps and macros over the core less the
+       keep-out)
+     - 56%
+   * - placed setup WNS at SS, ideal clocks
+     - -43 ps (12 endpoints, TNS -322 ps)
+   * - global route usage and overflow
+     - 7.4%, none
+   * - routed setup WNS at SS, functional mode
+     - +42 ps
+   * - routed hold WNS at SS and FF, functional mode
+     - +10 ps
+   * - register clock arrival, SS / TT / FF
+     - 359 to 416 / 259 to 297 / 202 to 228 ps
+   * - port registers from their mean at SS
+     - -10 to +17 ps
+   * - ``s_axil_aclk`` port and AXI4-Lite registers' mean at SS
+     - 387.7 and 384.9 ps
+   * - worst clock-tree slew, SS / TT / FF
+     - 46 / 33 / 31 ps
+
+In that run detailed routing left two M4 spacing violations where the two
+table copies stand 48 nm apart in the west column, which the router cannot
+clear. In shift mode, hold misses by 45 ps at the output ``s_axil_aclk``,
+which carries the shift clock and is strobed like data against the mean
+register clock, and by 10 ps on one AXI4-Lite input
+(``u_axil_regs.write_data[1]``), whose shift-mode budget the flow constraints
+do not carry.
