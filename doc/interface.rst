@@ -183,8 +183,9 @@ Pixel and primary streams
 A band is 6,144 columns of four rows. One input beat carries one column, and
 one output beat carries the four primaries of one column, in column order. The
 block accepts at most one beat every two ``clk`` cycles and sends at most one
-every two cycles, so ``s_px_tready`` and ``m_pr_tvalid`` are never high in two
-cycles running while the stream is at full rate.
+every two cycles. ``s_px_tready`` is low in the cycle after every accepted
+beat, and ``m_pr_tvalid`` is low in the cycle after every transfer.
+``s_px_tready`` may be high while no beat is offered.
 
 Bands follow each other with no gap. The column count, not ``s_px_tlast``,
 ends a band: the beat after column 6,143 is column 0 of the next band.
@@ -210,8 +211,10 @@ Malformed input is handled as follows.
    * - ``s_px_tuser`` high on column 0 of a later band
      - A new page starts at that band.
    * - any beat after ``rst_n`` before the first beat with ``s_px_tuser``
-     - The beat is accepted and dropped, and gives no output.
-       ``STATUS.SYNC_WAIT`` is high until a beat with ``s_px_tuser`` arrives.
+     - The beat is accepted and dropped, gives no output and sets no error
+       bit. ``STATUS.SYNC_WAIT`` is high until a beat with ``s_px_tuser``
+       arrives. That beat is column 0, and its ``s_px_tlast`` is checked as
+       column 0's.
 
 The block accepts beats only while it is enabled, or while a band that has
 started has columns left, as described under ``CTRL``.
@@ -321,13 +324,17 @@ To write an entry, you write ``WDATA0`` to ``WDATA3`` (the tile uses
 data of the window write itself is not used. To read an entry, you read the
 window address. The response carries bits 31:0 of the entry, and ``RDATA0``
 to ``RDATA3`` then hold the whole entry. The two table copies must be loaded
-with the same contents.
+with the same contents. ``WSTRB`` is honoured by ``CTRL``, ``MODE`` and
+``WDATA0`` to ``WDATA3``. A write to a read-only register returns OKAY and
+changes nothing. A tile read sets ``RDATA2`` and ``RDATA3`` to 0.
 
 A window access is served only while the core is out of reset,
 ``CTRL.ENABLE`` is 0, ``STATUS.BUSY`` is 0 and no BIST runs. Otherwise it gets
 SLVERR, a write changes nothing and a read returns 0 and leaves ``RDATA0`` to
 ``RDATA3`` unchanged. A window access that is in progress when ``rst_n``
-asserts completes with SLVERR.
+asserts completes with SLVERR. An access or BIST start that arrives within
+eight ``clk`` cycles of the core becoming idle waits for the eighth cycle and
+then proceeds.
 
 Requests that meet
 ------------------
@@ -355,7 +362,14 @@ Requests that meet
        that band.
    * - ``MODE`` written while a page runs
      - OKAY. The new mode takes effect at the next page start, and the running
-       page keeps the mode it started with.
+       page keeps the mode it started with. A write whose response comes
+       within four ``clk`` cycles of the first beat of a page may apply to
+       either page.
+   * - An access that starts within two ``clk`` cycles after ``rst_n`` is
+       released
+     - OKAY or SLVERR.
+   * - A window write in progress when ``s_axil_aresetn`` asserts
+     - No response. The entry holds either its old or its new value.
    * - A read and a write of the same address waiting together
      - The read is served first and returns the old value.
    * - A write of ``CTRL`` and a window read waiting together
@@ -370,7 +384,8 @@ no macro failed. ``FAIL`` bit 16 is table copy 0, bit 17 table copy 1, bit 18
 the tile, and bits 19 to 27 the error-line macros 0 to 8, where macro
 3b + s is slice s of bank b. A new start clears ``DONE``, ``PASS`` and
 ``FAIL``. The BIST overwrites every macro, so you load the tables and tile
-again after it. A core reset ends a BIST and clears ``BIST_STATUS``.
+again after it, and the next band must start a page because the error line
+is overwritten too. A core reset ends a BIST and clears ``BIST_STATUS``.
 
 Resets
 ------
