@@ -108,6 +108,8 @@ module pr_out #(
       complete     <= '0;
       read_pointer <= '0;
       m_pr_tvalid  <= 1'b0;
+      m_pr_tlast   <= 1'b0;
+      m_pr_tuser   <= 1'b0;
       beat_sent    <= 1'b0;
     end else begin
       beat_sent <= taken;
@@ -115,6 +117,8 @@ module pr_out #(
       if (load) begin
         read_pointer <= (read_pointer == POINTER_BITS'(CREDITS - 1)) ? '0 : read_pointer + 1'b1;
         m_pr_tvalid  <= 1'b1;
+        m_pr_tlast   <= head_flags[0];
+        m_pr_tuser   <= head_flags[1];
       end else if (taken) begin
         m_pr_tvalid <= 1'b0;
       end
@@ -136,8 +140,6 @@ module pr_out #(
   always_ff @(posedge clk) begin
     if (load) begin
       m_pr_tdata <= head_data;
-      m_pr_tlast <= head_flags[0];
-      m_pr_tuser <= head_flags[1];
     end
   end
 
