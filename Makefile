@@ -1,0 +1,60 @@
+# Corbina-HT build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+CONFIG := signoff/corbina_ht.toml
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# Leave empty to take the default of the RTL
+PRIMARIES ?=
+
+# Cores for sign-off; empty lets it choose
+SIGNOFF_JOBS ?=
+SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+include $(wildcard tools/*.mk)
+
+.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow early eqcheck views clean
+.PHONY: scan-sim reset-xcheck clock-report ir-bumps
+
+all: gds signoff
+
+# Flow stages
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.def
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+
+# Own checks on the placed design
+check: $(BUILD)/1_synth.v $(BUILD)/3_place.def
+	python3 scripts/check_vt_share.py $(BUILD)/1_synth.v
+	python3 scripts/check_vt_share.py $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py $(BUILD)/3_place.def
+
+# Constraints and taps before routing
+early: $(BUILD)/3_place.def
+	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
+
+# Full sign-off from the routed design, then the checks that need its power
+signoff: gds check scan-sim reset-xcheck clock-report
+	$(SIGNOFF) $(CONFIG)
+	$(MAKE) ir-bumps
+
+# Landing checks
+ci:
+	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants
+	$(MAKE) ci-flow
+
+ci-flow: place check eqcheck early
+
+clean:
+	rm -rf $(BUILD) build/signoff

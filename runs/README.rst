@@ -1,0 +1,49 @@
+Runs
+====
+
+``runs.csv`` holds one row for every run that the project records, in the
+order they were made. A run that decided something, or failed, also has a
+record ``<run>.rst`` in this folder with the lines of the reports that matter,
+the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``run``
+     - name of the run, and of its record where there is one
+   * - ``stage``
+     - last flow stage reached (``synth``, ``place``, ``cts``, ``route``,
+       ``finish``, ``signoff``) or the check that was run
+   * - ``wns_ps``, ``tns_ps``
+     - worst and total negative setup slack at the slow corner, in ps
+   * - ``hold_ps``
+     - worst hold slack, in ps
+   * - ``overflow``
+     - global routing overflow, in edges
+   * - ``drc``
+     - detailed routing violations
+   * - ``area_um2``
+     - cell and macro area, in um2
+   * - ``cells``
+     - instances, memories and taps included, fill and decap excluded
+   * - ``primaries``
+     - value of ``PRIMARIES``
+   * - ``note``
+     - what the run was for
+
+A field is empty where the stage does not give the figure. Slack after
+synthesis is by ideal clocks and wires by fan-out, and slack at placement is
+by placement parasitics with ideal clocks, so neither is a sign-off figure.
+Every timing figure rests on typical-only memory views and is an estimate.
+
+Records
+-------
+
+- ``synth-01.rst``: first synthesis of the full RTL
+- ``place-01.rst``: first placement, and the choice of ``PRIMARIES``
+- ``eq-01.rst``: first equivalence check of the placed netlist
+- ``ci-01.rst``: the landing checks on a clean copy, with the time of each step
+- ``place-02.rst``: margin for the layout in synthesis
+- ``sta-01.rst``: sign-off timing of both modes on a routed layout
