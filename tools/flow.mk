@@ -1,0 +1,75 @@
+# Tool recipes
+
+SYNTH := gatesyn
+LAYOUT_THREADS ?= 8
+LAYPNR := laypnr -exit -threads $(LAYOUT_THREADS)
+
+$(LOGS):
+	mkdir -p $@
+
+# Synthesis
+$(BUILD)/1_synth.v: $(RTL) constraints/corbina_ht_func.sdc tools/synth.tcl | $(LOGS)
+	$(SYNTH) tools/synth.tcl $(BUILD) "$(PRIMARIES)" $(RTL) 2>&1 | tee $(LOGS)/1_synth.log
+
+# Layout stages
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/platform.tcl flow/pdn.tcl | $(LOGS)
+	$(LAYPNR) flow/2_floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/2_floorplan.odb flow/3_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl constraints/corbina_ht_flow.sdc
+	$(LAYPNR) flow/3_place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/4_cts.tcl constraints/corbina_ht_flow.sdc
+	$(LAYPNR) flow/4_cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/5_route.tcl
+	$(LAYPNR) flow/5_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/5_route.odb flow/6_finish.tcl flow/merge_gds.py
+	$(LAYPNR) flow/6_finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(wildcard flow/7_eco.tcl)
+	$(LAYPNR) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+eco: $(BUILD)/7_eco.odb
+
+# Hand-off timing and abstract views, one session a corner
+views: $(BUILD)/6_final.odb
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner $(LAYPNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb tools/eqcheck/write_netlist.tcl
+	STAGE_DB=$< NETLIST=$@ $(LAYPNR) tools/eqcheck/write_netlist.tcl 2>&1 | tee $(LOGS)/3_place_netlist.log
+
+eqcheck: $(BUILD)/3_place.v $(BUILD)/1_synth.v
+	PRIMARIES="$(PRIMARIES)" tools/eqcheck/run.sh $(BUILD)/3_place.v $(BUILD)/1_synth_stages $(BUILD)/eqcheck $(RTL) 2>&1 | tee $(LOGS)/eqcheck.log
+
+# Testbench on the RTL in four states
+bench:
+	tools/bench.sh 2>&1 | tee build/bench.log
+
+# Shift through every chain of the final netlist
+scan-sim: $(BUILD)/6_final.v
+	python3 scripts/scan_shift_sim.py prepare
+	poppy sim -f build/scan_sim/files.f --top scan_shift_sim -nospecify 2>&1 | tee build/scan_sim/sim.log
+	python3 scripts/scan_shift_sim.py check build/scan_sim/sim.log
+
+# Four-state reset check, on the RTL and on the final netlist
+reset-xcheck: $(BUILD)/6_final.v
+	tools/reset_xcheck.sh 2>&1 | tee build/reset_xcheck_rtl.log
+	tools/reset_xcheck.sh $(BUILD)/6_final.v 2>&1 | tee build/reset_xcheck_netlist.log
+
+# Clock tree slew and arrival, each mode and corner
+clock-report: $(BUILD)/6_final.odb
+	for mode in func shift; do \
+	  for corner in ss tt ff; do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(LAYPNR) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+# Bump-fed IR drop for both net assignments, from the sign-off power
+ir-bumps: $(BUILD)/6_final.odb
+	mkdir -p build/ir
+	python3 scripts/bump_sources.py $(BUILD)/6_final.def --swap -o build/ir/corbina_ht_bumps_swapped.toml
+	$(LAYPNR) scripts/ir_bumps.tcl 2>&1 | tee $(LOGS)/ir_bumps.log
