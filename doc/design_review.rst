@@ -63,7 +63,7 @@ First review
      - The divided clock is forwarded on ``s_axil_aclk`` and the channels are
        timed from that pin. The AXI4-Lite logic leaves reset two divided edges
        after the divider runs.
-     - ``test=reset_axil``, ``test=reset_min``, the four-state reset
+     - ``test=axil_reset``, ``test=min_reset``, the four-state reset
        simulation, sign-off timing of the AXI4-Lite ports
    * - R6
      - A table write accepted after enable is cleared, while rows 2 and 3
@@ -73,7 +73,7 @@ First review
      - Window accesses are served only when the core is out of reset,
        disabled and idle. Otherwise, and when ``rst_n`` cuts an access, the
        response is SLVERR.
-     - ``test=disable``, ``test=reset_core``
+     - ``test=disable``, ``test=core_reset``
    * - R7
      - A budget on ``s_axil_*`` also matched ``s_axil_aresetn``, an
        asynchronous input.
@@ -130,7 +130,7 @@ Second review
      - The divider keeps dividing while either reset is asserted alone. It
        stops, low, only while both are asserted, which can only lengthen a
        low phase.
-     - ``test=reset_axil`` and ``test=reset_min`` measure every interval
+     - ``test=axil_reset`` and ``test=min_reset`` measure every interval
        between rising edges of ``s_axil_aclk``
    * - S2
      - A reset synchronizer that clears asynchronously lets ``rst_n`` reach
@@ -140,7 +140,7 @@ Second review
      - Both synchronizers are plain flops that take the reset on their data
        input, so assertion and release act on ``clk`` edges. The two stages
        count in each reset's minimum length.
-     - ``test=reset_core`` and ``test=reset_min`` assert ``rst_n`` in every
+     - ``test=core_reset`` and ``test=min_reset`` assert ``rst_n`` in every
        cycle of a window access and expect SLVERR
    * - S3
      - Clearing ``ENABLE`` in mid-band leaves columns that rows 1 to 3 can't
@@ -166,4 +166,4 @@ Second review
      - serious
      - After a core reset the block accepts and drops beats until one carries
        ``s_px_tuser``, and starts a new page there.
-     - ``test=reset_core``
+     - ``test=core_reset``

@@ -88,6 +88,12 @@ by 37, so any wrong tile word or byte gives another threshold.
 The bench never looks inside the block, overrides no parameter and writes no
 file. It learns the number of primaries from ``ID``.
 
+Two runs need a beat at an exact cycle. The source can hold a chosen beat
+back and let it go a given number of cycles after an AXI4-Lite access starts,
+and the bench records the cycle that takes it. Where the interface allows a
+page either of two modes, a second model runs the page in the other mode, and
+every output beat of the page must match one model, the same one throughout.
+
 Checks made in every run
 ------------------------
 
@@ -126,6 +132,10 @@ calls ``$error``. A run that passes ends with ``BENCH PASS``.
 Runs
 ----
 
+The review findings (R1 to R11) and the second review's cases (S1 to S5) are
+those of the design review. Findings that no simulation can show (R7 to R9 and
+R11) are covered by timing, IR and layout runs and are not listed here.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 34 34 18
@@ -155,17 +165,22 @@ Runs
      - reset values; writes and strobes on every read-write register;
        unmapped and unaligned addresses; a read and a write of one address
        together, and a window read and a window write together; every entry of
-       both tables and every tile word written and
-       read back; one word of each memory written twice; window accesses while
-       enabled; one band over the distinct tile. Responses are stalled 30% of
-       the time
+       both tables and every tile word written and read back; one word of each
+       memory written twice; window accesses while enabled; one band over the
+       distinct tile. Responses are stalled 30% of the time
      - values, responses (SLVERR with read data 0, no change), read-first
        order, ``RDATA0`` to ``RDATA3`` unchanged after a refused read
      - R4, R6, R10
    * - ``+test=modes``
      - four bands in three pages: diffusion off, fixed threshold and both,
-       with ``MODE`` written in mid-page each time
-     - every beat, with the mode taken at each page start
+       with ``MODE`` written in mid-page each time; then 15 one-band pages,
+       each with its first beat let go one cycle later against a ``MODE``
+       write, so that it is taken from about 7 cycles before the write's
+       response to 7 cycles after it
+     - every beat, with the mode taken at each page start; a page that starts
+       more than four cycles after the response has the new mode, one that
+       starts more than four cycles before it has the old mode, and one in
+       between has either mode for the whole page
      - mode rules
    * - ``+test=bist``
      - ``BIST_CTRL.START`` while enabled, while busy (paused band), during
@@ -173,7 +188,7 @@ Runs
        the BIST; then a reload and one page
      - SLVERR and no start where refused; ``BIST_STATUS`` reads 0x3 (``DONE``,
        ``PASS``, no ``FAIL`` bit); ``BIST_RUN`` follows; the page after
-     - R4, case 4
+     - R4, S4
    * - ``+test=core_reset``
      - ``rst_n`` for 30 to 50 cycles in mid-band of the second band with
        random ``m_pr_tready``; 40 beats without ``s_px_tuser``; a new page;
@@ -183,7 +198,7 @@ Runs
      - ``CORE_RESET`` during reset, ``s_axil_aclk`` running, a register read in
        the first cycle after; the 40 beats taken, dropped and ``SYNC_WAIT``
        high; the page after; window rules below
-     - R6, cases 2 and 5
+     - R6, S2, S5
    * - ``+test=axil_reset``
      - ``s_axil_aresetn`` for 8 to 12 cycles at each of 12 core-cycle offsets of
        a register write and of a register read, in mid-band of a page in fixed
@@ -191,7 +206,7 @@ Runs
      - no hang; ``WDATA0``, ``CTRL`` and ``MODE`` back at 0; the band goes on
        to column 6,143 and no further beat is taken; ``s_axil_aclk`` keeps
        rising; after ``ENABLE`` is set again the page goes on in its own mode
-     - R5, case 1
+     - R5, S1
    * - ``+test=min_reset``
      - power-up from the unknown state with ``rst_n`` for 5 ns and
        ``s_axil_aresetn`` for 10 ns; each reset alone and both together at
@@ -199,24 +214,31 @@ Runs
        their minimum lengths in each of 16 cycles of a window read
      - no control output unknown after any reset; ``s_axil_aclk`` stays low
        while both are held; the block answers and streams afterwards
-     - R5, cases 1 and 2
+     - R5, S1, S2
    * - ``+test=malformed``
      - six beats before the first ``s_px_tuser``; ``s_px_tlast`` on column
        100; no ``s_px_tlast`` on column 6,143; ``s_px_tuser`` on column 3,000;
-       ``s_px_tuser`` on column 0 of a later band
+       ``s_px_tuser`` on column 0 of a later band; then 21 beats with
+       ``s_px_tlast`` on a wrong column, each let go one cycle later against a
+       W1C write of ``TLAST_ERR``, from about 10 cycles before the write's
+       response to 9 cycles after it
      - six beats dropped; ``TLAST_ERR`` and ``TUSER_ERR`` set as each case
-       arrives and cleared by W1C; every beat, with the new page
-     - stream rules
+       arrives and cleared by W1C; every beat, with the new page; in the sweep,
+       ``TLAST_ERR`` cleared for every beat before some offset and kept for
+       every beat from it on, with both outcomes seen
+     - stream rules, W1C against an error event
    * - ``+test=disable``
      - ``ENABLE`` cleared at column 2,000; window read right after; source
        paused in the rest of the band; ``ENABLE`` set while the BIST runs;
-       ``rst_n`` to end the BIST; a window read together with a ``CTRL`` write
-       each way; one page
+       ``rst_n`` to end the BIST; a table read together with a ``CTRL`` write
+       that clears ``ENABLE``; a tile read together with a ``CTRL`` write that
+       sets it, with a page already offered
      - SLVERR during the band and the pause, ``BUSY`` high while paused;
        exactly the rest of the band taken, ``BUSY`` falls, OKAY when idle;
        ``BIST_STATUS`` cleared by ``rst_n``; the read served first with the
-       old ``ENABLE``
-     - R6, cases 3 and 4
+       old ``ENABLE``; the page that follows the tile read taken at full rate
+       from its second beat
+     - R6, S3, S4
    * - ``+test=long_page``
      - nine bands in one page over the distinct tile at full rate
      - every beat, with page lines 32 to 35 taking tile rows 0 to 3
@@ -229,6 +251,13 @@ read data 0, and the same entry must read back correctly afterwards. A window
 write cut by ``rst_n`` must leave the old or the new entry, and the new one if
 it was answered OKAY. A window read in the first cycle after ``rst_n`` may get
 either OKAY with the right data or SLVERR.
+
+In the two sweeps the distance is counted from the write's response (see the
+readings below) to the edge that takes the beat. The simulators start
+the sweeps one cycle apart but agree on the outcome: the page takes the old
+mode up to 0 cycles and the new mode from 1 cycle on, and ``TLAST_ERR`` is
+cleared for a beat up to 2 cycles before the response and kept from 1 cycle
+before it.
 
 Throughput
 ----------
@@ -253,46 +282,51 @@ in the four-state simulator, at ``+period_ns=1.25``:
      - Verilator (sign-off)
      - four-state simulator
    * - workload
-     - pass, 0.50 s, 1.9988 pixels per cycle (98,304 pixels in 49,181 cycles)
-     - pass, 2.5 s
+     - pass, 0.61 s, 1.9988 pixels per cycle (98,304 pixels in 49,181 cycles)
+     - pass, 1.7 s
    * - gaps
-     - pass, 0.39 s
+     - pass, 0.43 s
      - pass, 1.4 s
    * - backpressure
-     - pass, 0.36 s
+     - pass, 0.33 s
      - pass, 1.1 s
    * - registers
      - pass, 0.34 s
-     - pass, 1.0 s
+     - pass, 0.9 s
    * - modes
-     - pass, 0.62 s
-     - pass, 1.6 s
+     - pass, 2.28 s
+     - pass, 4.5 s
    * - bist
-     - pass, 0.27 s
-     - pass, 1.4 s
+     - pass, 0.38 s
+     - pass, 1.1 s
    * - core_reset
      - pass, 0.31 s
      - pass, 1.2 s
    * - axil_reset
-     - pass, 0.33 s
-     - pass, 1.2 s
+     - pass, 0.41 s
+     - pass, 1.1 s
    * - min_reset
-     - pass, 0.17 s
-     - pass, 0.7 s
+     - pass, 0.16 s
+     - pass, 0.8 s
    * - malformed
-     - pass, 0.45 s
-     - pass, 1.5 s
+     - pass, 0.58 s
+     - pass, 1.3 s
    * - disable
-     - pass, 0.25 s
+     - pass, 0.33 s
      - pass, 1.0 s
    * - long_page
-     - pass, 1.11 s
-     - pass, 2.4 s
+     - pass, 1.13 s
+     - pass, 1.8 s
 
-Together the runs take about 5 s in Verilator, build excluded.
+Together the runs take about 7.3 s in Verilator, build excluded, against the
+40 s that sign-off allows.
 
 Coverage and mutants
 --------------------
+
+The figures below come from ``signoff run signoff/corbina_ht.toml --only
+coverage`` and ``--only mutants`` on the present RTL and bench, with the
+default draw of mutants.
 
 .. list-table::
    :header-rows: 1
@@ -301,13 +335,13 @@ Coverage and mutants
      - result
      - bar
    * - lines of the RTL
-     - 100% (823 of 823)
+     - 100% (825 of 825)
      - 90%
    * - branches of the RTL
      - 99.7% (346 of 347)
      - 90%
    * - mutants over all modules
-     - 28 of 30 caught
+     - 28 of 30 caught, 1 more set aside by sign-off's RAM rule
      - 26 of 30
    * - mutants in control logic
      - 19 of 20 caught
@@ -318,14 +352,106 @@ to return to idle before a new window access. The handshake returns within a
 few core cycles, and the slave takes at least three ``s_axil_aclk`` cycles to
 reach that state again, so no port sequence holds it there.
 
-Three mutants survive. One forces the compare of one output buffer slot off
-for the ``m_pr_tlast`` and ``m_pr_tuser`` flags. Because a band is 6,144 beats
-and the buffer holds 18, those flags only ever sit in slots 0, 5, 6, 11, 12
-and 17, and the mutated slot holds no flag. One keeps row 3 waiting when its
-skew buffer holds exactly two entries. It changes only when row 3 runs, not
-what it computes, and the full-rate runs never reach that fill. The third
-selects the tile macro for extra cycles of a window access with its write
-enable low, which adds reads that nothing uses.
+Three mutants survive. No port sequence reaches any of them, for the reasons
+below, and the design is not changed to remove one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no port sequence shows it
+   * - ``pr_out.sv``, the select of slot 8 stuck at 0 in the ``head_flags``
+       mux
+     - The output buffer has 18 slots, and a core reset sets all its pointers
+       to 0. Beats dropped while ``SYNC_WAIT`` is high never enter it, and
+       every band has 6,144 columns, which is 6 modulo 18. Column 0 of band b
+       after a reset therefore lies in slot 6b mod 18 and column 6,143 in slot
+       (6b + 5) mod 18, so ``m_pr_tlast`` and ``m_pr_tuser`` only ever come
+       from slots 0, 5, 6, 11, 12 and 17. Slot 8 always holds 0 in both flags,
+       which is what the mutant reads.
+   * - ``skew_buffer.sv``, bit 1 of ``filled`` of the row 2 to 3 buffer stuck
+       at 0 in ``can_claim``
+     - The mutant holds row 3 while exactly two entries wait. Row 2 writes an
+       entry in its S5, which always falls in a row 3 slot, and row 3 claims
+       the entry in that same cycle: its index was queued when the beat was
+       accepted, its tile word is fetched eight columns before it is needed,
+       and nothing below row 3 can hold it. The buffer is therefore empty at
+       the end of every cycle, whatever the input gaps and output stalls. If
+       two entries could ever wait, the mutant would hold row 3 for good at
+       the end of the stream and the bench would see the hang.
+   * - ``mem_load.sv``, reported as the case match of ``if (request &&
+       refused)`` stuck at 1 in the logic of ``tile_sel``. In the mutated
+       netlist it is the match of the ``IDLE`` state around that ``if``
+     - The mutant keeps the tile on its test port, with the write enable low,
+       until the window request falls, a few cycles longer than the access
+       needs. The extra cycles read the word just accessed, which nothing
+       captures, and keep the tile prefetch empty for those cycles. A refused
+       access selects the tile only if the BIST that refused it ends while
+       the request is still up, and that read is not captured either. The
+       earliest stream after a tile access is the one in ``+test=disable``,
+       where a tile read waits together with the ``CTRL`` write that sets
+       ``ENABLE`` and the page is already offered. That page is taken at full
+       rate with or without the mutant, because the prefetch is full again
+       before row 0 first fires.
+
+A simulation of all twelve runs with a monitor inside the block, which is not
+part of the bench, saw the fill of every skew buffer stay at 0, no row wait
+for a tile word, the output flags only in slots 0, 5, 6, 11, 12 and 17, and
+``tile_sel`` high only in the one cycle in which an access takes the tile.
+
+Checks outside the bench
+------------------------
+
+These checks are the project's own scripts. They cover what sign-off does not
+simulate. Each prints its progress and ends with a PASS or FAIL line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - what it does
+     - last result
+   * - four-state reset check, ``tools/reset_xcheck.sh [NETLIST]``
+     - Starts the block from the unknown state, holds ``rst_n`` for 4 and
+       ``s_axil_aresetn`` for 8 ``clk`` cycles in each release order (core
+       first, AXI4-Lite first, together) and then watches every control
+       output for 400 cycles. A run that skips the reset must fail.
+     - PASS on the RTL and on the final netlist in all three orders; the run
+       without reset fails as it must.
+   * - BIST on a netlist, ``tools/bist_netlist.sh [NETLIST]``
+     - Runs ``+test=bist`` in the four-state simulator on the netlist
+       (``build/flow/6_final.v`` unless given) with the kit's cell models
+       of every threshold flavour and the project's memory models. The bench
+       holds ``scan_en``, ``scan_mode`` and ``scan_in`` at 0. The script
+       decodes ``BIST_STATUS`` and passes only with ``DONE`` and ``PASS`` set,
+       ``FAIL`` at 0 on all twelve macros and ``BENCH PASS``. With
+       ``--or-writes MACRO`` it swaps that memory's model for one that ORs
+       each write into the old word.
+     - PASS on two final netlists of successive layout runs, in 185 s and 8 s
+       on one thread, and on the synthesized netlist in 4 s. With ``--or-writes
+       fakeram7_2048x39`` it fails with ``FAIL`` 0xff8, the nine error-line
+       macros.
+   * - scan shift simulation, ``make scan-sim``
+     - Shifts a pattern through every chain of the final netlist in shift
+       mode and compares every bit that comes out.
+     - PASS, 8 chains of 996 or 997 flops, 1,061 or 1,062 bits compared on
+       each.
+   * - floorplan and scan targets, ``scripts/check_floorplan.py``
+     - Holds the placed DEF to the outline, utilization, keep-out, pin edges,
+       macro placement, supply-only layers and scan chains.
+     - PASS on the placed design: 323.46 x 231.12 um (1.400:1), 55.17%
+       utilization, 8 chains of 996 to 997 registers.
+   * - SLVT share, ``scripts/check_vt_share.py``
+     - Counts cells by threshold flavour in a netlist or DEF, physical cells
+       excluded, against the specification's 32% SLVT limit.
+     - PASS, 5.0% of 29,366 cells in the synthesized netlist and 4.3% of
+       31,597 in the placed design.
+
+A netlist run of the BIST simulates 53 us of the block and checks the page
+that follows the BIST as well, so it also shows that the netlist streams
+after its macros were overwritten.
 
 Running the testbench
 ---------------------
@@ -365,6 +491,8 @@ follows.
 * After a tile read only ``RDATA0`` and ``RDATA1`` are judged.
 * A page keeps its mode across ``s_axil_aresetn``, which clears ``MODE``,
   because the mode holds for the whole page.
+* A write's response comes on the ``clk`` edge on which ``s_axil_bvalid``
+  rises, which is where the four cycles around a page start are counted from.
 * The data and side-band outputs (``m_pr_tdata``, ``m_pr_tlast``,
   ``m_pr_tuser``, ``s_axil_rdata`` and both responses) must be known only
   while their valid is high. The ready, valid, clock and scan outputs must be
@@ -373,12 +501,22 @@ follows.
 What is not tested
 ------------------
 
-* The ``FAIL`` bits of ``BIST_STATUS`` with a failing macro, because a fault
-  cannot be put into a macro from the ports.
-* An error event in the same cycle as the W1C write that clears it.
-* A ``MODE`` write in the cycles around a page start.
-* Table copies with different contents.
+* Which of the two wins when an error event falls on the very edge that a
+  W1C write clears its flag. The malformed run sweeps the event across the
+  clearing write and sees a clean step from cleared to kept, but the interface
+  gives no latency from a beat to its flag, so the bench can't tell which
+  offset is the shared edge. A design in which the clear won would move the
+  step by one cycle and still pass.
+* The ``FAIL`` bits of ``BIST_STATUS`` with a failing macro in the bench,
+  because a fault cannot be put into a macro from the ports. The netlist
+  check shows them with a memory model that ORs its writes.
+* Table copies with different contents, because the interface requires you
+  to load both copies alike and gives no outcome otherwise.
 * A window write cut by ``s_axil_aresetn``, and a window access during a
-  BIST cut by ``rst_n``.
-* Scan: ``scan_en`` and ``scan_mode`` are held at 0 in every run.
-* Any number of primaries but the one the RTL is built with.
+  BIST cut by ``rst_n``. Both are allowed outcomes that no run drives yet.
+  The first would be checked by reading back the old or the new entry, the
+  second by its SLVERR and a cleared ``BIST_STATUS``.
+* Scan: ``scan_en`` and ``scan_mode`` are held at 0 in every run. The scan
+  shift simulation covers shift mode on the netlist.
+* Any number of primaries but the one the RTL is built with, because the
+  bench may not override a parameter under sign-off.

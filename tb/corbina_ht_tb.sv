@@ -179,6 +179,18 @@ module corbina_ht_tb;
   int output_beats = 0;
   bit [1:0] mode_now = 2'b00;
   bit full_rate = 0;
+  bit input_full_rate = 0;
+  int hold_beat = -1;
+  int watch_beat = -1;
+  longint watch_cycle = -1;
+  longint page_accept_cycle = -1;
+
+  // Second model for a page whose mode may be either of two
+  ht_model alternate;
+  bit alternate_armed = 0;
+  bit [1:0] mode_alternate = 2'b00;
+  bit model_agrees = 1;
+  bit alternate_agrees = 1;
 
   int primaries = 16;
   int index_pool [$];
@@ -255,7 +267,8 @@ module corbina_ht_tb;
       s_px_tvalid = 1'b0;
       source_flush = 0;
     end
-    if (!s_px_tvalid && !source_pause && source_queue.size() != 0 && !source_random.percent(source_gap_percent)) begin
+    if (!s_px_tvalid && !source_pause && accepted_beats != hold_beat && source_queue.size() != 0 &&
+        !source_random.percent(source_gap_percent)) begin
       beat = source_queue.pop_front();
       s_px_tvalid = 1'b1;
       s_px_tdata = beat.data;
@@ -266,14 +279,20 @@ module corbina_ht_tb;
       input_fire = 1;
       if (cycle + 1 - last_input_cycle < 2)
         fail("input beats accepted in two cycles running");
-      if (full_rate && first_input_cycle >= 0 && cycle + 1 - last_input_cycle != 2)
+      if ((full_rate || input_full_rate) && first_input_cycle >= 0 && cycle + 1 - last_input_cycle != 2)
         fail($sformatf("input beat %0d accepted %0d cycles after the one before at full rate", accepted_beats,
                        cycle + 1 - last_input_cycle));
       last_input_cycle = cycle + 1;
       if (first_input_cycle < 0)
         first_input_cycle = cycle + 1;
       accepted_beats++;
+      if (s_px_tuser)
+        page_accept_cycle = cycle + 1;
+      if (accepted_beats == watch_beat)
+        watch_cycle = cycle + 1;
       model.push(s_px_tdata, s_px_tlast, s_px_tuser, mode_now);
+      if (alternate_armed)
+        alternate.push(s_px_tdata, s_px_tlast, s_px_tuser, mode_alternate);
       if (model.unknown_reads != 0)
         fail($sformatf("model read an unloaded table entry or tile word at input beat %0d", accepted_beats));
     end
@@ -290,6 +309,14 @@ module corbina_ht_tb;
       if (model.expected.size() == 0)
         fail($sformatf("unexpected output beat %h last %b user %b", m_pr_tdata, m_pr_tlast, m_pr_tuser));
       want = model.expected.pop_front();
+      if (alternate_armed) begin
+        out_beat_t other;
+        other = alternate.expected.pop_front();
+        model_agrees &= m_pr_tdata === want.data && m_pr_tlast === want.last && m_pr_tuser === want.user;
+        alternate_agrees &= m_pr_tdata === other.data && m_pr_tlast === other.last && m_pr_tuser === other.user;
+        if (model_agrees || alternate_agrees)
+          want = model_agrees ? want : other;
+      end
       if (m_pr_tdata !== want.data || m_pr_tlast !== want.last || m_pr_tuser !== want.user) begin
         string rows;
         rows = "";
@@ -1188,6 +1215,61 @@ module corbina_ht_tb;
     wait (accepted_beats >= 3 * Columns + 3000);
     write_register(AddrMode, 32'h0);
     wait_drained();
+
+    note("MODE written in the cycles around a page start");
+    for (int offset = 0; offset < 15; offset++)
+      mode_around_page_start(offset);
+  endtask
+
+  // One-band page whose first beat is held, then let go a number of cycles after a MODE write starts
+  // Within four cycles of the write's response the page may take either mode, so a second model runs
+  // the page in the new mode and the output must match one of the two for the whole page.
+  task automatic mode_around_page_start(int offset);
+    bit [1:0] next_mode;
+    logic [1:0] response;
+    longint distance;
+    longint answered;
+    string taken;
+
+    next_mode = mode_now ^ ((offset % 2 == 0) ? ModeDiffusionOff : ModeFixedThreshold);
+    hold_beat = accepted_beats;
+    queue_band(1);
+    while (model.expected.size() != 0)
+      wait_cycles(1);
+    alternate = new model;
+    mode_alternate = next_mode;
+    model_agrees = 1;
+    alternate_agrees = 1;
+    alternate_armed = 1;
+
+    @(negedge s_axil_aclk);
+    fork
+      begin
+        wait_cycles(3);
+        axil_write(AddrMode, 32'(next_mode), 4'hF, response);
+        answered = response_cycle;
+        if (response !== Okay)
+          fail($sformatf("MODE write near a page start gave resp %b", response));
+      end
+      begin
+        wait_cycles(offset);
+        hold_beat = -1;
+      end
+    join
+    while (model.expected.size() != 0 || source_queue.size() != 0 || s_px_tvalid)
+      wait_cycles(1);
+
+    distance = page_accept_cycle - answered;
+    taken = model_agrees ? (alternate_agrees ? "either mode" : "the old mode") : "the new mode";
+    note($sformatf("first beat %0d cycles after the MODE response, page took %s", distance, taken));
+    if (distance > 4 && !alternate_agrees)
+      fail($sformatf("page started %0d cycles after the MODE response without the new mode", distance));
+    if (distance < -4 && !model_agrees)
+      fail($sformatf("page started %0d cycles before the MODE response in the new mode", -distance));
+    if (!model_agrees)
+      model = alternate;
+    alternate_armed = 0;
+    mode_now = next_mode;
   endtask
 
   // BIST and its refusals
@@ -1673,6 +1755,69 @@ module corbina_ht_tb;
     read_register(AddrStatus, status);
     if (status[9:8] !== 2'b00)
       fail($sformatf("STATUS %h after a page start on column 0", status));
+
+    note("TLAST_ERR raised in the cycles around the write that clears it");
+    error_around_clear();
+  endtask
+
+  // Sweep a malformed beat across the W1C write of TLAST_ERR
+  // The interface gives no latency from a beat to its error flag, so the bench can't tell which offset
+  // puts the event on the clearing edge. It checks that the flag is kept for every beat later than some
+  // offset and cleared for every earlier one, with both outcomes seen.
+  task automatic error_around_clear();
+    localparam int Tries = 21;
+    localparam int Spacing = 64;
+    int base;
+    int column;
+    longint distance [Tries];
+    bit kept [Tries];
+    logic [1:0] response;
+    logic [31:0] status;
+    longint answered;
+    string outcome;
+
+    base = accepted_beats;
+    queue_band(0);
+    for (int k = 0; k < Tries; k++)
+      source_queue[100 + Spacing * k].last = 1;
+    hold_beat = base + 100;
+
+    for (int k = 0; k < Tries; k++) begin
+      column = 100 + Spacing * k;
+      while (accepted_beats != base + column || s_px_tvalid)
+        wait_cycles(1);
+      wait_cycles(20);
+      watch_beat = base + column + 1;
+      @(negedge s_axil_aclk);
+      fork
+        begin
+          wait_cycles(6);
+          axil_write(AddrStatus, 32'h100, 4'hF, response);
+          answered = response_cycle;
+        end
+        begin
+          wait_cycles(k);
+          hold_beat = (k + 1 < Tries) ? base + column + Spacing : -1;
+        end
+      join
+      while (accepted_beats <= base + column)
+        wait_cycles(1);
+      wait_cycles(12);
+      read_register(AddrStatus, status);
+      distance[k] = watch_cycle - answered;
+      kept[k] = status[StatusTlastError];
+      outcome = kept[k] ? "kept" : "cleared";
+      note($sformatf("malformed beat %0d cycles after the clearing response: TLAST_ERR %s", distance[k], outcome));
+    end
+
+    foreach (kept[i])
+      foreach (kept[j])
+        if (distance[i] < distance[j] && kept[i] && !kept[j])
+          fail($sformatf("TLAST_ERR kept for a beat %0d cycles from the clear but lost for one %0d cycles from it",
+                         distance[i], distance[j]));
+    if (kept[0] || !kept[Tries - 1])
+      fail("the sweep did not cross the clearing write");
+    wait_drained();
   endtask
 
   // ENABLE cleared in mid-band, and who owns the memories
@@ -1740,13 +1885,8 @@ module corbina_ht_tb;
     load_table(32);
     load_tile(0);
     index = index_pool[0];
-    note("window read racing a CTRL write");
-    axil_access(1, AddrTable0 + 13'(4 * index), 1, AddrCtrl, 32'h1, 4'hF, data, read_response, write_response,
-                aborted);
-    if (read_response !== Okay || data !== model.table_entry[0][index][31:0] || write_response !== Okay)
-      fail($sformatf("window read racing ENABLE set gave %h resp %b, write resp %b", data, read_response,
-                     write_response));
-    read_expect(AddrCtrl, 32'h1, Okay);
+    note("window read racing a CTRL write that clears ENABLE");
+    set_enable(1);
     axil_access(1, AddrTable0 + 13'(4 * index), 1, AddrCtrl, 32'h0, 4'hF, data, read_response, write_response,
                 aborted);
     if (read_response !== SlaveError || data !== 32'h0 || write_response !== Okay)
@@ -1754,10 +1894,20 @@ module corbina_ht_tb;
                      write_response));
     read_expect(AddrCtrl, 32'h0, Okay);
 
-    note("new page after the BIST");
-    set_enable(1);
+    // Offer the page before ENABLE is set, so the stream starts as soon as the tile read has finished
+    note("tile read racing a CTRL write that sets ENABLE, then a page at full rate");
     queue_band(1);
+    axil_access(1, AddrTile + 13'h4, 1, AddrCtrl, 32'h1, 4'hF, data, read_response, write_response, aborted);
+    if (read_response !== Okay || data !== model.tile_word[1][31:0] || write_response !== Okay)
+      fail($sformatf("tile read racing ENABLE set gave %h resp %b, write resp %b", data, read_response,
+                     write_response));
+    index = accepted_beats;
+    while (accepted_beats == index)
+      wait_cycles(1);
+    input_full_rate = 1;
+    read_expect(AddrCtrl, 32'h1, Okay);
     wait_drained();
+    input_full_rate = 0;
   endtask
 
 
