@@ -14,16 +14,17 @@ RTL := $(sort $(wildcard rtl/*.sv))
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
 
-# Cores for sign-off; empty lets it choose
-SIGNOFF_JOBS ?=
+# Cores for sign-off
+# Eight keep a whole run within about 15 GB at this size, beside other work on the machine.
+SIGNOFF_JOBS ?= 8
 SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include $(wildcard tools/*.mk)
 
 .PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow early eqcheck views clean
-.PHONY: scan-sim reset-xcheck clock-report ir-bumps
+.PHONY: scan-sim reset-xcheck clock-report ir-bumps image
 
-all: gds signoff
+all: gds signoff views
 
 # Flow stages
 synth: $(BUILD)/1_synth.v
@@ -48,6 +49,10 @@ early: $(BUILD)/3_place.def
 signoff: gds check scan-sim reset-xcheck clock-report
 	$(SIGNOFF) $(CONFIG)
 	$(MAKE) ir-bumps
+
+# Layout picture of the final DEF, written to doc/layout.png
+image: $(BUILD)/6_final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_image.tcl 2>&1 | tee $(LOGS)/layout_image.log
 
 # Landing checks
 ci:

@@ -37,7 +37,7 @@ area less the part of the 50 um keep-out that lies in it gives
 
 which is solved for H. H is rounded to two rows (0.54 um) and W to ten sites
 (0.54 um). The plan's estimate of 6,000 um2 of cells gives about 325 x 232
-um. The first full synthesis gives the following.
+um. The current netlist gives the following.
 
 .. list-table::
    :header-rows: 1
@@ -45,28 +45,32 @@ um. The first full synthesis gives the following.
    * - quantity
      - value
    * - synthesized cell area
-     - 4,737.5 um2
+     - 4,561.9 um2
    * - macro area (9 + 2 + 1 macros)
      - 33,652.9 um2
    * - die
-     - 324.540 x 231.660 um (1.401:1)
+     - 323.460 x 231.120 um (1.400:1)
    * - core
-     - 322.380 x 229.500 um, inset 1.08 um
+     - 321.300 x 228.960 um, inset 1.08 um
    * - core less keep-out
-     - 71,593.0 um2
+     - 71,171.7 um2
    * - taps and end caps
-     - 1,557 and 8,140 cells, 282.8 um2
+     - 1,542 and 8,136 cells, 282.2 um2
    * - utilization at the floorplan
-     - 54.02%
+     - 54.09%
    * - utilization after placement
-     - 55.1%
+     - 55.15%
+   * - utilization after routing
+     - 55.88%
    * - router's checker on the grid and macros
      - no marker
 
 Scan flops and the repairs of placement add about 15% to the cell area, which
 is one point of utilization. The project's floorplan check holds the placed
 design to 54% within 1.5 points, and the aspect ratio to 1.4:1 within 0.02
-with the long side east-west.
+with the long side east-west. The clock tree and the hold buffers of the later
+stages add another 0.7 points, so the routed design lies just outside that
+window. The check is meant for the placed design and is run on it.
 
 PLL keep-out
 ------------
@@ -116,47 +120,47 @@ bring its pins onto tracks.
    * - ``u_core.u_error_line.g_bank[0].g_slice[0]``
      - ``fakeram7_2048x39``
      - MX, pins west
-     - 64.364, 1.088
+     - 64.202, 1.088
    * - ``u_core.u_error_line.g_bank[0].g_slice[1]``
      - ``fakeram7_2048x39``
      - R180, pins east
-     - 85.694, 1.088
+     - 85.532, 1.088
    * - ``u_core.u_error_line.g_bank[0].g_slice[2]``
      - ``fakeram7_2048x39``
      - MX, pins west
-     - 120.388, 1.088
+     - 120.064, 1.088
    * - ``u_core.u_error_line.g_bank[1].g_slice[0]``
      - ``fakeram7_2048x39``
      - R180, pins east
-     - 141.718, 1.088
+     - 141.394, 1.088
    * - ``u_core.u_error_line.g_bank[1].g_slice[1]``
      - ``fakeram7_2048x39``
      - MX, pins west
-     - 176.412, 1.088
+     - 175.926, 1.088
    * - ``u_core.u_error_line.g_bank[1].g_slice[2]``
      - ``fakeram7_2048x39``
      - R180, pins east
-     - 197.742, 1.088
+     - 197.256, 1.088
    * - ``u_core.u_error_line.g_bank[2].g_slice[0]``
      - ``fakeram7_2048x39``
      - MX, pins west
-     - 232.436, 1.088
+     - 231.788, 1.088
    * - ``u_core.u_error_line.g_bank[2].g_slice[1]``
      - ``fakeram7_2048x39``
      - R180, pins east
-     - 253.766, 1.088
+     - 253.118, 1.088
    * - ``u_core.u_error_line.g_bank[2].g_slice[2]``
      - ``fakeram7_2048x39``
      - MX, pins west
-     - 288.460, 1.088
-   * - ``u_core.g_lane[0].u_lane.u_table``
+     - 287.650, 1.088
+   * - ``u_core.u_lane0.u_table``
      - ``fakeram_256x128``
      - R180, pins east
-     - 1.080, 146.568
-   * - ``u_core.g_lane[1].u_lane.u_table``
+     - 1.080, 145.992
+   * - ``u_core.u_lane1.u_table``
      - ``fakeram_256x128``
      - R180, pins east
-     - 1.080, 61.608
+     - 1.080, 61.032
    * - ``u_core.u_tile.u_tile``
      - ``fakeram7_128x64``
      - R180, pins east
@@ -166,7 +170,7 @@ Channels
 --------
 
 Five channels and the east margin share the width left over by the keep-out
-and the nine macros equally, 14.364 um each at this outline. Each channel
+and the nine macros equally, 14.202 um each at this outline. Each channel
 carries the pins of two macros, about 180 signals, north to the band on M3,
 M5 and M7, and holds the registers at the bank's channel mouth and the hold
 buffers that the macro inputs need. The first channel, between the keep-out
@@ -231,8 +235,9 @@ stage). You run it on ``3_place.def`` from the repository root:
 
    python3 scripts/check_floorplan.py build/flow/3_place.def
 
-It prints one line per check and exits with 1 if any fails. On the first
-placed design every check passed, with chains of 1,020 and 1,021 registers.
+It prints one line per check and exits with 1 if any fails. On the placed
+design of the current netlist every check passes, with chains of 996 and 997
+registers.
 
 .. list-table::
    :header-rows: 1

@@ -56,8 +56,10 @@ stops with an error on any of the following:
   forwarded clock itself and is the only exception.
 
 The stage then swaps in the scan flops, places the design globally, stitches
-the scan chains by location, repairs slew, capacitance and fanout, and
-legalizes. It reports timing at the slow corner (SS, 0.63 V, 100 C) with ideal
+the scan chains by location, puts a buffer on every port but the clock input,
+repairs slew, capacitance and fanout, and legalizes. The port buffers come
+after stitching, so that the scan ports are buffered ahead of their gates as
+well. It reports timing at the slow corner (SS, 0.63 V, 100 C) with ideal
 clocks, 5% OCV and the specification's uncertainty.
 
 The core is 322.4 by 230.0 um, or 74,160 um2. Less the macros (33,653 um2)
@@ -165,8 +167,11 @@ branch.
 The tree builder drives the output port ``s_axil_aclk`` from high up in the
 divided branch, about 100 ps ahead of the AXI4-Lite registers at the slow
 corner. The AXI4-Lite port delays count from that port, so the stage moves it
-onto the leaf of its own branch that lies nearest to it. Its edge then comes
-within a few picoseconds of the registers' edges.
+onto the leaf of its own branch that lies nearest to it, and drops the port
+buffer of the placement stage. Its edge then comes within a few picoseconds of
+the registers' edges. The leaf net takes the port's name, because a netlist
+written with the port on a net of another name declares both, and the SPEF
+would then name the wrong one.
 
 The SRAM clock pins stay on ``clk`` through the build and come out on the
 register tree. The stage reads the clock arrival of every register and every
@@ -236,9 +241,9 @@ script stops with an error if any other cell has no layout.
 Results
 -------
 
-These figures come from the first complete run of the full netlist. Timing
-after routing is read in a fresh session from extracted parasitics, with the
-sign-off constraints of each mode. The fakeram views are typical-only, so
+These figures come from the rebuild of the current RTL with port buffers
+(runs route-02 and signoff-03). Sign-off reads timing in a fresh session for
+each mode and corner, from its own extraction. The fakeram views are typical-only, so
 every figure that includes a macro arc is an estimate.
 
 .. list-table::
@@ -247,41 +252,42 @@ every figure that includes a macro arc is an estimate.
    * - figure
      - value
    * - scan flops, chains
-     - 8,164 in 8 chains of 1,020 or 1,021 flops
+     - 7,969 in 8 chains of 996 or 997 flops
    * - lockup latches, synchronizer pairs
      - 2 and 2
    * - ``scan_en`` tree
      - 264 buffers in 2 levels
-   * - logic cells (taps aside), floorplan to routing
-     - 30,924, 33,003 placed, 36,687 with the tree, 38,675 routed
+   * - port buffers
+     - 114 on inputs, 68 on outputs
+   * - logic cells (taps and macros aside), synthesized, placed, routed
+     - 29,366, 31,511, 36,488
+   * - routed cells with the 9,678 taps and end caps and the 12 macros
+     - 46,178
    * - hold buffers in the routed design
-     - 4,321
+     - 3,916
    * - SLVT cells, routed
-     - 1,327 (3.4%)
+     - 1,388 (3.8%)
    * - utilization, routed (cells, taps and macros over the core less the
        keep-out)
-     - 56%
-   * - placed setup WNS at SS, ideal clocks
-     - -43 ps (12 endpoints, TNS -322 ps)
+     - 55.9%
    * - global route usage and overflow
-     - 7.4%, none
-   * - routed setup WNS at SS, functional mode
-     - +42 ps
-   * - routed hold WNS at SS and FF, functional mode
-     - +10 ps
+     - 7.3%, none
+   * - router violations, wiring above M7
+     - none, none
+   * - setup slack, functional mode at SS
+     - +59.8 ps, on the error loop of lane 0 (``right_term`` to ``mid_sum``)
+   * - hold slack, both modes at FF
+     - +9.1 ps (func), +9.5 ps (shift)
    * - register clock arrival, SS / TT / FF
-     - 359 to 416 / 259 to 297 / 202 to 228 ps
+     - 374 to 415 / 270 to 296 / 210 to 229 ps
    * - port registers from their mean at SS
-     - -10 to +17 ps
+     - -7.1 to +5.7 ps (``clk``), -4.0 to +8.4 ps (``axil_clk``)
    * - ``s_axil_aclk`` port and AXI4-Lite registers' mean at SS
-     - 387.7 and 384.9 ps
+     - 399.1 and 391.6 ps
    * - worst clock-tree slew, SS / TT / FF
-     - 46 / 33 / 31 ps
+     - 55 / 36 / 29 ps
 
-In that run detailed routing left two M4 spacing violations where the two
-table copies stand 48 nm apart in the west column, which the router cannot
-clear. In shift mode, hold misses by 45 ps at the output ``s_axil_aclk``,
-which carries the shift clock and is strobed like data against the mean
-register clock, and by 10 ps on one AXI4-Lite input
-(``u_axil_regs.write_data[1]``), whose shift-mode budget the flow constraints
-do not carry.
+Detailed routing of the previous floorplan left two M4 spacing violations
+where the table copies stood 48 nm apart. With the 1 um gap the router
+clears every violation (route-01). The shift-mode hold misses of the first
+routed layout were removed by the shift constraints (sta-01).

@@ -88,7 +88,7 @@ with VSS at 2.5 um and VDD at 7.5 um in each 10 um, so a pad centred at
 either assignment. A bump feeds its own net's straps under its pad, at the
 four points where its net's M9 and M8 straps cross, which is where V8 joins
 them. Only bumps whose centre lies on the die are counted. At the present
-outline (324.54 x 231.66 um) that is six columns by five rows, 15 VDD and 15
+outline (323.46 x 231.12 um) that is six columns by five rows, 15 VDD and 15
 VSS bumps, since the column at x = 325 um lies just beyond the east edge. Pads of the top row reach past the die, so three VSS bumps there
 have only one whole M8 strap under them.
 
@@ -115,11 +115,11 @@ measured at the typical corner, at 0.70 V, so each rail may drop 21 mV at
 1.25 times that power.
 
 The memories count 1.5 mW for each error-line macro, 3 mW for each table copy
-and 1 mW for the tile, 20.5 mW in all. The logic has not been measured yet,
-and the grid is sized for an estimate of 50 mW, about 1 uW for each of the
-48,000 planned cells at 800 MHz with the activity of a noise image. That is
-70.5 mW for the workload (estimate), 88.1 mW at 1.25 times, or 126 mA per
-rail.
+and 1 mW for the tile, 20.5 mW in all. The grid is sized for an estimate of
+50 mW of logic, about 1 uW for each of the 48,000 planned cells at 800 MHz
+with the activity of a noise image. That is 70.5 mW for the workload, 88.1 mW
+at 1.25 times, or 126 mA per rail. The workload as measured on the routed
+layout draws less (see the results below).
 
 Placement packs the logic. In the first placed design, cells cover up to 55%
 of the area near the table column and in the channel mouths. The logic's
@@ -174,48 +174,92 @@ figures below.
 Results
 -------
 
-``scripts/ir_bumps.tcl`` solves the static drop of each rail, on a routed or
-placed database, at 1.25 times each instance's workload power from
-sign-off's ``power/instances.tsv`` plus the memory power above, for both
-assignments, against 3%. Until the workload's power exists, the run below
-used the logic's estimate of 50 mW, shared among the placed cells by their
-area (estimate).
+Sign-off measures the workload's power on the final netlist at the typical
+corner, from the activity of the testbench's full-rate noise image. On the
+routed layout of signoff-03 it is 60.6 mW. The logic draws 12.4 mW. The
+macros draw 48.1 mW, of which 27.6 mW comes from their typical Liberty views
+and 20.5 mW from the memory power stated above, which sign-off adds to each
+instance. At 1.25 times that is 75.7 mW, or 108 mA per rail, below the
+88.1 mW that the grid was sized for. All power and drop figures rest on the
+macros' typical-only views and the stated memory power, so they are
+estimates.
+
+Sign-off solves the nominal assignment at the workload's power against the
+specification's 2.4%. ``scripts/ir_bumps.tcl`` solves both assignments at
+1.25 times each instance's workload power from sign-off's
+``power/instances.tsv``, plus 1.25 times the memory power above, against 3%.
 
 .. list-table::
    :header-rows: 1
 
-   * - assignment
+   * - run
+     - assignment
+     - power
      - rail
-     - drop at 1.25 times
+     - worst drop
      - share of 0.70 V
-   * - nominal
+     - worst point
+   * - signoff-03
+     - nominal
+     - workload
      - VDD
-     - 12.64 mV
-     - 1.81%
-   * - nominal
+     - 10.96 mV
+     - 1.57% (limit 2.4%)
+     - tile
+   * - signoff-03
+     - nominal
+     - workload
      - VSS
-     - 14.43 mV
-     - 2.06%
-   * - swapped
+     - 7.45 mV
+     - 1.06% (limit 2.4%)
+     - tile
+   * - ir-01
+     - nominal
+     - 1.25 times
      - VDD
-     - 13.65 mV
-     - 1.95%
-   * - swapped
+     - 13.15 mV
+     - 1.88% (limit 3%)
+     - tile
+   * - ir-01
+     - nominal
+     - 1.25 times
      - VSS
-     - 13.90 mV
-     - 1.99%
+     - 9.04 mV
+     - 1.29% (limit 3%)
+     - lower table copy
+   * - ir-01
+     - swapped
+     - 1.25 times
+     - VDD
+     - 11.35 mV
+     - 1.62% (limit 3%)
+     - tile
+   * - ir-01
+     - swapped
+     - 1.25 times
+     - VSS
+     - 11.23 mV
+     - 1.60% (limit 3%)
+     - tile
 
-On the same placement, M5 straps of 0.216 um every 10.752 um with M6 of
-0.288 um every 10.752 um and M8 and M9 of 1.6 um gave 3.0% to 3.4%. M5 of
-0.12 um every 5.376 um brought that to 2.5%, and M6 of 0.16 um every 5.376 um
-with M8 and M9 of 1.8 um gave the figures above. Scaled linearly, the grid
-holds the limit for logic power up to about 70 mW at this placement. If the
-measured workload draws more, M6 of 0.288 um every 5.376 um (16.7% of its
-tracks) lowers the drop by another 0.2 points.
+The worst points lie on the tile, which stands just north of the PLL
+keep-out where the vertical M5 and M7 straps end. The two solvers differ by
+4% on the nominal VDD rail (1.25 times 10.96 mV is 13.70 mV, against
+13.15 mV).
 
-The script runs in the layout tool from the repository root, once the
-routed database and sign-off's power table exist (``tools/`` holds the
-command). ``IR_DATABASE`` and ``IR_POWER`` name other inputs than
-``build/flow/6_final.odb`` and ``build/signoff/corbina_ht/power/instances.tsv``,
-and ``IR_SWAPPED`` another swapped source file. It prints the worst drop and instance for each rail and assignment and ends
-with ``ir_bumps: PASS`` or ``ir_bumps: FAIL``.
+Before the workload's power existed, the same script ran on the first
+placement with 50 mW of logic shared among the cells by their area, and gave
+12.6 to 14.4 mV (1.81% to 2.06%, estimate). On that placement, M5 straps of
+0.216 um every 10.752 um with M6 of 0.288 um every 10.752 um and M8 and M9 of
+1.6 um gave 3.0% to 3.4%. M5 of 0.12 um every 5.376 um brought that to 2.5%,
+and M6 of 0.16 um every 5.376 um with M8 and M9 of 1.8 um, the grid above,
+gave the figures of that run.
+
+The script runs in the layout tool from the repository root with
+``make ir-bumps``, once the routed database and sign-off's power table exist
+(``tools/`` holds the command). ``IR_DATABASE`` and ``IR_POWER`` name other
+inputs than ``build/flow/6_final.odb`` and
+``build/signoff/corbina_ht/power/instances.tsv``, and ``IR_SWAPPED`` another
+swapped source file. It prints the worst drop and instance for each rail and
+assignment, and ends with ``ir_bumps: PASS`` or ``ir_bumps: FAIL``. With one
+feed point on each rail it read 38% and failed, as it must.

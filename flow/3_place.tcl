@@ -67,6 +67,10 @@ set report_dir build/flow/reports
 source flow/scan_stitch.tcl
 global_connect
 
+# Buffer the ports
+# Run after stitching, so that the scan ports and their gates are buffered too.
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

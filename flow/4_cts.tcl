@@ -116,8 +116,15 @@ foreach clock [all_clocks] {
     if {[llength [$old_net getITerms]] == 1 && [string match BUF* [[$old_driver getMaster] getName]]} {
       odb::dbInst_destroy $old_driver
       odb::dbNet_destroy $old_net
+    } elseif {[$old_net getName] eq [$bterm getName]} {
+      $old_net rename "[$bterm getName]_root"
     }
     puts "cts: port [$bterm getName] clocked from [$best_net getName]"
+
+    # Give the port's name back to its net
+    # A netlist written with the port on a net of another name declares both,
+    # and the SPEF and SDC would then name the wrong one.
+    $best_net rename [$bterm getName]
   }
 }
 estimate_parasitics -placement

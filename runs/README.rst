@@ -47,3 +47,9 @@ Records
 - ``ci-01.rst``: the landing checks on a clean copy, with the time of each step
 - ``place-02.rst``: margin for the layout in synthesis
 - ``sta-01.rst``: sign-off timing of both modes on a routed layout
+- ``route-01.rst``: clean rebuild to GDS, with the table copies 1 um apart
+- ``signoff-01.rst``: first whole sign-off on a routed layout
+- ``signoff-03.rst``: whole sign-off after the port buffers, recorded in
+  ``signoff.csv``
+- ``ir-01.rst``: bump-fed IR drop at 1.25 times the workload's power, both
+  assignments

@@ -8,3 +8,10 @@ ci-01,place,-139.7,-730.6,-7.2,,,39332,42875,16,landing checks on a clean copy: 
 place-02,place,0.0,0.0,-4.1,,,39264,41338,16,same RTL as ci-01 with a late derate of 1.10 in synthesis; 29507 cells synthesized; worst setup path +69.8 ps; equivalence passes
 ci-02,place,0.0,0.0,-4.1,,,39264,41338,16,landing checks through .ci/run on a clean copy with mutants added: all pass in 14 min 9 s on four cores
 sta-01,route,48.5,0.0,9.8,,,,,16,sign-off timing of a routed layout of the first RTL in both modes; shift hold missed by 8.9 ps until the AXI4-Lite channels counted from the forwarded shift clock
+route-01,finish,0.0,0.0,7.7,0,0,39405.5,45541,16,clean rebuild to GDS with the table copies 1 um apart; 0 router violations; worst setup path +52.4 ps at SS by the flow's extraction; 1 min 46 s
+signoff-01,signoff,0.0,0.0,10.1,0,0,39405.5,45541,16,first whole sign-off on route-01: FAIL; setup +68.5 ps at SS; own items failed in structure; crossings; electrical (68 unbuffered ports) and drc (148 M4.S.2 at macro pins); 29 min on 8 cores
+route-02,finish,0.0,0.0,9.8,0,0,39488.6,46178,16,port buffers after scan stitching (114 inputs and 68 outputs); 0 router violations; worst setup path +47.1 ps at SS by the flow's extraction
+signoff-02,signoff,0.0,0.0,9.1,,,,,16,only structure; crossings; electrical; slack and clocks on route-02: every item passes; setup +59.8 ps at SS
+signoff-03,signoff,0.0,0.0,9.1,0,0,39488.6,46178,16,whole sign-off on route-02 with --record: SIGNOFF OPEN; only drc rule M4.S.2 open (152 markers from the fakeram abstracts); 43 min on 8 cores
+ir-01,ir,,,,,,,,16,bump-fed IR at 1.25 times the workload (75.7 mW): nominal VDD 1.88% and VSS 1.29%; swapped VDD 1.62% and VSS 1.60%; limit 3%
+signoff-04,drc,,,,,,,,16,only drc with --seed 2 on route-02 (another draw of 159 of 792 windows): only rule M4.S.2 fails with 140 markers; every one at a macro pin edge; 14 min

@@ -47,11 +47,17 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
 reason = "Asynchronous reset inputs, each into a two-stage synchronizer on clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["shift"]
-reason = "In shift the scan mux of each synchronizer flop selects the chain, and the tester holds both resets released"
+# Lockup latches between the clock branches of a scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each latch bridges the core and AXI4-Lite clock branches in one scan chain. It is transparent while its clock is low and holds the shifted bit across the skew between the branches."
+
+# Response codes of the AXI4-Lite slave
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "The slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0."
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
