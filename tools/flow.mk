@@ -15,28 +15,39 @@ $(BUILD)/1_synth.v: $(RTL) constraints/corbina_ht_func.sdc tools/synth.tcl | $(L
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/platform.tcl flow/pdn.tcl | $(LOGS)
 	$(LAYPNR) flow/2_floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 
-$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/2_floorplan.odb flow/3_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl constraints/corbina_ht_flow.sdc
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/2_floorplan.odb flow/3_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/platform.tcl constraints/corbina_ht_flow.sdc
 	$(LAYPNR) flow/3_place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/4_cts.tcl constraints/corbina_ht_flow.sdc
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/4_cts.tcl flow/platform.tcl constraints/corbina_ht_flow.sdc
 	$(LAYPNR) flow/4_cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/5_route.tcl
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/5_route.tcl flow/platform.tcl constraints/corbina_ht_flow.sdc
 	$(LAYPNR) flow/5_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/5_route.odb flow/6_finish.tcl flow/merge_gds.py
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/5_route.odb flow/6_finish.tcl flow/platform.tcl flow/merge_gds.py
 	$(LAYPNR) flow/6_finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(wildcard flow/7_eco.tcl)
+# ECO on the routed database, where one is written
+ifneq ($(wildcard flow/7_eco.tcl),)
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/7_eco.tcl flow/platform.tcl
 	$(LAYPNR) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 eco: $(BUILD)/7_eco.odb
+else
+eco: $(BUILD)/6_final.odb
+	@echo "eco: no ECO script, so $(BUILD)/6_final.odb is the final database"
+endif
 
 # Hand-off timing and abstract views, one session a corner
-views: $(BUILD)/6_final.odb
+views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	for corner in ss tt ff; do \
 	  VIEW_CORNER=$$corner $(LAYPNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
+	cp $(BUILD)/6_final.gds $(BUILD)/views/corbina_ht.gds
+	cp $(BUILD)/6_final.v $(BUILD)/views/corbina_ht.v
+	cp $(BUILD)/6_final.spef $(BUILD)/views/corbina_ht.spef
+	cp constraints/corbina_ht_func.sdc constraints/corbina_ht_shift.sdc $(BUILD)/views/
+	ls -l $(BUILD)/views
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb tools/eqcheck/write_netlist.tcl

@@ -14,8 +14,10 @@ if [[ -z $netlist ]]; then
     label=rtl
 else
     # Reuse the cell models that the scan simulation prepares for every flavour
+    # Keep the order of its file list, because only the RVT copies define the
+    # primitives that the other flavours use.
     python3 scripts/scan_shift_sim.py prepare --netlist "$netlist" --out "$out/cells_prep" > /dev/null
-    mapfile -t cells < <(ls "$out"/cells_prep/cells/*.v)
+    mapfile -t cells < <(grep '/cells/' "$out/cells_prep/files.f")
     design=("$netlist")
     label=netlist
 fi
