@@ -21,8 +21,8 @@ SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include $(wildcard tools/*.mk)
 
-.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow early eqcheck views clean
-.PHONY: scan-sim reset-xcheck clock-report ir-bumps image
+.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow early equivalence views clean
+.PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image
 
 all: gds signoff views
 
@@ -46,7 +46,7 @@ early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
 # Full sign-off from the routed design, then the checks that need its power
-signoff: gds check scan-sim reset-xcheck clock-report
+signoff: gds check scan-sim reset-xcheck bist-netlist clock-report
 	$(SIGNOFF) $(CONFIG)
 	$(MAKE) ir-bumps
 
@@ -59,7 +59,7 @@ ci:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants
 	$(MAKE) ci-flow
 
-ci-flow: place check eqcheck early
+ci-flow: place check equivalence early
 
 clean:
 	rm -rf $(BUILD) build/signoff

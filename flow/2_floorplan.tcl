@@ -61,6 +61,12 @@ set width [snap [expr {$aspect * $height}] [expr {10 * $site_width}]]
 puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (%.3f:1), core inset %.2f um" \
     $cell_area $macro_area $width $height [expr {$width / $height}] $margin]
 
+# Hold the outline frozen at RTL freeze
+# The computed outline is still printed, so a later netlist that would need another size shows.
+set width 323.460
+set height 231.120
+puts [format "Outline: frozen at %.3f x %.3f um" $width $height]
+
 set core_right [expr {$width - $margin}]
 set core_top [expr {$height - $margin}]
 initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "$margin $margin $core_right $core_top"

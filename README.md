@@ -45,7 +45,7 @@ sign-off command `signoff`.
 | `make gds` | `build/flow/6_final.gds` |
 | `make eco` | the ECO stage on the routed database (no ECO exists yet) |
 | `make views` | hand-off views for each corner (the views script is not written yet) |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make early` | sign-off's early check of constraints and taps on the placed design |
 | `make check` | the project's own checks on the placed design (SLVT share, floorplan and scan) |
 | `make scan-sim`, `reset-xcheck`, `clock-report`, `ir-bumps` | the project's own checks on the final layout, which `make signoff` also runs |
