@@ -53,7 +53,7 @@ views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb tools/eqcheck/write_netlist.tcl
 	STAGE_DB=$< NETLIST=$@ $(LAYPNR) tools/eqcheck/write_netlist.tcl 2>&1 | tee $(LOGS)/3_place_netlist.log
 
-eqcheck: $(BUILD)/3_place.v $(BUILD)/1_synth.v
+equivalence: $(BUILD)/3_place.v $(BUILD)/1_synth.v
 	PRIMARIES="$(PRIMARIES)" tools/eqcheck/run.sh $(BUILD)/3_place.v $(BUILD)/1_synth_stages $(BUILD)/eqcheck $(RTL) 2>&1 | tee $(LOGS)/eqcheck.log
 
 # Testbench on the RTL in four states
@@ -70,6 +70,10 @@ scan-sim: $(BUILD)/6_final.v
 reset-xcheck: $(BUILD)/6_final.v
 	tools/reset_xcheck.sh 2>&1 | tee build/reset_xcheck_rtl.log
 	tools/reset_xcheck.sh $(BUILD)/6_final.v 2>&1 | tee build/reset_xcheck_netlist.log
+
+# Memory BIST on all twelve macros, on the final netlist
+bist-netlist: $(BUILD)/6_final.v
+	tools/bist_netlist.sh $< 2>&1 | tee build/bist_netlist.log
 
 # Clock tree slew and arrival, each mode and corner
 clock-report: $(BUILD)/6_final.odb
