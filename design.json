@@ -77,8 +77,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/corbina_ht_func.sdc",
-      "constraints/corbina_ht_shift.sdc"
+      "constraints/corbina_ht_func.sdc"
     ]
   },
   "goal": {

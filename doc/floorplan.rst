@@ -17,7 +17,10 @@ Outline
 Utilization is the area of the standard cells (taps included, fill and decap
 not) plus the macros, over the core less the PLL keep-out. The script takes
 the cell and macro areas from the synthesized netlist and solves for the
-outline, so the outline follows the netlist until it is frozen at RTL freeze.
+outline. At RTL freeze the outline was frozen at 323.46 x 231.12 um, the size
+solved from the frozen RTL's netlist. The script still solves and prints the
+size, so a later netlist that would need another outline shows in the log,
+but the die keeps the frozen size.
 
 The taps are not in the netlist yet. At a tap distance of 25 um they take
 about 0.7% of the free row area, which is the core less the keep-out and the

@@ -134,3 +134,14 @@ after a cycle without ``ce_in`` or with an unknown address. These models are
 named as the macros' models in every simulation. Every macro view is
 typical-only, so timing takes a 10% derate on its arcs, and figures that rest
 on these views are estimates.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``49756b5``, after the first full pass through
+layout and sign-off, and the outline was frozen with it at 323.46 x 231.12 um.
+``PRIMARIES`` stays at 16. The whole range from 12 to 16 synthesizes below the
+planned 48,000 placed cells, and 16 comes nearest (46,178 cells after
+routing, taps and memories included). Any later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, written in its
+commit message.
