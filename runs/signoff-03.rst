@@ -68,7 +68,7 @@ The worst hold path at FF is now the pixel input ``s_px_tdata[7]`` into
 With the port buffers, the landing checks on the placed design still pass:
 sign-off's early check on ``3_place.def`` (lock, placement, constrained,
 exceptions and sdc, 2 min 18 s) and the equivalence check of the placed
-netlist with the RTL (``eqcheck: PASS``, 14 s). The project's own checks pass
+netlist with the RTL (passes, 14 s). The project's own checks pass
 on this layout too: the floorplan and SLVT checks, the scan shift through all
 eight chains, the four-state reset check on the RTL and the final netlist,
 and the clock report at every corner of both modes.

@@ -82,3 +82,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.99
+
+# Outline frozen at RTL freeze: 323.46 x 231.12 um (1.4:1), 54% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 74750
+max = 74766
