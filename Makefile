@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD := build/flow
+FINAL := $(BUILD)/7_eco
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 CONFIG := signoff/corbina_ht.toml
@@ -22,7 +23,7 @@ SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 include $(wildcard tools/*.mk)
 
 .PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow early equivalence views clean
-.PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image
+.PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 
 all: gds signoff views
 
@@ -33,7 +34,8 @@ place: $(BUILD)/3_place.def
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.def
-gds: $(BUILD)/6_final.gds
+eco: $(FINAL).odb
+gds: $(FINAL).gds
 
 # Own checks on the placed design
 check: $(BUILD)/1_synth.v $(BUILD)/3_place.def
@@ -46,12 +48,12 @@ early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
 # Full sign-off from the routed design, then the checks that need its power
-signoff: gds check scan-sim reset-xcheck bist-netlist clock-report
+signoff: gds check scan-sim reset-xcheck bist-netlist clock-report views
 	$(SIGNOFF) $(CONFIG)
 	$(MAKE) ir-bumps
 
 # Layout picture of the final DEF, written to doc/layout.png
-image: $(BUILD)/6_final.def flow/layout_image.tcl
+image: $(FINAL).def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_image.tcl 2>&1 | tee $(LOGS)/layout_image.log
 
 # Landing checks

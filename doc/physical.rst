@@ -31,10 +31,15 @@ the tool that runs each script.
    * - finishing
      - ``flow/6_finish.tcl``
      - ``5_route.odb``
-     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``
+   * - ECO
+     - ``flow/7_eco.tcl``
+     - ``6_final.odb``
+     - ``7_eco.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
 
-You run them with ``make place``, ``make cts``, ``make route`` and
-``make finish``. Every stage times the design against
+You run them with ``make place``, ``make cts``, ``make route``,
+``make finish`` and ``make eco``. The ECO stage's outputs are the final
+layout, which sign-off, the hand-off views and the project's own checks read. Every stage times the design against
 ``constraints/corbina_ht_flow.sdc``, which holds ``clk`` and ``scan_clk`` on
 one port as physically exclusive clocks. One database therefore closes setup
 and hold of the functional paths and hold of the shift paths together.
@@ -166,12 +171,15 @@ branch.
 
 The tree builder drives the output port ``s_axil_aclk`` from high up in the
 divided branch, about 100 ps ahead of the AXI4-Lite registers at the slow
-corner. The AXI4-Lite port delays count from that port, so the stage moves it
-onto the leaf of its own branch that lies nearest to it, and drops the port
-buffer of the placement stage. Its edge then comes within a few picoseconds of
-the registers' edges. The leaf net takes the port's name, because a netlist
-written with the port on a net of another name declares both, and the SPEF
-would then name the wrong one.
+corner. The AXI4-Lite port delays count from that port, so the stage finds the
+leaf of the AXI4-Lite registers that lies nearest to the port, places a twin of
+that leaf's buffer on the same input net, and drives the port from the twin
+alone. The port buffer of the placement stage is dropped. The port's edge then
+comes within a few picoseconds of the registers' edges. The port must not sit
+on the registers' own leaf net, because the timing model written from such a
+layout counts the forwarded clock's latency into those registers a second time
+(up to 381 ps on the AXI4-Lite input arcs at SS, run views-01). The twin's
+output net carries the port's name, so that the netlist, SPEF and SDC agree.
 
 The SRAM clock pins stay on ``clk`` through the build and come out on the
 register tree. The stage reads the clock arrival of every register and every
@@ -183,7 +191,8 @@ fails here.
 After the tree is built, the constraints are read again with
 ``::clock_tree_built`` set, so that the port delays count from the mean clock
 arrival, and the clocks are propagated. Setup is then repaired with a margin of
-10 ps, and hold with a margin of 10 ps at the slow and the fast corner. Because
+10 ps, and hold with a margin of 25 ps at the slow and the fast corner (see
+Hold margin below). Because
 the flow constraints hold both modes, the hold repair covers the shift paths
 through ``SI`` as well. Most hold buffers lie on those paths, where a flop
 drives the next one directly.
@@ -191,7 +200,7 @@ drives the next one directly.
 ``scripts/clock_report.tcl`` reports the clock tree of a database for one
 mode and one corner. You run it with ``CLOCK_MODE`` set to ``func`` or
 ``shift``, ``CLOCK_CORNER`` set to ``ss``, ``tt`` or ``ff``, and optionally
-``CLOCK_DATABASE`` (default ``build/flow/6_final.odb``). It extracts a routed
+``CLOCK_DATABASE`` (default ``build/flow/7_eco.odb``). It extracts a routed
 database and estimates an unrouted one. For each clock it writes the number of
 sinks, the least, greatest and mean insertion delay and the skew to
 ``build/flow/reports/clock_MODE_CORNER.rpt``, with the SRAMs listed apart. It
@@ -211,7 +220,8 @@ the supply straps under the bumps, and M1 is used only to reach cell pins.
 Every routing layer has its capacity reduced by a quarter for global routing,
 and global routing must end with no overflow, since ``global_route`` stops
 with an error otherwise. Timing is then repaired once more on the global
-routes, with a margin of 5 ps, and the cells are legalized again.
+routes, with a setup margin of 5 ps and a hold margin of 25 ps, and the cells
+are legalized again.
 
 Antenna repair runs before detailed routing. ASAP7's technology LEF has no
 antenna rules, so it finds nothing, and it is kept for a kit that has them.
@@ -228,15 +238,73 @@ Finishing
 The finishing stage fills the empty sites with ``FILLER`` and ``FILLERxp5``
 cells. Decap cells are not used there, because decap placed after routing
 can break spacing to the wires above it. It checks the placement and both
-supply nets again, writes the final database, DEF, netlist (without fillers
-and taps) and SPEF, and merges the GDS.
+supply nets again, and writes the database, DEF, netlist (without fillers
+and taps) and SPEF that the ECO stage starts from.
+
+ECO
+---
+
+The ECO stage repairs what still misses on the routed wires. It extracts the
+routed database and loads the result for the slow and the fast corner, each
+for its own corner (the kit has one set of extraction rules, so both corners
+read the same file). It reports setup, hold and the slew, capacitance and
+fanout limits, and then removes the fillers and opens an incremental global
+route. ``repair_design`` repairs slew, capacitance and fanout,
+``repair_timing -setup`` setup to a margin of 5 ps without moving cells, and
+``repair_timing -hold -hold_missed_only`` hold to a margin of 25 ps, touching
+only the endpoints under that margin.
+
+The new and resized cells are then legalized while every other cell is locked,
+so that routed cells stay under their wires. The stage compares every cell's
+master and location with those before the repair, removes the wires of every
+net that touches a new, resized or moved cell, closes the incremental global
+route and routes in detail. Where the router leaves violations, the nets named
+in its report are rerouted in full and the detailed route is run again, since
+a detailed route on a routed block can leave pins without access on nets that
+were not touched. The stage stops with an error if any violation remains. It
+then fills the rows again, checks the placement and supply nets, extracts
+and reports once more, and writes ``7_eco.odb``, ``.def``, ``.v`` and
+``.spef``, and merges the GDS into ``7_eco.gds``.
 
 ``flow/merge_gds.py`` reads the final DEF into KLayout with the platform's
 layer map and the technology, cell and macro LEF files, replaces every
 standard cell's abstract with its layout from the platform's GDS files, and
-writes ``build/flow/6_final.gds``. The kit ships no layout for the fakeram
-macros, so each macro stays as its LEF abstract (outline and pins). The
-script stops with an error if any other cell has no layout.
+writes ``build/flow/7_eco.gds``. The kit ships no layout for the fakeram
+macros, so each macro's cell is left empty in the GDS, as a stock block's
+are. The script stops with an error if any other cell has no layout.
+
+``build/flow/reports/7_eco_summary.txt`` lists the slack and limit figures
+before and after, and the cells added, resized or moved and removed, the nets
+rerouted and the router violations. The stage prints a line saying so if no
+cell changed.
+
+Hold margin
+-----------
+
+The chip times its four slices flat, and hold inside a block reads 4 to 6 ps
+worse in that timing than in the block alone, because the chip's clock tree
+drives the block's. The block therefore keeps at least 15 ps of hold slack at
+SS and FF in both modes, on top of the 8 ps hold uncertainty that the
+specification sets. Each hold repair of the flow aims past 15 ps by what its
+own timing can differ from sign-off's.
+
+All three hold repairs of the flow aim at 25 ps. The excess of 10 ps over
+15 ps covers what the flow's own timing can read better than sign-off. On
+routed wires the flow read the pixel-input hold paths up to 7.7 ps better than
+sign-off, because the input delays count from a reference register that the
+flow picks over both corners at once and sign-off picks for each corner alone.
+The other 2 ps cover the difference between the two extractions, which was
+under 1 ps on register paths (route-02 and signoff-05). The clock-tree and
+global-route repairs use the same margin, so that the ECO stage only picks up
+what detailed routing moves. The flow's worst hold fell by up to 10 ps from
+global to detailed routing (eco-01).
+
+Most endpoints near the margin are scan paths into ``SI``, where a flop drives
+its neighbour in the chain directly, and the pixel inputs ``s_px_tdata`` into
+``u_px_in``, whose minimum input delay is 0 ns at the mean clock arrival.
+Neither the port registers, the AXI4-Lite registers behind the divider's gate
+nor the memory clock pins share a clock-arrival cause. The buffers therefore
+go on the data paths. Setup slack at SS did not fall (eco-01).
 
 Results
 -------

@@ -258,7 +258,7 @@ gave the figures of that run.
 The script runs in the layout tool from the repository root with
 ``make ir-bumps``, once the routed database and sign-off's power table exist
 (``tools/`` holds the command). ``IR_DATABASE`` and ``IR_POWER`` name other
-inputs than ``build/flow/6_final.odb`` and
+inputs than ``build/flow/7_eco.odb`` and
 ``build/signoff/corbina_ht/power/instances.tsv``, and ``IR_SWAPPED`` another
 swapped source file. It prints the worst drop and instance for each rail and
 assignment, and ends with ``ir_bumps: PASS`` or ``ir_bumps: FAIL``. With one

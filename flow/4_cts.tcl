@@ -53,11 +53,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang the forwarded clock port on a register leaf
+# Give the forwarded clock port a leaf of its own
 # The tree builder drives the output port s_axil_aclk from high up in the
 # divided branch, about 100 ps ahead of the AXI4-Lite registers. The AXI4-Lite
-# port budgets count from that port, so it is moved to the leaf of its own
-# registers that lies nearest to it.
+# port budgets count from that port, so it is driven from beside the leaf of
+# its own registers that lies nearest to it.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -108,10 +108,9 @@ foreach clock [all_clocks] {
       error "cts: no register leaf below the root of port [$bterm getName]"
     }
 
-    # Move the port and drop the buffer it leaves behind
+    # Drop the port's old buffer
     set old_net [$bterm getNet]
     $bterm disconnect
-    $bterm connect $best_net
     set old_driver [[lindex [$old_net getITerms] 0] getInst]
     if {[llength [$old_net getITerms]] == 1 && [string match BUF* [[$old_driver getMaster] getName]]} {
       odb::dbInst_destroy $old_driver
@@ -119,20 +118,33 @@ foreach clock [all_clocks] {
     } elseif {[$old_net getName] eq [$bterm getName]} {
       $old_net rename "[$bterm getName]_root"
     }
-    puts "cts: port [$bterm getName] clocked from [$best_net getName]"
 
-    # Give the port's name back to its net
-    # A netlist written with the port on a net of another name declares both,
-    # and the SPEF and SDC would then name the wrong one.
-    $best_net rename [$bterm getName]
+    # Drive the port from a twin of the leaf buffer
+    # The twin hangs on the leaf buffer's input, so the port's edge comes
+    # with the registers' edge. The port must not sit on the registers' own
+    # net, because a timing model written from such a layout counts the
+    # forwarded clock's latency into those registers a second time.
+    set leaf [[net_driver $best_net] getInst]
+    set port_name [$bterm getName]
+    set twin [odb::dbInst_create $block [$leaf getMaster] "${port_name}_buffer"]
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    set port_net [odb::dbNet_create $block $port_name]
+    $port_net setSigType CLOCK
+    [$twin findITerm Y] connect $port_net
+    $bterm connect $port_net
+    $twin setLocation {*}[$leaf getLocation]
+    $twin setPlacementStatus PLACED
+    puts "cts: port $port_name driven by [$twin getName] beside [$leaf getName] of [$best_net getName]"
   }
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock [all_clocks] -digits 1
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement -verbose
 global_connect

@@ -23,7 +23,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 25
 detailed_placement
 check_placement -verbose
 global_connect

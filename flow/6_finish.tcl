@@ -24,6 +24,3 @@ write_def build/flow/6_final.def
 write_verilog -remove_cells [concat $fillers {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}] build/flow/6_final.v
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef build/flow/6_final.spef
-
-# Merge the GDS
-exec python3 flow/merge_gds.py --def build/flow/6_final.def --out build/flow/6_final.gds >@ stdout 2>@ stderr

@@ -1,7 +1,7 @@
 # Layout picture
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set def_file [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "build/flow/6_final.def"}]
+set def_file [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "build/flow/7_eco.def"}]
 set image_file [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "doc/layout.png"}]
 
 # Read the views and the final DEF

@@ -3,7 +3,7 @@
 set corner $::env(VIEW_CORNER)
 set platform_corners [list $corner]
 source flow/platform.tcl
-read_db build/flow/6_final.odb
+read_db build/flow/7_eco.odb
 file mkdir build/flow/views
 
 # Drop the boundary drivers from the constraints
@@ -20,7 +20,7 @@ close $sdc_in
 close $sdc_out
 
 # Time the routed block at this corner
-read_spef build/flow/6_final.spef
+read_spef build/flow/7_eco.spef
 set clock_tree_built 1
 read_sdc build/flow/views/corbina_ht_func_nodrive.sdc
 set_propagated_clock [all_clocks]

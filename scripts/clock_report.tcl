@@ -3,7 +3,7 @@
 set mode $::env(CLOCK_MODE)
 set platform_corners [list $::env(CLOCK_CORNER)]
 set corner [lindex $platform_corners 0]
-set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "build/flow/6_final.odb"}]
+set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "build/flow/7_eco.odb"}]
 set sdc_file constraints/corbina_ht_$mode.sdc
 set report_file build/flow/reports/clock_${mode}_$corner.rpt
 
