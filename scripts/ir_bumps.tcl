@@ -3,7 +3,7 @@
 set platform_corners {tt}
 source flow/platform.tcl
 
-set database build/flow/6_final.odb
+set database build/flow/7_eco.odb
 if {[info exists ::env(IR_DATABASE)]} {
     set database $::env(IR_DATABASE)
 }
@@ -82,12 +82,18 @@ proc read_sources {path net} {
     return [regexp -all -inline {\[\s*"(\w+)",\s*([-\d.]+),\s*([-\d.]+)\s*\]} $body]
 }
 
+# Choose the output folder
+set out build/ir
+if {[info exists ::env(IR_OUT)]} {
+    set out $::env(IR_OUT)
+}
+file mkdir $out
+
 set nominal signoff/corbina_ht_bumps.toml
-set swapped build/ir/corbina_ht_bumps_swapped.toml
+set swapped $out/corbina_ht_bumps_swapped.toml
 if {[info exists ::env(IR_SWAPPED)]} {
     set swapped $::env(IR_SWAPPED)
 }
-file mkdir build/ir
 
 # Solve each rail for both assignments
 set failed 0
@@ -95,7 +101,7 @@ set results {}
 foreach {assignment path} [list nominal $nominal swapped $swapped] {
     foreach net {VDD VSS} {
         set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
-        set source_file build/ir/$assignment.$net.vsrc
+        set source_file $out/$assignment.$net.vsrc
         set stream [open $source_file w]
         set count 0
         foreach {-> layer x y} [read_sources $path $net] {
@@ -105,7 +111,7 @@ foreach {assignment path} [list nominal $nominal swapped $swapped] {
         close $stream
         puts "ir_bumps: $assignment $net, $count feed points"
 
-        set voltage_file build/ir/$assignment.$net.voltage.csv
+        set voltage_file $out/$assignment.$net.voltage.csv
         analyze_power_grid -net $net -vsrc $source_file -voltage_file $voltage_file
 
         # Find the worst instance pin
