@@ -6,7 +6,7 @@ set -euo pipefail
 usage="usage: tools/bist_netlist.sh [--out DIR] [--threads N] [--or-writes MACRO] [NETLIST]"
 
 # Read the options
-netlist=build/flow/6_final.v
+netlist=build/flow/7_eco.v
 out=build/bist_netlist
 threads=4
 or_writes=
@@ -36,17 +36,22 @@ echo "bist_netlist: netlist $netlist"
 # Take the project's memory models
 # With --or-writes, one of them is swapped for a copy that ORs each write into
 # the old word, as the kit's models do. March C- must then fail on that macro.
+# The copy starts from zeros, so that the table and tile loads ahead of the
+# BIST keep their data. From unknown contents an OR stays unknown, and the
+# bench would stop at the first band instead of reaching the BIST.
 models=(model/fakeram_256x128.sv model/fakeram7_128x64.sv model/fakeram7_2048x39.sv)
 if [[ -n $or_writes ]]; then
     source_model=model/$or_writes.sv
     [[ -f $source_model ]] || fail "no memory model $source_model"
     bad_model=$out/${or_writes}_or_writes.sv
-    sed 's/storage\[addr_in\] <= wd_in;/storage[addr_in] <= wd_in | storage[addr_in];/' "$source_model" > "$bad_model"
-    cmp -s "$source_model" "$bad_model" && fail "could not make the write of $source_model an OR"
+    sed -e 's/storage\[addr_in\] <= wd_in;/storage[addr_in] <= wd_in | storage[addr_in];/' \
+        -e "s/^\( *logic \[[0-9]*:0\] storage \[[0-9]*\]\);/\1 = '{default: '0};/" "$source_model" > "$bad_model"
+    grep -q "storage\[addr_in\] <= wd_in | storage\[addr_in\];" "$bad_model" || fail "could not make the write of $source_model an OR"
+    grep -q "storage \[[0-9]*\] = '{default: '0};" "$bad_model" || fail "could not clear the storage of $source_model"
     for i in "${!models[@]}"; do
         [[ ${models[$i]} == "$source_model" ]] && models[$i]=$bad_model
     done
-    echo "bist_netlist: $or_writes replaced by a model that ORs its writes"
+    echo "bist_netlist: $or_writes replaced by a model that ORs its writes into contents cleared to zero"
 fi
 
 # Reuse the cell models that the scan simulation prepares for every flavour
@@ -72,21 +77,54 @@ set -e
 elapsed=$(( SECONDS - start ))
 echo "bist_netlist: simulator exited with $status after $elapsed s"
 
-# Judge the BIST status and the bench's verdict
-value=$(sed -n 's/.*bist: BIST_STATUS \([0-9a-fA-F]*\) after.*/\1/p' "$log" | tail -1)
-[[ -n $value ]] || fail "the bench never saw BIST_STATUS.DONE"
+# Read the BIST status and its time
+line=$(grep -E "bist: BIST_STATUS [0-9a-fA-F]+ after [0-9]+ cycles, DONE still clear at [0-9]+" "$log" | tail -1 || true)
+[[ -n $line ]] || fail "no BIST_STATUS with DONE in $log"
+read -r value cycles clear_at < <(sed -E 's/.*BIST_STATUS ([0-9a-fA-F]+) after ([0-9]+) cycles, DONE still clear at ([0-9]+).*/\1 \2 \3/' <<< "$line")
 value=$(( 16#$value ))
 done_bit=$(( value & 1 ))
 pass_bit=$(( (value >> 1) & 1 ))
 fail_bits=$(( (value >> 16) & 0xFFF ))
-echo "bist_netlist: BIST_STATUS DONE $done_bit PASS $pass_bit FAIL 0x$(printf %03x $fail_bits)"
-names=(table0 table1 tile line0 line1 line2 line3 line4 line5 line6 line7 line8)
-for macro in "${!names[@]}"; do
-    if (( (fail_bits >> macro) & 1 )); then
-        echo "bist_netlist: macro ${names[$macro]} failed March C-"
+echo "bist_netlist: BIST_STATUS 0x$(printf %08x $value), DONE $done_bit PASS $pass_bit FAIL 0x$(printf %03x $fail_bits)"
+echo "bist_netlist: DONE rose after the poll at $clear_at and by the poll at $cycles clk cycles from the START response"
+
+# Decode FAIL for each macro, from bit 16 up
+macros=(u_core.u_lane0.u_table.u_macro u_core.u_lane1.u_table.u_macro u_core.u_tile.u_tile.u_macro)
+masters=(fakeram_256x128 fakeram_256x128 fakeram7_128x64)
+for bank in 0 1 2; do
+    for slice in 0 1 2; do
+        macros+=("u_core.u_error_line.g_bank[$bank].g_slice[$slice].u_sram.u_macro")
+        masters+=(fakeram7_2048x39)
+    done
+done
+expected=0
+count=0
+for bit in "${!macros[@]}"; do
+    grep -qF "${masters[$bit]} \\${macros[$bit]} " "$netlist" || fail "no ${masters[$bit]} ${macros[$bit]} in $netlist"
+    if [[ ${masters[$bit]} == "$or_writes" ]]; then
+        expected=$(( expected | 1 << bit ))
+        count=$(( count + 1 ))
     fi
+    verdict=pass
+    (( (fail_bits >> bit) & 1 )) && verdict=FAIL || true
+    printf "bist_netlist: FAIL bit %d  %-16s  %-4s  %s\n" $(( bit + 16 )) "${masters[$bit]}" "$verdict" "${macros[$bit]}"
 done
 
+# Judge a run with an OR-write model
+# March C- must fail on every macro of that type and on no other, and the
+# bench must stop at the BIST status and nowhere before it.
+if [[ -n $or_writes ]]; then
+    first_error=$(grep -m 1 "^ERROR" "$log" || true)
+    echo "bist_netlist: expected FAIL 0x$(printf %03x $expected), every $or_writes and no other macro"
+    [[ $first_error == *"BIST_STATUS"*"expected DONE and PASS with no FAIL bit"* ]] || fail "the bench did not stop at the BIST status: ${first_error:-no ERROR line}"
+    (( status == 1 )) || fail "the simulator exited with $status"
+    (( done_bit == 1 && pass_bit == 0 )) || fail "DONE $done_bit PASS $pass_bit, expected DONE 1 PASS 0"
+    (( fail_bits == expected )) || fail "FAIL 0x$(printf %03x $fail_bits) is not exactly the $or_writes macros"
+    echo "bist_netlist: PASS, March C- failed on every $or_writes macro ($count of 12) and on no other, $elapsed s"
+    exit 0
+fi
+
+# Judge a clean run
 if grep -q "BENCH FAIL" "$log"; then
     grep -m 1 "^ERROR" "$log" || true
     fail "the bench failed"

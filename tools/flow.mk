@@ -24,30 +24,39 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/4_cts.tcl flow/platform.tcl constr
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/5_route.tcl flow/platform.tcl constraints/corbina_ht_flow.sdc
 	$(LAYPNR) flow/5_route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/5_route.odb flow/6_finish.tcl flow/platform.tcl flow/merge_gds.py
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_route.odb flow/6_finish.tcl flow/platform.tcl
 	$(LAYPNR) flow/6_finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 
-# ECO on the routed database, where one is written
-ifneq ($(wildcard flow/7_eco.tcl),)
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/7_eco.tcl flow/platform.tcl
+# ECO on the routed database
+$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef $(BUILD)/7_eco.gds &: $(BUILD)/6_final.odb flow/7_eco.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_flow.sdc
 	$(LAYPNR) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
-eco: $(BUILD)/7_eco.odb
-else
-eco: $(BUILD)/6_final.odb
-	@echo "eco: no ECO script, so $(BUILD)/6_final.odb is the final database"
-endif
-
 # Hand-off timing and abstract views, one session a corner
-views: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+views: $(FINAL).odb $(FINAL).gds
 	for corner in ss tt ff; do \
 	  VIEW_CORNER=$$corner $(LAYPNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/views/corbina_ht.gds
-	cp $(BUILD)/6_final.v $(BUILD)/views/corbina_ht.v
-	cp $(BUILD)/6_final.spef $(BUILD)/views/corbina_ht.spef
+	cp $(FINAL).gds $(BUILD)/views/corbina_ht.gds
+	cp $(FINAL).v $(BUILD)/views/corbina_ht.v
+	cp $(FINAL).spef $(BUILD)/views/corbina_ht.spef
 	cp constraints/corbina_ht_func.sdc constraints/corbina_ht_shift.sdc $(BUILD)/views/
 	ls -l $(BUILD)/views
+	$(MAKE) views-check
+
+# Hold the views to the final block, one session a corner
+VIEWS_CHECK := $(BUILD)/views/check
+
+views-check:
+	mkdir -p $(VIEWS_CHECK)
+	python3 scripts/check_views.py abstract $(FINAL).def $(BUILD)/views/corbina_ht.lef 2>&1 | tee $(VIEWS_CHECK)/abstract.txt
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef \
+	  VIEW_SDC=$(BUILD)/views/corbina_ht_func_nodrive.sdc \
+	  VIEW_TIMING=$(VIEWS_CHECK)/corbina_ht_$${corner}_block.txt \
+	    $(LAYPNR) scripts/views_timing.tcl 2>&1 | tee $(LOGS)/views_timing_$$corner.log; \
+	  python3 scripts/check_views.py timing $(BUILD)/views/corbina_ht_$$corner.lib \
+	    $(VIEWS_CHECK)/corbina_ht_$${corner}_block.txt 2>&1 | tee $(VIEWS_CHECK)/timing_$$corner.txt; \
+	done
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/3_place.v: $(BUILD)/3_place.odb tools/eqcheck/write_netlist.tcl
@@ -61,30 +70,37 @@ bench:
 	tools/bench.sh 2>&1 | tee build/bench.log
 
 # Shift through every chain of the final netlist
-scan-sim: $(BUILD)/6_final.v
+scan-sim: $(FINAL).v
 	python3 scripts/scan_shift_sim.py prepare
 	poppy sim -f build/scan_sim/files.f --top scan_shift_sim -nospecify 2>&1 | tee build/scan_sim/sim.log
 	python3 scripts/scan_shift_sim.py check build/scan_sim/sim.log
 
 # Four-state reset check, on the RTL and on the final netlist
-reset-xcheck: $(BUILD)/6_final.v
+reset-xcheck: $(FINAL).v
 	tools/reset_xcheck.sh 2>&1 | tee build/reset_xcheck_rtl.log
-	tools/reset_xcheck.sh $(BUILD)/6_final.v 2>&1 | tee build/reset_xcheck_netlist.log
+	tools/reset_xcheck.sh $(FINAL).v 2>&1 | tee build/reset_xcheck_netlist.log
 
 # Memory BIST on all twelve macros, on the final netlist
-bist-netlist: $(BUILD)/6_final.v
-	tools/bist_netlist.sh $< 2>&1 | tee build/bist_netlist.log
+# Each OR-write run swaps one memory type's model for one that ORs its writes,
+# and passes only if March C- fails on exactly the macros of that type.
+bist-netlist: $(FINAL).v
+	tools/bist_netlist.sh --out build/bist_netlist/clean $< 2>&1 | tee build/bist_netlist.log
+	for memory in fakeram_256x128 fakeram7_128x64 fakeram7_2048x39; do \
+	  tools/bist_netlist.sh --out build/bist_netlist/$$memory --or-writes $$memory $< 2>&1 | tee build/bist_netlist_$$memory.log; \
+	done
 
 # Clock tree slew and arrival, each mode and corner
-clock-report: $(BUILD)/6_final.odb
+clock-report: $(FINAL).odb
 	for mode in func shift; do \
 	  for corner in ss tt ff; do \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(LAYPNR) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$${mode}_$$corner.log; \
 	  done; \
 	done
 
-# Bump-fed IR drop for both net assignments, from the sign-off power
-ir-bumps: $(BUILD)/6_final.odb
+# Bump-fed IR drop for both net assignments, from the sign-off power, and the drop maps
+ir-bumps: $(FINAL).odb $(FINAL).def
 	mkdir -p build/ir
-	python3 scripts/bump_sources.py $(BUILD)/6_final.def --swap -o build/ir/corbina_ht_bumps_swapped.toml
-	$(LAYPNR) scripts/ir_bumps.tcl 2>&1 | tee $(LOGS)/ir_bumps.log
+	python3 scripts/bump_sources.py $(FINAL).def --swap -o build/ir/corbina_ht_bumps_swapped.toml
+	status=0; IR_DATABASE=$(FINAL).odb $(LAYPNR) scripts/ir_bumps.tcl 2>&1 | tee $(LOGS)/ir_bumps.log || status=$$?; \
+	python3 scripts/ir_map.py --ir build/ir --def $(FINAL).def --out doc $(if $(IR_RUN),--run "$(IR_RUN)") 2>&1 | tee $(LOGS)/ir_map.log; \
+	exit $$status
