@@ -307,9 +307,11 @@ processed by all four rows, or ``px_in`` holds a beat. ``BIST_RUN`` is high
 from an accepted ``BIST_CTRL.START`` until ``BIST_STATUS.DONE``.
 ``CORE_RESET`` is high while the core is held in reset by ``rst_n``.
 ``SYNC_WAIT`` is high while the block drops beats waiting for ``s_px_tuser``;
-it is high after every core reset. Writing 1 to ``TLAST_ERR`` or ``TUSER_ERR``
-clears it. An error event in the same cycle as the clearing write wins, so the
-bit stays set.
+it is high after every core reset. A malformed beat sets ``TLAST_ERR`` or
+``TUSER_ERR`` on the second ``clk`` edge after the edge that takes it. Writing 1
+to the bit clears it on the first ``clk`` edge after the edge on which
+``s_axil_bvalid`` rises for that write. When the set and the clear fall on the
+same edge, the set wins and the bit stays set.
 
 Memory windows
 --------------

@@ -88,6 +88,15 @@ by 37, so any wrong tile word or byte gives another threshold.
 The bench never looks inside the block, overrides no parameter and writes no
 file. It learns the number of primaries from ``ID``.
 
+One check does look inside, and is therefore kept apart from the bench.
+``tb/flag_race_check.sv`` is bound to the flag registers of ``TLAST_ERR`` and
+``TUSER_ERR`` in the four-state runs of the RTL (``tools/bench.sh``). On every
+``clk`` edge on which a stream error event and the clear of its bit fall
+together, it counts the edge and fails the run unless the bit is set after it.
+It prints the count when the run ends, and fails the malformed run if the count
+is 0. Sign-off's runs leave it out, because a sign-off bench may not reach
+inside the design, and a netlist has none of the names that it binds to.
+
 Two runs need a beat at an exact cycle. The source can hold a chosen beat
 back and let it go a given number of cycles after an AXI4-Lite access starts,
 and the bench records the cycle that takes it. Where the interface allows a
@@ -125,6 +134,9 @@ Checks made in every run
      - the model reads a table entry or tile word that was never loaded
    * - watchdog
      - the run is still going after 700,000 cycles
+   * - flag race, four-state runs of the RTL only
+     - ``TLAST_ERR`` or ``TUSER_ERR`` clear after an edge that brought both its
+       error event and its clear
 
 Each failure prints the test, seed, cycle and case, then ``BENCH FAIL``, and
 calls ``$error``. A run that passes ends with ``BENCH PASS``.
@@ -184,10 +196,14 @@ R11) are covered by timing, IR and layout runs and are not listed here.
      - mode rules
    * - ``+test=bist``
      - ``BIST_CTRL.START`` while enabled, while busy (paused band), during
-       ``rst_n``, twice while running; window accesses and ``ENABLE`` during
-       the BIST; then a reload and one page
-     - SLVERR and no start where refused; ``BIST_STATUS`` reads 0x3 (``DONE``,
-       ``PASS``, no ``FAIL`` bit); ``BIST_RUN`` follows; the page after
+       ``rst_n``, twice while running; a window read and a window write, each
+       during a BIST of its own that ``rst_n`` (4 to 8 cycles) cuts in each of
+       16 cycles of the access; window accesses and ``ENABLE`` during the next
+       BIST; then a reload and one page
+     - SLVERR and no start where refused; every cut access SLVERR, with read
+       data 0, then ``BIST_STATUS`` 0 and ``BIST_RUN`` low; the next BIST
+       reads 0x3 (``DONE``, ``PASS``, no ``FAIL`` bit); ``BIST_RUN`` follows;
+       the page after
      - R4, S4
    * - ``+test=core_reset``
      - ``rst_n`` for 30 to 50 cycles in mid-band of the second band with
@@ -202,10 +218,17 @@ R11) are covered by timing, IR and layout runs and are not listed here.
    * - ``+test=axil_reset``
      - ``s_axil_aresetn`` for 8 to 12 cycles at each of 12 core-cycle offsets of
        a register write and of a register read, in mid-band of a page in fixed
-       threshold mode, then an access in the first cycle after each
+       threshold mode, then an access in the first cycle after each; then,
+       idle, at each of 16 core-cycle offsets of a window write to ``TABLE0``,
+       ``TABLE1`` or ``TILE``, with the entry read back in the first cycle
+       after
      - no hang; ``WDATA0``, ``CTRL`` and ``MODE`` back at 0; the band goes on
        to column 6,143 and no further beat is taken; ``s_axil_aclk`` keeps
-       rising; after ``ENABLE`` is set again the page goes on in its own mode
+       rising; after ``ENABLE`` is set again the page goes on in its own mode;
+       no response to a cut window write, the read back answered within 400
+       cycles, the entry equal to its old or its new value (which differ in
+       every bit), the new one if the write was answered, and both outcomes
+       seen
      - R5, S1
    * - ``+test=min_reset``
      - power-up from the unknown state with ``rst_n`` for 5 ns and
@@ -218,14 +241,16 @@ R11) are covered by timing, IR and layout runs and are not listed here.
    * - ``+test=malformed``
      - six beats before the first ``s_px_tuser``; ``s_px_tlast`` on column
        100; no ``s_px_tlast`` on column 6,143; ``s_px_tuser`` on column 3,000;
-       ``s_px_tuser`` on column 0 of a later band; then 21 beats with
-       ``s_px_tlast`` on a wrong column, each let go one cycle later against a
-       W1C write of ``TLAST_ERR``, from about 10 cycles before the write's
-       response to 9 cycles after it
+       ``s_px_tuser`` on column 0 of a later band; then, in one band for
+       ``TLAST_ERR`` and one for ``TUSER_ERR``, 21 malformed beats, each let go
+       one cycle later against a W1C write of the bit, from about 10 cycles
+       before the write's response to 9 cycles after it, and four more at the
+       offset that sets the bit on its clearing edge
      - six beats dropped; ``TLAST_ERR`` and ``TUSER_ERR`` set as each case
-       arrives and cleared by W1C; every beat, with the new page; in the sweep,
-       ``TLAST_ERR`` cleared for every beat before some offset and kept for
-       every beat from it on, with both outcomes seen
+       arrives and cleared by W1C; every beat, with the new page; in the
+       sweeps, each bit kept or cleared as the interface's set and clear edges
+       give, kept whenever both fall on one edge, with that seen for both bits
+       and both outcomes seen
      - stream rules, W1C against an error event
    * - ``+test=disable``
      - ``ENABLE`` cleared at column 2,000; window read right after; source
@@ -252,12 +277,20 @@ write cut by ``rst_n`` must leave the old or the new entry, and the new one if
 it was answered OKAY. A window read in the first cycle after ``rst_n`` may get
 either OKAY with the right data or SLVERR.
 
-In the two sweeps the distance is counted from the write's response (see the
+In the sweeps the distance is counted from the write's response (see the
 readings below) to the edge that takes the beat. The simulators start
 the sweeps one cycle apart but agree on the outcome: the page takes the old
-mode up to 0 cycles and the new mode from 1 cycle on, and ``TLAST_ERR`` is
+mode up to 0 cycles and the new mode from 1 cycle on, and an error bit is
 cleared for a beat up to 2 cycles before the response and kept from 1 cycle
-before it.
+before it. The beat 1 cycle before the response is the one whose bit is set
+on the clearing edge, so each error sweep meets the race five times. The
+flag race check counts the same five edges for each bit inside the block.
+
+A window write cut by ``s_axil_aresetn`` gets no response, and the entry
+holds its old value when the reset reaches the slave before the slave raises
+its window request, and its new value from then on. With the reset falling in core cycle
+0 to 15 of the write, the first three offsets keep the old entry, the next
+seven take the new one, and the last six are answered before the reset.
 
 Throughput
 ----------
@@ -273,7 +306,9 @@ Results
 -------
 
 The last results, with the seeds of ``design.json`` under sign-off and seed 1
-in the four-state simulator, at ``+period_ns=1.25``:
+in the four-state simulator, at ``+period_ns=1.25``. A Verilator time is the
+best of five runs of the built bench, and a four-state time includes the
+compile.
 
 .. list-table::
    :header-rows: 1
@@ -282,43 +317,43 @@ in the four-state simulator, at ``+period_ns=1.25``:
      - Verilator (sign-off)
      - four-state simulator
    * - workload
-     - pass, 0.61 s, 1.9988 pixels per cycle (98,304 pixels in 49,181 cycles)
-     - pass, 1.7 s
-   * - gaps
-     - pass, 0.43 s
-     - pass, 1.4 s
-   * - backpressure
-     - pass, 0.33 s
-     - pass, 1.1 s
-   * - registers
-     - pass, 0.34 s
-     - pass, 0.9 s
-   * - modes
-     - pass, 2.28 s
-     - pass, 4.5 s
-   * - bist
-     - pass, 0.38 s
-     - pass, 1.1 s
-   * - core_reset
-     - pass, 0.31 s
-     - pass, 1.2 s
-   * - axil_reset
-     - pass, 0.41 s
-     - pass, 1.1 s
-   * - min_reset
-     - pass, 0.16 s
+     - pass, 0.32 s, 1.9988 pixels per cycle (98,304 pixels in 49,181 cycles)
      - pass, 0.8 s
+   * - gaps
+     - pass, 0.24 s
+     - pass, 0.6 s
+   * - backpressure
+     - pass, 0.19 s
+     - pass, 0.6 s
+   * - registers
+     - pass, 0.17 s
+     - pass, 0.6 s
+   * - modes
+     - pass, 1.28 s
+     - pass, 2.6 s
+   * - bist
+     - pass, 0.19 s
+     - pass, 0.5 s
+   * - core_reset
+     - pass, 0.20 s
+     - pass, 0.6 s
+   * - axil_reset
+     - pass, 0.24 s
+     - pass, 0.6 s
+   * - min_reset
+     - pass, 0.10 s
+     - pass, 0.4 s
    * - malformed
-     - pass, 0.58 s
-     - pass, 1.3 s
+     - pass, 0.36 s
+     - pass, 0.9 s
    * - disable
-     - pass, 0.33 s
-     - pass, 1.0 s
+     - pass, 0.18 s
+     - pass, 0.5 s
    * - long_page
-     - pass, 1.13 s
-     - pass, 1.8 s
+     - pass, 0.60 s
+     - pass, 1.2 s
 
-Together the runs take about 7.3 s in Verilator, build excluded, against the
+Together the runs take about 4.1 s in Verilator, build excluded, against the
 40 s that sign-off allows.
 
 Coverage and mutants
@@ -400,6 +435,46 @@ part of the bench, saw the fill of every skew buffer stay at 0, no row wait
 for a tile word, the output flags only in slots 0, 5, 6, 11, 12 and 17, and
 ``tile_sel`` high only in the one cycle in which an access takes the tile.
 
+Each case where a window access or a W1C write meets a reset or an error event
+is also seen to fail on a copy of the RTL with one change that breaks it. The
+run named below fails with the message shown, and passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - change to the RTL
+     - run
+     - first failure
+   * - ``axil_regs.sv``, ``window_request`` left out of the reset
+     - ``axil_reset``
+     - window write to TABLE0[117] cut by s_axil_aresetn at offset 3: the
+       next access got no response
+   * - ``axil_regs.sv``, ``core_reset`` left out of the condition that sets
+       SLVERR in ``WINDOW_WAIT``
+     - ``bist``
+     - window read of TABLE1 during a BIST cut by rst_n at offset 4 gave
+       00000000 resp 00, expected SLVERR with data 0
+   * - ``corbina_ht.sv``, the BIST reset by ``axil_reset`` instead of
+       ``core_reset``
+     - ``bist``
+     - STATUS 0000000a after the window read of TABLE0 during a BIST cut by
+       rst_n at offset 0, expected BIST_RUN and CORE_RESET low
+   * - ``corbina_ht.sv``, the clear of ``TLAST_ERR`` winning over its event
+       (``(tlast_error || tlast_flag) && !error_clear[0]``)
+     - ``malformed``
+     - TLAST_ERR cleared although the beat -1 cycles after the clearing
+       response set it on the clearing edge; with the flag race check,
+       TLAST_ERR cleared on an edge on which its error event came
+   * - the same for ``TUSER_ERR``
+     - ``malformed``
+     - TUSER_ERR cleared although the beat -1 cycles after the clearing
+       response set it on the clearing edge
+   * - ``corbina_ht.sv``, ``error_clear`` tied to 0
+     - ``malformed``
+     - STATUS 00000101 after clearing TLAST_ERR; when the run ends, the flag
+       race check prints 0 races on each bit and fails
+
 Checks outside the bench
 ------------------------
 
@@ -422,7 +497,7 @@ simulate. Each prints its progress and ends with a PASS or FAIL line.
        without reset fails as it must.
    * - BIST on a netlist, ``tools/bist_netlist.sh [NETLIST]``
      - Runs ``+test=bist`` in the four-state simulator on the netlist
-       (``build/flow/6_final.v`` unless given) with the kit's cell models
+       (``build/flow/7_eco.v`` unless given) with the kit's cell models
        of every threshold flavour and the project's memory models. The bench
        holds ``scan_en``, ``scan_mode`` and ``scan_in`` at 0. The script
        decodes ``BIST_STATUS`` and passes only with ``DONE`` and ``PASS`` set,
@@ -475,7 +550,8 @@ the model package, then pass the run's plusargs:
    build/bench/obj/tb +test=gaps +seed=3 +period_ns=1.25
 
 The cell file gives the clock gate's model. The four-state simulator takes the
-same files and plusargs, and ``tools/README.rst`` gives its command. Coverage
+same files and plusargs, with ``tb/flag_race_check.sv`` added after the bench,
+and ``tools/README.rst`` gives its command. Coverage
 and mutants run with ``--only coverage`` and ``--only mutants``.
 
 Readings of the interface
@@ -501,21 +577,15 @@ follows.
 What is not tested
 ------------------
 
-* Which of the two wins when an error event falls on the very edge that a
-  W1C write clears its flag. The malformed run sweeps the event across the
-  clearing write and sees a clean step from cleared to kept, but the interface
-  gives no latency from a beat to its flag, so the bench can't tell which
-  offset is the shared edge. A design in which the clear won would move the
-  step by one cycle and still pass.
 * The ``FAIL`` bits of ``BIST_STATUS`` with a failing macro in the bench,
   because a fault cannot be put into a macro from the ports. The netlist
   check shows them with a memory model that ORs its writes.
 * Table copies with different contents, because the interface requires you
   to load both copies alike and gives no outcome otherwise.
-* A window write cut by ``s_axil_aresetn``, and a window access during a
-  BIST cut by ``rst_n``. Both are allowed outcomes that no run drives yet.
-  The first would be checked by reading back the old or the new entry, the
-  second by its SLVERR and a cleared ``BIST_STATUS``.
+* The flag race inside the block under sign-off. The bound check runs only in
+  the four-state runs of the RTL, and in Verilator and on netlists the race is
+  judged at the ports alone, by the set and clear edges that the interface
+  gives.
 * Scan: ``scan_en`` and ``scan_mode`` are held at 0 in every run. The scan
   shift simulation covers shift mode on the netlist.
 * Any number of primaries but the one the RTL is built with, because the

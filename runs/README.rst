@@ -53,3 +53,9 @@ Records
   ``signoff.csv``
 - ``ir-01.rst``: bump-fed IR drop at 1.25 times the workload's power, both
   assignments
+- ``bench-02.rst``: window accesses cut by either reset, and the W1C race,
+  added to the bench
+- ``bist-01.rst``: memory BIST on the final netlist, clean and with each
+  memory type's OR-write model
+- ``views-01.rst``: the hand-off views held to the routed block
+- ``eco-01.rst``: hold margin in the flow's repairs, and the ECO stage

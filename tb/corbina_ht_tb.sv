@@ -28,6 +28,11 @@ module corbina_ht_tb;
   localparam int StatusTlastError = 8;
   localparam int StatusTuserError = 9;
 
+  // Edges from the one that takes a malformed beat to the one that sets its error bit, and from a STATUS
+  // write's response to the one that clears the bit
+  localparam int ErrorSetEdges = 2;
+  localparam int ErrorClearEdges = 1;
+
   localparam int WorkloadBands = 4;
 
   // Xorshift generator, so that every simulator draws the same stimulus
@@ -163,6 +168,10 @@ module corbina_ht_tb;
   realtime last_aclk_rise = -1.0;
   int aclk_rises = 0;
   longint response_cycle = 0;
+  longint access_deadline = -1;
+  string access_case = "";
+  bit no_write_response = 0;
+  string no_write_response_case = "";
 
   in_beat_t source_queue [$];
   int source_gap_percent = 0;
@@ -357,6 +366,17 @@ module corbina_ht_tb;
       aclk_rises++;
     end
     aclk_previous = s_axil_aclk;
+  end
+
+  // Fail an access that misses its deadline, or a write response where none is due
+  always @(negedge clk) begin
+    if (access_deadline >= 0 && cycle > access_deadline)
+      fail(access_case);
+  end
+
+  always @(negedge s_axil_aclk) begin
+    if (no_write_response && s_axil_bvalid === 1'b1)
+      fail(no_write_response_case);
   end
 
   // Wait for a number of core cycles, ending at a falling edge
@@ -1272,10 +1292,55 @@ module corbina_ht_tb;
     mode_now = next_mode;
   endtask
 
+  // Window access during a BIST, cut by rst_n at one core-cycle offset
+  task automatic window_access_under_bist_reset(int offset, bit is_write);
+    logic [31:0] data;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    logic [1:0] response;
+    logic [31:0] value;
+    logic [12:0] address;
+    bit aborted;
+    string names [] = '{"TABLE0", "TABLE1", "TILE"};
+    string what;
+
+    address = (offset % 3 == 0) ? AddrTable0 : (offset % 3 == 1) ? AddrTable1 : AddrTile;
+    address = address + 13'(4 * offset);
+    what = $sformatf("window %s of %s during a BIST cut by rst_n at offset %0d", is_write ? "write" : "read",
+                     names[offset % 3], offset);
+
+    write_expect(AddrBistCtrl, 32'h1, Okay);
+    fork
+      axil_access(!is_write, address, is_write, address, 32'h0, 4'hF, data, read_response, write_response, aborted);
+      begin
+        @(negedge s_axil_aclk);
+        wait_cycles(offset);
+        #(offset % 2 == 0 ? period_ns / 2.0 - 0.01 : period_ns * 0.3);
+        pulse_core_reset(real'(4 + offset % 5) * period_ns);
+      end
+    join
+
+    response = is_write ? write_response : read_response;
+    if (aborted || response !== SlaveError || (!is_write && data !== 32'h0))
+      fail($sformatf("%s gave %h resp %b, expected SLVERR with data 0", what, data, response));
+
+    // Expect the BIST ended and its status cleared
+    wait_cycles(10);
+    read_register(AddrBistStatus, value);
+    if (value !== 32'h0)
+      fail($sformatf("BIST_STATUS %h after the %s, expected 0", value, what));
+    read_register(AddrStatus, value);
+    if (value[StatusBistRun] !== 1'b0 || value[StatusCoreReset] !== 1'b0)
+      fail($sformatf("STATUS %h after the %s, expected BIST_RUN and CORE_RESET low", value, what));
+    note($sformatf("%s: SLVERR, BIST ended and BIST_STATUS cleared", what));
+  endtask
+
   // BIST and its refusals
   task automatic run_bist();
     logic [31:0] value;
     int polls;
+    longint started;
+    longint clear_at;
 
     power_up();
     load_table(32);
@@ -1311,8 +1376,15 @@ module corbina_ht_tb;
     wait_cycles(10);
     read_status_bit(StatusBistRun, 0, "BIST_RUN after a refused start");
 
+    note("rst_n at every core-cycle offset of a window access during a BIST");
+    for (int k = 0; k < 16; k++) begin
+      window_access_under_bist_reset(k, 0);
+      window_access_under_bist_reset(k, 1);
+    end
+
     note("BIST on all twelve macros");
     write_expect(AddrBistCtrl, 32'h1, Okay);
+    started = cycle;
     read_status_bit(StatusBistRun, 1, "BIST_RUN after start");
     write_expect(AddrBistCtrl, 32'h1, SlaveError);
     read_expect(AddrTable0, 32'h0, SlaveError);
@@ -1322,16 +1394,19 @@ module corbina_ht_tb;
     write_expect(AddrCtrl, 32'h1, SlaveError);
     read_expect(AddrCtrl, 32'h0, Okay);
     polls = 0;
+    clear_at = 0;
     do begin
+      if (polls > 0)
+        clear_at = cycle - started;
       wait_cycles(200);
       read_register(AddrBistStatus, value);
       polls++;
       if (polls % 50 == 0)
-        note($sformatf("BIST running, %0d cycles", polls * 200));
+        note($sformatf("BIST running, %0d cycles", cycle - started));
       if (polls > 3000)
         fail("BIST_STATUS.DONE never rose");
     end while (value[0] !== 1'b1);
-    note($sformatf("BIST_STATUS %h after about %0d cycles", value, polls * 200));
+    note($sformatf("BIST_STATUS %h after %0d cycles, DONE still clear at %0d", value, cycle - started, clear_at));
     if (value !== 32'h3)
       fail($sformatf("BIST_STATUS %h, expected DONE and PASS with no FAIL bit", value));
     read_status_bit(StatusBistRun, 0, "BIST_RUN after DONE");
@@ -1531,8 +1606,85 @@ module corbina_ht_tb;
     read_expect(AddrWdata, 32'h0, Okay);
   endtask
 
+  // Window write cut by s_axil_aresetn at one core-cycle offset
+  // Old and new entries differ in every bit, so a mixture of the two can't pass for either.
+  task automatic window_write_under_axil_reset(int offset, output bit took_new);
+    logic [31:0] unused_data;
+    logic [1:0] unused;
+    logic [1:0] write_response;
+    bit aborted;
+    int target;
+    int index;
+    int words;
+    int length;
+    logic [12:0] address;
+    logic [127:0] old_entry;
+    logic [127:0] new_entry;
+    logic [127:0] got;
+    string names [] = '{"TABLE0", "TABLE1", "TILE"};
+    string outcome;
+
+    target = offset % 3;
+    if (target == 2) begin
+      index = main_random.range(0, 127);
+      address = AddrTile + 13'(4 * index);
+      words = 2;
+      old_entry = {64'h0, model.tile_word[index]};
+      new_entry = {64'h0, ~model.tile_word[index]};
+    end else begin
+      index = index_pool[main_random.range(0, index_pool.size() - 1)];
+      address = (target == 0 ? AddrTable0 : AddrTable1) + 13'(4 * index);
+      words = 4;
+      old_entry = model.table_entry[target][index];
+      new_entry = ~old_entry;
+    end
+    stage(words, new_entry);
+
+    length = 8 + main_random.range(0, 4);
+    fork
+      axil_access(0, '0, 1, address, 32'h0, 4'hF, unused_data, unused, write_response, aborted);
+      begin
+        @(negedge s_axil_aclk);
+        wait_cycles(offset);
+        #(offset % 2 == 0 ? period_ns / 2.0 - 0.01 : period_ns * 0.3);
+        pulse_axil_reset(real'(length) * period_ns);
+      end
+    join
+
+    // Read the entry back at once, with no write response allowed meanwhile
+    no_write_response = 1;
+    no_write_response_case = $sformatf("write response after s_axil_aresetn cut a window write to %s[%0d] at offset %0d",
+                                       names[target], index, offset);
+    access_deadline = cycle + 400;
+    access_case = $sformatf("window write to %s[%0d] cut by s_axil_aresetn at offset %0d: the next access got no response",
+                            names[target], index, offset);
+    read_window(address, words, got);
+    access_deadline = -1;
+    no_write_response = 0;
+
+    if (got !== old_entry && got !== new_entry)
+      fail($sformatf("window write to %s[%0d] cut by s_axil_aresetn at offset %0d left %h, neither old %h nor new %h",
+                     names[target], index, offset, got, old_entry, new_entry));
+    if (!aborted && (write_response !== Okay || got !== new_entry))
+      fail($sformatf("window write to %s[%0d] answered before s_axil_aresetn at offset %0d gave resp %b and left %h",
+                     names[target], index, offset, write_response, got));
+    took_new = got === new_entry;
+    outcome = took_new ? "new" : "old";
+    note($sformatf("s_axil_aresetn at offset %0d of a window write to %s[%0d]: %s, entry holds its %s value", offset,
+                   names[target], index, aborted ? "no response" : "answered first", outcome));
+
+    // Restore both table copies alike
+    if (target == 2)
+      load_tile_word(index, got[63:0]);
+    else
+      load_table_entry(index, got);
+  endtask
+
   task automatic run_axil_reset();
     logic [31:0] status;
+    bit took_new;
+    int old_seen;
+    int new_seen;
 
     power_up();
     load_table(48);
@@ -1566,6 +1718,23 @@ module corbina_ht_tb;
     note("enabled again: the page goes on in the mode it started with");
     set_enable(1);
     wait_drained();
+
+    set_enable(0);
+    wait_idle();
+    note("s_axil_aresetn at every core-cycle offset of a window write");
+    old_seen = 0;
+    new_seen = 0;
+    for (int k = 0; k < 16; k++) begin
+      window_write_under_axil_reset(k, took_new);
+      if (took_new)
+        new_seen++;
+      else
+        old_seen++;
+    end
+    note($sformatf("window writes cut by s_axil_aresetn: %0d kept the old entry, %0d took the new one", old_seen,
+                   new_seen));
+    if (old_seen == 0 || new_seen == 0)
+      fail("the s_axil_aresetn sweep did not cross the window write");
   endtask
 
   // Resets at their minimum lengths
@@ -1710,6 +1879,8 @@ module corbina_ht_tb;
   // Malformed input
   task automatic run_malformed();
     logic [31:0] status;
+    int tlast_races;
+    int tuser_races;
 
     power_up();
     load_table(32);
@@ -1757,33 +1928,58 @@ module corbina_ht_tb;
       fail($sformatf("STATUS %h after a page start on column 0", status));
 
     note("TLAST_ERR raised in the cycles around the write that clears it");
-    error_around_clear();
+    error_around_clear(StatusTlastError, tlast_races);
+    note("TUSER_ERR raised in the cycles around the write that clears it");
+    error_around_clear(StatusTuserError, tuser_races);
+    note($sformatf("error bit set on its clearing edge %0d times for TLAST_ERR and %0d for TUSER_ERR, kept every time",
+                   tlast_races, tuser_races));
+    if (tlast_races == 0 || tuser_races == 0)
+      fail("no error bit was set on its clearing edge");
   endtask
 
-  // Sweep a malformed beat across the W1C write of TLAST_ERR
-  // The interface gives no latency from a beat to its error flag, so the bench can't tell which offset
-  // puts the event on the clearing edge. It checks that the flag is kept for every beat later than some
-  // offset and cleared for every earlier one, with both outcomes seen.
-  task automatic error_around_clear();
-    localparam int Tries = 21;
+  // Sweep a malformed beat across the W1C write of its error bit
+  // The first pass finds the offset at which the bit is set on the clearing edge, and the last tries
+  // repeat that offset, so that the race is seen several times.
+  task automatic error_around_clear(int position, output int races);
+    localparam int Sweep = 21;
+    localparam int Repeats = 4;
+    localparam int Tries = Sweep + Repeats;
     localparam int Spacing = 64;
     int base;
     int column;
-    longint distance [Tries];
-    bit kept [Tries];
+    int offset;
+    int race_offset;
+    longint distance;
+    longint set_edge;
+    longint clear_edge;
+    bit kept;
+    bit cleared_seen;
+    bit kept_seen;
     logic [1:0] response;
     logic [31:0] status;
     longint answered;
+    string name;
     string outcome;
 
+    name = position == StatusTlastError ? "TLAST_ERR" : "TUSER_ERR";
+    races = 0;
+    race_offset = -1;
+    cleared_seen = 0;
+    kept_seen = 0;
     base = accepted_beats;
     queue_band(0);
     for (int k = 0; k < Tries; k++)
-      source_queue[100 + Spacing * k].last = 1;
+      if (position == StatusTlastError)
+        source_queue[100 + Spacing * k].last = 1;
+      else
+        source_queue[100 + Spacing * k].user = 1;
     hold_beat = base + 100;
 
     for (int k = 0; k < Tries; k++) begin
       column = 100 + Spacing * k;
+      if (k == Sweep && race_offset < 0)
+        fail($sformatf("no offset of the sweep set %s on its clearing edge", name));
+      offset = k < Sweep ? k : race_offset;
       while (accepted_beats != base + column || s_px_tvalid)
         wait_cycles(1);
       wait_cycles(20);
@@ -1792,11 +1988,11 @@ module corbina_ht_tb;
       fork
         begin
           wait_cycles(6);
-          axil_write(AddrStatus, 32'h100, 4'hF, response);
+          axil_write(AddrStatus, 32'(1) << position, 4'hF, response);
           answered = response_cycle;
         end
         begin
-          wait_cycles(k);
+          wait_cycles(offset);
           hold_beat = (k + 1 < Tries) ? base + column + Spacing : -1;
         end
       join
@@ -1804,19 +2000,32 @@ module corbina_ht_tb;
         wait_cycles(1);
       wait_cycles(12);
       read_register(AddrStatus, status);
-      distance[k] = watch_cycle - answered;
-      kept[k] = status[StatusTlastError];
-      outcome = kept[k] ? "kept" : "cleared";
-      note($sformatf("malformed beat %0d cycles after the clearing response: TLAST_ERR %s", distance[k], outcome));
+
+      // Judge the outcome by the edges that set and clear the bit
+      distance = watch_cycle - answered;
+      set_edge = watch_cycle + ErrorSetEdges;
+      clear_edge = answered + ErrorClearEdges;
+      kept = status[position];
+      outcome = kept ? "kept" : "cleared";
+      note($sformatf("malformed beat %0d cycles after the clearing response: %s %s", distance, name, outcome));
+      if (set_edge == clear_edge) begin
+        races++;
+        if (race_offset < 0)
+          race_offset = offset;
+        if (!kept)
+          fail($sformatf("%s cleared although the beat %0d cycles after the clearing response set it on the clearing edge",
+                         name, distance));
+      end else if (kept != (set_edge > clear_edge)) begin
+        fail($sformatf("%s %s for a beat %0d cycles after the clearing response", name, outcome, distance));
+      end
+      if (kept)
+        kept_seen = 1;
+      else
+        cleared_seen = 1;
     end
 
-    foreach (kept[i])
-      foreach (kept[j])
-        if (distance[i] < distance[j] && kept[i] && !kept[j])
-          fail($sformatf("TLAST_ERR kept for a beat %0d cycles from the clear but lost for one %0d cycles from it",
-                         distance[i], distance[j]));
-    if (kept[0] || !kept[Tries - 1])
-      fail("the sweep did not cross the clearing write");
+    if (!cleared_seen || !kept_seen)
+      fail($sformatf("the sweep did not cross the write that clears %s", name));
     wait_drained();
   endtask
 
