@@ -4,6 +4,8 @@
 set -euo pipefail
 
 # Read the runs from the design description
+# The flag race check is bound inside the block, which the sign-off bench may not do and a netlist can't
+# take, so it is added here for the RTL runs alone.
 mapfile -t settings < <(python3 - <<'PY'
 import json
 import os
@@ -12,7 +14,7 @@ cells = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell/a
 bench = design["bench"]
 print(bench["top"])
 print(" ".join(["model/" + name for name in ("fakeram_256x128.sv", "fakeram7_128x64.sv", "fakeram7_2048x39.sv")]
-               + [cells] + design["files"] + bench["files"]))
+               + [cells] + design["files"] + bench["files"] + ["tb/flag_race_check.sv"]))
 for run in bench["plusargs"]:
     print(run)
 PY
