@@ -16,3 +16,7 @@ signoff-03,signoff,0.0,0.0,9.1,0,0,39488.6,46178,16,whole sign-off on route-02 w
 ir-01,ir,,,,,,,,16,bump-fed IR at 1.25 times the workload (75.7 mW): nominal VDD 1.88% and VSS 1.29%; swapped VDD 1.62% and VSS 1.60%; limit 3%
 signoff-04,drc,,,,,,,,16,only drc with --seed 2 on route-02 (another draw of 159 of 792 windows): only rule M4.S.2 fails with 140 markers; every one at a macro pin edge; 14 min
 signoff-05,signoff,0.0,0.0,9.1,0,0,39488.6,46178,16,whole sign-off with the SRAM cells empty in the GDS and the outline frozen: SIGNOFF PASS; setup +59.8 ps at SS; hold +9.1 ps; own checks pass; 48 min on 8 cores
+bench-02,bench,,,,,,,,16,three cases added to existing runs (window write cut by s_axil_aresetn; window access in a BIST cut by rst_n; W1C race on its clearing edge): 12 runs pass in 4.08 s of Verilator (best of five); workload 1.9988 pixels per cycle; mutants 28/30 and 19/20; lines 100% and branches 99.7%
+bist-01,bist,,,,,,,,16,BIST on all twelve macros of the final netlist: DONE and PASS with no FAIL bit; each OR-write model fails exactly its own macros (0x003; 0x004; 0xff8)
+views-01,views,,,,,,,,16,hand-off views against the routed block: abstract passes; timing models miss 108 of 676 items at each corner (forwarded clock port on the AXI4-Lite registers' leaf net)
+eco-01,eco,0.0,0.0,20.5,0,0,,,16,hold margin of 25 ps in the clock-tree; global-route and ECO repairs; forwarded clock port on a twin of its leaf buffer; ECO adds 171 buffers and reroutes 406 nets; sign-off slack check: setup +69.9 ps; hold +20.5 ps at FF
