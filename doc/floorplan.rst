@@ -62,9 +62,9 @@ um. The current netlist gives the following.
    * - utilization at the floorplan
      - 54.09%
    * - utilization after placement
-     - 55.15%
-   * - utilization after routing
-     - 55.88%
+     - 55.17%
+   * - utilization after the ECO stage
+     - 56.27%
    * - router's checker on the grid and macros
      - no marker
 
@@ -72,8 +72,10 @@ Scan flops and the repairs of placement add about 15% to the cell area, which
 is one point of utilization. The project's floorplan check holds the placed
 design to 54% within 1.5 points, and the aspect ratio to 1.4:1 within 0.02
 with the long side east-west. The clock tree and the hold buffers of the later
-stages add another 0.7 points, so the routed design lies just outside that
-window. The check is meant for the placed design and is run on it.
+stages, which keep 25 ps of hold margin, add another 1.1 points, so the routed
+design lies just outside that window. The check is meant for the placed design
+and is run on it. The figures after placement and after the ECO stage come
+from signoff-06.
 
 PLL keep-out
 ------------

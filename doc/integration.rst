@@ -2,15 +2,19 @@ Integration notes
 =================
 
 Corbina-HT is one slice of the halftoner. The chip holds four of them, each
-driving one 6,144-column module of the print bar. This page tells you what the
-chip must provide around a slice and how software brings it up. Ports and
-registers are in the interface description, the sizes in the floorplan and
-power-grid descriptions.
+driving one 6,144-column module of the print bar. This page gives you what you
+need to place, time and bring up four slices: the hand-off views, the clock
+insertion, the port timing, scan, BIST and resets, the bumps and the rules
+over the block. Ports and registers are in the interface description, the
+sizes in the floorplan and power-grid descriptions. Unless a figure names
+another run, it comes from the release layout of run signoff-06.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views/``.
+``make views`` writes the views into ``build/flow/views/`` from the final
+database of the ECO stage, and then holds the abstract and the timing models
+to that database (``scripts/check_views.py``, run views-01).
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +24,11 @@ Hand-off views
      - notes
    * - layout
      - ``corbina_ht.gds``
-     - the SRAM macros are abstract views of the kit, placed as black boxes
+     - the SRAM cells are empty, since the kit ships no layout for them; the
+       chip merges the memories' own layout
    * - abstract
      - ``corbina_ht.lef``
-     - pins on the edges given below, obstructions on M1 to M7
+     - pins on the edges given below, obstructions on M1 to M9
    * - timing
      - ``corbina_ht_ss.lib``, ``corbina_ht_tt.lib``, ``corbina_ht_ff.lib``
      - one session per corner, written without the boundary driving cells
@@ -39,43 +44,147 @@ Hand-off views
 
 Every timing figure rests on the typical-only views of the SRAM macros,
 derated by 10%, and is an estimate until the chip has characterized memories.
+That covers every slack, every arc of the timing models that passes a memory,
+the power and the IR drop.
 
 Placement on the chip
 ---------------------
 
-The outline is a rectangle of about 1.4:1 with its long side east-west, and
-the module PLL sits in the 50 x 50 um keep-out at its southwest corner, which
-blocks cells and M1 to M7. Pixels enter on the west edge, primaries leave on
-the east edge, and the AXI4-Lite and scan ports are on the north edge. ``clk``
-and ``rst_n`` enter on the south edge just east of the keep-out, where the
-clock trunk starts.
+The outline is 323.46 x 231.12 um, long side east-west. The module PLL sits
+in the 50 x 50 um keep-out at the southwest corner, which blocks cells and M1
+to M7. Pixels enter on the west edge, primaries leave on the east edge, and
+the AXI4-Lite and scan ports are on the north edge. ``clk`` and ``rst_n``
+enter on the south edge just east of the keep-out, where the clock trunk
+starts.
 
 You must place each slice with its origin on the bump grid, so that bumps lie
 at (25 + 50i, 25 + 50j) um from the slice's origin. M8 and M9 carry
 interleaved VDD and VSS straps under every bump pad, so either net assignment
-serves. The static drop inside the block is held to the specification's 3%
-per rail at 1.25 times the peak workload's power. Drop in the chip's own bump
-and package network adds to it, so the chip must budget its share separately.
-M8 and M9 carry supply only, and signals of the chip must not be routed over
-the block.
+serves. The block uses M1 to M7 for signals and M8 and M9 for its supply
+straps alone. The chip must not route signals over the block on any layer,
+and must keep its own cells and wires out of the PLL keep-out.
+
+Clock insertion
+---------------
+
+The chip balances its clock to the ``clk`` pin of each slice. The figures
+below are the late arrivals from the ``clk`` pin, with the constraints' 5%
+late derate, read by ``make clock-report`` on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers on ``clk``, least / mean / greatest
+     - SRAM clock pins, least / mean / greatest
+     - AXI4-Lite registers, mean
+     - ``s_axil_aclk`` port
+   * - SS
+     - 372.9 / 393.3 / 415.8 ps
+     - 383.2 / 391.7 / 397.0 ps
+     - 391.8 ps
+     - 384.6 ps
+   * - TT
+     - 268.4 / 281.9 / 297.0 ps
+     - 275.1 / 279.7 / 283.4 ps
+     - 283.0 ps
+     - 278.3 ps
+   * - FF
+     - 209.2 / 218.8 / 229.2 ps
+     - 212.8 / 216.0 / 219.1 ps
+     - 221.4 ps
+     - 217.7 ps
+
+Shift mode has the same tree, with ``scan_clk`` on the same pin. The timing
+models give the arc from ``clk`` to ``s_axil_aclk`` without derate: 333 to
+366 ps at SS, 243 to 262 ps at TT and 191 to 205 ps at FF.
+
+Port timing
+-----------
+
+The chip must meet the port budgets of the specification, which the
+constraints hold. Each budget counts from the mean clock arrival of the
+block's port registers (the table above), the minimum delay is 0 and the
+uncertainty is 35 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - the chip's share of the period
+   * - ``s_px_*`` inputs, ``s_px_tready`` output
+     - ``clk``
+     - 560 ps
+   * - ``m_pr_*`` outputs, ``m_pr_tready`` input
+     - ``clk``
+     - 500 ps
+   * - AXI4-Lite channels
+     - ``s_axil_aclk``
+     - 1,250 ps
+   * - ``scan_in*``, ``scan_out*``, ``scan_en``, ``scan_mode`` (shift)
+     - ``scan_clk``
+     - 4,000 ps
+
+The timing models hold the same ports as arcs against the ``clk`` pin at 0 ps
+input slew and 4 fF load, with the block's clock insertion included. Setup
+values are negative because the insertion delays the capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs at the ``clk`` pin
+     - SS
+     - FF
+   * - ``s_px_*`` setup / hold
+     - -159 to -33 / 199 to 248 ps
+     - -102 to -43 / 131 to 153 ps
+   * - ``m_pr_tready`` setup / hold
+     - -122 to -91 / 226 to 241 ps
+     - -81 to -69 / 136 to 146 ps
+   * - ``m_pr_*`` clock to output
+     - 565 to 701 ps
+     - 300 to 357 ps
+   * - ``s_px_tready`` clock to output
+     - 573 to 618 ps
+     - 304 to 321 ps
+   * - AXI4-Lite outputs, clock to output
+     - 481 to 598 ps
+     - 261 to 310 ps
+
+Hold inside the block is at least +20.5 ps in both modes at FF (signoff-06),
+which leaves more than the 4 to 6 ps that the chip's flat timing reads worse
+than the block alone. The AXI4-Lite master must run on ``s_axil_aclk``,
+because the divider's phase is the block's own and the channel budgets count
+from that pin.
 
 Clocks
 ------
 
 ``clk`` comes from the module PLL at 800 MHz. The block divides it by two for
 its AXI4-Lite logic and forwards the divided clock on ``s_axil_aclk``. The
-AXI4-Lite master must run on ``s_axil_aclk``, because the divider's phase is
-the block's own, and the channel budgets of 1.25 ns count from that pin. The
-forwarded clock never runs faster than 400 MHz. It stops, low, only while both
-resets are asserted together.
+forwarded clock never runs faster than 400 MHz. It stops, low, only while
+both resets are asserted together.
 
-In scan mode ``scan_mode`` is 1, the shift clock of 100 MHz enters on ``clk``
-and passes the divider's gate unchanged, and ``scan_en`` selects shift. There
-are eight chains, ``scan_in[i]`` to ``scan_out[i]``, and both scan data ports
-are gated by ``scan_mode``, so they are constants in functional mode.
+Scan
+----
 
-Resets
-------
+There are eight chains, ``scan_in[i]`` to ``scan_out[i]`` for i from 0 to 7,
+seven of 996 flops and one of 997. Chains 6 and 7 cross from the core branch
+of the clock tree to the AXI4-Lite branch through the lockup latches
+``scan_lockup_6_0`` and ``scan_lockup_7_0``. Each scan flop passes its bit on
+from its inverted output, so a bit is inverted once for every flop it passes
+through. The order of every chain is in ``build/flow/reports/scan_chains.tsv``.
+
+To shift, you hold ``scan_mode`` at 1, which opens the divider's gate so that
+every flop runs on ``clk``, and ``scan_en`` at 1, and apply up to 100 MHz on
+``clk``. Data enters on ``scan_in[i]`` and leaves on ``scan_out[i]`` within the
+4 ns port budget. Both scan data ports are gated by ``scan_mode``, so they are
+constants in functional mode. ``make scan-sim`` shifts a pattern through every
+chain of the final netlist.
+
+BIST and resets
+---------------
 
 Both resets are asynchronous inputs, synchronized inside the block. Assert
 both together at power-up, each for at least its minimum length.
@@ -96,6 +205,23 @@ both together at power-up, each for at least its minimum length.
 Either reset alone leaves the other side working, as the interface
 description states.
 
+To run the memory BIST, clear ``CTRL.ENABLE``, wait for ``STATUS.BUSY`` to
+fall, write 1 to ``BIST_CTRL`` and poll ``BIST_STATUS`` until ``DONE`` is
+set. March C- runs on all twelve macros at once and takes about 20,500
+``clk`` cycles. ``PASS`` must then be 1 and every ``FAIL`` bit (16 to 27, one
+per macro) 0. The tables and tile must be loaded again afterwards. On the
+final netlist the BIST passes, and with a memory model that ORs its writes it
+reports exactly the macros of that type (bist-01).
+
+Power and IR drop
+-----------------
+
+The block draws 60.7 mW at TT on the sustained workload (signoff-06), and its
+own static drop at 1.25 times that power is at most 1.88% of 0.70 V per rail
+for either bump assignment (ir-02). The specification allows 3% per rail in
+all, and the drops of the levels add, so the chip's bumps, package and own
+grid may take the remaining 1.12% (7.8 mV) at that load.
+
 Bring-up
 --------
 
@@ -103,8 +229,7 @@ Software brings a slice up in this order.
 
 1. Release both resets and read ``ID``. Bits 7:0 give the number of
    primaries.
-2. Optionally run the memory BIST: write 1 to ``BIST_CTRL`` and wait for
-   ``BIST_STATUS.DONE``. ``PASS`` must be 1 and ``FAIL`` 0.
+2. Optionally run the memory BIST as above.
 3. Load every table entry into both table copies and every tile word, through
    ``WDATA0`` to ``WDATA3`` and the windows.
 4. Write ``MODE``, then set ``CTRL.ENABLE``.

@@ -309,10 +309,11 @@ go on the data paths. Setup slack at SS did not fall (eco-01).
 Results
 -------
 
-These figures come from the rebuild of the current RTL with port buffers
-(runs route-02 and signoff-03). Sign-off reads timing in a fresh session for
-each mode and corner, from its own extraction. The fakeram views are typical-only, so
-every figure that includes a macro arc is an estimate.
+These figures come from the release layout, which the flow rebuilds from the
+committed scripts (eco-01 layout e, signed off as signoff-06). Sign-off reads
+timing in a fresh session for each mode and corner, from its own extraction.
+The fakeram views are typical-only, so every figure that includes a macro arc
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -325,35 +326,37 @@ every figure that includes a macro arc is an estimate.
      - 2 and 2
    * - ``scan_en`` tree
      - 264 buffers in 2 levels
-   * - port buffers
-     - 114 on inputs, 68 on outputs
-   * - logic cells (taps and macros aside), synthesized, placed, routed
-     - 29,366, 31,511, 36,488
-   * - routed cells with the 9,678 taps and end caps and the 12 macros
-     - 46,178
-   * - hold buffers in the routed design
-     - 3,916
-   * - SLVT cells, routed
-     - 1,388 (3.8%)
-   * - utilization, routed (cells, taps and macros over the core less the
+   * - logic cells (taps and macros aside), synthesized, placed, final
+     - 29,366, 31,511, 40,220
+   * - final cells with the 9,678 taps and end caps and the 12 macros
+     - 49,910
+   * - hold buffers in the final design
+     - 7,651
+   * - SLVT cells, final
+     - 2,116 (5.3%)
+   * - utilization, final (cells, taps and macros over the core less the
        keep-out)
-     - 55.9%
+     - 56.3%
    * - global route usage and overflow
-     - 7.3%, none
+     - 7.4%, none
    * - router violations, wiring above M7
      - none, none
+   * - cells added by the ECO stage, nets rerouted
+     - 171 hold buffers, 406 nets
    * - setup slack, functional mode at SS
-     - +59.8 ps, on the error loop of lane 0 (``right_term`` to ``mid_sum``)
-   * - hold slack, both modes at FF
-     - +9.1 ps (func), +9.5 ps (shift)
+     - +69.9 ps
+   * - hold slack at FF, functional and shift mode
+     - +20.6 ps, +20.5 ps
+   * - hold slack at SS, both modes
+     - +51.8 ps
    * - register clock arrival, SS / TT / FF
-     - 374 to 415 / 270 to 296 / 210 to 229 ps
+     - 373 to 416 / 268 to 297 / 209 to 229 ps
    * - port registers from their mean at SS
-     - -7.1 to +5.7 ps (``clk``), -4.0 to +8.4 ps (``axil_clk``)
+     - -6.7 to +6.6 ps (``clk``), -3.1 to +1.3 ps (``axil_clk``)
    * - ``s_axil_aclk`` port and AXI4-Lite registers' mean at SS
-     - 399.1 and 391.6 ps
+     - 384.6 and 391.8 ps
    * - worst clock-tree slew, SS / TT / FF
-     - 55 / 36 / 29 ps
+     - 46 / 33 / 30 ps
 
 Detailed routing of the previous floorplan left two M4 spacing violations
 where the table copies stood 48 nm apart. With the 1 um gap the router

@@ -176,10 +176,10 @@ Results
 
 Sign-off measures the workload's power on the final netlist at the typical
 corner, from the activity of the testbench's full-rate noise image. On the
-routed layout of signoff-03 it is 60.6 mW. The logic draws 12.4 mW. The
+final layout of signoff-06 it is 60.7 mW. The logic draws 12.5 mW. The
 macros draw 48.1 mW, of which 27.6 mW comes from their typical Liberty views
 and 20.5 mW from the memory power stated above, which sign-off adds to each
-instance. At 1.25 times that is 75.7 mW, or 108 mA per rail, below the
+instance. At 1.25 times that is 75.8 mW, or 108 mA per rail, below the
 88.1 mW that the grid was sized for. All power and drop figures rest on the
 macros' typical-only views and the stated memory power, so they are
 estimates.
@@ -199,52 +199,64 @@ specification's 2.4%. ``scripts/ir_bumps.tcl`` solves both assignments at
      - worst drop
      - share of 0.70 V
      - worst point
-   * - signoff-03
+   * - signoff-06
      - nominal
      - workload
      - VDD
-     - 10.96 mV
+     - 10.97 mV
      - 1.57% (limit 2.4%)
      - tile
-   * - signoff-03
+   * - signoff-06
      - nominal
      - workload
      - VSS
      - 7.45 mV
      - 1.06% (limit 2.4%)
      - tile
-   * - ir-01
+   * - ir-02
      - nominal
      - 1.25 times
      - VDD
      - 13.15 mV
      - 1.88% (limit 3%)
      - tile
-   * - ir-01
+   * - ir-02
      - nominal
      - 1.25 times
      - VSS
-     - 9.04 mV
+     - 9.05 mV
      - 1.29% (limit 3%)
      - lower table copy
-   * - ir-01
+   * - ir-02
      - swapped
      - 1.25 times
      - VDD
-     - 11.35 mV
+     - 11.36 mV
      - 1.62% (limit 3%)
      - tile
-   * - ir-01
+   * - ir-02
      - swapped
      - 1.25 times
      - VSS
-     - 11.23 mV
-     - 1.60% (limit 3%)
+     - 11.24 mV
+     - 1.61% (limit 3%)
      - tile
+
+The maps below show the drop of each rail for the nominal assignment in
+ir-02. Each macro is drawn in the one figure that the solver gives for it.
+The worst logic cells lie next to the macros: 9.70 mV on VDD at
+(117.5, 149.9) um beside the first error-line bank, and 8.31 mV on VSS at
+(20.4, 146.3) um beside the upper table copy.
+
+.. image:: ir_nominal_vdd.png
+   :alt: VDD drop map, nominal bumps, 1.25 times the workload's power
+
+.. image:: ir_nominal_vss.png
+   :alt: VSS drop map, nominal bumps, 1.25 times the workload's power
 
 The worst points lie on the tile, which stands just north of the PLL
 keep-out where the vertical M5 and M7 straps end. The two solvers differ by
-4% on the nominal VDD rail (1.25 times 10.96 mV is 13.70 mV, against
+4% on the nominal VDD rail (1.25 times 10.97 mV is 13.71 mV, against
 13.15 mV).
 
 Before the workload's power existed, the same script ran on the first

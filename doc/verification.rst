@@ -503,11 +503,20 @@ simulate. Each prints its progress and ends with a PASS or FAIL line.
        decodes ``BIST_STATUS`` and passes only with ``DONE`` and ``PASS`` set,
        ``FAIL`` at 0 on all twelve macros and ``BENCH PASS``. With
        ``--or-writes MACRO`` it swaps that memory's model for one that ORs
-       each write into the old word.
-     - PASS on two final netlists of successive layout runs, in 185 s and 8 s
-       on one thread, and on the synthesized netlist in 4 s. With ``--or-writes
-       fakeram7_2048x39`` it fails with ``FAIL`` 0xff8, the nine error-line
-       macros.
+       each write into contents cleared to zero, and passes only when
+       ``FAIL`` holds exactly the macros of that type. ``make bist-netlist``
+       runs the clean run and one OR-write run per memory type.
+     - PASS on the final netlist of the release layout. The OR-write runs
+       give ``FAIL`` 0x003, 0x004 and 0xff8 on the three types, each exactly
+       its own macros (bist-01).
+   * - hand-off views, ``make views-check``
+     - Holds the abstract LEF to the final DEF (size, pins, layers, shapes,
+       supply pins) and each corner's timing model to the routed block timed
+       with the same constraints, within a tolerance derived from the model's
+       tables (run views-01).
+     - PASS at SS, TT and FF on the release layout, 676 items each, and the
+       abstract's 193. It failed on the layout before, where the forwarded
+       clock port sat on the AXI4-Lite registers' leaf net.
    * - scan shift simulation, ``make scan-sim``
      - Shifts a pattern through every chain of the final netlist in shift
        mode and compares every bit that comes out.

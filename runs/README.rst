@@ -59,3 +59,5 @@ Records
   memory type's OR-write model
 - ``views-01.rst``: the hand-off views held to the routed block
 - ``eco-01.rst``: hold margin in the flow's repairs, and the ECO stage
+- ``signoff-06.rst``: whole sign-off of the release layout
+- ``ir-02.rst``: bump-fed IR drop of the release layout, both assignments

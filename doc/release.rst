@@ -1,0 +1,70 @@
+Release 1.0
+===========
+
+Release 1.0 of Corbina-HT is the flat ASAP7 block at 800 MHz with twelve SRAM
+macros, built from the RTL frozen at commit 49756b5 and the outline frozen at
+323.46 x 231.12 um. Its layout is the ECO stage's database, and its whole
+sign-off ends in ``SIGNOFF PASS`` with the project's own checks passing in the
+same run (signoff-06). The README gives the targets against the measured
+results.
+
+Handed over
+-----------
+
+Every item is rebuilt from a clean checkout by ``make``. Build products are
+in ``build/``, which is never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - file
+     - built by
+   * - GDS
+     - ``build/flow/views/corbina_ht.gds``
+     - ``make views``, from the ECO stage's ``7_eco.gds``
+   * - abstract
+     - ``build/flow/views/corbina_ht.lef``
+     - ``make views``
+   * - timing models at SS, TT and FF
+     - ``build/flow/views/corbina_ht_{ss,tt,ff}.lib``
+     - ``make views``, one session a corner
+   * - netlist
+     - ``build/flow/views/corbina_ht.v``
+     - ``make views``, from ``7_eco.v``
+   * - parasitics
+     - ``build/flow/views/corbina_ht.spef``
+     - ``make views``, from ``7_eco.spef``
+   * - constraints, one file per mode
+     - ``build/flow/views/corbina_ht_func.sdc``, ``corbina_ht_shift.sdc``
+     - ``make views``, copies of ``constraints/``
+   * - views held to the block
+     - ``build/flow/views/check/``
+     - ``make views-check``, run by ``make views``
+   * - IR result at 1.25 times peak power, both bump assignments
+     - ``build/ir/``, maps ``doc/ir_nominal_vdd.png`` and ``doc/ir_nominal_vss.png``
+     - ``make ir-bumps``, run by ``make signoff`` (run ir-02)
+   * - BIST simulation on the final netlist, clean and with each OR-write model
+     - ``build/bist_netlist/``
+     - ``make bist-netlist``, run by ``make signoff`` (run bist-01)
+   * - sign-off report
+     - ``build/signoff/corbina_ht/report.json``
+     - ``make signoff``
+   * - RTL, testbench, constraints, flow, documents
+     - ``rtl/``, ``tb/``, ``model/``, ``constraints/``, ``flow/``, ``doc/``
+     - committed
+
+The integration notes give the clock insertion, port timing, scan, BIST,
+reset and bump figures that the chip needs to place four slices.
+
+Estimates and open points
+-------------------------
+
+Every timing, power and IR figure rests on the typical-only views of the SRAM
+macros (derated by 10% for timing) and is an estimate. The kit ships no
+layout for the memories, so their cells are empty in the GDS, and DRC reads
+159 of the die's 792 windows in each draw. The testbench's flag race check
+bound inside the block runs only in the four-state RTL runs, and three mutants
+survive, each argued unreachable from the ports in the verification plan.
+Table copies loaded with different contents, scan mode in the testbench and
+``PRIMARIES`` other than 16 are not tested.
