@@ -61,3 +61,4 @@ Records
 - ``eco-01.rst``: hold margin in the flow's repairs, and the ECO stage
 - ``signoff-06.rst``: whole sign-off of the release layout
 - ``ir-02.rst``: bump-fed IR drop of the release layout, both assignments
+- ``release-01.rst``: clean rebuild and release sign-off of release 1.0

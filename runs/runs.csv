@@ -22,3 +22,4 @@ views-01,views,,,,,,,,16,hand-off views against the routed block: abstract passe
 eco-01,eco,0.0,0.0,20.5,0,0,,,16,hold margin of 25 ps in the clock-tree; global-route and ECO repairs; forwarded clock port on a twin of its leaf buffer; ECO adds 171 buffers and reroutes 406 nets; sign-off slack check: setup +69.9 ps; hold +20.5 ps at FF
 signoff-06,signoff,0.0,0.0,20.5,0,0,39763.9,49910,16,whole sign-off of the eco-01 layout with --record (lock not compared outside the project folder): SIGNOFF PASS; setup +69.9 ps at SS; hold +20.5 ps at FF; 171 ECO buffers; own checks and the views check pass; 29 min on 8 cores
 ir-02,ir,,,,,,,,16,bump-fed IR of the release layout at 1.25 times the workload (75.8 mW): nominal VDD 1.88% and VSS 1.29%; swapped VDD 1.62% and VSS 1.61%; limit 3%
+release-01,signoff,0.0,0.0,20.5,0,0,39763.9,49910,16,clean clone of 716ca43 with an empty build: make to the ECO stage; views; own checks and the whole sign-off: SIGNOFF PASS in 31 min 45 s; then signoff --release: SIGNOFF PASS in 31 min 50 s; figures equal signoff-06
