@@ -32,30 +32,29 @@ $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef $(BUI
 	$(LAYPNR) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 # Hand-off timing and abstract views, one session a corner
-views: $(FINAL).odb $(FINAL).gds
+views: $(LAYOUT).odb $(LAYOUT).gds
 	for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner $(LAYPNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	  VIEW_CORNER=$$corner VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$(LAYOUT).spef VIEW_DIR=$(VIEWS) \
+	    $(LAYPNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
-	cp $(FINAL).gds $(BUILD)/views/corbina_ht.gds
-	cp $(FINAL).v $(BUILD)/views/corbina_ht.v
-	cp $(FINAL).spef $(BUILD)/views/corbina_ht.spef
-	cp constraints/corbina_ht_func.sdc constraints/corbina_ht_shift.sdc $(BUILD)/views/
-	ls -l $(BUILD)/views
+	cp $(LAYOUT).gds $(VIEWS)/corbina_ht.gds
+	cp $(LAYOUT).v $(VIEWS)/corbina_ht.v
+	cp $(LAYOUT).spef $(VIEWS)/corbina_ht.spef
+	cp constraints/corbina_ht_func.sdc constraints/corbina_ht_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 	$(MAKE) views-check
 
 # Hold the views to the final block, one session a corner
-VIEWS_CHECK := $(BUILD)/views/check
-
 views-check:
-	mkdir -p $(VIEWS_CHECK)
-	python3 scripts/check_views.py abstract $(FINAL).def $(BUILD)/views/corbina_ht.lef 2>&1 | tee $(VIEWS_CHECK)/abstract.txt
+	mkdir -p $(VIEWS)/check
+	python3 scripts/check_views.py abstract $(LAYOUT).def $(VIEWS)/corbina_ht.lef 2>&1 | tee $(VIEWS)/check/abstract.txt
 	for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef \
-	  VIEW_SDC=$(BUILD)/views/corbina_ht_func_nodrive.sdc \
-	  VIEW_TIMING=$(VIEWS_CHECK)/corbina_ht_$${corner}_block.txt \
+	  VIEW_CORNER=$$corner VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$(LAYOUT).spef \
+	  VIEW_SDC=$(VIEWS)/corbina_ht_func_nodrive.sdc \
+	  VIEW_TIMING=$(VIEWS)/check/corbina_ht_$${corner}_block.txt \
 	    $(LAYPNR) scripts/views_timing.tcl 2>&1 | tee $(LOGS)/views_timing_$$corner.log; \
-	  python3 scripts/check_views.py timing $(BUILD)/views/corbina_ht_$$corner.lib \
-	    $(VIEWS_CHECK)/corbina_ht_$${corner}_block.txt 2>&1 | tee $(VIEWS_CHECK)/timing_$$corner.txt; \
+	  python3 scripts/check_views.py timing $(VIEWS)/corbina_ht_$$corner.lib \
+	    $(VIEWS)/check/corbina_ht_$${corner}_block.txt 2>&1 | tee $(VIEWS)/check/timing_$$corner.txt; \
 	done
 
 # Equivalence of the placed netlist with the RTL
@@ -70,37 +69,56 @@ bench:
 	tools/bench.sh 2>&1 | tee build/bench.log
 
 # Shift through every chain of the final netlist
-scan-sim: $(FINAL).v
-	python3 scripts/scan_shift_sim.py prepare
-	poppy sim -f build/scan_sim/files.f --top scan_shift_sim -nospecify 2>&1 | tee build/scan_sim/sim.log
-	python3 scripts/scan_shift_sim.py check build/scan_sim/sim.log
+scan-sim: $(LAYOUT).v
+	python3 scripts/scan_shift_sim.py prepare --chains $(CHAINS) --netlist $(LAYOUT).v --out $(CHECKS)/scan_sim
+	poppy sim -f $(CHECKS)/scan_sim/files.f --top scan_shift_sim -nospecify 2>&1 | tee $(CHECKS)/scan_sim/sim.log
+	python3 scripts/scan_shift_sim.py check --out $(CHECKS)/scan_sim $(CHECKS)/scan_sim/sim.log
 
 # Four-state reset check, on the RTL and on the final netlist
-reset-xcheck: $(FINAL).v
-	tools/reset_xcheck.sh 2>&1 | tee build/reset_xcheck_rtl.log
-	tools/reset_xcheck.sh $(FINAL).v 2>&1 | tee build/reset_xcheck_netlist.log
+reset-xcheck: $(LAYOUT).v
+	RESET_XCHECK_OUT=$(CHECKS)/reset_xcheck DESIGN_FILE=$(DESIGN) tools/reset_xcheck.sh 2>&1 | tee $(CHECKS)/reset_xcheck_rtl.log
+	RESET_XCHECK_OUT=$(CHECKS)/reset_xcheck DESIGN_FILE=$(DESIGN) tools/reset_xcheck.sh $(LAYOUT).v 2>&1 | tee $(CHECKS)/reset_xcheck_netlist.log
 
 # Memory BIST on all twelve macros, on the final netlist
 # Each OR-write run swaps one memory type's model for one that ORs its writes,
 # and passes only if March C- fails on exactly the macros of that type.
-bist-netlist: $(FINAL).v
-	tools/bist_netlist.sh --out build/bist_netlist/clean $< 2>&1 | tee build/bist_netlist.log
+bist-netlist: $(LAYOUT).v
+	tools/bist_netlist.sh --out $(CHECKS)/bist_netlist/clean $< 2>&1 | tee $(CHECKS)/bist_netlist.log
 	for memory in fakeram_256x128 fakeram7_128x64 fakeram7_2048x39; do \
-	  tools/bist_netlist.sh --out build/bist_netlist/$$memory --or-writes $$memory $< 2>&1 | tee build/bist_netlist_$$memory.log; \
+	  tools/bist_netlist.sh --out $(CHECKS)/bist_netlist/$$memory --or-writes $$memory $< 2>&1 | tee $(CHECKS)/bist_netlist_$$memory.log; \
 	done
 
 # Clock tree slew and arrival, each mode and corner
-clock-report: $(FINAL).odb
+clock-report: $(LAYOUT).odb
 	for mode in func shift; do \
 	  for corner in ss tt ff; do \
-	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(LAYPNR) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$${mode}_$$corner.log; \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DATABASE=$(LAYOUT).odb CLOCK_REPORT_DIR=$(CLOCK_REPORTS) \
+	      $(LAYPNR) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$${mode}_$$corner.log; \
 	  done; \
 	done
 
 # Bump-fed IR drop for both net assignments, from the sign-off power, and the drop maps
-ir-bumps: $(FINAL).odb $(FINAL).def
-	mkdir -p build/ir
-	python3 scripts/bump_sources.py $(FINAL).def --swap -o build/ir/corbina_ht_bumps_swapped.toml
-	status=0; IR_DATABASE=$(FINAL).odb $(LAYPNR) scripts/ir_bumps.tcl 2>&1 | tee $(LOGS)/ir_bumps.log || status=$$?; \
-	python3 scripts/ir_map.py --ir build/ir --def $(FINAL).def --out doc $(if $(IR_RUN),--run "$(IR_RUN)") 2>&1 | tee $(LOGS)/ir_map.log; \
+ir-bumps: $(LAYOUT).odb $(LAYOUT).def
+	mkdir -p $(CHECKS)/ir
+	python3 scripts/bump_sources.py $(LAYOUT).def --swap -o $(CHECKS)/ir/corbina_ht_bumps_swapped.toml
+	status=0; IR_DATABASE=$(LAYOUT).odb IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv IR_OUT=$(CHECKS)/ir \
+	  $(LAYPNR) scripts/ir_bumps.tcl 2>&1 | tee $(LOGS)/ir_bumps.log || status=$$?; \
+	python3 scripts/ir_map.py --ir $(CHECKS)/ir --def $(LAYOUT).def --out $(IR_MAPS) $(if $(IR_RUN),--run "$(IR_RUN)") 2>&1 | tee $(LOGS)/ir_map.log; \
 	exit $$status
+
+# Release 1.1: synthesis of the patched RTL and the ECO on release 1.0's final layout
+$(ECO_FLOW)/1_synth.v: $(ECO_SRC)/.patched constraints/corbina_ht_func.sdc tools/synth.tcl
+	mkdir -p $(ECO_FLOW)/logs
+	$(SYNTH) tools/synth.tcl $(ECO_FLOW) "$(PRIMARIES)" $(addprefix $(ECO_SRC)/,$(RTL)) 2>&1 | tee $(ECO_FLOW)/logs/1_synth.log
+
+$(ECO_FLOW)/eco.odb $(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.v $(ECO_FLOW)/eco.spef $(ECO_FLOW)/eco.gds &: $(FINAL).odb $(ECO_FLOW)/eco_edits.tcl flow/eco_r11.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_flow.sdc
+	$(LAYPNR) flow/eco_r11.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco.log
+
+# New testbench cases on both RTLs: they fail on release 1.0 and pass on the patched RTL
+eco-bench: $(ECO_SRC)/.patched
+	tools/eco_bench.sh 2>&1 | tee $(ECO)/eco_bench.log
+
+# Primary shares on flat patches, from the model
+rounding-share:
+	mkdir -p build/rounding
+	tools/rounding_share.sh 2>&1 | tee build/rounding/run.log

@@ -5,11 +5,12 @@ set -euo pipefail
 
 # Choose RTL or a netlist
 netlist=${1:-}
-out=build/reset_xcheck
+out=${RESET_XCHECK_OUT:-build/reset_xcheck}
+design_file=${DESIGN_FILE:-design.json}
 mkdir -p "$out"
 models=(model/fakeram_256x128.sv model/fakeram7_128x64.sv model/fakeram7_2048x39.sv)
 if [[ -z $netlist ]]; then
-    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
     cells=("$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
     label=rtl
 else
