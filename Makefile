@@ -12,6 +12,26 @@ REPORTS := $(BUILD)/reports
 CONFIG := signoff/corbina_ht.toml
 RTL := $(sort $(wildcard rtl/*.sv))
 
+# Layout that the own checks read, and where their results go
+LAYOUT ?= $(FINAL)
+CHECKS ?= build
+VIEWS ?= $(BUILD)/views
+CHAINS ?= $(REPORTS)/scan_chains.tsv
+CLOCK_REPORTS ?= $(REPORTS)
+DESIGN ?= design.json
+SIGNOFF_OUT ?= build/signoff/corbina_ht
+IR_MAPS ?= doc
+
+# Release 1.1
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_FLOW := $(ECO)/flow
+ECO_CONFIG := signoff/corbina_ht_r11.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LAYOUT := LAYOUT=$(ECO_FLOW)/eco CHECKS=$(ECO) VIEWS=$(ECO_FLOW)/views CHAINS=$(ECO_FLOW)/reports/scan_chains.tsv \
+  CLOCK_REPORTS=$(ECO_FLOW)/reports DESIGN=$(ECO)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r11 IR_MAPS=$(ECO)/ir \
+  LOGS=$(ECO_FLOW)/logs
+
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
 
@@ -24,8 +44,9 @@ include $(wildcard tools/*.mk)
 
 .PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow early equivalence views clean
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
+.PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 
-all: gds signoff views
+all: gds views signoff
 
 # Flow stages
 synth: $(BUILD)/1_synth.v
@@ -47,21 +68,62 @@ check: $(BUILD)/1_synth.v $(BUILD)/3_place.def
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
-# Full sign-off from the routed design, then the checks that need its power
-signoff: gds check scan-sim reset-xcheck bist-netlist clock-report views
+# Full sign-off of release 1.0 and of the release 1.1 ECO, each followed by
+# the checks that need its power
+signoff: signoff-r10 signoff-r11
+
+signoff-r10: gds check scan-sim reset-xcheck bist-netlist clock-report views
 	$(SIGNOFF) $(CONFIG)
 	$(MAKE) ir-bumps
+
+signoff-r11: eco-r11 eco-bench eco-checks
+	$(SIGNOFF) $(ECO_CONFIG)
+	$(MAKE) ir-bumps $(ECO_LAYOUT)
 
 # Layout picture of the final DEF, written to doc/layout.png
 image: $(FINAL).def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_image.tcl 2>&1 | tee $(LOGS)/layout_image.log
 
+# Release 1.1: patched copies of the RTL and testbench, and their design description
+eco-src: $(ECO_SRC)/.patched $(ECO)/design.json
+
+$(ECO_SRC)/.patched: $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	done
+	touch $@
+
+$(ECO)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/.patched
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
+
+# Release 1.1: the changed cones, found by comparing the patched synthesis with the final netlist
+$(ECO_FLOW)/eco_edits.tcl: $(FINAL).v $(ECO_FLOW)/1_synth.v scripts/eco_cones.py
+	mkdir -p $(ECO_FLOW)/reports
+	python3 scripts/eco_cones.py --routed $(FINAL).v --synth $(ECO_FLOW)/1_synth.v --tcl $@ \
+	  --report $(ECO_FLOW)/reports/eco_cones.txt 2>&1 | tee $(ECO_FLOW)/logs/eco_cones.log
+
+eco-r11: eco-src $(ECO_FLOW)/eco.gds
+
+# Own checks and views of the ECO layout
+eco-checks: eco-r11
+	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views $(ECO_LAYOUT)
+
+eco-views: eco-r11
+	$(MAKE) views $(ECO_LAYOUT)
+
 # Landing checks
 ci:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants
+	$(MAKE) eco-src
+	$(SIGNOFF) $(ECO_CONFIG) --only design,bench --out build/signoff/corbina_ht_r11_ci
+	$(MAKE) eco-bench
 	$(MAKE) ci-flow
 
 ci-flow: place check equivalence early
 
 clean:
-	rm -rf $(BUILD) build/signoff
+	rm -rf $(BUILD) $(ECO) build/signoff

@@ -3,14 +3,17 @@
 set corner $::env(VIEW_CORNER)
 set platform_corners [list $corner]
 source flow/platform.tcl
-read_db build/flow/7_eco.odb
-file mkdir build/flow/views
+set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "build/flow/7_eco.odb"}]
+set spef_file [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "build/flow/7_eco.spef"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/flow/views"}]
+read_db $database
+file mkdir $view_dir
 
 # Drop the boundary drivers from the constraints
 # A timing model written with the driving cells counts the clock port's
 # driver into every arc, which hides hold at the level above.
 set sdc_in [open constraints/corbina_ht_func.sdc]
-set sdc_out [open build/flow/views/corbina_ht_func_nodrive.sdc w]
+set sdc_out [open $view_dir/corbina_ht_func_nodrive.sdc w]
 foreach line [split [read $sdc_in] "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} {
         puts $sdc_out $line
@@ -20,14 +23,14 @@ close $sdc_in
 close $sdc_out
 
 # Time the routed block at this corner
-read_spef build/flow/7_eco.spef
+read_spef $spef_file
 set clock_tree_built 1
-read_sdc build/flow/views/corbina_ht_func_nodrive.sdc
+read_sdc $view_dir/corbina_ht_func_nodrive.sdc
 set_propagated_clock [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 5
 
 # Write the timing model and, once, the abstract
-write_timing_model -corner $corner build/flow/views/corbina_ht_$corner.lib
+write_timing_model -corner $corner $view_dir/corbina_ht_$corner.lib
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers build/flow/views/corbina_ht.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/corbina_ht.lef
 }

@@ -5,7 +5,8 @@ set platform_corners [list $::env(CLOCK_CORNER)]
 set corner [lindex $platform_corners 0]
 set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "build/flow/7_eco.odb"}]
 set sdc_file constraints/corbina_ht_$mode.sdc
-set report_file build/flow/reports/clock_${mode}_$corner.rpt
+set report_dir [expr {[info exists ::env(CLOCK_REPORT_DIR)] ? $::env(CLOCK_REPORT_DIR) : "build/flow/reports"}]
+set report_file $report_dir/clock_${mode}_$corner.rpt
 
 source flow/platform.tcl
 read_db $database
@@ -21,7 +22,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set spef_file build/flow/reports/clock_${mode}_$corner.spef
+  set spef_file $report_dir/clock_${mode}_$corner.spef
   write_spef $spef_file
   read_spef $spef_file
   file delete $spef_file
