@@ -70,6 +70,17 @@ The edges are handled by leaving out what does not exist. At column 0 the term
 ``w(3, d_6144)`` term. Error never passes from one band's row to the next
 band in the same row.
 
+Each of the four parts is rounded on its own, so the parts need not add up to
+d. For d = 8 they are 4, 2, 3 and 1, which add up to 10, and for d = 1 or -1
+every part is 0. The parts miss 160 of the 511 values of d from -255 to 255,
+by -1 to +2 and by +0.125 on average. On flat patches of one page (run
+rounding-01), this accounts for at most 0.43 percentage points of a chosen
+primary's share in ``MODE`` 0 with the testbench's ordered-dither tile, and a
+primary with a coverage of 1 loses nearly all of its 0.39 points because a
+residual of 1 passes nothing on. The clipping in ``sat7`` and ``sat8`` moves
+the same shares by up to 9.3 points. The arithmetic stays as it is, because
+any change to it would change every output.
+
 The term from above, ``b``, for row r > 0 is ``b_below`` of row r - 1 of the
 same band. For row 0 it is ``b_below`` of row 3 of the band before, taken from
 the error line. For row 0 of the first band of a page it is 0. With
