@@ -167,3 +167,79 @@ Second review
      - After a core reset the block accepts and drops beats until one carries
        ``s_px_tuser``, and starts a new page there.
      - ``test=core_reset``
+
+Review of release 1.0
+---------------------
+
+After release 1.0 was signed off, its RTL was read again against the
+specification, and cases were worked through the pixel port and the error
+arithmetic. Release 1.1 fixes the port as an ECO on the released layout. Runs
+``r11-eco-01`` and ``rounding-01`` are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``MODE`` 3, ``ENABLE`` 1, the block idle at a band boundary, and the
+       first beat of a page accepted in the cycle in which the AXI4-Lite
+       reset reaches the core. The same edge clears the core's mode, and the
+       pixel input built the queued word from the mode one cycle after the
+       accept, so the page ran in mode 0 (band 0, column 0, row 0 gave
+       primary 5 where the model gives 7).
+     - serious
+     - The pixel input registers the mode with the beat, so a page keeps the
+       mode of its handshake cycle.
+     - ``test=axil_reset`` sweep of ``s_axil_aresetn`` against a page start
+       (release 1.1 testbench), ``make eco-bench``
+   * - E2
+     - One cycle later the core's enable is already 0, but ``s_px_tready``,
+       a flop decided from the previous cycle's enable, is still 1. A page
+       start is accepted with no band open, and the whole band is taken after
+       ``ENABLE`` cleared.
+     - serious
+     - The ready flop is decided from the value that the core's enable takes
+       on the next edge. The interface states the last edge that can accept
+       a page start.
+     - ``test=axil_reset`` sweep, ``make eco-bench``
+   * - E3
+     - A ``CTRL`` write that clears ``ENABLE`` while the block waits at column
+       0 has the same lag: a page start could be accepted on the second
+       ``clk`` edge after the write's ``s_axil_bvalid`` edge.
+     - serious
+     - As E2. The last page start is now on the first edge after the
+       ``s_axil_bvalid`` edge.
+     - ``test=disable`` sweep of a clearing ``CTRL`` write against a page
+       start, ``make eco-bench``
+   * - E4
+     - The four error parts of step 7 are rounded each on its own, so they
+       need not add up to the residual: d = 8 gives 4 + 2 + 3 + 1 = 10, and
+       d = 1 or -1 gives 0. The parts miss 160 of the 511 values from -255 to
+       255.
+     - minor
+     - None in release 1.1, because every output would change. The property
+       is stated in the specification and open for a later release.
+     - ``rounding-01`` (shares of each primary on flat patches, from the
+       model)
+   * - E5
+     - The interface gave SLVERR for a window access in progress when
+       ``rst_n`` asserts, but the RTL checks the synchronized core reset, two
+       ``clk`` edges after ``rst_n`` falls.
+     - minor
+     - The rule is worded from the second ``clk`` edge after ``rst_n`` falls.
+     - ``test=bist`` (window accesses cut by ``rst_n`` at 16 offsets),
+       ``test=core_reset``
+   * - E6
+     - On flat patches the 7-bit error clamp moves a primary's share by up to
+       9.3 points with the testbench's tile and 15.7 with the fixed
+       threshold, and a pixel whose prefix sums never exceed the threshold
+       takes primary P - 1 even at zero coverage.
+     - minor
+     - None in release 1.1, for the same reason as E4. Open for a later
+       release.
+     - ``rounding-01``

@@ -217,7 +217,30 @@ Malformed input is handled as follows.
        column 0's.
 
 The block accepts beats only while it is enabled, or while a band that has
-started has columns left, as described under ``CTRL``.
+started has columns left, as described under ``CTRL``. The port sees the
+enable as the core holds it, one ``clk`` edge after ``CTRL.ENABLE`` changes
+and cleared by ``s_axil_aresetn`` as the Resets table gives. Column 0 of a
+band is accepted on a ``clk`` edge only if that enable was 1 in the cycle
+before the edge, and a page takes the ``MODE`` that the core held in that
+same cycle. The last edge on which a page start can still be accepted is the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - last ``clk`` edge that can accept a page start
+   * - ``CTRL`` write that clears ``ENABLE``
+     - the first ``clk`` edge after the edge on which ``s_axil_bvalid`` rises
+       for that write
+   * - ``s_axil_aresetn`` falls
+     - the fourth ``clk`` edge, counting the first edge that samples
+       ``s_axil_aresetn`` low as the first
+
+A page started on one of these edges runs in the mode set before the write
+or the reset, and the block takes the rest of its first band. Release 1.0
+accepted a page start one edge later in both cases and could run it in mode 0
+(see the README's errata).
 
 ``m_pr_tready`` may be held low for any time. Output backpressure never
 changes the result, and the block stops taking input when its output buffer
@@ -333,8 +356,10 @@ changes nothing. A tile read sets ``RDATA2`` and ``RDATA3`` to 0.
 A window access is served only while the core is out of reset,
 ``CTRL.ENABLE`` is 0, ``STATUS.BUSY`` is 0 and no BIST runs. Otherwise it gets
 SLVERR, a write changes nothing and a read returns 0 and leaves ``RDATA0`` to
-``RDATA3`` unchanged. A window access that is in progress when ``rst_n``
-asserts completes with SLVERR. An access or BIST start that arrives within
+``RDATA3`` unchanged. A window access that is still in progress on the
+second ``clk`` edge after ``rst_n`` falls, when the synchronized core reset
+asserts, completes with SLVERR. The first edge that samples ``rst_n`` low
+counts as the first. An access or BIST start that arrives within
 eight ``clk`` cycles of the core becoming idle waits for the eighth cycle and
 then proceeds.
 
@@ -348,7 +373,8 @@ Requests that meet
      - outcome
    * - Window access while the core is enabled, busy or draining
      - SLVERR, as above.
-   * - Window access while ``rst_n`` is asserted, or in progress when it asserts
+   * - Window access while the synchronized core reset is asserted, or in
+       progress on the edge that asserts it
      - SLVERR. The memory keeps its contents or, for a write cut by the reset,
        holds either the old or the new entry.
    * - Window access while BIST runs
@@ -362,11 +388,15 @@ Requests that meet
      - OKAY. The block accepts the rest of the current band, up to column
        6,143, and then stops. ``BUSY`` falls when all four rows have finished
        that band.
+   * - ``CTRL.ENABLE`` cleared while the block waits at column 0
+     - OKAY. A page start can still be accepted on the first ``clk`` edge
+       after the write's ``s_axil_bvalid`` edge, and never later, as given
+       under Pixel and primary streams.
    * - ``MODE`` written while a page runs
      - OKAY. The new mode takes effect at the next page start, and the running
-       page keeps the mode it started with. A write whose response comes
-       within four ``clk`` cycles of the first beat of a page may apply to
-       either page.
+       page keeps the mode it started with. A page start accepted on the
+       first ``clk`` edge after the write's ``s_axil_bvalid`` edge takes the
+       old mode, and one accepted on a later edge takes the new mode.
    * - An access that starts within two ``clk`` cycles after ``rst_n`` is
        released
      - OKAY or SLVERR.
@@ -415,7 +445,8 @@ assertion and release both act on ``clk`` edges.
        registers, the AXI4-Lite channels; the ready and valid outputs are low
        from the third ``s_axil_aclk`` edge after ``s_axil_aresetn`` falls
      - the core, which finishes its current band (``ENABLE`` is now 0) and
-       stops
+       stops. A page start can still be accepted up to the fourth ``clk``
+       edge after ``s_axil_aresetn`` falls.
 
 ``s_axil_aclk`` keeps running at 400 MHz while either reset is asserted alone,
 so the master never sees a clock faster than 400 MHz. While both are asserted

@@ -475,6 +475,71 @@ run named below fails with the message shown, and passes on the RTL.
      - STATUS 00000101 after clearing TLAST_ERR; when the run ends, the flag
        race check prints 0 races on each bit and fails
 
+Release 1.1 testbench
+---------------------
+
+Release 1.1 adds two sweeps to existing runs, as a patch in ``eco/`` that
+``make eco-src`` applies to a copy of the testbench, so the runs stay at
+twelve. Each offset runs a one-band page in mode 3 from an idle block at a
+band boundary and is judged at the ports against the model and against the
+last page-start edges that the interface gives. A second model runs the same
+page in mode 0, so that a wrong mode is printed as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - run
+     - what it adds
+     - what it checks
+   * - ``+test=axil_reset``
+     - ``s_axil_aresetn`` falling at 12 offsets against the first beat of a
+       page, which is offered from the ninth edge before to the second edge
+       after the reset's first low sample
+     - no page start after edge 4; a page accepted on edges 1 to 4 runs its
+       whole first band in mode 3 and equals the model; none is accepted
+       before ``ENABLE`` is written 1 again; both an accept on edge 4 and a
+       refusal seen
+   * - ``+test=disable``
+     - a ``CTRL`` write of 0 at 12 offsets against the first beat of a page,
+       offered from four edges before to seven edges after the write's
+       ``s_axil_bvalid`` edge
+     - no page start after edge 1; an accepted page equals the model in mode
+       3; both an accept on edge 1 and a refusal seen
+
+Each run prints a line for every offset and a count, and fails if any offset
+fails or fewer than 12 were judged. ``make eco-bench`` (``tools/eco_bench.sh``)
+runs both on release 1.0's RTL, where each must fail inside its sweep, and on
+the patched RTL, where each must pass. It was seen to fail with the mode
+register or the ready change reverted in a copy of the patched RTL, and with a
+testbench that does not compile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - release 1.0 RTL
+     - release 1.1 RTL
+   * - ``s_axil_aresetn``
+     - 10 of 12 pass. Offered on edge 5, the page is taken on edge 5 and runs
+       in mode 0. Offered on edge 4, it is taken on edge 4 and runs in mode 0.
+     - 12 of 12 pass. Offered on edges 5 to 9 it is refused, on edges 4 to -2
+       it is taken on the edge offered and runs in mode 3.
+   * - ``CTRL`` write
+     - 11 of 12 pass. Offered on edge 2, the page is taken on edge 2.
+     - 12 of 12 pass. Taken on edges -4 to 1, refused on edges 2 to 7.
+
+With the sweeps, the twelve runs take about 5.8 s in Verilator (``axil_reset``
+1.06 s, ``disable`` 0.99 s) and 13.3 s in the four-state simulator, compile
+included. The mutants of sign-off on the patched RTL and testbench are caught
+as before, 28 of 30 and 19 of 20, with the same three survivors.
+
+The sweeps offer only the first band of a page. Column 0 of a following band
+against the same two events is not swept, and the level of ``s_px_tready``
+while nothing is offered is not judged. The existing ``modes`` run still
+accepts either mode for a ``MODE`` write within four cycles of a page start,
+so the exact edge that the interface now gives for it is not tested.
+
 Checks outside the bench
 ------------------------
 
