@@ -278,6 +278,58 @@ before and after, and the cells added, resized or moved and removed, the nets
 rerouted and the router violations. The stage prints a line saying so if no
 cell changed.
 
+Functional ECO
+--------------
+
+Release 1.1 changes the pixel input as an ECO on release 1.0's final
+database, ``build/flow/7_eco.odb``, which is never rebuilt for it. The RTL
+change is a patch, ``eco/rtl.patch``, that ``make eco-src`` applies to a copy
+of ``rtl/`` in ``build/eco/src``. Synthesis runs on that copy with the same
+script and constraints as for release 1.0, into ``build/eco/flow/1_synth.v``.
+
+No tool computes a functional patch, so ``scripts/eco_cones.py`` finds it.
+It reads the new netlist and release 1.0's final netlist, gives every net a
+value over 4,096 random patterns of the registers, memories and input ports
+(drawn in blocks with different probabilities of a 1, so that wide AND terms
+such as a full counter are exercised), and compares the inputs of every
+register, memory and output port. An input whose value differs, and every
+register that is new, is rebuilt from the new netlist backwards. A net of the
+new cone is taken from the routed netlist where a routed net has the same
+value and depends on the same registers and ports, and its gate is copied
+otherwise. Every reused net is checked again on eight independent draws, and
+the patched netlist is simulated on the same draws and must equal the new one
+at every changed input. Values alone once matched a net that differed only
+when an AXI4-Lite write to ``CTRL`` was decoded, which the equivalence check
+found, so the support must match as well. The script writes the patch as
+database edits, ``build/eco/flow/eco_edits.tcl``, and lists it in
+``reports/eco_cones.txt``. The release 1.1 patch has 27 gates and two flops,
+rewires seven register inputs and reuses 45 routed nets.
+
+``flow/eco_r11.tcl`` applies the edits and puts each new cell at the middle of
+the pins it connects to. Each new flop is clocked from the leaf of the
+nearest flop whose clock comes from the same source (the ``clk`` port or a
+clock gate, found through the tree's buffers), and it joins the scan chain
+of the nearest flop on that source, just ahead of it. The chain table is
+written again to ``build/eco/flow/reports/scan_chains.tsv`` for the scan shift
+simulation. Every released cell is then marked do-not-touch, so that
+``repair_design`` and the hold and setup repairs, with the margins of release
+1.0's ECO stage, can only add buffers and size new cells. The new cells are
+legalized with every released cell locked, and the stage stops if any
+released cell has moved, changed master or gone. The touched nets are
+rerouted as in the ECO stage, the rows are filled again, and the stage writes
+``eco.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds`` in ``build/eco/flow``
+with ``reports/eco_summary.txt``. Released gates whose only load was an old
+cone are left in place without a load (seven in release 1.1), since no
+released cell may be removed.
+
+``signoff/corbina_ht_r11.toml`` signs off the result with the same limits and
+bumps as release 1.0. Its ``[frozen]`` table compares the ECO layout with
+release 1.0's final DEF and keeps pins, pin order, outline and placement, and
+its goals bound the cells added and the nets rerouted by the size of the
+patch. ``make signoff`` builds and signs off release 1.0 and then the ECO,
+and ``make eco-checks`` runs the project's own checks and writes the views of
+the ECO layout.
+
 Hold margin
 -----------
 

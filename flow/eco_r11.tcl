@@ -99,6 +99,7 @@ proc eco_flop {name master_name data output clock} {
   if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> edge drive vt]} {
     error "eco: no scan twin for $master_name"
   }
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $::block [$::db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
   foreach {pin net_name} [list D $data QN $output] {
     set net [find_object Net $net_name]

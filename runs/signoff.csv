@@ -16,3 +16,20 @@ corbina_ht,setup_slack_ns,0.069853
 corbina_ht,synth_cells,29366
 corbina_ht,timed_endpoints,33572
 corbina_ht,wire_length_um,315867
+corbina_ht_r11,bench_cycles,49182
+corbina_ht_r11,bench_pixels_per_cycle,1.9988
+corbina_ht_r11,bench_stream_end_ns,79407.8
+corbina_ht_r11,bench_stream_start_ns,17930.3
+corbina_ht_r11,cell_area_um2,6114.87
+corbina_ht_r11,core_area_um2,73564.8
+corbina_ht_r11,die_area_um2,74758.1
+corbina_ht_r11,excepted_endpoints,8
+corbina_ht_r11,exceptions,8
+corbina_ht_r11,hold_slack_ns,0.02059
+corbina_ht_r11,max_delays_ns,1.25
+corbina_ht_r11,period_ns,1.25
+corbina_ht_r11,power_mw,60.6679
+corbina_ht_r11,setup_slack_ns,0.069853
+corbina_ht_r11,synth_cells,29663
+corbina_ht_r11,timed_endpoints,33580
+corbina_ht_r11,wire_length_um,316186
