@@ -7,7 +7,11 @@ need to place, time and bring up four slices: the hand-off views, the clock
 insertion, the port timing, scan, BIST and resets, the bumps and the rules
 over the block. Ports and registers are in the interface description, the
 sizes in the floorplan and power-grid descriptions. Unless a figure names
-another run, it comes from the release layout of run signoff-06.
+another run, it comes from the release 1.0 layout of run signoff-06. Release
+1.1 adds 31 cells to that layout and moves none (r11-eco-01). Its timing
+models differ from release 1.0's by at most 0.03 ps, so the clock, port and
+IR figures below hold for both releases. Release 1.1's views are in
+``build/eco/flow/views/``.
 
 Hand-off views
 --------------
@@ -170,11 +174,13 @@ Scan
 ----
 
 There are eight chains, ``scan_in[i]`` to ``scan_out[i]`` for i from 0 to 7,
-seven of 996 flops and one of 997. Chains 6 and 7 cross from the core branch
+seven of 996 flops and one of 997 in release 1.0. Release 1.1 puts its two
+new flops into chain 6, which then has 998. Chains 6 and 7 cross from the core branch
 of the clock tree to the AXI4-Lite branch through the lockup latches
 ``scan_lockup_6_0`` and ``scan_lockup_7_0``. Each scan flop passes its bit on
 from its inverted output, so a bit is inverted once for every flop it passes
-through. The order of every chain is in ``build/flow/reports/scan_chains.tsv``.
+through. The order of every chain is in ``build/flow/reports/scan_chains.tsv``,
+and for release 1.1 in ``build/eco/flow/reports/scan_chains.tsv``.
 
 To shift, you hold ``scan_mode`` at 1, which opens the divider's gate so that
 every flop runs on ``clk``, and ``scan_en`` at 1, and apply up to 100 MHz on

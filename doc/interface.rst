@@ -240,7 +240,7 @@ following.
 A page started on one of these edges runs in the mode set before the write
 or the reset, and the block takes the rest of its first band. Release 1.0
 accepted a page start one edge later in both cases and could run it in mode 0
-(see the README's errata).
+(see the release 1.1 note, section Erratum of release 1.0).
 
 ``m_pr_tready`` may be held low for any time. Output backpressure never
 changes the result, and the block stops taking input when its output buffer

@@ -156,3 +156,7 @@ planned 48,000 placed cells, and 16 comes nearest (46,178 cells after
 routing, taps and memories included). Any later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, written in its
 commit message.
+
+Release 1.1 leaves ``rtl/`` as frozen. Its one change, at the pixel input,
+is a patch in ``eco/`` that the build applies to a copy and makes as an ECO on
+release 1.0's layout (design review E1 to E3).

@@ -62,3 +62,5 @@ Records
 - ``signoff-06.rst``: whole sign-off of the release layout
 - ``ir-02.rst``: bump-fed IR drop of the release layout, both assignments
 - ``release-01.rst``: clean rebuild and release sign-off of release 1.0
+- ``rounding-01.rst``: primary shares on flat patches, from the model
+- ``r11-eco-01.rst``: the release 1.1 functional ECO on release 1.0's layout, and its sign-off
