@@ -598,6 +598,10 @@ simulate. Each prints its progress and ends with a PASS or FAIL line.
      - PASS, 5.0% of 29,366 cells in the synthesized netlist and 4.3% of
        31,597 in the placed design.
 
+On release 1.1's ECO layout the reset check (with the patched RTL), the BIST
+runs, the views check and the scan shift simulation pass as well, with
+chain 6 at 998 flops and 1,062 bits compared on it (r11-eco-01).
+
 A netlist run of the BIST simulates 53 us of the block and checks the page
 that follows the BIST as well, so it also shows that the netlist streams
 after its macros were overwritten.
