@@ -64,3 +64,4 @@ Records
 - ``release-01.rst``: clean rebuild and release sign-off of release 1.0
 - ``rounding-01.rst``: primary shares on flat patches, from the model
 - ``r11-eco-01.rst``: the release 1.1 functional ECO on release 1.0's layout, and its sign-off
+- ``release-02.rst``: clean rebuild of both releases and release sign-off of release 1.1

@@ -25,3 +25,4 @@ ir-02,ir,,,,,,,,16,bump-fed IR of the release layout at 1.25 times the workload 
 release-01,signoff,0.0,0.0,20.5,0,0,39763.9,49910,16,clean clone of 716ca43 with an empty build: make to the ECO stage; views; own checks and the whole sign-off: SIGNOFF PASS in 31 min 45 s; then signoff --release: SIGNOFF PASS in 31 min 50 s; figures equal signoff-06
 rounding-01,model,,,,,,,,16,primary shares on flat patches from the model: the four error parts miss the residual for 160 of 511 values; rounding moves a chosen primary's share by up to 0.43 points; the 7-bit clamp by up to 9.3 points
 r11-eco-01,eco,0.0,0.0,20.6,0,0,39767.8,49941,16,release 1.1 functional ECO on release 1.0's final database: 27 gates and 2 flops from the cones plus 2 repair buffers; 0 released cells moved; 90 nets rerouted; whole sign-off of corbina_ht_r11 with --record: SIGNOFF PASS; setup +69.9 ps at SS; hold +20.6 ps at FF; new sweeps fail on release 1.0 and pass on release 1.1
+release-02,signoff,0.0,0.0,20.6,0,0,39767.8,49941,16,clean clone of 8070d46 with an empty build: make of release 1.0 and the release 1.1 ECO with own checks and both whole sign-offs: SIGNOFF PASS for both in 79 min; then signoff --release of corbina_ht_r11: SIGNOFF PASS in 37 min; figures equal signoff-06 and r11-eco-01

@@ -15,7 +15,9 @@ Release 1.1 is release 1.0 with one functional ECO at the pixel input, made
 on release 1.0's final layout, and it is signed off. The whole sign-off of the
 ECO layout (`signoff/corbina_ht_r11.toml`) ends in `SIGNOFF PASS` with the
 project's own checks passing on that layout (r11-eco-01, at commit 8070d46),
-and release 1.0's sign-off still passes. `signoff/pending` is empty. The
+and release 1.0's sign-off still passes. From a clean checkout of that commit
+`make` ended with both sign-offs passing, and the release bars of
+`signoff run signoff/corbina_ht_r11.toml --release` passed (release-02). `signoff/pending` is empty. The
 picture shows the ECO layout. What changed and what is handed over is listed
 in [doc/release_1_1.rst](doc/release_1_1.rst).
 
