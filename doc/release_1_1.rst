@@ -8,7 +8,10 @@ final layout, which stays in place: 29 cells are added for the new logic and
 2 by repair, no released cell moves, changes size or goes, and 90 nets are
 rerouted. The whole sign-off of the ECO layout, ``signoff/corbina_ht_r11.toml``,
 ends in ``SIGNOFF PASS`` with the project's own checks passing
-(r11-eco-01), and release 1.0's own sign-off still passes.
+(r11-eco-01), and release 1.0's own sign-off still passes. From a clean
+checkout ``make`` rebuilds both releases with both sign-offs passing, and the
+release bars of ``signoff run signoff/corbina_ht_r11.toml --release`` pass
+(release-02).
 
 Erratum of release 1.0
 ----------------------

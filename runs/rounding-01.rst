@@ -275,162 +275,15 @@ Four primaries (96, 72, 55 and 32)
 All sixteen primaries (40 down to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - primary
-     - coverage
-     - c/255 (%)
-     - ordered dither (%)
-     - difference
-     - rounding part
-     - fixed threshold (%)
-     - difference
-     - rounding part
-   * - 0
-     - 40
-     - 15.686
-     - 10.128
-     - -5.558
-     - -0.151
-     - 0.000
-     - -15.686
-     - -0.392
-   * - 1
-     - 31
-     - 12.157
-     - 16.014
-     - +3.857
-     - +0.017
-     - 25.000
-     - +12.843
-     - -0.003
-   * - 2
-     - 25
-     - 9.804
-     - 19.020
-     - +9.216
-     - +0.009
-     - 20.833
-     - +11.029
-     - +0.049
-   * - 3
-     - 22
-     - 8.627
-     - 17.996
-     - +9.369
-     - +0.052
-     - 22.787
-     - +14.159
-     - +0.108
-   * - 4
-     - 19
-     - 7.451
-     - 15.723
-     - +8.272
-     - +0.022
-     - 17.779
-     - +10.328
-     - +0.037
-   * - 5
-     - 17
-     - 6.667
-     - 11.667
-     - +5.000
-     - +0.021
-     - 13.601
-     - +6.934
-     - -0.004
-   * - 6
-     - 15
-     - 5.882
-     - 6.840
-     - +0.957
-     - +0.012
-     - 0.000
-     - -5.882
-     - 0.000
-   * - 7
-     - 13
-     - 5.098
-     - 2.442
-     - -2.657
-     - +0.015
-     - 0.000
-     - -5.098
-     - -0.003
-   * - 8
-     - 12
-     - 4.706
-     - 0.171
-     - -4.535
-     - 0.000
-     - 0.000
-     - -4.706
-     - 0.000
-   * - 9
-     - 11
-     - 4.314
-     - 0.000
-     - -4.314
-     - 0.000
-     - 0.000
-     - -4.314
-     - 0.000
-   * - 10
-     - 10
-     - 3.922
-     - 0.000
-     - -3.922
-     - +0.368
-     - 0.000
-     - -3.922
-     - +0.368
-   * - 11
-     - 9
-     - 3.529
-     - 0.000
-     - -3.529
-     - +0.759
-     - 0.000
-     - -3.529
-     - +0.759
-   * - 12
-     - 8
-     - 3.137
-     - 0.000
-     - -3.137
-     - -0.377
-     - 0.000
-     - -3.137
-     - -0.377
-   * - 13
-     - 8
-     - 3.137
-     - 0.000
-     - -3.137
-     - -0.377
-     - 0.000
-     - -3.137
-     - -0.377
-   * - 14
-     - 8
-     - 3.137
-     - 0.000
-     - -3.137
-     - -0.377
-     - 0.000
-     - -3.137
-     - -0.377
-   * - 15
-     - 7
-     - 2.745
-     - 0.000
-     - -2.745
-     - -0.003
-     - 0.000
-     - -2.745
-     - -0.003
+The coverages are 40, 31, 25, 22, 19, 17, 15, 13, 12, 11, 10, 9, 8, 8, 8 and
+7. With the ordered-dither tile, primaries 0 to 8 take 10.128, 16.014,
+19.020, 17.996, 15.723, 11.667, 6.840, 2.442 and 0.171% of the pixels, and
+primaries 9 to 15 are never chosen. The largest difference from the coverage
+is 9.37 points. With the fixed threshold, primaries 0 and 6 to 15 are never
+chosen and the largest difference is 15.69 points. The rounding parts stay
+within 0.15 points for the chosen primaries and 0.76 points for the others,
+so the clamp, not the rounding, sets these shares. The per-primary figures
+are in ``build/rounding/`` after ``make rounding-share``.
 
 Summary
 ~~~~~~~
