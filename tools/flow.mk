@@ -11,36 +11,43 @@ $(LOGS):
 $(BUILD)/1_synth.v: $(RTL) constraints/corbina_ht_func.sdc tools/synth.tcl | $(LOGS)
 	$(SYNTH) tools/synth.tcl $(BUILD) "$(PRIMARIES)" $(RTL) 2>&1 | tee $(LOGS)/1_synth.log
 
-# Layout stages
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/2_floorplan.tcl flow/platform.tcl flow/pdn.tcl | $(LOGS)
-	$(LAYPNR) flow/2_floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+# Layout stages of one build
+# $(1) is the build folder, $(2) the layout constraints, $(3) the settings that
+# flow/settings.tcl reads and $(4) any further inputs of the grade.
+define layout_stages
+$(1)/2_floorplan.odb: $(1)/1_synth.v flow/2_floorplan.tcl flow/platform.tcl flow/settings.tcl flow/pdn.tcl $(4)
+	mkdir -p $(1)/logs
+	$(3) $$(LAYPNR) flow/2_floorplan.tcl 2>&1 | tee $(1)/logs/2_floorplan.log
 
-$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/2_floorplan.odb flow/3_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/platform.tcl constraints/corbina_ht_flow.sdc
-	$(LAYPNR) flow/3_place.tcl 2>&1 | tee $(LOGS)/3_place.log
+$(1)/3_place.odb $(1)/3_place.def &: $(1)/2_floorplan.odb flow/3_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/platform.tcl flow/settings.tcl $(2) $(4)
+	$(3) $$(LAYPNR) flow/3_place.tcl 2>&1 | tee $(1)/logs/3_place.log
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/4_cts.tcl flow/platform.tcl constraints/corbina_ht_flow.sdc
-	$(LAYPNR) flow/4_cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+$(1)/4_cts.odb: $(1)/3_place.odb flow/4_cts.tcl flow/platform.tcl flow/settings.tcl $(2) $(4)
+	$(3) $$(LAYPNR) flow/4_cts.tcl 2>&1 | tee $(1)/logs/4_cts.log
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/5_route.tcl flow/platform.tcl constraints/corbina_ht_flow.sdc
-	$(LAYPNR) flow/5_route.tcl 2>&1 | tee $(LOGS)/5_route.log
+$(1)/5_route.odb: $(1)/4_cts.odb flow/5_route.tcl flow/platform.tcl flow/settings.tcl $(2) $(4)
+	$(3) $$(LAYPNR) flow/5_route.tcl 2>&1 | tee $(1)/logs/5_route.log
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_route.odb flow/6_finish.tcl flow/platform.tcl
-	$(LAYPNR) flow/6_finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+$(1)/6_final.odb $(1)/6_final.def $(1)/6_final.v &: $(1)/5_route.odb flow/6_finish.tcl flow/platform.tcl flow/settings.tcl
+	$(3) $$(LAYPNR) flow/6_finish.tcl 2>&1 | tee $(1)/logs/6_finish.log
 
 # ECO on the routed database
-$(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.spef $(BUILD)/7_eco.gds &: $(BUILD)/6_final.odb flow/7_eco.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_flow.sdc
-	$(LAYPNR) flow/7_eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+$(1)/7_eco.odb $(1)/7_eco.def $(1)/7_eco.v $(1)/7_eco.spef $(1)/7_eco.gds &: $(1)/6_final.odb flow/7_eco.tcl flow/platform.tcl flow/settings.tcl flow/merge_gds.py $(2) $(4)
+	$(3) $$(LAYPNR) flow/7_eco.tcl 2>&1 | tee $(1)/logs/7_eco.log
+endef
+
+$(eval $(call layout_stages,$(BUILD),constraints/corbina_ht_flow.sdc,,))
 
 # Hand-off timing and abstract views, one session a corner
 views: $(LAYOUT).odb $(LAYOUT).gds
 	for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$(LAYOUT).spef VIEW_DIR=$(VIEWS) \
+	  VIEW_CORNER=$$corner VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$(LAYOUT).spef VIEW_DIR=$(VIEWS) VIEW_SDC_IN=$(SDC_PREFIX)_func.sdc \
 	    $(LAYPNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
 	cp $(LAYOUT).gds $(VIEWS)/corbina_ht.gds
 	cp $(LAYOUT).v $(VIEWS)/corbina_ht.v
 	cp $(LAYOUT).spef $(VIEWS)/corbina_ht.spef
-	cp constraints/corbina_ht_func.sdc constraints/corbina_ht_shift.sdc $(VIEWS)/
+	cp $(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 	$(MAKE) views-check
 
@@ -92,7 +99,7 @@ bist-netlist: $(LAYOUT).v
 clock-report: $(LAYOUT).odb
 	for mode in func shift; do \
 	  for corner in ss tt ff; do \
-	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DATABASE=$(LAYOUT).odb CLOCK_REPORT_DIR=$(CLOCK_REPORTS) \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DATABASE=$(LAYOUT).odb CLOCK_REPORT_DIR=$(CLOCK_REPORTS) CLOCK_SDC_PREFIX=$(SDC_PREFIX) \
 	      $(LAYPNR) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$${mode}_$$corner.log; \
 	  done; \
 	done
@@ -101,7 +108,7 @@ clock-report: $(LAYOUT).odb
 ir-bumps: $(LAYOUT).odb $(LAYOUT).def
 	mkdir -p $(CHECKS)/ir
 	python3 scripts/bump_sources.py $(LAYOUT).def --swap -o $(CHECKS)/ir/corbina_ht_bumps_swapped.toml
-	status=0; IR_DATABASE=$(LAYOUT).odb IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv IR_OUT=$(CHECKS)/ir \
+	status=0; IR_DATABASE=$(LAYOUT).odb IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv IR_OUT=$(CHECKS)/ir IR_LIMITS=$(LIMITS) \
 	  $(LAYPNR) scripts/ir_bumps.tcl 2>&1 | tee $(LOGS)/ir_bumps.log || status=$$?; \
 	python3 scripts/ir_map.py --ir $(CHECKS)/ir --def $(LAYOUT).def --out $(IR_MAPS) $(if $(IR_RUN),--run "$(IR_RUN)") 2>&1 | tee $(LOGS)/ir_map.log; \
 	exit $$status
@@ -122,3 +129,10 @@ eco-bench: $(ECO_SRC)/.patched
 rounding-share:
 	mkdir -p build/rounding
 	tools/rounding_share.sh 2>&1 | tee build/rounding/run.log
+
+# Release 1.2: synthesis of the patched RTL at the 900 MHz grade's period, and its layout
+$(G900_FLOW)/1_synth.v: $(ECO_SRC)/.patched constraints/corbina_ht_900_func.sdc tools/synth.tcl
+	mkdir -p $(G900_FLOW)/logs
+	SYNTH_SDC=constraints/corbina_ht_900_func.sdc $(SYNTH) tools/synth.tcl $(G900_FLOW) "$(PRIMARIES)" $(addprefix $(ECO_SRC)/,$(RTL)) 2>&1 | tee $(G900_FLOW)/logs/1_synth.log
+
+$(eval $(call layout_stages,$(G900_FLOW),constraints/corbina_ht_900_flow.sdc,$(G900_SETTINGS),$(ECO_FLOW)/eco.def))

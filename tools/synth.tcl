@@ -57,7 +57,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constrain for the functional mode
-read_sdc -read_dir /opt/signoff constraints/corbina_ht_func.sdc
+# SYNTH_SDC names another grade's constraints.
+set sdc_file constraints/corbina_ht_func.sdc
+if {[info exists env(SYNTH_SDC)]} {
+    set sdc_file $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Leave margin for the layout
 # Raise the late derate 5% over the constraints' for synthesis alone. Without it the
