@@ -136,3 +136,7 @@ $(G900_FLOW)/1_synth.v: $(ECO_SRC)/.patched constraints/corbina_ht_900_func.sdc 
 	SYNTH_SDC=constraints/corbina_ht_900_func.sdc $(SYNTH) tools/synth.tcl $(G900_FLOW) "$(PRIMARIES)" $(addprefix $(ECO_SRC)/,$(RTL)) 2>&1 | tee $(G900_FLOW)/logs/1_synth.log
 
 $(eval $(call layout_stages,$(G900_FLOW),constraints/corbina_ht_900_flow.sdc,$(G900_SETTINGS),$(ECO_FLOW)/eco.def))
+
+# Count the hold buffers of a layout and what each chain of them feeds
+hold-buffers: $(LAYOUT).odb
+	HOLD_DATABASE=$(LAYOUT).odb HOLD_REPORT=$(CHECKS)/hold_buffers.tsv $(LAYPNR) scripts/hold_buffers.tcl 2>&1 | tee $(LOGS)/hold_buffers.log
