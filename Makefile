@@ -21,6 +21,8 @@ CLOCK_REPORTS ?= $(REPORTS)
 DESIGN ?= design.json
 SIGNOFF_OUT ?= build/signoff/corbina_ht
 IR_MAPS ?= doc
+SDC_PREFIX ?= constraints/corbina_ht
+LIMITS ?= signoff/corbina_ht.limits.toml
 
 # Release 1.1
 ECO := build/eco
@@ -31,6 +33,16 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_LAYOUT := LAYOUT=$(ECO_FLOW)/eco CHECKS=$(ECO) VIEWS=$(ECO_FLOW)/views CHAINS=$(ECO_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(ECO_FLOW)/reports DESIGN=$(ECO)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r11 IR_MAPS=$(ECO)/ir \
   LOGS=$(ECO_FLOW)/logs
+
+# Release 1.2: the 900 MHz grade of release 1.1's RTL, laid out anew with release 1.1's pins
+G900 := build/g900
+G900_FLOW := $(G900)/flow
+G900_FINAL := $(G900_FLOW)/7_eco
+G900_CONFIG := signoff/corbina_ht_900.toml
+G900_SETTINGS := FLOW_DIR=$(G900_FLOW) FLOW_SDC=constraints/corbina_ht_900_flow.sdc FLOW_PINS=$(ECO_FLOW)/eco.def
+G900_LAYOUT := LAYOUT=$(G900_FINAL) CHECKS=$(G900) VIEWS=$(G900_FLOW)/views CHAINS=$(G900_FLOW)/reports/scan_chains.tsv \
+  CLOCK_REPORTS=$(G900_FLOW)/reports DESIGN=$(G900)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900 IR_MAPS=$(G900)/ir \
+  LOGS=$(G900_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml
 
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
@@ -45,6 +57,7 @@ include $(wildcard tools/*.mk)
 .PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow early equivalence views clean
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
+.PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
 
 all: gds views signoff
 
@@ -68,9 +81,9 @@ check: $(BUILD)/1_synth.v $(BUILD)/3_place.def
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
-# Full sign-off of release 1.0 and of the release 1.1 ECO, each followed by
-# the checks that need its power
-signoff: signoff-r10 signoff-r11
+# Full sign-off of release 1.0, of the release 1.1 ECO and of the 900 MHz
+# grade, each followed by the checks that need its power
+signoff: signoff-r10 signoff-r11 signoff-g900
 
 signoff-r10: gds check scan-sim reset-xcheck bist-netlist clock-report views
 	$(SIGNOFF) $(CONFIG)
@@ -79,6 +92,32 @@ signoff-r10: gds check scan-sim reset-xcheck bist-netlist clock-report views
 signoff-r11: eco-r11 eco-bench eco-checks
 	$(SIGNOFF) $(ECO_CONFIG)
 	$(MAKE) ir-bumps $(ECO_LAYOUT)
+
+# The 900 MHz grade alone: layout, own checks and sign-off
+g900: signoff-g900
+
+g900-gds: eco-src $(G900)/design.json $(G900_FINAL).gds
+
+$(G900)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/.patched
+	mkdir -p $(G900)
+	python3 scripts/eco_design.py design.json $(ECO_SRC) --period 1.111 --sdc constraints/corbina_ht_900_func.sdc > $@
+
+g900-checks: g900-gds
+	python3 scripts/check_vt_share.py $(G900_FLOW)/1_synth.v
+	python3 scripts/check_vt_share.py $(G900_FLOW)/3_place.def
+	python3 scripts/check_vt_share.py $(G900_FINAL).def
+	python3 scripts/check_floorplan.py $(G900_FLOW)/3_place.def
+	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views hold-buffers $(G900_LAYOUT)
+
+signoff-g900: g900-gds g900-checks
+	$(SIGNOFF) $(G900_CONFIG)
+	$(MAKE) ir-bumps $(G900_LAYOUT)
+
+# Constraints of the grade on its synthesized netlist
+# The grade's layout starts from release 1.1's pins, which only the whole
+# build of release 1.0 and the ECO gives, so the landing checks stop at synthesis.
+g900-early: eco-src $(G900)/design.json $(G900_FLOW)/1_synth.v
+	$(SIGNOFF) $(G900_CONFIG) --early $(G900_FLOW)/1_synth.v
 
 # Layout picture of the final DEF, written to doc/layout.png
 image: $(FINAL).def flow/layout_image.tcl
@@ -117,11 +156,12 @@ eco-views: eco-r11
 
 # Landing checks
 ci:
-	$(SIGNOFF) $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-src
 	$(SIGNOFF) $(ECO_CONFIG) --only design,bench --out build/signoff/corbina_ht_r11_ci
 	$(MAKE) eco-bench
 	$(MAKE) ci-flow
+	$(MAKE) g900-early
 
 ci-flow: place check equivalence early
 

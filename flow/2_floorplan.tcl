@@ -1,8 +1,9 @@
 # Floorplan
 
 source flow/platform.tcl
+source flow/settings.tcl
 
-read_verilog build/flow/1_synth.v
+read_verilog $flow_dir/1_synth.v
 link_design corbina_ht
 
 set block [ord::get_db_block]
@@ -182,21 +183,54 @@ source flow/pdn.tcl
 # Pixel ports enter west between the keep-out and the table column, primary ports leave east
 # beside the logic band, AXI4-Lite and scan use the north edge away from the table column, and
 # clock and reset enter south in the channel just east of the keep-out.
-set first_line_x [ord::dbu_to_microns [[[lindex $error_line 0] getBBox] xMin]]
-set band_bottom [expr {[ord::dbu_to_microns [[[lindex $error_line 0] getBBox] yMax]] + $halo}]
-set_io_pin_constraint -pin_names [get_ports {s_px_*}] \
-    -region [format "left:%.3f-%.3f" [expr {$keepout + $halo}] [expr {$table_bottom - $halo}]]
-set_io_pin_constraint -pin_names [get_ports {m_pr_*}] \
-    -region [format "right:%.3f-%.3f" $band_bottom $height]
-set_io_pin_constraint -pin_names [get_ports {s_axil_* scan_*}] \
-    -region [format "top:%.3f-%.3f" [expr {$margin + $table_width + $halo}] $width]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
-    -region [format "bottom:%.3f-%.3f" [expr {$keepout + $halo}] [expr {$first_line_x - $halo}]]
-place_pins -hor_layers M4 -ver_layers M5
+# A later grade copies every signal pin from a released layout (FLOW_PINS), so
+# that the chip can place either grade without change.
+set pin_def [flow_setting FLOW_PINS ""]
+if {$pin_def eq ""} {
+    set first_line_x [ord::dbu_to_microns [[[lindex $error_line 0] getBBox] xMin]]
+    set band_bottom [expr {[ord::dbu_to_microns [[[lindex $error_line 0] getBBox] yMax]] + $halo}]
+    set_io_pin_constraint -pin_names [get_ports {s_px_*}] \
+        -region [format "left:%.3f-%.3f" [expr {$keepout + $halo}] [expr {$table_bottom - $halo}]]
+    set_io_pin_constraint -pin_names [get_ports {m_pr_*}] \
+        -region [format "right:%.3f-%.3f" $band_bottom $height]
+    set_io_pin_constraint -pin_names [get_ports {s_axil_* scan_*}] \
+        -region [format "top:%.3f-%.3f" [expr {$margin + $table_width + $halo}] $width]
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+        -region [format "bottom:%.3f-%.3f" [expr {$keepout + $halo}] [expr {$first_line_x - $halo}]]
+    place_pins -hor_layers M4 -ver_layers M5
+} else {
+    set stream [open $pin_def]
+    set def_text [read $stream]
+    close $stream
+    regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units
+    regexp {\nPINS \d+ ;(.*)\nEND PINS} $def_text -> pin_text
+    set copied 0
+    foreach entry [split $pin_text ";"] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> pin_name] || [string match "* SPECIAL *" $entry]} continue
+        if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]} {
+            error "floorplan: no shape for pin $pin_name in $pin_def"
+        }
+        regexp {PLACED \( (-?\d+) (-?\d+) \)} $entry -> x y
+        set size [list [expr {double($x1 - $x0) / $def_units}] [expr {double($y1 - $y0) / $def_units}]]
+        set center [list [expr {($x + ($x0 + $x1) / 2.0) / $def_units}] [expr {($y + ($y0 + $y1) / 2.0) / $def_units}]]
+        place_pin -pin_name $pin_name -layer $layer -location $center -pin_size $size -placed_status
+        incr copied
+    }
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    puts "floorplan: copied $copied pins from $pin_def"
+    if {$copied != $signal_pins} {
+        error "floorplan: $copied pins copied for $signal_pins signal ports"
+    }
+}
 
 # Check the grid
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-write_db build/flow/2_floorplan.odb
-write_def build/flow/2_floorplan.def
+write_db $flow_dir/2_floorplan.odb
+write_def $flow_dir/2_floorplan.def

@@ -1,12 +1,13 @@
 # Placement
 
 source flow/platform.tcl
-read_db build/flow/2_floorplan.odb
+source flow/settings.tcl
+read_db $flow_dir/2_floorplan.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-file mkdir build/flow/reports
+file mkdir $flow_dir/reports
 
 # Read the constraints, refusing any warning
-tee -variable sdc_messages {read_sdc constraints/corbina_ht_flow.sdc}
+tee -variable sdc_messages [list read_sdc $flow_sdc]
 if {[regexp -line {^\[?(WARNING|ERROR).*$} $sdc_messages problem]} {
   error "place: the constraints do not read cleanly: $problem"
 }
@@ -63,7 +64,7 @@ set_wire_rc -clock -layer M5
 global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
 
 # Stitch the chains by location
-set report_dir build/flow/reports
+set report_dir $flow_dir/reports
 source flow/scan_stitch.tcl
 global_connect
 
@@ -112,13 +113,13 @@ if {[llength $unconstrained] > 0} {
 }
 
 # Report placed timing at the slow corner
-report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > build/flow/reports/3_place_setup.rpt
-report_checks -corner ss -path_delay min -group_path_count 10 > build/flow/reports/3_place_hold.rpt
+report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $flow_dir/reports/3_place_setup.rpt
+report_checks -corner ss -path_delay min -group_path_count 10 > $flow_dir/reports/3_place_hold.rpt
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 puts "place: $cells_before cells before placement, [logic_cells] after, taps and macros aside"
 
-write_db build/flow/3_place.odb
-write_def build/flow/3_place.def
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def

@@ -1,9 +1,10 @@
 # Clock tree
 
 source flow/platform.tcl
-read_db build/flow/3_place.odb
+source flow/settings.tcl
+read_db $flow_dir/3_place.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-read_sdc constraints/corbina_ht_flow.sdc
+read_sdc $flow_sdc
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set block [ord::get_db_block]
@@ -27,7 +28,7 @@ global_connect
 
 # Time with the built tree
 set ::clock_tree_built 1
-read_sdc constraints/corbina_ht_flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -150,12 +151,12 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded > build/flow/reports/4_cts_setup.rpt
-report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded > build/flow/reports/4_cts_hold.rpt
+report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded > $flow_dir/reports/4_cts_setup.rpt
+report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded > $flow_dir/reports/4_cts_hold.rpt
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-write_db build/flow/4_cts.odb
+write_db $flow_dir/4_cts.odb

@@ -1,10 +1,11 @@
 # Routing
 
 source flow/platform.tcl
-read_db build/flow/4_cts.odb
+source flow/settings.tcl
+read_db $flow_dir/4_cts.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/corbina_ht_flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -14,7 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Route globally with no overflow
-global_route -congestion_report_file build/flow/reports/5_route_congestion.rpt -verbose
+global_route -congestion_report_file $flow_dir/reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -35,24 +36,24 @@ global_route -end_incremental
 repair_antennas
 
 # Route in detail
-detailed_route -output_drc build/flow/reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
 check_antennas
-write_db build/flow/5_route.odb
+write_db $flow_dir/5_route.odb
 
 # Stop on what the router left
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations left"
 if {$violations > 0} {
-  error "route: $violations router violations, listed in build/flow/reports/5_route_drc.rpt"
+  error "route: $violations router violations, listed in $flow_dir/reports/5_route_drc.rpt"
 }
 
 # Report routed timing
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef build/flow/5_route.spef
-read_spef build/flow/5_route.spef
-read_sdc constraints/corbina_ht_flow.sdc
+write_spef $flow_dir/5_route.spef
+read_spef $flow_dir/5_route.spef
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-report_checks -corner ss -path_delay max -group_path_count 10 > build/flow/reports/5_route_setup.rpt
-report_checks -corner ff -path_delay min -group_path_count 10 > build/flow/reports/5_route_hold.rpt
+report_checks -corner ss -path_delay max -group_path_count 10 > $flow_dir/reports/5_route_setup.rpt
+report_checks -corner ff -path_delay min -group_path_count 10 > $flow_dir/reports/5_route_hold.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

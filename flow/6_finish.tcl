@@ -1,7 +1,8 @@
 # Finishing
 
 source flow/platform.tcl
-read_db build/flow/5_route.odb
+source flow/settings.tcl
+read_db $flow_dir/5_route.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Fill the rows
@@ -19,8 +20,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Write the final views
-write_db build/flow/6_final.odb
-write_def build/flow/6_final.def
-write_verilog -remove_cells [concat $fillers {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}] build/flow/6_final.v
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+write_verilog -remove_cells [concat $fillers {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}] $flow_dir/6_final.v
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef build/flow/6_final.spef
+write_spef $flow_dir/6_final.spef

@@ -1,16 +1,17 @@
 # Post-route ECO
 
 source flow/platform.tcl
-read_db build/flow/6_final.odb
+source flow/settings.tcl
+read_db $flow_dir/6_final.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/corbina_ht_flow.sdc
+read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set report_dir build/flow/reports
+set report_dir $flow_dir/reports
 
 # Margins
 # Hold keeps 15 ps for the chip's flat timing and 10 ps for the difference
@@ -55,7 +56,7 @@ proc cell_state {} {
 }
 
 # Time the routed design
-extract_corners build/flow/7_eco_before.spef
+extract_corners $flow_dir/7_eco_before.spef
 set before [report_state before]
 report_checks -corner ss -path_delay max -group_path_count 5 > $report_dir/7_eco_setup_before.rpt
 report_checks -corner ff -path_delay min -group_path_count 5 > $report_dir/7_eco_hold_before.rpt
@@ -171,7 +172,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Time the repaired design
-extract_corners build/flow/7_eco.spef
+extract_corners $flow_dir/7_eco.spef
 set after [report_state after]
 report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/7_eco_setup.rpt
 report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/7_eco_hold.rpt
@@ -193,9 +194,9 @@ if {$added + $changed + $removed == 0} {
 }
 
 # Write the final views
-write_db build/flow/7_eco.odb
-write_def build/flow/7_eco.def
-write_verilog -remove_cells [concat $fillers {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}] build/flow/7_eco.v
+write_db $flow_dir/7_eco.odb
+write_def $flow_dir/7_eco.def
+write_verilog -remove_cells [concat $fillers {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}] $flow_dir/7_eco.v
 
 # Merge the GDS
-exec python3 flow/merge_gds.py --def build/flow/7_eco.def --out build/flow/7_eco.gds >@ stdout 2>@ stderr
+exec python3 flow/merge_gds.py --def $flow_dir/7_eco.def --out $flow_dir/7_eco.gds >@ stdout 2>@ stderr

@@ -6,13 +6,14 @@ source flow/platform.tcl
 set database [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "build/flow/7_eco.odb"}]
 set spef_file [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "build/flow/7_eco.spef"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/flow/views"}]
+set sdc_file [expr {[info exists ::env(VIEW_SDC_IN)] ? $::env(VIEW_SDC_IN) : "constraints/corbina_ht_func.sdc"}]
 read_db $database
 file mkdir $view_dir
 
 # Drop the boundary drivers from the constraints
 # A timing model written with the driving cells counts the clock port's
 # driver into every arc, which hides hold at the level above.
-set sdc_in [open constraints/corbina_ht_func.sdc]
+set sdc_in [open $sdc_file]
 set sdc_out [open $view_dir/corbina_ht_func_nodrive.sdc w]
 foreach line [split [read $sdc_in] "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} {

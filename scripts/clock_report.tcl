@@ -4,7 +4,8 @@ set mode $::env(CLOCK_MODE)
 set platform_corners [list $::env(CLOCK_CORNER)]
 set corner [lindex $platform_corners 0]
 set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "build/flow/7_eco.odb"}]
-set sdc_file constraints/corbina_ht_$mode.sdc
+set sdc_prefix [expr {[info exists ::env(CLOCK_SDC_PREFIX)] ? $::env(CLOCK_SDC_PREFIX) : "constraints/corbina_ht"}]
+set sdc_file ${sdc_prefix}_$mode.sdc
 set report_dir [expr {[info exists ::env(CLOCK_REPORT_DIR)] ? $::env(CLOCK_REPORT_DIR) : "build/flow/reports"}]
 set report_file $report_dir/clock_${mode}_$corner.rpt
 

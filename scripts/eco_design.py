@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Design description of the ECO: the sign-off design file with the patched sources."""
+"""Design description of a release built from the patched sources: the sign-off design file
+with the patched RTL and testbench, and for a speed grade its own period and constraints."""
 
 import argparse
 import json
@@ -9,6 +10,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("source", help="folder holding the patched rtl/ and tb/")
+    parser.add_argument("--period", type=float, help="core clock period of a speed grade, in ns")
+    parser.add_argument("--sdc", nargs="+", help="functional constraints of a speed grade")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -22,6 +25,14 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+    # Give a speed grade its clock and constraints
+    if arguments.period is not None:
+        for clock in design["clocks"]:
+            clock["period_ns"] = arguments.period
+            clock["target_ns"] = arguments.period
+    if arguments.sdc:
+        design["flow"]["sdc"] = arguments.sdc
     print(json.dumps(design, indent=2))
 
 

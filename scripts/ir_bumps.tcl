@@ -27,7 +27,11 @@ close $stream
 puts "ir_bumps: [dict size $watts] instances in $power_table"
 
 # Add the memory power for IR
-set stream [open signoff/corbina_ht.limits.toml]
+set limits_file signoff/corbina_ht.limits.toml
+if {[info exists ::env(IR_LIMITS)]} {
+    set limits_file $::env(IR_LIMITS)
+}
+set stream [open $limits_file]
 set limits [read $stream]
 close $stream
 if {![regexp {macro_mw\s*=\s*\{([^\}]*)\}} $limits -> entries]} {

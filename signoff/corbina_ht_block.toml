@@ -1,12 +1,4 @@
-# Corbina-HT sign-off settings shared by every release
-
-[[mode]]
-name = "func"
-sdc = ["constraints/corbina_ht_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/corbina_ht_shift.sdc"]
+# Corbina-HT sign-off settings shared by every release and grade
 
 # Memories with the project's own models, because the kit's models OR a write into the old word
 [[macro]]

@@ -1,5 +1,5 @@
 # Release 1.1: the functional ECO on release 1.0's final layout
-include = ["signoff/corbina_ht.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml"]
+include = ["signoff/corbina_ht.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_800.toml"]
 design = "build/eco/design.json"
 
 [files]

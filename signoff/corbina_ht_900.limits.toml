@@ -1,0 +1,93 @@
+# Corbina-HT halftoner slice, 900 MHz speed grade: limits from its specification
+# The grade runs release 1.1's RTL in release 1.1's outline. Periods, port
+# budgets and memory power scale with the clock; every other limit is the
+# 800 MHz block's.
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 48,000 placed cells, since synthesis settings alone move the count by half
+cells = 96000
+
+[timing]
+# Reset inputs into their synchronizers: one core period
+max_delay_ns = 1.111
+
+# Core clock from the module PLL at 900 MHz, functional mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+# AXI4-Lite clock at 450 MHz, divided by two from the core clock and synchronous to it, and its forwarded copy
+[[timing.clock]]
+name = ["axil_clk", "s_axil_aclk"]
+modes = ["func"]
+period_ns = 2.222
+uncertainty_ns = [0.008, 0.035]
+
+# Scan shift clock at 100 MHz, entering on the core clock port
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Pixel input stream: 560 ps of 1,250 at 800 MHz, the same share of the period
+[[timing.port]]
+name = ["s_px_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+# Primary output stream: 500 ps of 1,250 at 800 MHz, the same share of the period
+[[timing.port]]
+name = ["m_pr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# AXI4-Lite channels, half the divided period, timed against the forwarded divided clock; the reset is asynchronous
+[[timing.port]]
+name = ["s_axil_aw*", "s_axil_w*", "s_axil_b*", "s_axil_arvalid", "s_axil_arready", "s_axil_araddr", "s_axil_r*"]
+modes = ["func"]
+input_ns = [0.0, 1.111]
+output_ns = [0.0, 1.111]
+
+# Scan ports in shift mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Boundary drive and load of every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[limits]
+# 3% per rail at 1.25 times the peak workload's power; static drop is linear in the current, so 2.4% at the workload's power
+ir_drop_pct = 2.4
+
+[power]
+# Memory power for IR analysis, per instance: the 800 MHz figures times 9/8, since every access rate scales with the clock
+macro_mw = { fakeram7_2048x39 = 1.69, fakeram_256x128 = 3.38, fakeram7_128x64 = 1.13 }
+
+[routing]
+# Signals on M1 to M7; M8 and M9 carry power only
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Two pixels per cycle, sustained
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 1.99
+
+# Release 1.1's outline: 323.46 x 231.12 um (1.4:1)
+[[goal]]
+figure = "die_area_um2"
+min = 74750
+max = 74766

@@ -1,0 +1,21 @@
+# Release 1.2: the 900 MHz grade, release 1.1's RTL laid out anew
+include = ["signoff/corbina_ht_900.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml"]
+design = "build/g900/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corbina_ht_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corbina_ht_900_shift.sdc"]
+
+[files]
+synth = "build/g900/flow/1_synth.v"
+def = "build/g900/flow/7_eco.def"
+gds = "build/g900/flow/7_eco.gds"
+
+# Release 1.1's outline and pins, so that the chip takes either grade
+[frozen]
+start = "build/eco/flow/eco.def"
+keep = ["pins", "pin_order", "outline"]
