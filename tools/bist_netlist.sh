@@ -71,7 +71,7 @@ echo "bist_netlist: simulating +test=bist on $threads threads, log in $log"
 start=$SECONDS
 set +e
 poppy sim "${files[@]}" --top corbina_ht_tb --seed 1 -nospecify --timescale 1ns/1ps --threads "$threads" \
-    +test=bist +period_ns=1.25 2>&1 | tee "$log" | sed -u -n 's/^\[\([^]]*\)\] bist: /bist_netlist: \1: /p'
+    +test=bist +period_ns="${BIST_PERIOD_NS:-1.25}" 2>&1 | tee "$log" | sed -u -n 's/^\[\([^]]*\)\] bist: /bist_netlist: \1: /p'
 status=${PIPESTATUS[0]}
 set -e
 elapsed=$(( SECONDS - start ))
