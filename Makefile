@@ -23,6 +23,7 @@ SIGNOFF_OUT ?= build/signoff/corbina_ht
 IR_MAPS ?= doc
 SDC_PREFIX ?= constraints/corbina_ht
 LIMITS ?= signoff/corbina_ht.limits.toml
+PERIOD_NS ?= 1.25
 
 # Release 1.1
 ECO := build/eco
@@ -42,7 +43,7 @@ G900_CONFIG := signoff/corbina_ht_900.toml
 G900_SETTINGS := FLOW_DIR=$(G900_FLOW) FLOW_SDC=constraints/corbina_ht_900_flow.sdc FLOW_PINS=$(ECO_FLOW)/eco.def
 G900_LAYOUT := LAYOUT=$(G900_FINAL) CHECKS=$(G900) VIEWS=$(G900_FLOW)/views CHAINS=$(G900_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(G900_FLOW)/reports DESIGN=$(G900)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900 IR_MAPS=$(G900)/ir \
-  LOGS=$(G900_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml
+  LOGS=$(G900_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml PERIOD_NS=1.111
 
 # Leave empty to take the default of the RTL
 PRIMARIES ?=

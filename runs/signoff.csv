@@ -33,3 +33,20 @@ corbina_ht_r11,setup_slack_ns,0.069853
 corbina_ht_r11,synth_cells,29663
 corbina_ht_r11,timed_endpoints,33580
 corbina_ht_r11,wire_length_um,316186
+corbina_ht_900,bench_cycles,49182
+corbina_ht_900,bench_pixels_per_cycle,1.9988
+corbina_ht_900,bench_stream_end_ns,70641
+corbina_ht_900,bench_stream_start_ns,15951
+corbina_ht_900,cell_area_um2,6167.9
+corbina_ht_900,core_area_um2,73565
+corbina_ht_900,die_area_um2,74758
+corbina_ht_900,excepted_endpoints,8
+corbina_ht_900,exceptions,8
+corbina_ht_900,hold_slack_ns,0.022863
+corbina_ht_900,max_delays_ns,1.111
+corbina_ht_900,period_ns,1.111
+corbina_ht_900,power_mw,68.229
+corbina_ht_900,setup_slack_ns,0.048264
+corbina_ht_900,synth_cells,29964
+corbina_ht_900,timed_endpoints,33580
+corbina_ht_900,wire_length_um,3.2171e+05
