@@ -167,4 +167,4 @@ ci:
 ci-flow: place check equivalence early
 
 clean:
-	rm -rf $(BUILD) $(ECO) build/signoff
+	rm -rf $(BUILD) $(ECO) $(G900) build/signoff
