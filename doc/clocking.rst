@@ -35,6 +35,9 @@ Clocks
      - 10 ns
      - shift
 
+The 900 MHz grade has a ``clk`` period of 1.111 ns, so ``axil_clk`` and
+``s_axil_aclk`` have 2.222 ns and every other time on this page scales by 8/9.
+
 The divider is a toggle flop on ``clk`` that drives the enable of a clock
 gate (``ICGx2_ASAP7_75t_R``, wrapped by ``clock_gate``). The gate latches its
 enable while ``clk`` is low, so it passes one full ``clk`` pulse in two and

@@ -212,3 +212,39 @@ Synthesis reads ``corbina_ht_func.sdc``. Case analysis there only cuts timing,
 so the scan gating logic is kept. The synthesis script then raises the late
 derate from 5% to 10%, so that the netlist leaves the layout some margin. That
 setting is not part of any mode and never reaches sign-off.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade has its own three files, ``corbina_ht_900_func.sdc``,
+``corbina_ht_900_shift.sdc`` and ``corbina_ht_900_flow.sdc``. They are
+arranged as the base files and differ only in the figures below, which the
+specification gives. Exceptions, derates, uncertainty, case analysis and the
+scan budgets are the base block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz grade
+     - left inside
+   * - ``clk`` period
+     - 1,111 ps, so ``axil_clk`` and ``s_axil_aclk`` have 2,222 ps
+     -
+   * - ``s_px_*`` inputs and ``s_px_tready``
+     - 500 ps
+     - 576 ps
+   * - ``m_pr_*`` outputs and ``m_pr_tready``
+     - 445 ps
+     - 631 ps
+   * - AXI4-Lite channels
+     - 1,111 ps
+     - 1,076 ps
+   * - ``set_max_delay`` on ``rst_n`` and ``s_axil_aresetn``
+     - 1,111 ps
+     -
+
+The period is written as 1,111 ps, not 1,111.1 ps, because the divided clock
+would then be 2,222.2 ps, which the grade's 2.222 ns limit does not allow.
+Synthesis of the grade reads ``corbina_ht_900_func.sdc`` (``SYNTH_SDC``), and
+its layout stages read ``corbina_ht_900_flow.sdc`` (``FLOW_SDC``).

@@ -243,3 +243,57 @@ arithmetic. Release 1.1 fixes the port as an ECO on the released layout. Runs
      - None in release 1.1, for the same reason as E4. Open for a later
        release.
      - ``rounding-01``
+
+Review of the 900 MHz grade
+---------------------------
+
+The grade's plan and limits were read once against the requirements. The read
+recomputed the periods, the port budgets, the reset bound, the memory power
+and the expected IR drop, and checked every clock and port of the limits
+against its mode. It found no serious fault. Runs ``g900-place-01``,
+``g900-route-01`` and ``g900-signoff-01`` are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The shared sign-off settings named the 800 MHz constraints (a
+       1,250 ps core period and reset bound). A grade configuration that
+       includes them fails its period and maximum-delay checks, and included
+       files cannot override each other.
+     - minor
+     - The modes left the shared settings for a file that only releases 1.0
+       and 1.1 include. The grade's configuration names its own constraints.
+     - ``sdc`` and ``constrained`` checks of ``g900-signoff-01``, and
+       releases 1.0 and 1.1 signed off unchanged in ``release-03``
+   * - G2
+     - A core period of 1,111.1 ps divides to 2,222.2 ps, longer than the
+       2.222 ns AXI4-Lite period of the limits.
+     - minor
+     - The grade's core period is exactly 1,111 ps.
+     - ``sdc`` check of ``g900-signoff-01``
+   * - G3
+     - Skew at the loop registers only moves slack between the loop's two
+       segments. Both close at 1,111 ps by skew alone only if their 800 MHz
+       slacks add up to at least 2 x 138.9 ps, and they add up to 213.7 ps
+       (+69.9 ps into ``mid_sum``, +143.8 ps into ``right_term``). 62
+       endpoints of release 1.1 have less than 139 ps, all of them
+       ``mid_sum`` registers.
+     - minor
+     - No useful skew is built. The grade is synthesized at its own period
+       and repaired by sizing and threshold swaps, and closes without it.
+     - ``g900-place-01``, ``g900-route-01``
+   * - G4
+     - The interface, clocking and integration documents give times at
+       800 MHz (the AXI4-Lite master at 400 MHz, reset lengths in ns), and
+       both grades read the same ``ID`` value.
+     - minor
+     - The specification gives the grade's targets and how times scale. The
+       integration notes say how the chip tells the grades apart.
+     - ``doc/specification.rst`` (900 MHz grade), ``doc/integration.rst``

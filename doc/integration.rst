@@ -11,7 +11,8 @@ another run, it comes from the release 1.0 layout of run signoff-06. Release
 1.1 adds 31 cells to that layout and moves none (r11-eco-01). Its timing
 models differ from release 1.0's by at most 0.03 ps, so the clock, port and
 IR figures below hold for both releases. Release 1.1's views are in
-``build/eco/flow/views/``.
+``build/eco/flow/views/``. The 900 MHz grade of release 1.2 has its own
+section below.
 
 Hand-off views
 --------------
@@ -227,6 +228,54 @@ own static drop at 1.25 times that power is at most 1.88% of 0.70 V per rail
 for either bump assignment (ir-02). The specification allows 3% per rail in
 all, and the drops of the levels add, so the chip's bumps, package and own
 grid may take the remaining 1.12% (7.8 mV) at that load.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade (release 1.2) has release 1.1's outline, pins, bumps and
+grid, so it drops into the same place on the chip as either 800 MHz release.
+``make g900`` builds its views into ``build/g900/flow/views/``, with the
+grade's constraints ``corbina_ht_900_func.sdc`` and ``corbina_ht_900_shift.sdc``.
+What the chip sees differently is listed below. The grade's figures come from
+run g900-signoff-01 and the project's own checks of that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz grade
+   * - ``clk`` from the module PLL, forwarded ``s_axil_aclk``
+     - 900 MHz, 450 MHz
+   * - the chip's share of the period: ``s_px_*``, ``m_pr_*``, AXI4-Lite
+     - 500 ps, 445 ps, 1,111 ps
+   * - registers on ``clk`` at SS, least / mean / greatest
+     - 395.5 / 414.1 / 449.0 ps
+   * - registers on ``clk`` at TT and FF, mean
+     - 296.3 ps and 229.4 ps
+   * - ``s_axil_aclk`` port at SS / TT / FF
+     - 402.7 / 290.9 / 227.2 ps
+   * - hold inside the block at FF, both modes
+     - +22.9 ps
+   * - workload power at TT
+     - 68.2 mW
+   * - the block's own static drop at 1.25 times that power
+     - at most 2.11% of 0.70 V per rail, which leaves the chip 0.89%
+       (6.2 mV)
+
+The clock insertion is about 20 ps later than in the 800 MHz releases, so the
+chip balances its clock to the grade's own timing models. Scan, the BIST,
+resets, bring-up and the register map are the same in both grades. Reset
+lengths are counted in ``clk`` cycles, so in time they shrink by 8/9 with the
+clock.
+
+Both grades read the same ``ID`` value, 0x4854_0010, because their RTL is the
+same. Software cannot tell them apart from the block, so the chip must record
+which grade it holds outside the slices, for example in its own identification
+register or a strap that its boot code reads, and program the module PLL to
+match. The grade is signed off at 900 MHz only. Each of its setup checks at
+1.111 ns is stricter than the same check at 1.25 ns, ports included, and hold
+does not depend on the period, so it can also run at 800 MHz, but no sign-off
+run covers that.
 
 Bring-up
 --------

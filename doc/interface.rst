@@ -86,7 +86,7 @@ near its pin, except ``s_axil_aclk``, which is the divided clock itself.
      - out
      - 1
      - (is the clock)
-     - AXI4-Lite clock, 400 MHz, divided from ``clk``; the master runs on it
+     - AXI4-Lite clock, 400 MHz (450 MHz in the 900 MHz grade), divided from ``clk``; the master runs on it
    * - ``s_axil_aresetn``
      - in
      - 1
@@ -448,8 +448,12 @@ assertion and release both act on ``clk`` edges.
        stops. A page start can still be accepted up to the fourth ``clk``
        edge after ``s_axil_aresetn`` falls.
 
+The lengths in ns are those at 800 MHz. In the 900 MHz grade the same cycle
+counts last 4.44 ns and 8.89 ns.
+
 ``s_axil_aclk`` keeps running at 400 MHz while either reset is asserted alone,
-so the master never sees a clock faster than 400 MHz. While both are asserted
+so the master never sees a clock faster than 400 MHz (450 MHz in the 900 MHz
+grade). While both are asserted
 together the divider stops with ``s_axil_aclk`` low, and it starts again on
 the release of either. The AXI4-Lite logic leaves reset on a divided edge at
 least two divided edges after the divider runs, so it never sees a short

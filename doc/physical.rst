@@ -330,6 +330,86 @@ patch. ``make signoff`` builds and signs off release 1.0 and then the ECO,
 and ``make eco-checks`` runs the project's own checks and writes the views of
 the ECO layout.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is release 1.1's RTL laid out anew by the same scripts, in
+its own build folder, ``build/g900/flow``. ``flow/settings.tcl`` gives every
+stage its folder and layout constraints from ``FLOW_DIR`` and ``FLOW_SDC``,
+with release 1.0's as defaults, so release 1.0's stages run as before and
+rebuild its database exactly. ``make g900`` builds and signs off the grade
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what differs from release 1.0
+   * - synthesis
+     - the patched sources of ``build/eco/src`` and the grade's functional
+       constraints, through ``SYNTH_SDC``
+   * - floorplan
+     - ``FLOW_PINS`` names release 1.1's final DEF, and every signal pin is
+       placed where it lies there, on its layer and with its size, in place
+       of the pin placer. The stage stops unless every signal port gets a pin.
+   * - placement to the ECO stage
+     - the grade's layout constraints, ``constraints/corbina_ht_900_flow.sdc``
+   * - sign-off
+     - ``signoff/corbina_ht_900.toml``, with a ``[frozen]`` table that holds
+       pins, pin order and outline to release 1.1's final DEF
+
+The outline, macro placement, taps and power grid come from the same
+queries on the same outline, so they equal release 1.0's, and the pins equal
+release 1.1's. The grade needed no other change. Synthesis at 1,111 ps left
+the error loop about as long as at 800 MHz. Placement read -59.4 ps, because
+the loop registers and their first gates were too small for their wires, and
+the clock-tree stage's setup repair closed it by sizing and threshold swaps
+(g900-place-01, g900-route-01). No useful skew is built, because the loop's
+two segments, with 213.7 ps of slack together at 800 MHz, could not both
+close by skew alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz grade
+   * - synthesized cells, final logic cells (taps and macros aside)
+     - 29,976, 40,668
+   * - final cells with the taps, end caps and macros
+     - 50,358
+   * - SLVT cells, synthesized, placed, final
+     - 9.2%, 6.1%, 4.6%
+   * - hold buffers in the final design
+     - 7,615, 5,206 of their chains ending on a scan input
+   * - utilization, placed and final
+     - 55.23%, 56.35%
+   * - global route overflow, router violations
+     - none, none
+   * - cells added by the ECO stage, nets rerouted
+     - 147 hold buffers, 378 nets
+   * - setup slack, functional mode at SS
+     - +48.3 ps
+   * - hold slack at FF, functional and shift mode
+     - +22.9 ps, +22.9 ps
+   * - hold slack at SS, both modes
+     - +37.2 ps
+   * - register clock arrival at SS
+     - 395.5 to 449.0 ps
+   * - port registers from their mean at SS
+     - -19.1 to +6.3 ps (``clk``), -2.6 to +3.0 ps (``axil_clk``)
+   * - ``s_axil_aclk`` port and AXI4-Lite registers' mean at SS
+     - 402.7 and 408.9 ps
+   * - worst clock-tree slew at SS
+     - 46.3 ps
+
+The figures come from g900-signoff-01 and the project's own checks of the
+same layout. The picture shows that layout (run g900-route-01), drawn by
+``flow/layout_image.tcl`` with ``IMAGE_DEF=build/g900/flow/7_eco.def``. Its
+logic fills the same band as release 1.1's.
+
+.. image:: layout_900.png
+   :alt: Final layout of the 900 MHz grade, run g900-route-01
+
 Hold margin
 -----------
 

@@ -275,3 +275,70 @@ inputs than ``build/flow/7_eco.odb`` and
 swapped source file. It prints the worst drop and instance for each rail and
 assignment, and ends with ``ir_bumps: PASS`` or ``ir_bumps: FAIL``. With one
 feed point on each rail it read 38% and failed, as it must.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade has the same grid, bumps and outline. Its memories count
+1.69 mW for each error-line macro, 3.38 mW for each table copy and 1.13 mW for
+the tile, 23.1 mW in all, and ``make ir-bumps`` reads these from the grade's
+limits (``IR_LIMITS``). On the grade's final layout the workload draws
+68.2 mW at the typical corner: 14.2 mW in the logic and 54.0 mW in the
+macros. At 1.25 times that is 85.3 mW, or 122 mA per rail, still below the
+88.1 mW that the grid was sized for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - assignment
+     - power
+     - rail
+     - worst drop
+     - share of 0.70 V
+     - worst point
+   * - g900-signoff-01
+     - nominal
+     - workload
+     - VDD
+     - 12.3 mV
+     - 1.76% (limit 2.4%)
+     - tile
+   * - g900-signoff-01
+     - nominal
+     - workload
+     - VSS
+     - 8.38 mV
+     - 1.20% (limit 2.4%)
+     - tile
+   * - g900-signoff-01
+     - nominal
+     - 1.25 times
+     - VDD
+     - 14.80 mV
+     - 2.11% (limit 3%)
+     - tile
+   * - g900-signoff-01
+     - nominal
+     - 1.25 times
+     - VSS
+     - 10.20 mV
+     - 1.46% (limit 3%)
+     - upper table copy
+   * - g900-signoff-01
+     - swapped
+     - 1.25 times
+     - VDD
+     - 12.79 mV
+     - 1.83% (limit 3%)
+     - tile
+   * - g900-signoff-01
+     - swapped
+     - 1.25 times
+     - VSS
+     - 12.64 mV
+     - 1.81% (limit 3%)
+     - tile
+
+The drop rises with the power, by about an eighth, and the worst points stay
+on the tile and the table copies. The grid needs no change for the grade.

@@ -160,3 +160,55 @@ commit message.
 Release 1.1 leaves ``rtl/`` as frozen. Its one change, at the pixel input,
 is a patch in ``eco/`` that the build applies to a copy and makes as an ECO on
 release 1.0's layout (design review E1 to E3).
+
+900 MHz grade
+-------------
+
+The block is also built as a faster grade for a print bar of 281,250 lines per
+second, 9/8 of the base rate. At 900 MHz a band again has 12,800 cycles, so
+the blanking and the sustained rate of 1.99 pixels per cycle are those of the
+base block. The grade is release 1.1's RTL, ``rtl/`` with the patches in
+``eco/``, at ``PRIMARIES`` = 16. It is laid out anew in release 1.1's outline
+with release 1.1's pins in the same places and order, so that the chip can
+place either grade without change. Its level is ``corbina_ht_900`` and its
+limits are in ``signoff/corbina_ht_900.limits.toml``. These targets differ
+from the base block's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 900 MHz grade
+   * - ``clk`` period
+     - 1.111 ns
+   * - ``axil_clk`` and ``s_axil_aclk`` period
+     - 2.222 ns
+   * - pixel port budget (``s_px_*``)
+     - 500 ps
+   * - primary port budget (``m_pr_*``)
+     - 445 ps
+   * - AXI4-Lite port budget, both ways
+     - 1.111 ns
+   * - reset inputs into their synchronizers
+     - 1.111 ns
+   * - memory power for IR, per error-line macro, table copy and tile
+     - 1.69, 3.38 and 1.13 mW
+
+Each port budget is the base budget's share of the period, rounded up to the
+next 5 ps. The AXI4-Lite budget is half the divided period, as in the base
+block, and the reset bound is one core period. The memory power is the base
+figure times 9/8, because every access rate scales with the clock. The core
+period is exactly 1,111 ps, because 1,111.1 ps would divide to 2,222.2 ps,
+longer than the grade's 2.222 ns AXI4-Lite period.
+
+Every other target is the base block's: the scan clock and budget, clock
+uncertainty, corners and 5% OCV, the two modes with full scan and clock
+gating, at most 32% SLVT cells, the PLL keep-out, signals on M1 to M7, the
+bump map and the power grid, IR within 3% per rail at 1.25 times the grade's
+own peak workload power, the memory BIST and the throughput. The error loop
+stays two cycles.
+
+Times that the interface, clocking and integration documents give at 800 MHz
+scale by 8/9 in the grade. The AXI4-Lite master sees 450 MHz, and the minimum
+reset lengths of 4 and 8 ``clk`` cycles last 4.44 ns and 8.89 ns. Both grades
+read the same ``ID`` value, because their RTL is the same.

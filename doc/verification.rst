@@ -602,6 +602,16 @@ On release 1.1's ECO layout the reset check (with the patched RTL), the BIST
 runs, the views check and the scan shift simulation pass as well, with
 chain 6 at 998 flops and 1,062 bits compared on it (r11-eco-01).
 
+On the 900 MHz grade's layout (g900-signoff-01) every check above passes
+too: the reset check with the patched RTL and the grade's netlist, the BIST
+on the grade's netlist at a 1.111 ns clock with the same OR-write results,
+the views check (676 items at each corner, 0 misses), the scan shift
+simulation (8 chains of 996 or 997 flops), the floorplan check on the placed
+design (55.23%) and the SLVT share (9.2% synthesized, 6.1% placed and 4.6%
+of 40,668 cells final). The grade has no testbench of its own, because its
+RTL and testbench are release 1.1's, and sign-off runs that testbench on the
+grade's RTL and netlists at the grade's period.
+
 A netlist run of the BIST simulates 53 us of the block and checks the page
 that follows the BIST as well, so it also shows that the netlist streams
 after its macros were overwritten.

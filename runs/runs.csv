@@ -26,3 +26,6 @@ release-01,signoff,0.0,0.0,20.5,0,0,39763.9,49910,16,clean clone of 716ca43 with
 rounding-01,model,,,,,,,,16,primary shares on flat patches from the model: the four error parts miss the residual for 160 of 511 values; rounding moves a chosen primary's share by up to 0.43 points; the 7-bit clamp by up to 9.3 points
 r11-eco-01,eco,0.0,0.0,20.6,0,0,39767.8,49941,16,release 1.1 functional ECO on release 1.0's final database: 27 gates and 2 flops from the cones plus 2 repair buffers; 0 released cells moved; 90 nets rerouted; whole sign-off of corbina_ht_r11 with --record: SIGNOFF PASS; setup +69.9 ps at SS; hold +20.6 ps at FF; new sweeps fail on release 1.0 and pass on release 1.1
 release-02,signoff,0.0,0.0,20.6,0,0,39767.8,49941,16,clean clone of 8070d46 with an empty build: make of release 1.0 and the release 1.1 ECO with own checks and both whole sign-offs: SIGNOFF PASS for both in 79 min; then signoff --release of corbina_ht_r11: SIGNOFF PASS in 37 min; figures equal signoff-06 and r11-eco-01
+g900-place-01,place,-59.4,-462.5,0.3,,,39311,41738,16,900 MHz grade: release 1.1's RTL synthesized at 1111 ps (29976 cells; SLVT 9.2%) and placed with release 1.1's pins; worst paths in the error loop from an undersized loop register; 62 endpoints of release 1.1 under 139 ps so no reliance on skew
+g900-route-01,eco,0.0,0.0,25.1,0,0,39820.8,50358,16,900 MHz grade through release 1.0's tree; routing; finish and ECO scripts: repair at the tree took -84.7 ps to +34.8 ps by sizing and threshold swaps; 7615 hold buffers (5206 chains on scan inputs); flow timing +34.6 ps setup and +25.1 ps hold
+g900-signoff-01,signoff,0.0,0.0,22.9,0,0,39820.8,50358,16,whole sign-off of corbina_ht_900: every check passes but record (no rows yet); setup +48.3 ps at SS; hold +22.9 ps at FF; 68.23 mW; frozen pins; pin order and outline kept; own checks pass; bump-fed IR 2.11% at 1.25 times
