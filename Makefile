@@ -55,7 +55,7 @@ SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include $(wildcard tools/*.mk)
 
-.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow early equivalence views clean
+.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow ci-signoff ci-signoff-r11 early equivalence views clean
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
@@ -156,13 +156,20 @@ eco-views: eco-r11
 	$(MAKE) views $(ECO_LAYOUT)
 
 # Landing checks
+# The two sign-off runs go side by side, because the mutants of the first take
+# twice as long as the bench of the second.
 ci:
-	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-src
-	$(SIGNOFF) $(ECO_CONFIG) --only design,bench --out build/signoff/corbina_ht_r11_ci
+	$(MAKE) -j 2 --output-sync=target ci-signoff ci-signoff-r11
 	$(MAKE) eco-bench
 	$(MAKE) ci-flow
 	$(MAKE) g900-early
+
+ci-signoff:
+	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
+
+ci-signoff-r11: eco-src
+	$(SIGNOFF) $(ECO_CONFIG) --only design,bench --out build/signoff/corbina_ht_r11_ci
 
 ci-flow: place check equivalence early
 
