@@ -7,10 +7,12 @@ testbench laid out anew at 1.111 ns, for a print bar of 281,250 lines per
 second, in release 1.1's outline and with its pins in the same places and
 order, so that the chip can place either grade without change. The whole
 sign-off of the grade, ``signoff/corbina_ht_900.toml``, ends in
-``SIGNOFF PASS`` with the project's own checks passing on its layout
-(g900-signoff-01), and releases 1.0 and 1.1 still pass theirs. From a clean
-checkout ``make`` rebuilds all three layouts, releases 1.0 and 1.1 exactly as
-before, with all three sign-offs passing, and the release bars of
+``SIGNOFF PASS`` with the project's own checks passing on its layout, and
+releases 1.0 and 1.1 still pass theirs. The grade's first whole run
+(g900-signoff-01) failed only its record check, which had no rows for the new
+level yet. From a clean checkout ``make`` rebuilds all three layouts,
+releases 1.0 and 1.1 exactly as before, with all three sign-offs passing, and
+the release bars of
 ``signoff run signoff/corbina_ht_900.toml --release`` pass (release-03).
 
 The grade

@@ -602,7 +602,7 @@ On release 1.1's ECO layout the reset check (with the patched RTL), the BIST
 runs, the views check and the scan shift simulation pass as well, with
 chain 6 at 998 flops and 1,062 bits compared on it (r11-eco-01).
 
-On the 900 MHz grade's layout (g900-signoff-01) every check above passes
+On the 900 MHz grade's layout (release-03) every check above passes
 too: the reset check with the patched RTL and the grade's netlist, the BIST
 on the grade's netlist at a 1.111 ns clock with the same OR-write results,
 the views check (676 items at each corner, 0 misses), the scan shift

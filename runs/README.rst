@@ -65,3 +65,8 @@ Records
 - ``rounding-01.rst``: primary shares on flat patches, from the model
 - ``r11-eco-01.rst``: the release 1.1 functional ECO on release 1.0's layout, and its sign-off
 - ``release-02.rst``: clean rebuild of both releases and release sign-off of release 1.1
+- ``g900-place-01.rst``: the 900 MHz grade at synthesis and placement, and why it does not rest on skew
+- ``g900-route-01.rst``: the grade's clock tree, repair, routing and hold buffer census
+- ``g900-signoff-01.rst``: first whole sign-off of the grade
+- ``release-03.rst``: clean rebuild of all three layouts and release sign-off of the 900 MHz grade
+- ``ci-03.rst``: landing checks with coverage and the grade's early check, and their time

@@ -29,3 +29,5 @@ release-02,signoff,0.0,0.0,20.6,0,0,39767.8,49941,16,clean clone of 8070d46 with
 g900-place-01,place,-59.4,-462.5,0.3,,,39311,41738,16,900 MHz grade: release 1.1's RTL synthesized at 1111 ps (29976 cells; SLVT 9.2%) and placed with release 1.1's pins; worst paths in the error loop from an undersized loop register; 62 endpoints of release 1.1 under 139 ps so no reliance on skew
 g900-route-01,eco,0.0,0.0,25.1,0,0,39820.8,50358,16,900 MHz grade through release 1.0's tree; routing; finish and ECO scripts: repair at the tree took -84.7 ps to +34.8 ps by sizing and threshold swaps; 7615 hold buffers (5206 chains on scan inputs); flow timing +34.6 ps setup and +25.1 ps hold
 g900-signoff-01,signoff,0.0,0.0,22.9,0,0,39820.8,50358,16,whole sign-off of corbina_ht_900: every check passes but record (no rows yet); setup +48.3 ps at SS; hold +22.9 ps at FF; 68.23 mW; frozen pins; pin order and outline kept; own checks pass; bump-fed IR 2.11% at 1.25 times
+release-03,signoff,0.0,0.0,22.9,0,0,39820.8,50358,16,clean clone of 0423ba3 with an empty build: make of release 1.0; the release 1.1 ECO and the 900 MHz grade with own checks and three whole sign-offs: SIGNOFF PASS for all three in 2 h 13 min; DEFs equal the working build's; then signoff --release of corbina_ht_900: SIGNOFF PASS in 39 min
+ci-03,place,,,,,,,,16,landing checks with coverage and the 900 MHz grade's early check on its synthesized netlist through .ci/run on clean clones: 23 min 17 s beside a whole sign-off; 21 min 18 s alone; 15 min 12 s alone with the two sign-off runs side by side; all pass

@@ -5,59 +5,55 @@ print rows as 8-bit coverage-table indices on an AXI4-Stream, chooses a
 Neugebauer primary for every pixel by error diffusion against a blue-noise
 threshold tile, and returns the 4-bit primaries on a second AXI4-Stream at two
 pixels per cycle. An AXI4-Lite port loads the tables and the tile and sets the
-mode. The block is built flat in ASAP7 at 800 MHz with twelve SRAM macros.
+mode. The block is built flat in ASAP7 with twelve SRAM macros, in two speed
+grades of one RTL: 800 MHz for a print bar of 250,000 lines per second and
+900 MHz for 281,250.
 
 ![Final layout of release 1.1: nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0 with one functional ECO at the pixel input, made
-on release 1.0's final layout, and it is signed off. The whole sign-off of the
-ECO layout (`signoff/corbina_ht_r11.toml`) ends in `SIGNOFF PASS` with the
-project's own checks passing on that layout (r11-eco-01, at commit 8070d46),
-and release 1.0's sign-off still passes. From a clean checkout of that commit
-`make` ended with both sign-offs passing, and the release bars of
-`signoff run signoff/corbina_ht_r11.toml --release` passed (release-02). `signoff/pending` is empty. The
-picture shows the ECO layout. What changed and what is handed over is listed
-in [doc/release_1_1.rst](doc/release_1_1.rst).
-
-### Erratum of release 1.0
-
-Release 1.0 could accept a page start as `s_axil_aresetn` or a `CTRL` write
-that clears `ENABLE` reached the core. Accepted in the cycle in which the
-AXI4-Lite reset arrived, the page ran in mode 0 instead of its set mode, and
-one cycle later a page was taken although `ENABLE` had already cleared. A
-clearing `CTRL` write had the same one-cycle lag. Release 1.1 accepts a page
-start only in a cycle in which the core is enabled, and the page keeps the
-mode of that cycle. The interface gives the last edge that can accept one:
-the first `clk` edge after the write's `s_axil_bvalid` edge, and the fourth
-after `s_axil_aresetn` falls.
+Release 1.2 offers the block in two grades, and both are signed off. The
+800 MHz grade is release 1.1 as it was released. The 900 MHz grade is release
+1.1's RTL and testbench laid out anew at 1.111 ns in release 1.1's outline,
+with the same pins in the same places and order, so that the chip can place
+either grade without change. The whole sign-off of the grade
+(`signoff/corbina_ht_900.toml`) ends in `SIGNOFF PASS`, with the project's own
+checks passing on its layout (release-03). From a clean checkout of
+commit 0423ba3, `make` rebuilt releases 1.0 and 1.1 exactly and the grade,
+with all three sign-offs passing, and the release bars of
+`signoff run signoff/corbina_ht_900.toml --release` passed (release-03).
+`signoff/pending` is empty. What the grade is and what it hands over is in
+[doc/release_1_2.rst](doc/release_1_2.rst).
 
 ## Targets and results
 
-Figures are those of release 1.1 (r11-eco-01). Release 1.0's (signoff-06) are
-the same where no other value is given.
+The 800 MHz figures are release 1.1's (r11-eco-01 at commit 8070d46, rebuilt
+in release-02 and release-03). The 900 MHz figures are the grade's
+(g900-signoff-01, rebuilt with the same figures in release-03 at commit
+0423ba3). A single figure holds for both grades.
 
-| target | required | measured | run |
+| target | required, 800 MHz / 900 MHz | 800 MHz grade | 900 MHz grade |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1,250 ps, 35 ps uncertainty, 5% OCV | +69.9 ps | r11-eco-01 |
-| AXI4-Lite clock | 2,500 ps, divided from the core clock and forwarded | met | r11-eco-01 |
-| scan shift clock | 10,000 ps | met | r11-eco-01 |
-| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +20.6 ps (func), +20.9 ps (shift) at FF; +51.8 ps at SS | r11-eco-01 |
-| port budgets | 560 ps pixel, 500 ps primary, 1.25 ns AXI4-Lite, 4 ns scan | met | r11-eco-01 |
-| throughput | at least 1.99 pixels per cycle | 1.9988 | r11-eco-01 (bench) |
-| size | about 48,000 placed cells | 49,941 with taps and memories (40,251 logic cells; release 1.0 49,910), with `PRIMARIES` at its largest value, 16 | r11-eco-01 |
-| SLVT share | at most 32% of cells | 5.0% synthesized (7.0% in the patched synthesis, whose cells only the ECO cones use), 5.3% final | r11-eco-01 |
-| outline | about 1.4:1, long side east-west, 54% utilization | 323.46 x 231.12 um (1.400:1), sized for 54.09% at the floorplan; 55.17% placed, 56.27% after release 1.0's ECO stage | signoff-06 |
-| PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | signoff-06 (own floorplan check) |
-| routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | r11-eco-01 |
-| static IR drop | 3% per rail at 1.25 times peak power | 1.88% VDD, 1.29% VSS (nominal bumps); 1.62%, 1.61% (swapped) | r11-eco-01 |
-| memory BIST | all 12 macros at once, final netlist | passes; each OR-write memory model fails exactly its own macros | r11-eco-01 |
-| scan | full scan, chains stitched by location | 8 chains of 996 to 998 flops, shift simulation passes | r11-eco-01 |
-| DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | r11-eco-01 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | r11-eco-01 |
-| ECO size | release 1.0's cells, pins and outline kept | 31 cells added, 0 moved, resized or removed, 90 nets rerouted | r11-eco-01 |
-| power | none | 60.7 mW at TT on the sustained workload | r11-eco-01 |
+| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV | +69.9 ps | +48.3 ps |
+| AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met |
+| scan shift clock | 10,000 ps | met | met |
+| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +20.6 ps (func), +20.9 ps (shift) at FF; +51.8 ps at SS | +22.9 ps (both modes) at FF; +37.2 ps at SS |
+| port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met |
+| reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met |
+| throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 |
+| size | about 48,000 placed cells | 49,941 with taps and memories (40,251 logic cells) | 50,358 (40,668 logic cells) |
+| SLVT share | at most 32% of cells | 5.3% final | 9.2% synthesized, 4.6% final |
+| outline and pins | about 1.4:1, long side east-west, 54% utilization; the grade in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), 55.17% placed | the same outline, pins and pin order (frozen check); 55.23% placed |
+| PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held |
+| routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations |
+| static IR drop | 3% per rail at 1.25 times the grade's peak power | 1.88% VDD, 1.29% VSS (nominal bumps); 1.62%, 1.61% (swapped) | 2.11% VDD, 1.46% VSS (nominal); 1.83%, 1.81% (swapped) |
+| memory BIST | all 12 macros at once, final netlist | passes; each OR-write memory model fails exactly its own macros | the same |
+| scan | full scan, chains stitched by location | 8 chains of 996 to 998 flops, shift simulation passes | 8 chains of 996 or 997 flops, shift simulation passes |
+| DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 159 of 792 windows |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses |
+| ECO size (800 MHz grade) | release 1.0's cells, pins and outline kept | 31 cells added, 0 moved, resized or removed, 90 nets rerouted | not an ECO |
+| power | none | 60.7 mW at TT on the sustained workload | 68.2 mW |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -71,13 +67,30 @@ the three mutants that survive. The run names refer to `runs/`.
   own, so the parts miss the residual for 160 of its 511 values. On flat
   patches this moves a chosen primary's share by up to 0.43 percentage points
   with the testbench's tile, and the 7-bit error clamp moves shares by up to
-  9.3 points (rounding-01). The arithmetic stays as specified in release 1.1
+  9.3 points (rounding-01). The arithmetic stays as specified in both grades
   because every output would change.
 - A pixel whose prefix sums never exceed the threshold takes primary P - 1
   even at zero coverage, and the fixed-threshold mode loses light tints
   (rounding-01).
-- Seven gates of release 1.0 lost their only load to the ECO and stay in the
-  layout, because the ECO removes no released cell.
+- Seven gates of release 1.0 lost their only load to the release 1.1 ECO and
+  stay in that layout, because the ECO removes no released cell.
+- Both grades read the same `ID` value, so the chip must record which grade
+  it holds (integration notes).
+- The 900 MHz grade is signed off at 900 MHz only. Most of its 7,615 hold
+  buffers lie on scan hops, three quarters of them between clock leaves; a
+  chain order by clock leaf would remove part of them (g900-route-01).
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO at the pixel input, made on
+release 1.0's final layout. It accepts a page start only in a cycle in which
+the core is enabled, and the page keeps the mode of that cycle. Release 1.0
+could accept a page start as `s_axil_aresetn` or a `CTRL` write that clears
+`ENABLE` reached the core, and run it in mode 0 or take it one cycle after
+`ENABLE` had cleared. The interface gives the last edge that can accept one:
+the first `clk` edge after the write's `s_axil_bvalid` edge, and the fourth
+after `s_axil_aresetn` falls. What changed and what is handed over is listed
+in [doc/release_1_1.rst](doc/release_1_1.rst).
 
 ## Release 1.0
 
@@ -85,24 +98,28 @@ Release 1.0 was signed off at commit 1f279fe (signoff-06), and its clean
 rebuild and release sign-off are recorded in `runs/release-01.rst`. Its RTL
 and flow stay in `rtl/`, `tb/` and `flow/`, and `make` still rebuilds its
 database exactly, since the ECO of release 1.1 starts from it. What it hands
-over is listed in [doc/release.rst](doc/release.rst), and the chip's figures,
-which hold for both releases, are in [doc/integration.rst](doc/integration.rst).
+over is listed in [doc/release.rst](doc/release.rst), and the chip's figures
+are in [doc/integration.rst](doc/integration.rst).
 
 ## Checking the release
 
 From a clean checkout, with `build/` empty or a link to an empty folder:
 
     make
-    signoff run signoff/corbina_ht_r11.toml --release
+    signoff run signoff/corbina_ht_900.toml --release
 
 `make` builds synthesis, release 1.0's layout to its ECO stage, the hand-off
 views and their check, and the whole sign-off of release 1.0 with the
 project's own checks. It then applies the release 1.1 patches, synthesizes
 the patched RTL, makes the ECO on release 1.0's database, runs the new
 testbench sweeps on both RTLs, the project's own checks and views of the ECO
-layout, and the whole sign-off of release 1.1. It takes about an hour and a
-half on eight cores. The second command applies the release bars to release
-1.1, under which no item may stay open.
+layout, and the whole sign-off of release 1.1. Last it synthesizes the
+patched RTL at 1.111 ns, lays out the 900 MHz grade with release 1.1's pins,
+and runs the grade's own checks, views and whole sign-off. It takes about
+two hours and a quarter on eight cores. The second command applies the release bars to the
+900 MHz grade, under which no item may stay open;
+`signoff run signoff/corbina_ht_r11.toml --release` does the same for the
+800 MHz grade.
 
 ## Building
 
@@ -121,6 +138,10 @@ sign-off command `signoff`, which judges the block.
 | `make eco-r11` | the release 1.1 ECO on release 1.0's final database, `build/eco/flow/eco.*` |
 | `make eco-checks` | the project's own checks and the hand-off views of the ECO layout |
 | `make eco-bench` | the new sweeps, which must fail on release 1.0's RTL and pass on release 1.1's |
+| `make g900` | the 900 MHz grade in `build/g900/`: synthesis, layout, own checks, views and whole sign-off |
+| `make g900-gds` | the grade's layout to `build/g900/flow/7_eco.gds` |
+| `make g900-checks` | the project's own checks, views and hold buffer census of the grade's layout |
+| `make g900-early` | sign-off's early check of the grade's constraints on its synthesized netlist |
 | `make rounding-share` | primary shares on flat patches from the model |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints in `build/flow/views/`, held to the block by `make views-check` |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
@@ -128,8 +149,8 @@ sign-off command `signoff`, which judges the block.
 | `make check` | the project's own checks on the placed design (SLVT share, floorplan and scan) |
 | `make scan-sim`, `reset-xcheck`, `bist-netlist`, `clock-report`, `ir-bumps` | the project's own checks on the final layout, which `make signoff` also runs |
 | `make bench` | the testbench on the RTL in the four-state simulator |
-| `make signoff` | the full sign-off and the project's own checks of both releases (`signoff-r10`, `signoff-r11`) |
-| `make clean` | removes `build/flow`, `build/eco` and the sign-off reports |
+| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1 and the 900 MHz grade (`signoff-r10`, `signoff-r11`, `signoff-g900`) |
+| `make clean` | removes `build/flow`, `build/eco`, `build/g900` and the sign-off reports |
 
 `PRIMARIES=N` on the make command line overrides the top parameter for
 synthesis and the equivalence check. `LAYOUT_THREADS` and `SIGNOFF_JOBS` (8 by
@@ -142,12 +163,12 @@ The landing checks are
 
     make ci
 
-which runs the design, testbench and mutant checks of sign-off, the design
-and testbench checks of release 1.1's configuration on the patched sources,
-the new sweeps on both RTLs, the flow through placement with its own checks,
-the equivalence check of the placed netlist and sign-off's early check on the
-placed DEF. `.ci/run` calls it on a
-clean checkout, and it takes about 15 minutes.
+which runs the design, testbench, coverage and mutant checks of sign-off, the
+design and testbench checks of release 1.1's configuration on the patched
+sources, the new sweeps on both RTLs, the flow through placement with its own
+checks, the equivalence check of the placed netlist, sign-off's early check
+on the placed DEF, and the 900 MHz grade's synthesis with its early check.
+`.ci/run` calls it on a clean checkout, and it takes about 15 minutes (ci-03).
 
 ## Documents
 
@@ -162,5 +183,6 @@ clean checkout, and it takes about 15 minutes.
 - `doc/integration.rst`: what the chip needs to place, time and bring up four slices
 - `doc/release.rst`: what release 1.0 hands over and where each item is built
 - `doc/release_1_1.rst`: the release 1.1 ECO, the erratum of release 1.0 and what release 1.1 hands over
+- `doc/release_1_2.rst`: the two grades of release 1.2 and what the 900 MHz grade hands over
 - `runs/README.rst`: the run table and the records of deciding runs
 - `tools/README.rst`: the tools, their versions and which runs each step
