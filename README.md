@@ -76,9 +76,10 @@ the three mutants that survive. The run names refer to `runs/`.
   stay in that layout, because the ECO removes no released cell.
 - Both grades read the same `ID` value, so the chip must record which grade
   it holds (integration notes).
-- The 900 MHz grade is signed off at 900 MHz only. Most of its 7,615 hold
-  buffers lie on scan hops, three quarters of them between clock leaves; a
-  chain order by clock leaf would remove part of them (g900-route-01).
+- The 900 MHz grade is signed off at 900 MHz only.
+- Most of the grade's 7,615 hold buffers lie on scan hops, three quarters of
+  them between two clock leaves. A chain order by clock leaf would remove
+  part of them, but they cost neither setup nor room (g900-route-01).
 
 ## Release 1.1
 
@@ -116,10 +117,10 @@ testbench sweeps on both RTLs, the project's own checks and views of the ECO
 layout, and the whole sign-off of release 1.1. Last it synthesizes the
 patched RTL at 1.111 ns, lays out the 900 MHz grade with release 1.1's pins,
 and runs the grade's own checks, views and whole sign-off. It takes about
-two hours and a quarter on eight cores. The second command applies the release bars to the
-900 MHz grade, under which no item may stay open;
-`signoff run signoff/corbina_ht_r11.toml --release` does the same for the
-800 MHz grade.
+two hours and a quarter on eight cores (release-03). The second command
+applies the release bars to the 900 MHz grade, under which no item may stay
+open, and `signoff run signoff/corbina_ht_r11.toml --release` does the same
+for the 800 MHz grade.
 
 ## Building
 
@@ -168,7 +169,8 @@ design and testbench checks of release 1.1's configuration on the patched
 sources, the new sweeps on both RTLs, the flow through placement with its own
 checks, the equivalence check of the placed netlist, sign-off's early check
 on the placed DEF, and the 900 MHz grade's synthesis with its early check.
-`.ci/run` calls it on a clean checkout, and it takes about 15 minutes (ci-03).
+The two sign-off runs go side by side. `.ci/run` calls it on a clean
+checkout, and it takes about 15 minutes (ci-03).
 
 ## Documents
 
