@@ -118,7 +118,7 @@ signoff-g900: g900-gds g900-checks
 # The grade's layout starts from release 1.1's pins, which only the whole
 # build of release 1.0 and the ECO gives, so the landing checks stop at synthesis.
 g900-early: eco-src $(G900)/design.json $(G900_FLOW)/1_synth.v
-	$(SIGNOFF) $(G900_CONFIG) --early $(G900_FLOW)/1_synth.v
+	$(SIGNOFF) $(G900_CONFIG) --early $(G900_FLOW)/1_synth.v --out build/signoff/corbina_ht_900_early
 
 # Layout picture of the final DEF, written to doc/layout.png
 image: $(FINAL).def flow/layout_image.tcl
