@@ -140,3 +140,31 @@ $(eval $(call layout_stages,$(G900_FLOW),constraints/corbina_ht_900_flow.sdc,$(G
 # Count the hold buffers of a layout and what each chain of them feeds
 hold-buffers: $(LAYOUT).odb
 	HOLD_DATABASE=$(LAYOUT).odb HOLD_REPORT=$(CHECKS)/hold_buffers.tsv $(LAYPNR) scripts/hold_buffers.tcl 2>&1 | tee $(LOGS)/hold_buffers.log
+
+# Release 1.3: synthesis of the revision's RTL at the grade's period, the equivalence reference
+$(METAL_FLOW)/1_synth.v: $(METAL_SRC)/.patched constraints/corbina_ht_900_func.sdc tools/synth.tcl
+	mkdir -p $(METAL_FLOW)/logs
+	SYNTH_SDC=constraints/corbina_ht_900_func.sdc $(SYNTH) tools/synth.tcl $(METAL_FLOW) "$(PRIMARIES)" $(addprefix $(METAL_SRC)/,$(RTL)) 2>&1 | tee $(METAL_FLOW)/logs/1_synth.log
+
+# Release 1.3: spare cells placed into the grade's final layout
+$(SPARES_FINAL).odb $(SPARES_FINAL).def $(SPARES_FINAL).v $(SPARES_FINAL).spef $(SPARES_FINAL).gds $(SPARES_FLOW)/reports/spare_groups.tsv &: \
+  $(G900_FINAL).odb flow/spares.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_900_flow.sdc
+	mkdir -p $(SPARES_FLOW)/logs
+	$(LAYPNR) flow/spares.tcl 2>&1 | tee $(SPARES_FLOW)/logs/spares.log
+
+# Release 1.3: the revision's edits on the spare layout, the reroute with every other wire held, and its views
+$(METAL_FLOW)/metal_patched.def: $(SPARES_FINAL).odb $(METAL_FLOW)/metal_edits.tcl $(METAL_FLOW)/metal_nets.txt flow/metal_eco.tcl flow/platform.tcl
+	$(LAYPNR) flow/metal_eco.tcl 2>&1 | tee $(METAL_FLOW)/logs/metal_eco.log
+
+$(METAL_FLOW)/metal_scratch.def: $(METAL_FLOW)/metal_patched.def $(METAL_FLOW)/metal_nets.txt flow/metal_route.tcl flow/platform.tcl
+	ROUTE_DEF=$(METAL_FLOW)/metal_patched.def ROUTE_NETS=$(METAL_FLOW)/metal_nets.txt ROUTE_OUT=$@ ROUTE_REPORT=$(METAL_FLOW)/reports \
+	  $(LAYPNR) flow/metal_route.tcl 2>&1 | tee $(METAL_FLOW)/logs/metal_route.log
+
+$(METAL_FINAL).odb $(METAL_FINAL).v $(METAL_FINAL).spef $(METAL_FINAL).gds &: $(METAL_FINAL).def flow/metal_final.tcl flow/platform.tcl flow/merge_gds.py \
+  constraints/corbina_ht_900_flow.sdc
+	$(LAYPNR) flow/metal_final.tcl 2>&1 | tee $(METAL_FLOW)/logs/metal_final.log
+
+# The revision's bench on both RTLs: it fails on release 1.2's ID and passes on the revision's
+metal-bench: $(METAL_SRC)/.patched
+	mkdir -p $(METAL)
+	tools/metal_bench.sh 2>&1 | tee $(METAL)/metal_bench.log
