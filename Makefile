@@ -30,7 +30,7 @@ ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_FLOW := $(ECO)/flow
 ECO_CONFIG := signoff/corbina_ht_r11.toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_LAYOUT := LAYOUT=$(ECO_FLOW)/eco CHECKS=$(ECO) VIEWS=$(ECO_FLOW)/views CHAINS=$(ECO_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(ECO_FLOW)/reports DESIGN=$(ECO)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r11 IR_MAPS=$(ECO)/ir \
   LOGS=$(ECO_FLOW)/logs
@@ -44,6 +44,27 @@ G900_SETTINGS := FLOW_DIR=$(G900_FLOW) FLOW_SDC=constraints/corbina_ht_900_flow.
 G900_LAYOUT := LAYOUT=$(G900_FINAL) CHECKS=$(G900) VIEWS=$(G900_FLOW)/views CHAINS=$(G900_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(G900_FLOW)/reports DESIGN=$(G900)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900 IR_MAPS=$(G900)/ir \
   LOGS=$(G900_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml PERIOD_NS=1.111
+
+# Release 1.3: spare cells in the 900 MHz grade, and its first metal revision
+SPARES := build/spares
+SPARES_FLOW := $(SPARES)/flow
+SPARES_FINAL := $(SPARES_FLOW)/spares
+SPARES_CONFIG := signoff/corbina_ht_900_spares.toml
+METAL := build/metal
+METAL_SRC := $(METAL)/src
+METAL_FLOW := $(METAL)/flow
+METAL_FINAL := $(METAL_FLOW)/metal
+METAL_CONFIG := signoff/corbina_ht_900_metal.toml
+METAL_PATCHES := eco/metal_rtl.patch eco/metal_tb.patch
+GRADE_CHECKS := SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml PERIOD_NS=1.111 \
+  CHAINS=$(G900_FLOW)/reports/scan_chains.tsv
+SPARES_LAYOUT := LAYOUT=$(SPARES_FINAL) CHECKS=$(SPARES) VIEWS=$(SPARES_FLOW)/views CLOCK_REPORTS=$(SPARES_FLOW)/reports \
+  DESIGN=$(G900)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900_spares IR_MAPS=$(SPARES)/ir LOGS=$(SPARES_FLOW)/logs \
+  $(GRADE_CHECKS)
+METAL_LAYOUT := LAYOUT=$(METAL_FINAL) CHECKS=$(METAL) VIEWS=$(METAL_FLOW)/views CLOCK_REPORTS=$(METAL_FLOW)/reports \
+  DESIGN=$(METAL)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900_metal IR_MAPS=$(METAL)/ir LOGS=$(METAL_FLOW)/logs \
+  $(GRADE_CHECKS)
+HELD_LAYERS := V4,V5,V6,V7,V8,V9,M5,M6,M7,M8,M9,Pad
 
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
@@ -59,6 +80,7 @@ include $(wildcard tools/*.mk)
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
+.PHONY: metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
 
@@ -82,9 +104,10 @@ check: $(BUILD)/1_synth.v $(BUILD)/3_place.def
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
-# Full sign-off of release 1.0, of the release 1.1 ECO and of the 900 MHz
-# grade, each followed by the checks that need its power
-signoff: signoff-r10 signoff-r11 signoff-g900
+# Full sign-off of release 1.0, of the release 1.1 ECO, of the 900 MHz grade,
+# of its spare layout and of its metal revision, each followed by the checks
+# that need its power
+signoff: signoff-r10 signoff-r11 signoff-g900 signoff-spares signoff-metal
 
 signoff-r10: gds check scan-sim reset-xcheck bist-netlist clock-report views
 	$(SIGNOFF) $(CONFIG)
@@ -114,6 +137,71 @@ signoff-g900: g900-gds g900-checks
 	$(SIGNOFF) $(G900_CONFIG)
 	$(MAKE) ir-bumps $(G900_LAYOUT)
 
+# Release 1.3: the spare layout, its own checks and sign-off
+spares: signoff-spares
+
+spares-gds: g900-gds $(SPARES_FINAL).gds
+
+spares-checks: spares-gds spares-reach
+	python3 scripts/check_vt_share.py $(SPARES_FINAL).def
+	python3 scripts/check_floorplan.py --final $(SPARES_FINAL).def
+	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views $(SPARES_LAYOUT)
+
+signoff-spares: spares-gds spares-checks
+	$(SIGNOFF) $(SPARES_CONFIG)
+	$(MAKE) ir-bumps $(SPARES_LAYOUT)
+
+# Hold every logic cell to a whole spare group within reach, and see the
+# check fail on a copy without the group that covers the most cells alone
+spares-reach: $(SPARES_FINAL).def
+	mkdir -p $(SPARES)/reach
+	python3 scripts/check_spare_reach.py check $(SPARES_FINAL).def 2>&1 | tee $(SPARES)/reach/check.log
+	python3 scripts/check_spare_reach.py remove-group $(SPARES_FINAL).def $(SPARES)/reach/without_group.def \
+	  2>&1 | tee $(SPARES)/reach/remove_group.log
+	if python3 scripts/check_spare_reach.py check $(SPARES)/reach/without_group.def > $(SPARES)/reach/without_group.log 2>&1; then \
+	  echo "spares-reach: the check passed a layout without a group"; exit 1; \
+	fi
+	tail -2 $(SPARES)/reach/without_group.log
+	echo "spares-reach: the check fails without the group, as it must"
+
+# Release 1.3: the metal revision, its own checks and sign-off
+metal: signoff-metal
+
+metal-gds: spares-gds metal-src $(METAL_FINAL).gds
+
+metal-checks: metal-gds metal-bench metal-masks
+	python3 scripts/check_vt_share.py $(METAL_FINAL).def
+	python3 scripts/check_floorplan.py --final $(METAL_FINAL).def
+	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views $(METAL_LAYOUT)
+
+signoff-metal: metal-gds metal-checks
+	$(SIGNOFF) $(METAL_CONFIG)
+	$(MAKE) ir-bumps $(METAL_LAYOUT)
+
+# Masks that the revision changed, held to M1 to M4 and V1 to V3
+metal-masks: $(METAL_FINAL).def $(SPARES_FINAL).def
+	python3 scripts/compare_masks.py $(SPARES_FINAL).def $(METAL_FINAL).def --held $(HELD_LAYERS) \
+	  2>&1 | tee $(METAL_FLOW)/reports/metal_masks.txt
+
+# Registers whose function the revision's RTL changes, by comparing the two RTLs
+$(METAL_FLOW)/metal_changed.txt: $(METAL_SRC)/.patched $(ECO_SRC)/.patched scripts/rtl_changes.py
+	mkdir -p $(METAL_FLOW)/logs
+	python3 scripts/rtl_changes.py --release $(ECO_SRC) --revision $(METAL_SRC) --out $@ 2>&1 | tee $(METAL_FLOW)/logs/rtl_changes.log
+
+# The revision's change, mapped onto the nearest spares
+$(METAL_FLOW)/metal_edits.tcl $(METAL_FLOW)/metal_nets.txt &: $(METAL_FLOW)/1_synth.v $(METAL_FLOW)/metal_changed.txt \
+  $(SPARES_FINAL).v $(SPARES_FINAL).def scripts/eco_spares.py scripts/eco_cones.py
+	mkdir -p $(METAL_FLOW)/reports $(METAL_FLOW)/logs
+	python3 scripts/eco_spares.py --synth $(METAL_FLOW)/1_synth.v \
+	  --changed $(METAL_FLOW)/metal_changed.txt --routed $(SPARES_FINAL).v --def $(SPARES_FINAL).def \
+	  --groups $(SPARES_FLOW)/reports/spare_groups.tsv --tcl $(METAL_FLOW)/metal_edits.tcl --nets $(METAL_FLOW)/metal_nets.txt \
+	  --report $(METAL_FLOW)/reports/metal_changes.txt 2>&1 | tee $(METAL_FLOW)/logs/eco_spares.log
+
+# Splice the rerouted nets into the patched DEF
+$(METAL_FINAL).def: $(METAL_FLOW)/metal_patched.def $(METAL_FLOW)/metal_scratch.def $(METAL_FLOW)/metal_nets.txt scripts/splice_def.py
+	python3 scripts/splice_def.py --base $(METAL_FLOW)/metal_patched.def --routed $(METAL_FLOW)/metal_scratch.def \
+	  --nets $(METAL_FLOW)/metal_nets.txt --out $@ 2>&1 | tee $(METAL_FLOW)/logs/splice.log
+
 # Constraints of the grade on its synthesized netlist
 # The grade's layout starts from release 1.1's pins, which only the whole
 # build of release 1.0 and the ECO gives, so the landing checks stop at synthesis.
@@ -140,6 +228,22 @@ $(ECO_SRC)/.patched: $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)
 $(ECO)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/.patched
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
 
+# Release 1.3: the revision's sources, release 1.1's patched copies with the ID patches on top
+metal-src: $(METAL_SRC)/.patched $(METAL)/design.json
+
+$(METAL_SRC)/.patched: $(ECO_SRC)/.patched $(METAL_PATCHES)
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do \
+	  echo "metal: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(METAL_SRC) < $$patch; \
+	done
+	touch $@
+
+$(METAL)/design.json: design.json scripts/eco_design.py $(METAL_SRC)/.patched
+	python3 scripts/eco_design.py design.json $(METAL_SRC) --period 1.111 --sdc constraints/corbina_ht_900_func.sdc > $@
+
 # Release 1.1: the changed cones, found by comparing the patched synthesis with the final netlist
 $(ECO_FLOW)/eco_edits.tcl: $(FINAL).v $(ECO_FLOW)/1_synth.v scripts/eco_cones.py
 	mkdir -p $(ECO_FLOW)/reports
@@ -162,6 +266,8 @@ ci:
 	$(MAKE) eco-src
 	$(MAKE) -j 2 --output-sync=target ci-signoff ci-signoff-r11
 	$(MAKE) eco-bench
+	$(MAKE) metal-src
+	$(MAKE) metal-bench
 	$(MAKE) ci-flow
 	$(MAKE) g900-early
 
@@ -174,4 +280,4 @@ ci-signoff-r11: eco-src
 ci-flow: place check equivalence early
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(G900) build/signoff
+	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) build/signoff

@@ -265,7 +265,7 @@ def check_keepout(units, components, masters, pins, blockages, special, wires):
            "no M1 to M7 shape in the corner" if not shapes else f"{len(shapes)} shapes, first {shapes[0][0]} on {shapes[0][1]}")
 
 
-def check_utilization(units, core, components, masters):
+def check_utilization(units, core, components, masters, final):
     cells = macros = 0.0
     for component in components.values():
         master = masters.get(component["master"])
@@ -280,6 +280,11 @@ def check_utilization(units, core, components, masters):
     corner = (min(KEEPOUT_UM * units, core[2]) - core[0]) * (min(KEEPOUT_UM * units, core[3]) - core[1])
     free = ((core[2] - core[0]) * (core[3] - core[1]) - max(0, corner)) / units ** 2
     percent = 100.0 * (cells + macros) / free
+    # Repair, hold buffers and spares add cells after placement, where the target holds
+    if final:
+        note("utilization", f"{percent:.2f}% on the final layout (cells and taps {cells:.1f} um2, macros {macros:.1f} um2); "
+             f"the target of {UTILIZATION_PCT}% holds at placement")
+        return
     report("utilization", abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
            f"{percent:.2f}% (cells and taps {cells:.1f} um2, macros {macros:.1f} um2, core less keep-out {free:.1f} um2; "
            f"target {UTILIZATION_PCT}% +/- {UTILIZATION_TOLERANCE_PCT})")
@@ -516,6 +521,7 @@ def main():
     parser.add_argument("def_file", help="placed or floorplanned DEF")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the ASAP7 views that the flow reads)")
+    parser.add_argument("--final", action="store_true", help="a final layout, whose utilization is only reported")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -534,7 +540,7 @@ def main():
           f"{'placed' if placed else 'not placed'}", flush=True)
 
     check_outline(units, die)
-    check_utilization(units, core, components, masters)
+    check_utilization(units, core, components, masters, args.final)
     check_keepout(units, components, masters, pins, blockages, special, wires)
     check_pins(units, die, pins, components, masters)
     check_macros(units, core, components, masters)

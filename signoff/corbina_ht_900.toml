@@ -1,14 +1,6 @@
 # Release 1.2: the 900 MHz grade, release 1.1's RTL laid out anew
-include = ["signoff/corbina_ht_900.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml"]
+include = ["signoff/corbina_ht_900.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_900.toml"]
 design = "build/g900/design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/corbina_ht_900_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/corbina_ht_900_shift.sdc"]
 
 [files]
 synth = "build/g900/flow/1_synth.v"
