@@ -63,8 +63,11 @@ mapfile -t cells < <(grep '/cells/' "$out/cells_prep/files.f")
 
 # Run the bench's BIST test
 # The bench holds scan_en, scan_mode and scan_in at 0, so the stitched chains
-# stay in functional mode throughout.
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+# stay in functional mode throughout. A patched release gives its own bench
+# through DESIGN_FILE, since the bench checks ID.
+design_file=${DESIGN_FILE:-design.json}
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
+(( ${#bench[@]} > 0 )) || fail "no bench files in $design_file"
 files=("${models[@]}" "${cells[@]}" "$netlist" "${bench[@]}")
 log=$out/bist.log
 echo "bist_netlist: simulating +test=bist on $threads threads, log in $log"

@@ -90,9 +90,9 @@ reset-xcheck: $(LAYOUT).v
 # Each OR-write run swaps one memory type's model for one that ORs its writes,
 # and passes only if March C- fails on exactly the macros of that type.
 bist-netlist: $(LAYOUT).v
-	BIST_PERIOD_NS=$(PERIOD_NS) tools/bist_netlist.sh --out $(CHECKS)/bist_netlist/clean $< 2>&1 | tee $(CHECKS)/bist_netlist.log
+	BIST_PERIOD_NS=$(PERIOD_NS) DESIGN_FILE=$(DESIGN) tools/bist_netlist.sh --out $(CHECKS)/bist_netlist/clean $< 2>&1 | tee $(CHECKS)/bist_netlist.log
 	for memory in fakeram_256x128 fakeram7_128x64 fakeram7_2048x39; do \
-	  BIST_PERIOD_NS=$(PERIOD_NS) tools/bist_netlist.sh --out $(CHECKS)/bist_netlist/$$memory --or-writes $$memory $< 2>&1 | tee $(CHECKS)/bist_netlist_$$memory.log; \
+	  BIST_PERIOD_NS=$(PERIOD_NS) DESIGN_FILE=$(DESIGN) tools/bist_netlist.sh --out $(CHECKS)/bist_netlist/$$memory --or-writes $$memory $< 2>&1 | tee $(CHECKS)/bist_netlist_$$memory.log; \
 	done
 
 # Clock tree slew and arrival, each mode and corner
