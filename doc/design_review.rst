@@ -297,3 +297,66 @@ against its mode. It found no serious fault. Runs ``g900-place-01``,
      - The specification gives the grade's targets and how times scale. The
        integration notes say how the chip tells the grades apart.
      - ``doc/specification.rst`` (900 MHz grade), ``doc/integration.rst``
+
+Review of the spare cells and the metal revision
+------------------------------------------------
+
+The plan for release 1.3 was read once against the requirements, working the
+cases through the sign-off command's help and the kit's libraries and LEFs.
+The read found three serious faults and two minor ones, and the plan was
+changed for each. Runs ``spares-place-01``, ``metal-eco-01``,
+``spares-signoff-01`` and ``metal-signoff-01`` are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The revision's reroute cannot keep V4 and M5 to M9. The router moves
+       neighbouring nets and clock trunks whatever their wire type, takes new
+       nets up to M7, and lowering the top layer on a routed database stops
+       at the old guides. A tie net routed above M4 would also have to be cut
+       on a held layer.
+     - serious
+     - Tie nets are routed on M2 to M4. The revision routes its nets in a
+       session of their own with every other net held as special wiring, on
+       M2 to M4, and splices the wiring into the patched DEF.
+     - ``frozen`` check with ``layers`` and ``base_layers`` of
+       ``metal-signoff-01``, mask comparison of ``metal-eco-01``
+   * - M2
+     - Groups in the north band and west column alone miss the cells in the
+       channels between the error-line macros (hold buffers at their address
+       pins in the bottom 26 um) and the ``rst_n`` input register east of the
+       keep-out, about 39% of the standard-cell area.
+     - serious
+     - Groups stand over every part of the core where logic was placed,
+       channels and south pins included.
+     - the project's reach check on the spare layout, seen to fail on a copy
+       without one group (``spares-place-01``)
+   * - M3
+     - Every free site holds fill, because DRC needs full rows, so placing
+       spares removes fill.
+     - serious
+     - The fill in the way is removed and the rows are filled again, as in
+       release 1.1's ECO. The revision's ``base_layers`` then counts fill.
+     - ``frozen`` and ``drc`` checks of ``spares-signoff-01``
+   * - M4
+     - ``layers`` held only V4 and M5 to M9, so a change on V5 to V9 alone
+       would be a new mask that the check does not see.
+     - minor
+     - ``layers`` holds V4 to V9, M5 to M9 and Pad.
+     - ``frozen`` check of ``metal-signoff-01``
+   * - M5
+     - The spare layout reads 0x4854_0010, whose ``GRADE`` 0 means 800 MHz,
+       though it is a 900 MHz layout.
+     - minor
+     - The spare layout is signed off only as the base of the revision and
+       is not handed off. The 900 MHz grade is handed off from the revision,
+       which replaces release 1.2's grade for the chip.
+     - specification (Spare cells and the first metal revision), integration
+       notes (Metal revision of the 900 MHz grade), release note 1.3

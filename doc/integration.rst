@@ -268,14 +268,46 @@ resets, bring-up and the register map are the same in both grades. Reset
 lengths are counted in ``clk`` cycles, so in time they shrink by 8/9 with the
 clock.
 
-Both grades read the same ``ID`` value, 0x4854_0010, because their RTL is the
-same. Software cannot tell them apart from the block, so the chip must record
-which grade it holds outside the slices, for example in its own identification
-register or a strap that its boot code reads, and program the module PLL to
-match. The grade is signed off at 900 MHz only. Each of its setup checks at
+The grade is signed off at 900 MHz only. Each of its setup checks at
 1.111 ns is stricter than the same check at 1.25 ns, ports included, and hold
 does not depend on the period, so it can also run at 800 MHz, but no sign-off
 run covers that.
+
+Metal revision of the 900 MHz grade
+-----------------------------------
+
+Release 1.3 hands off the 900 MHz grade as its first metal revision, which
+replaces release 1.2's grade for the chip. It is release 1.2's layout with 550
+spare and tie cells added (the spare layout) and a change in M1 to M4 and V1
+to V3 alone, so its outline, pins, bumps, grid and clock tree are release
+1.2's, and it drops into the same place. ``make metal`` builds its views into
+``build/metal/flow/views/``, with the grade's constraints. Its figures in the
+table above are replaced by those of run metal-signoff-01, which differ from
+release 1.2's only within the noise of the spares' tie nets.
+
+Software tells the builds apart by ``ID``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - handed-off layout
+     - ``ID``
+   * - release 1.0 or 1.1, 800 MHz
+     - 0x4854_0010
+   * - release 1.3 metal revision, 900 MHz
+     - 0x4854_1110
+
+Bits 11:8 (``GRADE``) tell the boot code which clock to program into the
+module PLL, 1 for 900 MHz and 0 for 800 MHz. Release 1.2's grade and the spare
+layout also read 0x4854_0010. Neither is handed off, so a slice that reads
+``GRADE`` 0 is an 800 MHz slice. The spare layout is signed off only as the
+base of the metal revision.
+
+The spares add nothing that the chip sees: their outputs are open, their
+inputs tied low in each group, and the spare flops are outside the clock tree
+and the scan chains. A later fix in metal alone starts from the revision's
+layout, as the section "Metal-only revisions" of "Placement, scan, clock tree
+and routing" describes.
 
 Bring-up
 --------
@@ -283,7 +315,7 @@ Bring-up
 Software brings a slice up in this order.
 
 1. Release both resets and read ``ID``. Bits 7:0 give the number of
-   primaries.
+   primaries and bits 11:8 the grade.
 2. Optionally run the memory BIST as above.
 3. Load every table entry into both table copies and every tile word, through
    ``WDATA0`` to ``WDATA3`` and the windows.

@@ -294,8 +294,9 @@ changes nothing.
    * - 0x014
      - ``ID``
      - RO
-     - 0x4854_0010
-     - bits 7:0 the number of primaries, bits 31:16 0x4854
+     - see below
+     - bits 7:0 ``PRIMARIES``, bits 11:8 ``GRADE``, bits 15:12 ``REVISION``,
+       bits 31:16 0x4854
    * - 0x020 to 0x02C
      - ``WDATA0`` to ``WDATA3``
      - RW
@@ -322,8 +323,11 @@ changes nothing.
      -
      - word i of the threshold tile
 
-``ID`` reads ``0x4854_00`` followed by ``PRIMARIES`` in hex, 0x4854_0010 for
-16 primaries.
+``ID`` tells the build apart. ``PRIMARIES`` is the number of primaries.
+``GRADE`` is 0 for the 800 MHz block and 1 for the 900 MHz grade.
+``REVISION`` is 0 for a release built from the base layers up and counts one
+up with each metal-only revision of that release. The specification gives the
+value that each handed-off layout reads.
 
 ``STATUS`` reads ``BUSY`` high while any accepted column has not been
 processed by all four rows, or ``px_in`` holds a beat. ``BIST_RUN`` is high

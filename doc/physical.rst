@@ -410,6 +410,169 @@ logic fills the same band as release 1.1's.
 .. image:: layout_900.png
    :alt: Final layout of the 900 MHz grade, run g900-route-01
 
+Spare cells
+-----------
+
+Release 1.3 places spare cells into the 900 MHz grade's final layout, so that
+a later fix can be made in metal alone. ``flow/spares.tcl`` is a placement
+ECO on release 1.2's final database, ``build/g900/flow/7_eco.odb``, which is
+never rebuilt for it, and writes ``spares.odb``, ``.def``, ``.v``, ``.spef``
+and ``.gds`` in ``build/spares/flow``. ``make spares`` builds, checks and
+signs off the spare layout.
+
+Each group holds ten RVT cells and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - names
+   * - two inverters
+     - ``INVx1_ASAP7_75t_R``
+     - ``spare_NN_inv0``, ``spare_NN_inv1``
+   * - a buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - ``spare_NN_buf``
+   * - two NAND2
+     - ``NAND2xp5_ASAP7_75t_R``
+     - ``spare_NN_nand0``, ``spare_NN_nand1``
+   * - two NOR2
+     - ``NOR2xp33_ASAP7_75t_R``
+     - ``spare_NN_nor0``, ``spare_NN_nor1``
+   * - an AOI22 and an OAI22
+     - ``AOI22xp5_ASAP7_75t_R``, ``OAI22xp5_ASAP7_75t_R``
+     - ``spare_NN_aoi``, ``spare_NN_oai``
+   * - a plain flop
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``spare_NN_flop``
+   * - the tie cell
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``spare_NN_tielo``, driving ``spare_NN_tie``
+
+The tie cell holds every input of its group low, so each output is static.
+The flop's clock and data are tied low too, so it never loads, and it joins
+neither the clock tree nor a scan chain. Outputs stay open. Every spare and
+tie cell is marked do-not-touch in the database. The DEF does not carry that
+mark, so the revision's last stage sets it again on every ``spare_*`` cell.
+
+Every logic cell must have a whole group within 30 um, measured Manhattan
+from the cell's centre to the farthest cell centre of the group, because a
+spare farther away costs a long M2 to M4 wire and a slow edge. Clock-tree,
+hold and repair buffers count as logic cells. A group spans 3.35 um of sites,
+and packed into two rows its farthest cell centre lies at most 0.97 um from
+its middle. With 2 um more to find free sites in part-filled rows, a group
+stands within 2.97 um of its grid node. On a square grid of pitch P every
+point lies within P of a node, Manhattan, so P may be at most 30 - 2.97 =
+27.03 um, and it is rounded down to whole row pairs, 27.0 um. The grid is
+centred on the core.
+
+The script finds the rows, the macros, their halos (the gap between a macro
+and the rows cut around it) and the PLL keep-out by query, and names the parts
+of the core where logic stands: the north band above the error-line row, the
+west column beside the table copies, and the five channels between the
+keep-out and the error-line macros, down to their south pins. A group is
+placed at every grid node, the tie cell in the free site nearest the node and
+the other cells in the free sites nearest the tie. A node on a macro, halo or
+the keep-out thus moves into the nearest free rows. Sites under M1 or V1
+wiring of another net are taken last, so that no spare lands under a pin
+access that the router would then have to move. Groups that no logic cell
+needs are then dropped, those covering the fewest cells first. The release
+1.3 layout keeps 50 groups (north band 19, west column 6, channels 4, 6, 6, 4
+and 5), 500 spares and 50 tie cells, 550 cells in all.
+
+Only the fill in the way is removed (1,685 fill cells), and the rows are
+filled again after legalization with new fill named ``FILLER_SPARES_*``, so
+the rest of the fill keeps its names and places. The spares are legalized
+with every released cell locked, and the stage stops if a released cell or a
+clock-tree cell has moved, changed master or gone. The tie nets are routed on
+M2 to M4 (the global router's signal layers are set to M2 to M4 before the
+incremental route ends), so that the revision can cut them without touching a
+held layer, and the stage stops if any tie-net shape lies above M4. Three
+other nets near the groups were rerouted by the router.
+
+``scripts/check_spare_reach.py`` is the project's own reach check. It reads
+the spare layout's DEF and fails where a logic cell has no whole group within
+30 um. ``make spares-reach`` runs it, writes a copy of the DEF without the
+group that alone covers the most logic cells, and requires the check to fail
+on that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spare layout
+   * - groups, spares, tie cells
+     - 50, 500, 50
+   * - worst reach from a logic cell to a whole group
+     - 29.92 um (``hold11423`` to group 02)
+   * - logic cells that only one group reaches, most for a group
+     - 1,222 (group 31)
+   * - released cells moved, resized, removed
+     - 0, 0, 0
+   * - nets rerouted, router violations
+     - 53 (50 tie nets), 0
+   * - setup at SS, hold at SS and FF, in the ECO's own timing
+     - +34.6, +37.3, +25.1 ps, as before the ECO
+
+Metal-only revisions
+--------------------
+
+A metal revision changes the spare layout's wiring on M1 to M4 and V1 to V3
+only. Every cell, fill included, stays where it is, and every shape on V4 to
+V9, M5 to M9 and Pad stays as it was. The first revision puts ``GRADE`` and
+``REVISION`` into ``ID``. ``make metal`` builds, checks and signs off the
+revision in ``build/metal``.
+
+The router moves neighbouring nets and clock trunks whatever their wire type,
+and lowering the top routing layer on a routed database stops at the old
+guides, so the changed nets are routed in a session of their own in which
+every other net is held as special wiring. The steps are:
+
+#. ``make metal-src`` copies release 1.1's patched sources and applies
+   ``eco/metal_rtl.patch`` and ``eco/metal_tb.patch``. Synthesis of that copy
+   at the grade's period, ``build/metal/flow/1_synth.v``, is the equivalence
+   reference of the revision.
+#. ``scripts/rtl_changes.py`` compares the released and the patched RTL
+   signal by signal with Yosys, and lists the registers that take a signal
+   which could not be proved equal. For the first revision that is
+   ``u_axil_regs.s_axil_rdata``.
+#. ``scripts/eco_spares.py`` compares the fan-in cones of those registers in
+   the new netlist and the spare layout's netlist with an SMT solver (Z3), and
+   finds that bits 8 and 12 change. Each changed input only turns from 0 to 1,
+   so it is written as the old input ORed with a term. The term is searched
+   among the spare layout's nets whose wiring stays on M1 to M4, first as one
+   net, then as the AND of two, with solver models giving the patterns where
+   the term must be 1. Every candidate is proved with the solver, and so is
+   the patched netlist at each changed input. The gates are then taken from
+   the spares nearest to their loads: a NAND2 for the shared term, and an
+   inverter on the old input and a NAND2 for each bit. The script writes
+   database edits and the list of nets to reroute.
+#. ``flow/metal_eco.tcl`` applies the edits on ``spares.odb`` (reconnecting
+   spare pins, cutting them from their tie nets, and moving the two data
+   pins), stops if any cell was added, moved, resized or removed, removes the
+   wires of the listed nets and writes ``metal_patched.def``.
+#. ``flow/metal_route.tcl`` reads that DEF in a new session, copies every
+   other net's wiring into special wiring, shape by shape, routes the listed
+   nets on M2 to M4 and stops on any violation, open net or shape above M4.
+#. ``scripts/splice_def.py`` puts the listed nets' entries of the session's
+   DEF into the patched DEF and copies every other line unchanged.
+#. ``flow/metal_final.tcl`` reads the spliced DEF, extracts it and writes
+   ``metal.odb``, ``.v``, ``.spef`` and ``.gds``. ``scripts/compare_masks.py``
+   compares the wiring of the spare layout and the revision layer by layer
+   and fails if a held layer changed.
+
+The first revision uses five spares of groups 39 and 45, adds five nets and
+reroutes eleven: the new nets, the two nets of the shared term (``_10517_``
+and ``net1491``), the two old data nets, and the two tie nets.
+
+To map a later fix, you change the RTL by a new patch in ``eco/`` on top of
+the ones before, point ``metal-src`` at it, and run ``make metal``. If the
+change is not an OR term over existing nets, as in the first revision, the
+mapping script stops and says so. Write the term from the spare cell types by
+hand in the same edit format, and keep to groups whose cells are still free
+(``reports/metal_changes.txt`` lists those used).
+
 Hold margin
 -----------
 

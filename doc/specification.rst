@@ -210,5 +210,56 @@ stays two cycles.
 
 Times that the interface, clocking and integration documents give at 800 MHz
 scale by 8/9 in the grade. The AXI4-Lite master sees 450 MHz, and the minimum
-reset lengths of 4 and 8 ``clk`` cycles last 4.44 ns and 8.89 ns. Both grades
-read the same ``ID`` value, because their RTL is the same.
+reset lengths of 4 and 8 ``clk`` cycles last 4.44 ns and 8.89 ns.
+
+Spare cells and the first metal revision
+----------------------------------------
+
+Release 1.3 readies the 900 MHz grade for fixes in metal alone. Spare cells are
+placed into release 1.2's final grade layout by a placement ECO (level
+``corbina_ht_900_spares``), and the first metal-only revision (level
+``corbina_ht_900_metal``) is made on that layout from spares and wiring alone.
+The revision puts the grade and revision into ``ID``. Its RTL is the grade's
+RTL with the patches ``eco/metal_rtl.patch`` and ``eco/metal_tb.patch`` on top
+of release 1.1's. Both levels are held to the grade's limits.
+
+Each layout reads this ``ID``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - ``GRADE``
+     - ``REVISION``
+     - ``ID``
+     - handed off
+   * - releases 1.0 and 1.1, 800 MHz
+     - 0
+     - 0
+     - 0x4854_0010
+     - yes
+   * - release 1.2, 900 MHz grade
+     - 0
+     - 0
+     - 0x4854_0010
+     - replaced by the metal revision
+   * - release 1.3 spare layout
+     - 0
+     - 0
+     - 0x4854_0010
+     - no, it is the base of the metal revision
+   * - release 1.3 metal revision, 900 MHz
+     - 1
+     - 1
+     - 0x4854_1110
+     - yes
+
+Release 1.2's grade and the spare layout read ``GRADE`` 0, because they were
+built before the field existed. Only the metal revision is handed off as the
+900 MHz grade, so the chip reads ``GRADE`` 1 wherever it holds that grade.
+
+The revision may change only M1 to M4 and V1 to V3. Every cell, fill
+included, and every shape on V4 to V9, M5 to M9 and Pad stays as the spare
+layout has it. The spare layout adds no cell to release 1.2's layout but the
+spares and their tie cells, and moves, resizes or removes none. The 800 MHz
+block has no spare cells in this release.
