@@ -612,6 +612,60 @@ of 40,668 cells final). The grade has no testbench of its own, because its
 RTL and testbench are release 1.1's, and sign-off runs that testbench on the
 grade's RTL and netlists at the grade's period.
 
+On the two layouts of release 1.3, the spare layout and the metal revision,
+every check above passes as well (release-04): the reset check with the
+layout's own RTL, the BIST at 1.111 ns with the same OR-write results, the
+views check at each corner, the scan shift simulation (the spare flops are
+in no chain, so the chains are the grade's), the floorplan check with
+utilization only reported, and the SLVT share (4.6% of 41,218 cells). The
+BIST takes the bench of the layout's own design description, so the revision
+runs the bench that expects its ``ID``.
+
+Two checks are new in release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - what it does
+     - last result
+   * - spare reach, ``make spares-reach``
+     - Reads the spare layout's DEF and fails where a logic cell (every
+       placed standard cell but fill, taps and spares) has no whole spare
+       group within 30 um, Manhattan from its centre to the group's farthest
+       cell centre. It then writes a copy without the group that alone
+       covers the most logic cells and must fail on it.
+     - PASS, 40,668 logic cells, worst reach 29.92 um. Without group 31 it
+       fails, with 1,222 cells out of reach.
+   * - held masks, ``make metal-masks``
+     - Compares the spare layout's and the revision's DEF layer by layer,
+       regular and special wiring, placement, vias and blockages, and fails
+       if a shape on V4 to V9, M5 to M9 or Pad changed.
+     - PASS. M1 to M4 and V1 to V3 changed on the 11 rerouted nets, nothing
+       else, and the 946,595 cells are in place.
+
+Release 1.3 testbench
+---------------------
+
+The metal revision's testbench is release 1.1's with ``eco/metal_tb.patch``,
+which makes the ``ID`` check expect this build's own value, 0x4854_1110, in
+every run. ``make metal-bench`` (``tools/metal_bench.sh``) runs
+``+test=registers`` of that testbench on release 1.1's RTL, where it must fail
+on ``ID``, and on the revision's RTL, where it must pass. It passes in
+``make`` and in the landing checks:
+
+.. code-block:: text
+
+   ERROR test=registers seed=1 time=44.0 ns cycle=39: ID reads 48540010
+   metal_bench: release failed on ID as expected
+   [44.0 ns] registers: ID 48541110, 16 primaries
+   metal_bench: revision passed as expected
+
+Sign-off runs the patched testbench on the revision's RTL and netlists, with
+its coverage and mutants. The spare layout has no testbench of its own,
+because its RTL and testbench are the grade's.
+
 A netlist run of the BIST simulates 53 us of the block and checks the page
 that follows the BIST as well, so it also shows that the netlist streams
 after its macros were overwritten.
@@ -678,3 +732,11 @@ What is not tested
   shift simulation covers shift mode on the netlist.
 * Any number of primaries but the one the RTL is built with, because the
   bench may not override a parameter under sign-off.
+* The spare cells' own functions. The spares that the metal revision uses
+  are proved by the mapping script and by sign-off's equivalence check, and
+  the unused spares only by their tie nets. No simulation drives a spare's
+  input, and the spare flops are never clocked.
+* The mapping of a change that is not an OR term over existing nets. The
+  first revision needs only that form, and the script stops on any other.
+* The spare layout's and release 1.2's ``GRADE`` field, which reads 0 in a
+  900 MHz layout. Neither is handed off.
