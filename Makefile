@@ -80,7 +80,7 @@ include $(wildcard tools/*.mk)
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
-.PHONY: metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
+.PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
 
@@ -177,6 +177,10 @@ metal-checks: metal-gds metal-bench metal-masks
 signoff-metal: metal-gds metal-checks
 	$(SIGNOFF) $(METAL_CONFIG)
 	$(MAKE) ir-bumps $(METAL_LAYOUT)
+
+# Picture of the spare groups and their reach over the logic cells, written to doc/spare_map.png
+spare-map: $(METAL_FINAL).def scripts/spare_map.py
+	python3 scripts/spare_map.py $(METAL_FINAL).def --out doc/spare_map.png
 
 # Masks that the revision changed, held to M1 to M4 and V1 to V3
 metal-masks: $(METAL_FINAL).def $(SPARES_FINAL).def

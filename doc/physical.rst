@@ -515,6 +515,14 @@ on that copy.
    * - setup at SS, hold at SS and FF, in the ECO's own timing
      - +34.6, +37.3, +25.1 ps, as before the ECO
 
+The picture shows the groups (red, drawn 1.5 um larger than they are) and
+the 30 um diamond around each over the logic cells (grey) and the macros
+(blue) of the metal revision's layout (run metal-eco-01). ``make spare-map``
+draws it with ``scripts/spare_map.py``.
+
+.. image:: spare_map.png
+   :alt: Spare groups and their 30 um reach over the logic cells, run metal-eco-01
+
 Metal-only revisions
 --------------------
 
