@@ -16,6 +16,57 @@ corbina_ht,setup_slack_ns,0.069853
 corbina_ht,synth_cells,29366
 corbina_ht,timed_endpoints,33572
 corbina_ht,wire_length_um,315867
+corbina_ht_900,bench_cycles,49182
+corbina_ht_900,bench_pixels_per_cycle,1.9988
+corbina_ht_900,bench_stream_end_ns,70641
+corbina_ht_900,bench_stream_start_ns,15951
+corbina_ht_900,cell_area_um2,6167.9
+corbina_ht_900,core_area_um2,73565
+corbina_ht_900,die_area_um2,74758
+corbina_ht_900,excepted_endpoints,8
+corbina_ht_900,exceptions,8
+corbina_ht_900,hold_slack_ns,0.022863
+corbina_ht_900,max_delays_ns,1.111
+corbina_ht_900,period_ns,1.111
+corbina_ht_900,power_mw,68.229
+corbina_ht_900,setup_slack_ns,0.048264
+corbina_ht_900,synth_cells,29964
+corbina_ht_900,timed_endpoints,33580
+corbina_ht_900,wire_length_um,321710
+corbina_ht_900_metal,bench_cycles,49182
+corbina_ht_900_metal,bench_pixels_per_cycle,1.9988
+corbina_ht_900_metal,bench_stream_end_ns,70641.2
+corbina_ht_900_metal,bench_stream_start_ns,15950.8
+corbina_ht_900_metal,cell_area_um2,6213.14
+corbina_ht_900_metal,core_area_um2,73564.8
+corbina_ht_900_metal,die_area_um2,74758.1
+corbina_ht_900_metal,excepted_endpoints,8
+corbina_ht_900_metal,exceptions,8
+corbina_ht_900_metal,hold_slack_ns,0.022863
+corbina_ht_900_metal,max_delays_ns,1.111
+corbina_ht_900_metal,period_ns,1.111
+corbina_ht_900_metal,power_mw,68.2298
+corbina_ht_900_metal,setup_slack_ns,0.048261
+corbina_ht_900_metal,synth_cells,29752
+corbina_ht_900_metal,timed_endpoints,33580
+corbina_ht_900_metal,wire_length_um,322149
+corbina_ht_900_spares,bench_cycles,49182
+corbina_ht_900_spares,bench_pixels_per_cycle,1.9988
+corbina_ht_900_spares,bench_stream_end_ns,70641.2
+corbina_ht_900_spares,bench_stream_start_ns,15950.8
+corbina_ht_900_spares,cell_area_um2,6213.14
+corbina_ht_900_spares,core_area_um2,73564.8
+corbina_ht_900_spares,die_area_um2,74758.1
+corbina_ht_900_spares,excepted_endpoints,8
+corbina_ht_900_spares,exceptions,8
+corbina_ht_900_spares,hold_slack_ns,0.022863
+corbina_ht_900_spares,max_delays_ns,1.111
+corbina_ht_900_spares,period_ns,1.111
+corbina_ht_900_spares,power_mw,68.2294
+corbina_ht_900_spares,setup_slack_ns,0.048264
+corbina_ht_900_spares,synth_cells,29964
+corbina_ht_900_spares,timed_endpoints,33580
+corbina_ht_900_spares,wire_length_um,321930
 corbina_ht_r11,bench_cycles,49182
 corbina_ht_r11,bench_pixels_per_cycle,1.9988
 corbina_ht_r11,bench_stream_end_ns,79407.8
@@ -33,20 +84,3 @@ corbina_ht_r11,setup_slack_ns,0.069853
 corbina_ht_r11,synth_cells,29663
 corbina_ht_r11,timed_endpoints,33580
 corbina_ht_r11,wire_length_um,316186
-corbina_ht_900,bench_cycles,49182
-corbina_ht_900,bench_pixels_per_cycle,1.9988
-corbina_ht_900,bench_stream_end_ns,70641
-corbina_ht_900,bench_stream_start_ns,15951
-corbina_ht_900,cell_area_um2,6167.9
-corbina_ht_900,core_area_um2,73565
-corbina_ht_900,die_area_um2,74758
-corbina_ht_900,excepted_endpoints,8
-corbina_ht_900,exceptions,8
-corbina_ht_900,hold_slack_ns,0.022863
-corbina_ht_900,max_delays_ns,1.111
-corbina_ht_900,period_ns,1.111
-corbina_ht_900,power_mw,68.229
-corbina_ht_900,setup_slack_ns,0.048264
-corbina_ht_900,synth_cells,29964
-corbina_ht_900,timed_endpoints,33580
-corbina_ht_900,wire_length_um,3.2171e+05

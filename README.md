@@ -11,20 +11,28 @@ grades of one RTL: 800 MHz for a print bar of 250,000 lines per second and
 
 ![Final layout of release 1.1: nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout.png)
 
+## Release 1.3
+
+Release 1.3 hands off the 900 MHz grade as its first metal revision. Spare
+cells were placed into release 1.2's final grade layout by a placement ECO
+(50 groups of ten RVT spares and a tie cell, a whole group within 30 um of
+every logic cell), and on that spare layout the revision puts the grade and
+revision into `ID` from spares and wiring alone: five spares, eleven nets
+rerouted on M2 to M4, and no cell or shape on V4 and above changed. The
+revision reads `ID` 0x4854_1110 and replaces release 1.2's grade for the
+chip. Both new levels end in `SIGNOFF PASS` (`signoff/corbina_ht_900_spares.toml`,
+`signoff/corbina_ht_900_metal.toml`), with the project's own checks passing
+on both layouts, and releases 1.0, 1.1 and 1.2 stay signed off beside them
+(release-04). What the release holds and hands over is in
+[doc/release_1_3.rst](doc/release_1_3.rst).
+
 ## Release 1.2
 
-Release 1.2 offers the block in two grades, and both are signed off. The
-800 MHz grade is release 1.1 as it was released. The 900 MHz grade is release
-1.1's RTL and testbench laid out anew at 1.111 ns in release 1.1's outline,
-with the same pins in the same places and order, so that the chip can place
-either grade without change. The whole sign-off of the grade
-(`signoff/corbina_ht_900.toml`) ends in `SIGNOFF PASS`, with the project's own
-checks passing on its layout (release-03). From a clean checkout of
-commit 0423ba3, `make` rebuilt releases 1.0 and 1.1 exactly and the grade,
-with all three sign-offs passing, and the release bars of
-`signoff run signoff/corbina_ht_900.toml --release` passed (release-03).
-`signoff/pending` is empty. What the grade is and what it hands over is in
-[doc/release_1_2.rst](doc/release_1_2.rst).
+Release 1.2 offers the block in two grades. The 800 MHz grade is release 1.1
+as it was released. The 900 MHz grade is release 1.1's RTL and testbench laid
+out anew at 1.111 ns in release 1.1's outline, with the same pins in the same
+places and order, so that the chip can place either grade without change
+([doc/release_1_2.rst](doc/release_1_2.rst)).
 
 ## Targets and results
 
@@ -74,8 +82,11 @@ the three mutants that survive. The run names refer to `runs/`.
   (rounding-01).
 - Seven gates of release 1.0 lost their only load to the release 1.1 ECO and
   stay in that layout, because the ECO removes no released cell.
-- Both grades read the same `ID` value, so the chip must record which grade
-  it holds (integration notes).
+- The 800 MHz grade has no spare cells, so a fix to it needs a new layout.
+- Release 1.2's grade and the spare layout read `GRADE` 0 though they are
+  900 MHz layouts. Neither is handed off, and the metal revision reads 1.
+- Spare groups are placed just densely enough: the worst reach is 29.92 um of
+  30, and 1,222 logic cells have one group in reach (spares-place-01).
 - The 900 MHz grade is signed off at 900 MHz only.
 - Most of the grade's 7,615 hold buffers lie on scan hops, three quarters of
   them between two clock leaves. A chain order by clock leaf would remove
@@ -143,6 +154,12 @@ sign-off command `signoff`, which judges the block.
 | `make g900-gds` | the grade's layout to `build/g900/flow/7_eco.gds` |
 | `make g900-checks` | the project's own checks, views and hold buffer census of the grade's layout |
 | `make g900-early` | sign-off's early check of the grade's constraints on its synthesized netlist |
+| `make spares` | the spare layout in `build/spares/`: placement ECO on the grade's layout, reach check, own checks, views and whole sign-off |
+| `make spares-reach` | the spare reach check, which must pass on the layout and fail on a copy without one group |
+| `make metal` | the metal revision in `build/metal/`: patched sources, synthesis, change mapping, held-wiring reroute, own checks, views and whole sign-off |
+| `make metal-bench` | the revision's testbench, which must fail on release 1.1's `ID` and pass on the revision's |
+| `make metal-masks` | the layer-by-layer comparison of the revision with the spare layout, failing on any change above M4 |
+| `make spare-map` | the picture of the spare groups, `doc/spare_map.png` |
 | `make rounding-share` | primary shares on flat patches from the model |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints in `build/flow/views/`, held to the block by `make views-check` |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
@@ -150,8 +167,8 @@ sign-off command `signoff`, which judges the block.
 | `make check` | the project's own checks on the placed design (SLVT share, floorplan and scan) |
 | `make scan-sim`, `reset-xcheck`, `bist-netlist`, `clock-report`, `ir-bumps` | the project's own checks on the final layout, which `make signoff` also runs |
 | `make bench` | the testbench on the RTL in the four-state simulator |
-| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1 and the 900 MHz grade (`signoff-r10`, `signoff-r11`, `signoff-g900`) |
-| `make clean` | removes `build/flow`, `build/eco`, `build/g900` and the sign-off reports |
+| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1, the 900 MHz grade, its spare layout and its metal revision (`signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`) |
+| `make clean` | removes `build/flow`, `build/eco`, `build/g900`, `build/spares`, `build/metal` and the sign-off reports |
 
 `PRIMARIES=N` on the make command line overrides the top parameter for
 synthesis and the equivalence check. `LAYOUT_THREADS` and `SIGNOFF_JOBS` (8 by
@@ -186,5 +203,6 @@ checkout, and it takes about 15 minutes (ci-03).
 - `doc/release.rst`: what release 1.0 hands over and where each item is built
 - `doc/release_1_1.rst`: the release 1.1 ECO, the erratum of release 1.0 and what release 1.1 hands over
 - `doc/release_1_2.rst`: the two grades of release 1.2 and what the 900 MHz grade hands over
+- `doc/release_1_3.rst`: the spare layout and the first metal revision of the 900 MHz grade, and what the revision hands over
 - `runs/README.rst`: the run table and the records of deciding runs
 - `tools/README.rst`: the tools, their versions and which runs each step
