@@ -70,3 +70,7 @@ Records
 - ``g900-signoff-01.rst``: first whole sign-off of the grade
 - ``release-03.rst``: clean rebuild of all three layouts and release sign-off of the 900 MHz grade
 - ``ci-03.rst``: landing checks with coverage and the grade's early check, and their time
+- ``spares-place-01.rst``: spare cells placed on the 900 MHz grade's layout, and their reach
+- ``metal-eco-01.rst``: the first metal revision's change list, spare mapping, reroute and mask comparison
+- ``spares-signoff-01.rst``: whole sign-off of the spare layout
+- ``metal-signoff-01.rst``: whole sign-off of the first metal revision

@@ -31,3 +31,7 @@ g900-route-01,eco,0.0,0.0,25.1,0,0,39820.8,50358,16,900 MHz grade through releas
 g900-signoff-01,signoff,0.0,0.0,22.9,0,0,39820.8,50358,16,whole sign-off of corbina_ht_900: every check passes but record (no rows yet); setup +48.3 ps at SS; hold +22.9 ps at FF; 68.23 mW; frozen pins; pin order and outline kept; own checks pass; bump-fed IR 2.11% at 1.25 times
 release-03,signoff,0.0,0.0,22.9,0,0,39820.8,50358,16,clean clone of 0423ba3 with an empty build: make of release 1.0; the release 1.1 ECO and the 900 MHz grade with own checks and three whole sign-offs: SIGNOFF PASS for all three in 2 h 13 min; DEFs equal the working build's; then signoff --release of corbina_ht_900: SIGNOFF PASS in 39 min
 ci-03,place,,,,,,,,16,landing checks with coverage and the 900 MHz grade's early check on its synthesized netlist through .ci/run on clean clones: 23 min 17 s beside a whole sign-off; 21 min 18 s alone; 15 min 12 s alone with the two sign-off runs side by side; all pass
+spares-place-01,eco,34.6,0.0,25.1,0,0,,550,16,placement ECO of 50 spare groups (500 RVT spares and 50 tie cells) on a 27 um grid over release 1.2's final grade layout: worst reach 29.92 um; 0 released cells moved; tie nets on M2 to M4; 0 router violations; reach check fails without group 31; flow timing
+metal-eco-01,eco,34.6,0.0,25.1,0,0,,0,16,first metal revision: RTL comparison finds s_axil_rdata; bits 8 and 12 become old OR (_10517_ AND net1491) on five spares; 11 nets rerouted on M2 to M4 with 43103 nets held; masks V4 to Pad unchanged; first BIST run failed on the base bench's ID; a first cone comparison by structure and one solver run timed out; flow timing
+spares-signoff-01,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,whole sign-off of corbina_ht_900_spares with --record: SIGNOFF PASS; frozen netlist (spare_* only); placement; clock tree; pins; 550 cells added; 0 moved; own checks pass; bump-fed IR 2.11% at 1.25 times; a first run without --record stopped
+metal-signoff-01,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,whole sign-off of corbina_ht_900_metal with --record: SIGNOFF PASS; base layers; clock tree; V4 to V9; M5 to M9 and Pad unchanged; 11 nets rerouted; 0 cells added; ID 0x4854_1110; own checks pass
