@@ -74,3 +74,4 @@ Records
 - ``metal-eco-01.rst``: the first metal revision's change list, spare mapping, reroute and mask comparison
 - ``spares-signoff-01.rst``: whole sign-off of the spare layout
 - ``metal-signoff-01.rst``: whole sign-off of the first metal revision
+- ``ci-04.rst``: landing checks with the metal revision's ID bench, and their time

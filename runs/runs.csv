@@ -35,3 +35,4 @@ spares-place-01,eco,34.6,0.0,25.1,0,0,,550,16,placement ECO of 50 spare groups (
 metal-eco-01,eco,34.6,0.0,25.1,0,0,,0,16,first metal revision: RTL comparison finds s_axil_rdata; bits 8 and 12 become old OR (_10517_ AND net1491) on five spares; 11 nets rerouted on M2 to M4 with 43103 nets held; masks V4 to Pad unchanged; first BIST run failed on the base bench's ID; a first cone comparison by structure and one solver run timed out; flow timing
 spares-signoff-01,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,whole sign-off of corbina_ht_900_spares with --record: SIGNOFF PASS; frozen netlist (spare_* only); placement; clock tree; pins; 550 cells added; 0 moved; own checks pass; bump-fed IR 2.11% at 1.25 times; a first run without --record stopped
 metal-signoff-01,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,whole sign-off of corbina_ht_900_metal with --record: SIGNOFF PASS; base layers; clock tree; V4 to V9; M5 to M9 and Pad unchanged; 11 nets rerouted; 0 cells added; ID 0x4854_1110; own checks pass
+ci-04,ci,,,,,,,,16,landing checks with the metal revision's ID bench through .ci/run on a clean clone of 788c048 with an empty HOME: pass in 13 min 53 s
