@@ -33,63 +33,41 @@ def fail(message):
 
 
 # Turn a Liberty function into an SMT-LIB term
+# The bit-vector function of the cone script is evaluated on terms instead of
+# vectors: MASK stands for true, 0 for false, and XOR with MASK for NOT.
+class Term:
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value.text
+        if value == MASK:
+            return "true"
+        if value == 0:
+            return "false"
+        raise ValueError(f"unexpected constant {value}")
+
+    def __and__(self, other):
+        return Term(f"(and {self.text} {Term.of(other)})")
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {Term.of(other)})")
+
+    def __xor__(self, other):
+        if not isinstance(other, Term) and other == MASK:
+            return Term(f"(not {self.text})")
+        return Term(f"(xor {self.text} {Term.of(other)})")
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
 def smt_function(expression, pins):
-    tokens = re.findall(r"[A-Za-z_]\w*|[()!*+^&|']|[01]", expression)
-    position = 0
-
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def primary():
-        token = take()
-        if token == "!":
-            return f"(not {primary()})"
-        if token == "(":
-            result = orterm()
-            if take() != ")":
-                raise ValueError(expression)
-        elif token == "1":
-            result = "true"
-        elif token == "0":
-            result = "false"
-        else:
-            result = pins[token]
-        while peek() == "'":
-            take()
-            result = f"(not {result})"
-        return result
-
-    def andterm():
-        result = primary()
-        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
-            if peek() in ("*", "&"):
-                take()
-            result = f"(and {result} {primary()})"
-        return result
-
-    def xorterm():
-        result = andterm()
-        while peek() == "^":
-            take()
-            result = f"(xor {result} {andterm()})"
-        return result
-
-    def orterm():
-        result = xorterm()
-        while peek() in ("+", "|"):
-            take()
-            result = f"(or {result} {xorterm()})"
-        return result
-
-    term = orterm()
-    if position != len(tokens):
-        raise ValueError(f"unparsed function {expression}")
-    return term
+    function = eco_cones.compile_function(expression)
+    return Term.of(function({name: Term(term) for name, term in pins.items()}))
 
 
 def leaf_symbol(leaf):
