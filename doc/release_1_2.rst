@@ -111,7 +111,8 @@ What the chip sees differently
 The grade's clock, port budgets, clock insertion, power and IR share are
 listed in the integration notes. Both grades read the same ``ID`` value, so
 the chip must know from its own records which grade it holds and program the
-module PLL to match.
+module PLL to match. Release 1.3 puts the grade into ``ID``, and its metal
+revision replaces this grade for the chip.
 
 Open points
 -----------

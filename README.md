@@ -37,11 +37,13 @@ places and order, so that the chip can place either grade without change
 ## Targets and results
 
 The 800 MHz figures are release 1.1's (r11-eco-01 at commit 8070d46, rebuilt
-in release-02 and release-03). The 900 MHz figures are the grade's
-(g900-signoff-01, rebuilt with the same figures in release-03 at commit
-0423ba3). A single figure holds for both grades.
+in release-02, release-03 and release-04). The 900 MHz figures are those of
+the grade's first metal revision (metal-signoff-01 and the project's own
+checks at commit 75a9c13, rebuilt in release-04), which equal release 1.2's
+grade (g900-signoff-01) but for the spares. A single figure holds for both
+grades.
 
-| target | required, 800 MHz / 900 MHz | 800 MHz grade | 900 MHz grade |
+| target | required, 800 MHz / 900 MHz | 800 MHz grade | 900 MHz grade, metal revision |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV | +69.9 ps | +48.3 ps |
 | AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met |
@@ -50,7 +52,7 @@ in release-02 and release-03). The 900 MHz figures are the grade's
 | port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met |
 | reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met |
 | throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 |
-| size | about 48,000 placed cells | 49,941 with taps and memories (40,251 logic cells) | 50,358 (40,668 logic cells) |
+| size | about 48,000 placed cells | 49,941 with taps and memories (40,251 logic cells) | 50,908 (40,668 logic cells, 550 spare and tie cells) |
 | SLVT share | at most 32% of cells | 5.3% final | 9.2% synthesized, 4.6% final |
 | outline and pins | about 1.4:1, long side east-west, 54% utilization; the grade in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), 55.17% placed | the same outline, pins and pin order (frozen check); 55.23% placed |
 | PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held |
@@ -62,6 +64,9 @@ in release-02 and release-03). The 900 MHz figures are the grade's
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses |
 | ECO size (800 MHz grade) | release 1.0's cells, pins and outline kept | 31 cells added, 0 moved, resized or removed, 90 nets rerouted | not an ECO |
 | power | none | 60.7 mW at TT on the sustained workload | 68.2 mW |
+| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_0010 | 0x4854_1110 |
+| spare cells (900 MHz) | a whole group of about ten RVT spares within 30 um of every logic cell | none | 50 groups, worst reach 29.92 um (spares-place-01) |
+| metal revision (900 MHz) | M1 to M4 and V1 to V3 only, no cell changed | not a revision | 5 spares, 11 nets rerouted, V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -117,21 +122,22 @@ are in [doc/integration.rst](doc/integration.rst).
 
 From a clean checkout, with `build/` empty or a link to an empty folder:
 
-    make
-    signoff run signoff/corbina_ht_900.toml --release
+    make -j 2 SIGNOFF_JOBS=7
+    signoff run signoff/corbina_ht_900_metal.toml --release
 
 `make` builds synthesis, release 1.0's layout to its ECO stage, the hand-off
 views and their check, and the whole sign-off of release 1.0 with the
-project's own checks. It then applies the release 1.1 patches, synthesizes
-the patched RTL, makes the ECO on release 1.0's database, runs the new
-testbench sweeps on both RTLs, the project's own checks and views of the ECO
-layout, and the whole sign-off of release 1.1. Last it synthesizes the
-patched RTL at 1.111 ns, lays out the 900 MHz grade with release 1.1's pins,
-and runs the grade's own checks, views and whole sign-off. It takes about
-two hours and a quarter on eight cores (release-03). The second command
-applies the release bars to the 900 MHz grade, under which no item may stay
-open, and `signoff run signoff/corbina_ht_r11.toml --release` does the same
-for the 800 MHz grade.
+project's own checks. It then applies the release 1.1 patches, makes the ECO
+on release 1.0's database, runs the new sweeps on both RTLs, and checks and
+signs off release 1.1. It lays out the 900 MHz grade at 1.111 ns with release
+1.1's pins and checks and signs it off. Last it places the spare cells into
+the grade's layout, maps the ID patch onto them as the metal revision, and
+checks and signs off both layouts. With `-j 2` a sign-off runs beside the
+next layout, and `SIGNOFF_JOBS=7` keeps the two within the machine's 15
+cores. The whole run takes about RELEASE_TIME (release-04). The second
+command applies the release bars to the metal revision, under which no item
+may stay open, and `signoff run signoff/corbina_ht_r11.toml --release` does
+the same for the 800 MHz grade.
 
 ## Building
 
@@ -183,11 +189,12 @@ The landing checks are
 
 which runs the design, testbench, coverage and mutant checks of sign-off, the
 design and testbench checks of release 1.1's configuration on the patched
-sources, the new sweeps on both RTLs, the flow through placement with its own
-checks, the equivalence check of the placed netlist, sign-off's early check
-on the placed DEF, and the 900 MHz grade's synthesis with its early check.
-The two sign-off runs go side by side. `.ci/run` calls it on a clean
-checkout, and it takes about 15 minutes (ci-03).
+sources, the new sweeps on both RTLs, the metal revision's ID bench on release
+1.1's and the revision's RTL, the flow through placement with its own checks,
+the equivalence check of the placed netlist, sign-off's early check on the
+placed DEF, and the 900 MHz grade's synthesis with its early check. The two
+sign-off runs go side by side. `.ci/run` calls it on a clean checkout, and it
+takes about 14 minutes (ci-04).
 
 ## Documents
 
