@@ -3,7 +3,7 @@ metal-signoff-01: whole sign-off of the first metal revision
 
 The revision of metal-eco-01 went through its own checks (``make
 metal-checks``) and the whole sign-off of ``signoff/corbina_ht_900_metal.toml``
-with ``--record`` on six cores, at commit 75a9c13, in 44 minutes beside the
+with ``--record`` on six cores, at commit 18a26c6, in 44 minutes beside the
 spare layout's sign-off. The run wrote the level's rows into
 ``runs/signoff.csv``::
 
@@ -52,7 +52,7 @@ spare layout's sign-off. The run wrote the level's rows into
      - 100% lines, 99.7% branches; 28 of 30, 19 of 20
      - the same
 
-The project's own checks passed on the revision: the ID bench (fails on
+The project's own checks passed on the revision at commit 0fd36fb: the ID bench (fails on
 release 1.1's RTL, passes on the revision's), the mask comparison, SLVT 4.6%,
 floorplan, scan shift, the reset check on the revision's RTL and netlist, the
 BIST at 1.111 ns clean and with each OR-write model (after the fix in

@@ -4,7 +4,7 @@ spares-signoff-01: whole sign-off of the spare layout
 The spare layout of spares-place-01 went through its own checks (``make
 spares-checks``) and the whole sign-off of
 ``signoff/corbina_ht_900_spares.toml`` with ``--record`` on six cores, at
-commit 75a9c13, in 44 minutes beside the revision's sign-off. A first whole
+commit 18a26c6, in 44 minutes beside the revision's sign-off. A first whole
 run without ``--record`` was stopped after 15 minutes, because its
 ``record`` check had no rows to compare and would have failed. The
 ``--record`` run wrote the level's rows into ``runs/signoff.csv``::

@@ -38,8 +38,8 @@ places and order, so that the chip can place either grade without change
 
 The 800 MHz figures are release 1.1's (r11-eco-01 at commit 8070d46, rebuilt
 in release-02, release-03 and release-04). The 900 MHz figures are those of
-the grade's first metal revision (metal-signoff-01 and the project's own
-checks at commit 75a9c13, rebuilt in release-04), which equal release 1.2's
+the grade's first metal revision (metal-signoff-01 at commit 18a26c6, its
+own checks at 0fd36fb, rebuilt in release-04), which equal release 1.2's
 grade (g900-signoff-01) but for the spares. A single figure holds for both
 grades.
 
