@@ -574,12 +574,24 @@ The first revision uses five spares of groups 39 and 45, adds five nets and
 reroutes eleven: the new nets, the two nets of the shared term (``_10517_``
 and ``net1491``), the two old data nets, and the two tie nets.
 
-To map a later fix, you change the RTL by a new patch in ``eco/`` on top of
-the ones before, point ``metal-src`` at it, and run ``make metal``. If the
-change is not an OR term over existing nets, as in the first revision, the
-mapping script stops and says so. Write the term from the spare cell types by
-hand in the same edit format, and keep to groups whose cells are still free
-(``reports/metal_changes.txt`` lists those used).
+To map a later fix onto spares:
+
+#. Write the RTL change as a new patch in ``eco/`` on top of the earlier ones
+   and add it, with its testbench patch, to ``METAL_PATCHES`` in the
+   Makefile.
+#. Start from the last handed-off layout. The scripts start from the spare
+   layout, so for a second revision you point ``flow/metal_eco.tcl`` and the
+   mapping script's ``--routed``, ``--def`` and ``--groups`` inputs at the
+   first revision's ``metal.odb``, ``metal.v`` and ``metal.def``, and remove
+   the spares that the first revision used from the group table.
+#. Run ``make metal``. The RTL comparison names the registers, and the mapping
+   script proves and maps the change. If the change is not an OR of one net
+   or of the AND of two nets into register inputs, the script stops and says
+   so. You then write the gates from the spare types by hand in the same edit
+   format (``metal_net`` and ``metal_connect``), and the rest of the flow and
+   its checks run as before.
+#. Raise the ``nets_rerouted`` goal of the revision's configuration to the new
+   change's net count, and give the revision its own ``REVISION`` value.
 
 Hold margin
 -----------
