@@ -75,3 +75,4 @@ Records
 - ``spares-signoff-01.rst``: whole sign-off of the spare layout
 - ``metal-signoff-01.rst``: whole sign-off of the first metal revision
 - ``ci-04.rst``: landing checks with the metal revision's ID bench, and their time
+- ``release-04.rst``: clean rebuild of all five layouts and release sign-off of the metal revision

@@ -36,3 +36,4 @@ metal-eco-01,eco,34.6,0.0,25.1,0,0,,0,16,first metal revision: RTL comparison fi
 spares-signoff-01,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,whole sign-off of corbina_ht_900_spares with --record: SIGNOFF PASS; frozen netlist (spare_* only); placement; clock tree; pins; 550 cells added; 0 moved; own checks pass; bump-fed IR 2.11% at 1.25 times; a first run without --record stopped
 metal-signoff-01,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,whole sign-off of corbina_ht_900_metal with --record: SIGNOFF PASS; base layers; clock tree; V4 to V9; M5 to M9 and Pad unchanged; 11 nets rerouted; 0 cells added; ID 0x4854_1110; own checks pass
 ci-04,ci,,,,,,,,16,landing checks with the metal revision's ID bench through .ci/run on a clean clone of 788c048 with an empty HOME: pass in 13 min 53 s
+release-04,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,clean clone of 65c2d17 (7afd35c pulled before first use of the changed script) with an empty build: make -j 2 SIGNOFF_JOBS=7 of all five layouts with own checks and five whole sign-offs: SIGNOFF PASS for all five in 2 h 2 min; DEFs equal the working build's; signoff --release of corbina_ht_900_metal: SIGNOFF PASS in 42 min

@@ -134,7 +134,7 @@ signs off release 1.1. It lays out the 900 MHz grade at 1.111 ns with release
 the grade's layout, maps the ID patch onto them as the metal revision, and
 checks and signs off both layouts. With `-j 2` a sign-off runs beside the
 next layout, and `SIGNOFF_JOBS=7` keeps the two within the machine's 15
-cores. The whole run takes about RELEASE_TIME (release-04). The second
+cores. The whole run took 2 h 2 min (release-04). The second
 command applies the release bars to the metal revision, under which no item
 may stay open, and `signoff run signoff/corbina_ht_r11.toml --release` does
 the same for the 800 MHz grade.
