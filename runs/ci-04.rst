@@ -41,3 +41,6 @@ The ID bench adds two short runs, which the shorter sign-off part more than
 made up for on this machine. Nothing of the spare layout or the revision's
 layout runs in CI, because both start from the grade's final layout, which
 only the whole build gives.
+
+The landing checks passed again on a clean clone of commit f79900f, the last
+change of the scripts, in 16 min 50 s.
