@@ -16,7 +16,6 @@ machine, and passed in 13 min 53 s::
     metal_bench: revision passed as expected
     metal_bench: PASS
     check_floorplan: PASS
-    eqcheck: PASS
     exit 0 seconds 833
 
 .. list-table::
