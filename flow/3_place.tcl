@@ -55,7 +55,7 @@ source flow/scan_swap.tcl
 global_connect
 
 # Set the cell choices
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $flow_dont_use
 set_wire_rc -clock -layer M5
 
 # Place globally

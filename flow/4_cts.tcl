@@ -6,7 +6,7 @@ read_db $flow_dir/3_place.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_sdc $flow_sdc
 set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $flow_dont_use
 set block [ord::get_db_block]
 
 # Build the tree
@@ -20,6 +20,7 @@ set cts_args {-root_buf BUFx16f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_A
 if {[info exists ::env(CTS_ARGS)]} {
   lappend cts_args {*}$::env(CTS_ARGS)
 }
+lappend cts_args {*}$flow_cts_args
 clock_tree_synthesis {*}$cts_args
 
 # Legalize the tree
@@ -143,9 +144,20 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock [all_clocks] -digits 1
 
+# Order the chains by clock leaf
+if {$flow_scan_reorder} {
+  set report_dir $flow_dir/reports
+  source flow/scan_reorder.tcl
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 10
+hold_repair_cells 1
 repair_timing -hold -hold_margin 25
+hold_repair_cells 0
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,7 +7,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $flow_dont_use
 
 # Keep signals off M8 and M9
 # Those layers carry only the supply straps under the bumps.
@@ -24,7 +24,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+hold_repair_cells 1
 repair_timing -hold -hold_margin 25
+hold_repair_cells 0
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,7 +7,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $flow_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -65,9 +65,18 @@ report_checks -corner ff -path_delay min -group_path_count 5 > $report_dir/7_eco
 remove_fillers
 set cells_before [cell_state]
 global_route -start_incremental
+
+# Downsize cells on paths above the setup floor
+# Only a level that sets flow_recover_power does this.
+if {$flow_recover_power > 0} {
+  repair_timing -recover_power $flow_recover_power -setup_margin $flow_recover_floor
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+hold_repair_cells 1
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+hold_repair_cells 0
 
 # Legalize only new and resized cells
 # Cells that kept their master and place are locked for the legalizer and

@@ -1,10 +1,17 @@
-# Spare cells of the 900 MHz grade
+# Spare cells
 
 source flow/platform.tcl
-read_db build/g900/flow/7_eco.odb
+source flow/settings.tcl
+
+# Take the layout from the settings
+# The 900 MHz grade's final layout is the default. Another level names its own
+# final database, layout constraints and output folder.
+set spares_database [flow_setting SPARES_DB build/g900/flow/7_eco.odb]
+set spares_sdc [flow_setting SPARES_SDC constraints/corbina_ht_900_flow.sdc]
+read_db $spares_database
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/corbina_ht_900_flow.sdc
+read_sdc $spares_sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -12,7 +19,7 @@ set db [ord::get_db]
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set out_dir build/spares/flow
+set out_dir [flow_setting SPARES_DIR build/spares/flow]
 set report_dir $out_dir/reports
 file mkdir $report_dir
 set start_time [clock seconds]
