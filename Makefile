@@ -66,6 +66,21 @@ METAL_LAYOUT := LAYOUT=$(METAL_FINAL) CHECKS=$(METAL) VIEWS=$(METAL_FLOW)/views 
   $(GRADE_CHECKS)
 HELD_LAYERS := V4,V5,V6,V7,V8,V9,M5,M6,M7,M8,M9,Pad
 
+# Release 1.4: the 800 MHz grade laid out anew for power and area, with
+# memory clock gating, its own levers and spare cells
+R14 := build/r14
+R14_SRC := $(R14)/src
+R14_FLOW := $(R14)/flow
+R14_FINAL := $(R14_FLOW)/7_eco
+R14_SPARES := $(R14_FLOW)/spares
+R14_CONFIG := signoff/corbina_ht_r14.toml
+R14_PATCHES := eco/power_rtl.patch
+R14_LEVERS := flow/levers_r14.tcl
+R14_SETTINGS := FLOW_DIR=$(R14_FLOW) FLOW_SDC=constraints/corbina_ht_flow.sdc FLOW_PINS=$(ECO_FLOW)/eco.def FLOW_LEVERS=$(R14_LEVERS)
+R14_LAYOUT := LAYOUT=$(R14_SPARES) CHECKS=$(R14) VIEWS=$(R14_FLOW)/views CHAINS=$(R14_FLOW)/reports/scan_chains.tsv \
+  CLOCK_REPORTS=$(R14_FLOW)/reports DESIGN=$(R14)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r14 IR_MAPS=$(R14)/ir \
+  LOGS=$(R14_FLOW)/logs
+
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
 
@@ -76,10 +91,11 @@ SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include $(wildcard tools/*.mk)
 
-.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow ci-signoff ci-signoff-r11 early equivalence views clean
+.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow ci-signoff ci-signoff-r11 ci-signoff-r14 early equivalence views clean
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
+.PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold hold-census chain-check gating-report power-breakdown power-breakdown-bad power-r11
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
@@ -105,9 +121,9 @@ early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
 # Full sign-off of release 1.0, of the release 1.1 ECO, of the 900 MHz grade,
-# of its spare layout and of its metal revision, each followed by the checks
-# that need its power
-signoff: signoff-r10 signoff-r11 signoff-g900 signoff-spares signoff-metal
+# of its spare layout, of its metal revision and of the recovered 800 MHz
+# layout, each followed by the checks that need its power
+signoff: signoff-r10 signoff-r11 signoff-g900 signoff-spares signoff-metal signoff-r14
 
 signoff-r10: gds check scan-sim reset-xcheck bist-netlist clock-report views
 	$(SIGNOFF) $(CONFIG)
@@ -136,6 +152,74 @@ g900-checks: g900-gds
 signoff-g900: g900-gds g900-checks
 	$(SIGNOFF) $(G900_CONFIG)
 	$(MAKE) ir-bumps $(G900_LAYOUT)
+
+# Release 1.4: the recovered 800 MHz layout alone, its own checks and sign-off
+r14: signoff-r14
+
+r14-gds: eco-r11 r14-src $(R14_SPARES).gds
+
+r14-checks: r14-gds r14-reach r14-chains r14-hold
+	python3 scripts/check_vt_share.py $(R14_FLOW)/1_synth.v
+	python3 scripts/check_vt_share.py $(R14_FLOW)/3_place.def
+	python3 scripts/check_vt_share.py $(R14_SPARES).def
+	python3 scripts/check_floorplan.py $(R14_FLOW)/3_place.def
+	python3 scripts/check_floorplan.py --final $(R14_SPARES).def
+	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views gating-report $(R14_LAYOUT)
+
+signoff-r14: r14-gds r14-checks
+	$(SIGNOFF) $(R14_CONFIG)
+	$(MAKE) ir-bumps power-breakdown $(R14_LAYOUT)
+
+# Spares within reach of every logic cell of the recovered layout
+r14-reach: $(R14_SPARES).def
+	$(MAKE) spares-reach SPARES_FINAL=$(R14_SPARES) SPARES=$(R14)
+
+# Chains traced in the final netlist against the chain table, and a stale
+# table that must fail
+r14-chains: $(R14_SPARES).v
+	$(MAKE) chain-check LAYOUT=$(R14_SPARES) CHECKS=$(R14) CHAINS=$(R14_FLOW)/reports/scan_chains.tsv \
+	  STALE_CHAINS=$(R14_FLOW)/reports/scan_chains_place.tsv
+
+# Hold-repair cells of the recovered layout, at most half of release 1.1's 7,650
+R14_HOLD_MAX := 3825
+r14-hold: $(R14_SPARES).odb
+	$(MAKE) hold-buffers hold-census $(R14_LAYOUT) HOLD_MAX=$(R14_HOLD_MAX)
+
+# Release 1.1's power from a power run of its own, grouped by role, unit and
+# threshold voltage
+R11_POWER := build/signoff/corbina_ht_r11_power
+power-r11: eco-r11
+	$(SIGNOFF) $(ECO_CONFIG) --only power --out $(R11_POWER)
+	$(MAKE) power-breakdown power-breakdown-bad SIGNOFF_OUT=$(R11_POWER) LAYOUT=$(ECO_FLOW)/eco CHECKS=$(ECO)
+
+# Group a sign-off's per-instance power table
+POWER_ARGS = --def $(LAYOUT).def --report $(SIGNOFF_OUT)/report.json --limits $(LIMITS)
+power-breakdown:
+	python3 scripts/power_breakdown.py --table $(SIGNOFF_OUT)/power/instances.tsv $(POWER_ARGS) --out $(CHECKS)/power
+
+# Pass only if every damaged copy of the table fails, each with its own message
+power-breakdown-bad:
+	rm -rf $(CHECKS)/power/bad && mkdir -p $(CHECKS)/power/bad
+	table=$(SIGNOFF_OUT)/power/instances.tsv; bad=$(CHECKS)/power/bad; \
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$1 = "stray_cell_0" } { print }' $$table > $$bad/unknown.tsv; \
+	awk 'NR == 3 { print substr($$0, 1, 24); next } { print }' $$table > $$bad/broken.tsv; \
+	awk -F'\t' -v OFS='\t' 'NR == 4 { $$4 = "nan" } { print }' $$table > $$bad/value.tsv; \
+	sed '1s/total_w/total/' $$table > $$bad/header.tsv; \
+	awk -F'\t' -v OFS='\t' 'BEGIN { CONVFMT = "%.17g" } $$2 ~ /^fakeram/ && !done { $$3 += 0.001; $$6 += 0.001; done = 1 } { print }' $$table > $$bad/total.tsv
+	for case in "unknown:no rule assigns instance stray_cell_0" "broken:fields, expected" \
+	    "value:non-numeric power value" "header:header lacks column(s) total_w" \
+	    "total:report gives power_mw" "missing:no per-instance table"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  echo "power-breakdown-bad: $$name table, expecting a failure"; \
+	  if python3 scripts/power_breakdown.py --table $(CHECKS)/power/bad/$$name.tsv $(POWER_ARGS) \
+	      --out $(CHECKS)/power/bad/$$name > $(CHECKS)/power/bad/$$name.log 2>&1; then \
+	    echo "power-breakdown-bad: FAIL ($$name table passed)"; exit 1; \
+	  fi; \
+	  if ! grep -F "$$message" $(CHECKS)/power/bad/$$name.log; then \
+	    echo "power-breakdown-bad: FAIL ($$name table failed for another reason)"; cat $(CHECKS)/power/bad/$$name.log; exit 1; \
+	  fi; \
+	done
+	echo "power-breakdown-bad: PASS"
 
 # Release 1.3: the spare layout, its own checks and sign-off
 spares: signoff-spares
@@ -232,6 +316,23 @@ $(ECO_SRC)/.patched: $(RTL) $(wildcard tb/*.sv) $(ECO_PATCHES)
 $(ECO)/design.json: design.json scripts/eco_design.py $(ECO_SRC)/.patched
 	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
 
+# Release 1.4: release 1.1's patched copies with the memory clock gates on top
+# The testbench stays release 1.1's.
+r14-src: $(R14_SRC)/.patched $(R14)/design.json
+
+$(R14_SRC)/.patched: $(ECO_SRC)/.patched $(R14_PATCHES)
+	rm -rf $(R14_SRC)
+	mkdir -p $(R14_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(R14_SRC)/
+	for patch in $(R14_PATCHES); do \
+	  echo "r14: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(R14_SRC) < $$patch; \
+	done
+	touch $@
+
+$(R14)/design.json: design.json scripts/eco_design.py $(R14_SRC)/.patched
+	python3 scripts/eco_design.py design.json $(R14_SRC) > $@
+
 # Release 1.3: the revision's sources, release 1.1's patched copies with the ID patches on top
 metal-src: $(METAL_SRC)/.patched $(METAL)/design.json
 
@@ -264,11 +365,12 @@ eco-views: eco-r11
 	$(MAKE) views $(ECO_LAYOUT)
 
 # Landing checks
-# The two sign-off runs go side by side, because the mutants of the first take
-# twice as long as the bench of the second.
+# The three sign-off runs go side by side, because the mutants of the first
+# take twice as long as the benches of the other two.
 ci:
 	$(MAKE) eco-src
-	$(MAKE) -j 2 --output-sync=target ci-signoff ci-signoff-r11
+	$(MAKE) r14-src
+	$(MAKE) -j 3 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14
 	$(MAKE) eco-bench
 	$(MAKE) metal-src
 	$(MAKE) metal-bench
@@ -281,7 +383,11 @@ ci-signoff:
 ci-signoff-r11: eco-src
 	$(SIGNOFF) $(ECO_CONFIG) --only design,bench --out build/signoff/corbina_ht_r11_ci
 
+# Release 1.4: the memory clock gates patched onto release 1.1's RTL, under release 1.1's bench
+ci-signoff-r14: r14-src
+	$(SIGNOFF) $(R14_CONFIG) --only design,bench --out build/signoff/corbina_ht_r14_ci
+
 ci-flow: place check equivalence early
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) build/signoff
+	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) build/signoff
