@@ -168,3 +168,37 @@ $(METAL_FINAL).odb $(METAL_FINAL).v $(METAL_FINAL).spef $(METAL_FINAL).gds &: $(
 metal-bench: $(METAL_SRC)/.patched
 	mkdir -p $(METAL)
 	tools/metal_bench.sh 2>&1 | tee $(METAL)/metal_bench.log
+
+# Release 1.4: synthesis of release 1.1's RTL with the memory clock gates, and its layout
+$(R14_FLOW)/1_synth.v: $(R14_SRC)/.patched constraints/corbina_ht_func.sdc tools/synth.tcl
+	mkdir -p $(R14_FLOW)/logs
+	$(SYNTH) tools/synth.tcl $(R14_FLOW) "$(PRIMARIES)" $(addprefix $(R14_SRC)/,$(RTL)) 2>&1 | tee $(R14_FLOW)/logs/1_synth.log
+
+$(eval $(call layout_stages,$(R14_FLOW),constraints/corbina_ht_flow.sdc,$(R14_SETTINGS),$(ECO_FLOW)/eco.def $(R14_LEVERS) flow/scan_reorder.tcl))
+
+# Release 1.4: spare cells placed into the recovered layout's final database
+$(R14_SPARES).odb $(R14_SPARES).def $(R14_SPARES).v $(R14_SPARES).spef $(R14_SPARES).gds &: \
+  $(R14_FINAL).odb flow/spares.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_flow.sdc
+	SPARES_DB=$(R14_FINAL).odb SPARES_SDC=constraints/corbina_ht_flow.sdc SPARES_DIR=$(R14_FLOW) \
+	  $(LAYPNR) flow/spares.tcl 2>&1 | tee $(R14_FLOW)/logs/spares.log
+
+# Enable timing of each memory clock gate, one session a corner
+gating-report: $(LAYOUT).odb $(LAYOUT).spef
+	mkdir -p $(CHECKS)/gating
+	for corner in ss tt ff; do \
+	  GATING_CORNER=$$corner GATING_DATABASE=$(LAYOUT).odb GATING_SPEF=$(LAYOUT).spef GATING_SDC_PREFIX=$(SDC_PREFIX) \
+	    GATING_REPORT=$(CHECKS)/gating/gates_$$corner.tsv $(LAYPNR) scripts/gating_report.tcl 2>&1 | tee $(LOGS)/gating_$$corner.log; \
+	done
+
+# Hold-repair cells against a limit, and the check failing under a far lower one
+hold-census:
+	python3 scripts/check_hold_census.py $(CHECKS)/hold_buffers.tsv --max $(HOLD_MAX)
+	if python3 scripts/check_hold_census.py $(CHECKS)/hold_buffers.tsv --max 100; then \
+	  echo "hold-census: the check passed a limit of 100"; exit 1; \
+	fi
+
+# Chains traced in the final netlist against the chain table, and against a
+# stale table that must differ
+chain-check: $(LAYOUT).v
+	python3 scripts/check_scan_chains.py --netlist $(LAYOUT).v --chains $(CHAINS)
+	python3 scripts/check_scan_chains.py --netlist $(LAYOUT).v --chains $(STALE_CHAINS) --expect-mismatch
