@@ -8,58 +8,10 @@ set chain_count 8
 # A hop whose capture flop is clocked after its launch flop needs hold delay
 # for the difference. One picosecond of it is weighed as one micron of wire.
 set late_weight_um 1.0
-
-proc micron {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]]
-}
-
-proc is_scan_flop {inst} {
-  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
-}
+source flow/scan_procs.tcl
 
 proc is_lockup {inst} {
   return [string match scan_lockup_* [$inst getName]]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc signal_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
 }
 
 proc location_um {inst} {

@@ -5,59 +5,7 @@ set db [ord::get_db]
 set chain_count 8
 set band_um 2.16
 set scan_en_fanout 32
-
-proc micron {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]]
-}
-
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)[^_]*_ASAP7} [[$inst getMaster] getName]]
-}
-
-proc is_scan_flop {inst} {
-  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc signal_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
+source flow/scan_procs.tcl
 
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
