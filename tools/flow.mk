@@ -19,7 +19,7 @@ $(1)/2_floorplan.odb: $(1)/1_synth.v flow/2_floorplan.tcl flow/platform.tcl flow
 	mkdir -p $(1)/logs
 	$(3) $$(LAYPNR) flow/2_floorplan.tcl 2>&1 | tee $(1)/logs/2_floorplan.log
 
-$(1)/3_place.odb $(1)/3_place.def &: $(1)/2_floorplan.odb flow/3_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/platform.tcl flow/settings.tcl $(2) $(4)
+$(1)/3_place.odb $(1)/3_place.def &: $(1)/2_floorplan.odb flow/3_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/platform.tcl flow/settings.tcl $(2) $(4)
 	$(3) $$(LAYPNR) flow/3_place.tcl 2>&1 | tee $(1)/logs/3_place.log
 
 $(1)/4_cts.odb: $(1)/3_place.odb flow/4_cts.tcl flow/platform.tcl flow/settings.tcl $(2) $(4)
@@ -174,7 +174,7 @@ $(R14_FLOW)/1_synth.v: $(R14_SRC)/.patched constraints/corbina_ht_func.sdc tools
 	mkdir -p $(R14_FLOW)/logs
 	$(SYNTH) tools/synth.tcl $(R14_FLOW) "$(PRIMARIES)" $(addprefix $(R14_SRC)/,$(RTL)) 2>&1 | tee $(R14_FLOW)/logs/1_synth.log
 
-$(eval $(call layout_stages,$(R14_FLOW),constraints/corbina_ht_flow.sdc,$(R14_SETTINGS),$(ECO_FLOW)/eco.def $(R14_LEVERS) flow/scan_reorder.tcl))
+$(eval $(call layout_stages,$(R14_FLOW),constraints/corbina_ht_flow.sdc,$(R14_SETTINGS),$(ECO_FLOW)/eco.def $(R14_LEVERS) flow/scan_reorder.tcl flow/scan_procs.tcl))
 
 # Release 1.4: spare cells placed into the recovered layout's final database
 $(R14_SPARES).odb $(R14_SPARES).def $(R14_SPARES).v $(R14_SPARES).spef $(R14_SPARES).gds &: \
