@@ -95,7 +95,7 @@ include $(wildcard tools/*.mk)
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
-.PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold hold-census chain-check gating-report power-breakdown power-breakdown-bad power-r11
+.PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold hold-census chain-check gating-report gating-report-bad power-breakdown power-breakdown-bad power-r11
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
@@ -164,7 +164,7 @@ r14-checks: r14-gds r14-reach r14-chains r14-hold
 	python3 scripts/check_vt_share.py $(R14_SPARES).def
 	python3 scripts/check_floorplan.py $(R14_FLOW)/3_place.def
 	python3 scripts/check_floorplan.py --final $(R14_SPARES).def
-	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views gating-report $(R14_LAYOUT)
+	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views gating-report gating-report-bad $(R14_LAYOUT)
 
 signoff-r14: r14-gds r14-checks
 	$(SIGNOFF) $(R14_CONFIG)

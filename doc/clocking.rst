@@ -306,6 +306,50 @@ the word. On the kit's models, which OR a write into the old word, the first
 read of 0 after a write of 1 fails on every macro, so the BIST reports all
 twelve as failed.
 
+Memory clock gates
+------------------
+
+In the recovered 800 MHz layout (release 1.4) every macro is clocked through
+a clock gate of its own, ``u_gate`` in its memory wrapper (``ICGx2_ASAP7_75t_R``
+behind ``clock_gate``). The gate's enable is the chip enable that the macro
+samples on the same edge, ``ce`` from the unit or ``test_ce`` while
+``test_sel`` gives the macro to the BIST, and its test enable is ``scan_en``.
+The memory views charge clock energy on both edges of every cycle, enabled or
+not, so release 1.1's power report put 25.8 mW of its 60.7 mW on the macros'
+clocks while six of the nine error-line macros were idle in almost every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - gate
+     - macro clock
+   * - func, operation
+     - follows ``ce``
+     - an edge only in a cycle in which the macro is enabled
+   * - func, BIST
+     - follows ``test_ce``
+     - every macro on every BIST access, all twelve at once
+   * - shift (``scan_en`` = 1)
+     - open
+     - every edge, as in release 1.1
+   * - capture (``scan_en`` = 0)
+     - follows the enable
+     - as in operation
+
+A macro that sees no edge holds its read data. After a cycle without
+``ce_in`` the data was unknown before and is the last read word now, and the
+design reads it only in the cycle after a read, so nothing changes at the
+ports. The gate adds a cell to each macro's clock, so the macros' clock
+insertion and the timing of their pins differ from release 1.1's. The
+enable's path into each gate is a gating check, timed at every corner in both
+modes by sign-off and listed per gate by ``make gating-report``.
+
+The saving rests on the kit's views. A compiled memory draws most of its
+clock energy only when it is enabled, so in silicon the gates save less than
+the power figures show.
+
 Test modes
 ----------
 

@@ -360,3 +360,86 @@ changed for each. Runs ``spares-place-01``, ``metal-eco-01``,
        which replaces release 1.2's grade for the chip.
      - specification (Spare cells and the first metal revision), integration
        notes (Metal revision of the 900 MHz grade), release note 1.3
+
+Review of the power recovery of the 800 MHz grade
+-------------------------------------------------
+
+The plan for release 1.4 was read against the requirements and the
+implementation as released in 1.3, looking for faults in ordinary operation,
+at mode changes and against the budgets. The read found five serious faults,
+and the plan was changed for each. The runs named below are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The logic's power was taken as the total less the 20.5 mW that
+       sign-off adds for the memories, which set a logic target release 1.1
+       already met. Sign-off's ``macro_power_mw`` is 48.1 mW, 27.6 mW of it
+       from the memory views, which charge every clock edge of every macro,
+       enabled or not, so the logic draws 12.5 mW. Six of the nine
+       error-line macros are idle in almost every cycle. Hold buffers draw
+       little power.
+     - serious
+     - Targets restated against sign-off's own figures (``power_mw`` at least
+       15% below 60.67 mW, logic power not above 12.5 mW). Each memory
+       wrapper gates its macro's clock with the chip enable that the macro
+       samples, BIST enable included, opened by scan enable. The documents
+       say the saving rests on the kit's views. Hold repair counts as an
+       area lever.
+     - power breakdown of release 1.1 (``r11-power-01``) and of the recovered
+       layout from the same run type, goals on ``power_mw`` and on the logic
+       power in ``corbina_ht_r14``, BIST on the final netlist, scan shift and
+       release 1.1's bench on the patched RTL (``r14-signoff-01``)
+   * - P2
+     - Spares placed before the tree, all ``dont_touch``, stop the tree
+       builder at the spare flop. The group-dropping step would size the
+       groups for a design without its later clock and hold cells, and the
+       full route can take tie nets up to M7.
+     - serious
+     - The 900 MHz grade's spare script, driven by settings, places the
+       groups into the final database after the post-route ECO stage, with
+       tie nets on M2 to M4 and the reach check on the result.
+     - reach check on the final layout, seen to fail on a copy without a
+       group, and the spare script's tie-net layer check (``r14-route-01``)
+   * - P3
+     - Reordering whole chains by clock leaf and arrival splits the reset
+       synchronizer pairs, so the crossing check fails. It mixes AXI4-Lite
+       and core flops without lockup latches and leaves the chain table
+       stale, while the shift simulation reads only the table's flop counts.
+     - serious
+     - Each chain is reordered within itself in the stitch script's units (a
+       synchronizer pair is one unit), with a ``scan_lockup_*`` latch at
+       every change of clock branch. The chain table is written again from
+       the netlist and checked against the chains traced in it.
+     - sign-off's crossing check, the scan shift simulation through every
+       reordered chain, the chain check seen to fail on the placement's stale
+       table (``hold-levers-01``, ``r14-signoff-01``)
+   * - P4
+     - The dont-use list, tree options and hold margins are written into
+       flow scripts shared with releases 1.0 to 1.3. Changing them changes
+       every older build, the release 1.1 ECO and the metal revision's net
+       names no longer map, and ``[frozen]`` compares against rebuilt start
+       DEFs and passes anyway.
+     - serious
+     - Every lever is a setting that only ``corbina_ht_r14`` sets, defaulting
+       to today's value. At the release the rebuilt final DEFs of releases
+       1.0 to 1.3 are compared byte for byte with those of their last clean
+       rebuild.
+     - the release rebuild's DEF comparison (``release-05``)
+   * - P5
+     - The chip balances its clock to release 1.1's insertion and reads
+       release 1.1's port models. The macro gates and the tree levers move
+       them, and the block's own port budgets can't see that.
+     - serious
+     - The recovered layout is not a timing drop-in. It hands over its own
+       views, and the integration notes list its insertion and port figures
+       beside release 1.1's.
+     - views check on the recovered layout, clock report at every corner and
+       mode, integration notes (Recovered 800 MHz layout)

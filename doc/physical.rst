@@ -593,6 +593,221 @@ To map a later fix onto spares:
 #. Raise the ``nets_rerouted`` goal of the revision's configuration to the new
    change's net count, and give the revision its own ``REVISION`` value.
 
+Recovered 800 MHz layout
+------------------------
+
+Release 1.4 lays the 800 MHz grade out anew to recover power and area. The
+level, ``corbina_ht_r14``, builds in its own folder, ``build/r14``.
+``make r14-src`` copies release 1.1's patched sources to ``build/r14/src``
+and applies ``eco/power_rtl.patch``, which puts a clock gate in front of every
+macro. Synthesis runs on that copy with release 1.1's constraints. The
+floorplan's queries give release 1.1's outline, macros, taps and power grid,
+and ``FLOW_PINS`` places every pin as in release 1.1's final DEF, as for the
+900 MHz grade. The stages then run with ``FLOW_DIR=build/r14/flow``,
+``FLOW_SDC=constraints/corbina_ht_flow.sdc`` and
+``FLOW_LEVERS=flow/levers_r14.tcl``. You build, check and sign off the level
+with ``make r14``, which signs off with ``signoff/corbina_ht_r14.toml``.
+``make r14-gds`` stops at the layout with its spares.
+
+Levers
+~~~~~~
+
+``flow/settings.tcl`` gives every lever the value that releases 1.0 to 1.3
+were built with, and then reads the file named in ``FLOW_LEVERS``. Only
+``corbina_ht_r14`` names one, so the older levels build as before. At the
+release their final DEFs are compared byte for byte with those of their last
+clean rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 26 36
+
+   * - setting
+     - releases 1.0 to 1.3
+     - release 1.4
+     - reason
+   * - ``flow_dont_use``
+     - ``{*x1p*_ASAP7* *xp*_ASAP7*}``
+     - the same cells, written by family (below)
+     - Each family is kept out for a reason of its own, and the delay cells
+       can then be let back for hold repair alone.
+   * - ``flow_hold_dont_use``
+     - equal to ``flow_dont_use``
+     - ``flow_dont_use`` without ``HB*xp67_ASAP7*``, with
+       ``HB*xp67_ASAP7_75t_SL``
+     - Hold repair may use the RVT and LVT delay cells, which need fewer
+       cells per path than ``BUFx2`` and ``BUFx4``.
+   * - ``flow_cts_args``
+     - empty
+     - empty
+     - The tree stage's own options hold. Larger sink clusters gave more
+       hold cells (hold-levers-01).
+   * - ``flow_scan_reorder``
+     - 0
+     - 1
+     - The chains are ordered by clock leaf after the tree, so that fewer
+       scan hops need hold repair.
+   * - ``flow_recover_power``
+     - 0
+     - 0
+     - Percentage of paths that the ECO stage downsizes for power. At 0 it
+       downsizes nothing.
+   * - ``flow_recover_floor``
+     - 40
+     - 40
+     - Setup slack in ps that the downsizing must leave.
+
+The clock-network and datapath trials are recorded in run power-levers-01.
+
+``hold_repair_cells`` in ``flow/settings.tcl`` swaps the main list for the
+hold list around every ``repair_timing -hold`` of the tree, global-route and
+ECO stages. It does nothing where both lists are equal.
+
+The dont-use list of release 1.4 holds the same cells as the stock patterns,
+so setup repair and sizing see the same library as in release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - family
+     - patterns
+     - reason
+   * - fractional logic drives
+     - ``*xp33_ASAP7*``, ``*xp25_ASAP7*``, ``*xp2_ASAP7*``, ``*xp5_ASAP7*``,
+       ``*xp75_ASAP7*``
+     - Their outputs are weak. The platform's own settings keep them out.
+   * - logic cells of drive xp67
+     - ``INVxp67_ASAP7*``, ``NAND2xp67_ASAP7*``, ``NOR2xp67_ASAP7*``,
+       ``AOI31xp67_ASAP7*``, ``OAI31xp67_ASAP7*``
+     - The same, named one by one because the delay cells share the drive
+       name.
+   * - drive 1.5
+     - ``*x1p5_ASAP7*`` (``NAND2x1p5``, ``NOR2x1p5``)
+     - The platform's own settings keep them out.
+   * - delay cells
+     - ``HB*xp67_ASAP7*`` (HB1xp67 to HB4xp67)
+     - They add 15 to 45 ps at the fast corner and 30 to 100 ps at the slow
+       one on a light load, so setup repair and buffering must not use them.
+       Hold repair takes them back in RVT and LVT. The SLVT ones stay out,
+       because they leak most for the least delay and count against the
+       specification's 32% SLVT share.
+
+Scan flops, clock gates and lockup latches match none of these and stay
+allowed, because the layout scripts place them and repair sizes them.
+
+Chain order after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``flow_scan_reorder`` set, the tree stage runs ``flow/scan_reorder.tcl``
+after the forwarded clock port has its leaf and before setup and hold repair.
+The placement's order takes no account of the tree, so most hops join flops
+on two leaves, and the later-clocked capture flop then needs hold delay. The
+script orders each chain again within itself:
+
+#. It traces each chain in the netlist from ``scan_in_gate_N`` through
+   repeaters to ``scan_out_gate_N``, and reads every flop's clocks, clock
+   leaf (the net on ``CLK``) and clock arrival at the slow corner.
+#. It checks the placement's ``reports/scan_chains.tsv`` against the traced
+   chains and keeps it as ``reports/scan_chains_place.tsv``. A second run of
+   the stage on the same folder finds the kept copy matching instead. The
+   script stops if neither table matches.
+#. It forms the units of the stitch script. A flop that samples an input
+   port through repeaters and feeds exactly one other flop's ``D`` is the
+   first stage of a reset synchronizer, and the pair is one unit, first stage
+   directly ahead of its second (``u_reset_core`` and ``u_reset_axil``).
+#. Within each chain the units stay in their clock groups (core, then the
+   divider's ``axil_clk``), in the order that the placement met the groups.
+   In a group, each leaf's units are sorted by falling clock arrival, so
+   that within a leaf no flop is clocked later than the flop that shifts
+   into it. The leaves are walked as a short path from the input gate, and
+   the last group ends at the output gate. A hop into a leaf clocked later than the one it leaves costs
+   1 um of path for each ps. A greedy walk is improved by reversing segments.
+#. A ``scan_lockup_*`` latch (``DLLx1_ASAP7_75t_R``) sits at every change
+   of clock group, clocked by the leaf of the flop before it and placed at
+   that flop. The placement's latches are reused, and any that no change
+   needs are removed.
+#. Every scan input is cut and linked again to the output before it in the
+   new order, and repeaters that then drive nothing are removed. The script
+   stops if a chain would gain or lose a flop.
+#. The chains are traced again, the stage stops if a trace differs from the
+   new order, and ``reports/scan_chains.tsv`` is written from the trace.
+
+The shift simulation reads the rewritten table. The figures of the layout
+of run hold-levers-01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placement order
+     - after the tree
+   * - flops per chain, lockup latches
+     - 996 or 997, 2
+     - 996 or 997, 2
+   * - hops between two clock leaves
+     - 4,419
+     - 806
+   * - hops clocked later at the capture flop
+     - 3,128
+     - 460
+   * - chain wire, Manhattan
+     - 13.3 mm
+     - 29.4 mm
+
+Ordering by arrival inside a leaf costs wire. A short path inside each leaf
+cut the wire to 21.3 mm but needed more hold cells than the limit allows
+(hold-levers-01).
+
+The shift simulation takes only the chain lengths from the table, so a stale
+order would pass it. ``scripts/check_scan_chains.py`` holds the table to the
+final netlist. It traces every chain from ``scan_in[n]`` through the input
+AND gate (which must be gated by ``scan_mode``), repeaters and hold cells,
+each flop's ``SI`` and ``QN`` and each lockup latch's ``D`` and ``Q``, to the
+AND gate that drives ``scan_out[n]``, and compares the order with the table.
+It fails on a difference, a chain that branches, loops or inverts between two
+elements, a scan flop on no chain, an unparsed line and a missing file.
+``make r14-chains`` runs it on ``build/r14/flow/spares.v`` with the rewritten
+table, where it must pass, and with ``scan_chains_place.tsv`` and
+``--expect-mismatch``, where the stale table must differ.
+
+Hold census
+~~~~~~~~~~~
+
+``make r14-hold`` counts the hold-repair cells of the final layout with
+``scripts/hold_buffers.tcl`` into ``build/r14/hold_buffers.tsv``, by what
+each chain of them feeds. ``scripts/check_hold_census.py`` then fails if the
+count is above 3,825, the specification's limit of half of release 1.1's
+7,650, and the same check with a limit of 100 must fail.
+
+Spares of the recovered layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are placed into the final database by ``flow/spares.tcl``, the
+900 MHz grade's spare script, after the ECO stage. ``SPARES_DB`` names
+``build/r14/flow/7_eco.odb``, ``SPARES_SDC`` the layout constraints and
+``SPARES_DIR`` the folder, and the script writes ``spares.odb``, ``.def``,
+``.v``, ``.spef`` and ``.gds`` in ``build/r14/flow``, which sign-off and the
+project's own checks read. Groups, reach, tie-net layers and the locked
+released cells are as described in the section Spare cells above.
+
+The spares come after the post-route ECO stage for two reasons. Placed before
+the tree, the do-not-touch spare flop would stop the tree builder. The step
+that drops unneeded groups would also size them for a design without the
+clock and hold cells that the later stages add. ``make r14-reach`` runs the
+reach check on the result and on a copy without one group.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each macro is clocked through its own gate (``u_gate.u_icg`` in its memory
+wrapper), so its clock passes one cell more than in release 1.1. The tree
+builder balances the gated branches against the rest of the tree, and the
+tree stage's check that every macro is clocked within 30 ps of the
+registers' range still passes. In the tree stage of run hold-levers-01 the
+registers arrived at 467.3 to 499.4 ps at the slow corner and the macros at
+485.7 to 500.1 ps. ``make gating-report`` times each gate's enable.
+
 Hold margin
 -----------
 

@@ -237,6 +237,11 @@ Each layout reads this ``ID``:
      - 0
      - 0
      - 0x4854_0010
+     - replaced by release 1.4
+   * - release 1.4, 800 MHz recovered layout
+     - 0
+     - 0
+     - 0x4854_0010
      - yes
    * - release 1.2, 900 MHz grade
      - 0
@@ -262,4 +267,43 @@ The revision may change only M1 to M4 and V1 to V3. Every cell, fill
 included, and every shape on V4 to V9, M5 to M9 and Pad stays as the spare
 layout has it. The spare layout adds no cell to release 1.2's layout but the
 spares and their tie cells, and moves, resizes or removes none. The 800 MHz
-block has no spare cells in this release.
+block has no spare cells in release 1.3.
+
+Power recovery of the 800 MHz grade
+-----------------------------------
+
+Release 1.4 lays the 800 MHz grade out anew to recover power and area (level
+``corbina_ht_r14``). Its function, testbench and ``ID`` are release 1.1's,
+and it keeps release 1.1's outline, pins, pin order and power grid. It is the
+800 MHz grade's base layer for the chip and replaces release 1.1's layout
+there. Releases 1.0 to 1.3 stay buildable and signed off beside it.
+
+The one RTL change is ``eco/power_rtl.patch``, applied after release 1.1's
+patches. Each memory wrapper gates its macro's clock with the chip enable
+that the macro samples, because release 1.1's power report shows the memory
+views charging 25.8 mW on clock edges alone (``power.rst``). The clocking
+description gives what the gate does in each mode. Every other change is a
+setting of the layout flow that only this level sets (``physical.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - ``power_mw`` at TT on the workload at 1.25 ns
+     - at least 15% below release 1.1's 60.67 mW, 51.6 mW or less
+   * - logic power, ``power_mw`` less ``macro_power_mw``
+     - not above release 1.1's 12.5 mW, gates and spares included
+   * - hold-repair cells
+     - at most half of release 1.1's 7,650, at the same margins
+   * - setup at SS, after 35 ps uncertainty and 5% OCV
+     - at least +25 ps
+   * - hold at SS and FF, both modes, after 8 ps uncertainty
+     - at least +15 ps, the block's reserve for the chip
+   * - static IR at 1.25 times the layout's own peak power, both bump
+       assignments
+     - within 3% per rail, grid unchanged
+
+Every other target is release 1.1's. The layout has spare cells, placed as in
+the 900 MHz grade. Its clock insertion and port timing differ from release
+1.1's, so it hands over its own views (``integration.rst``).

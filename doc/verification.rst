@@ -670,6 +670,103 @@ A netlist run of the BIST simulates 53 us of the block and checks the page
 that follows the BIST as well, so it also shows that the netlist streams
 after its macros were overwritten.
 
+Release 1.4 checks
+------------------
+
+The recovered 800 MHz layout has no testbench of its own, because its
+function is release 1.1's. Release 1.1's testbench runs unchanged on release
+1.1's patched RTL with ``eco/power_rtl.patch`` on top, under sign-off's design
+and bench checks with the level's configuration,
+``signoff/corbina_ht_r14.toml``, and its design description,
+``build/r14/design.json``. ``make ci`` runs them as ``ci-signoff-r14`` beside
+the other two sign-off runs, and the level's whole sign-off runs the bench on
+the netlists too, with coverage and mutants. The bench cannot see whether a
+macro got a clock edge, because a gated edge changes nothing at the ports.
+What the gates do at the macros is covered by the BIST and by the gating
+report below.
+
+The project's own checks of the earlier releases run on the level's final
+layout, the spare layout ``build/r14/flow/spares``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - check
+     - what it does on the recovered layout
+     - make target
+   * - memory BIST on the final netlist
+     - Runs the BIST at a 1.25 ns clock, once clean and once with each
+       memory type's OR-write model. All twelve macros are tested at once,
+       each through its clock gate, which the BIST's ``test_ce`` opens. The
+       clean run must end with ``DONE`` and ``PASS`` and no ``FAIL`` bit, and
+       each OR-write run must fail exactly the macros of its type.
+     - ``bist-netlist``
+   * - scan shift simulation
+     - Shifts a pattern through all eight reordered chains, with the lengths
+       from the rewritten chain table.
+     - ``scan-sim``
+   * - four-state reset check
+     - Holds the level's RTL and final netlist to known control outputs
+       after each reset order. The run without reset must fail.
+     - ``reset-xcheck``
+   * - chain check
+     - Traces every chain of ``spares.v`` and compares it with
+       ``reports/scan_chains.tsv``, where it must pass, and with the
+       placement's ``reports/scan_chains_place.tsv``, where it must find
+       the order changed.
+     - ``r14-chains``
+   * - hold census
+     - Counts the hold-repair cells of the final layout and fails above
+       3,825. The same check with a limit of 100 must fail.
+     - ``r14-hold``
+   * - gating report
+     - Finds the gate of each macro through the buffers on its clock pin and
+       times the gate's enable, setup and hold, at SS, TT and FF in both
+       modes (``build/r14/gating/gates_CORNER.tsv``). It fails on a macro
+       without a gate, on a gate count other than 12 and on a negative
+       slack.
+     - ``gating-report``
+   * - power breakdown
+     - Groups sign-off's per-instance power by role, unit and threshold
+       voltage, and fails on an instance that no rule assigns, an unreadable
+       table or a total that differs from ``power_mw``. Six damaged inputs
+       (five altered copies of the table and a missing one) must each fail
+       with its own message.
+     - ``power-breakdown``, ``power-breakdown-bad``
+   * - spare reach
+     - Fails where a logic cell has no whole spare group within 30 um, and
+       must fail on a copy without the group that alone covers the most
+       cells.
+     - ``r14-reach``
+   * - clock report
+     - Reports insertion, skew and the slew at every clock pin, each mode
+       and corner, with the macros listed apart.
+     - ``clock-report``
+   * - hand-off views
+     - Holds the abstract and each corner's timing model to the final
+       block.
+     - ``views``
+   * - floorplan and SLVT share
+     - The floorplan check on the placed DEF and, with utilization only
+       reported, on the spare DEF. The SLVT share on the synthesized
+       netlist, the placed DEF and the spare DEF.
+     - ``r14-checks``
+   * - bump-fed IR drop
+     - Static IR at 1.25 times the layout's own workload power from its
+       sign-off, with both bump assignments, against 3% per rail.
+     - ``ir-bumps``, after sign-off
+
+``make r14-checks`` runs every check above but the power breakdown and the
+IR drop, and ``make r14`` (``signoff-r14``) adds the whole sign-off and then
+those two, since they read its power. ``make power-r11`` runs the breakdown
+and its damaged tables on release 1.1's own power run (r11-power-01).
+
+The gating report was seen to fail on release 1.1's layout, where no macro
+has a gate. The chain check and the shift simulation were run on the layout
+of hold-levers-01, and its hold-repair cells were counted there. The others
+run with the level's first whole sign-off.
+
 Running the testbench
 ---------------------
 

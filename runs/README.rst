@@ -76,3 +76,5 @@ Records
 - ``metal-signoff-01.rst``: whole sign-off of the first metal revision
 - ``ci-04.rst``: landing checks with the metal revision's ID bench, and their time
 - ``release-04.rst``: clean rebuild of all five layouts and release sign-off of the metal revision
+- ``r11-power-01.rst``: power breakdown of release 1.1 by role, unit and threshold voltage
+- ``hold-levers-01.rst``: hold-repair levers of the recovered 800 MHz layout

@@ -37,3 +37,5 @@ spares-signoff-01,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,whole sign-off of co
 metal-signoff-01,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,whole sign-off of corbina_ht_900_metal with --record: SIGNOFF PASS; base layers; clock tree; V4 to V9; M5 to M9 and Pad unchanged; 11 nets rerouted; 0 cells added; ID 0x4854_1110; own checks pass
 ci-04,ci,,,,,,,,16,landing checks with the metal revision's ID bench through .ci/run on a clean clone of 788c048 with an empty HOME: pass in 13 min 53 s
 release-04,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,clean clone of 65c2d17 (7afd35c pulled before first use of the changed script) with an empty build: make -j 2 SIGNOFF_JOBS=7 of all five layouts with own checks and five whole sign-offs: SIGNOFF PASS for all five in 2 h 2 min; DEFs equal the working build's; signoff --release of corbina_ht_900_metal: SIGNOFF PASS in 42 min
+r11-power-01,power,,,,,,,,16,sign-off's power check alone on release 1.1's final layout at TT on the workload: 60.668 mW; macros 48.116 (27.616 from the views and 20.5 added); logic 12.552; the views charge 1.345 pJ on every clock edge of every macro (25.824 mW for twelve); hold-repair cells 0.26 mW; six damaged inputs each fail the breakdown; 9 min 28 s on 4 cores
+hold-levers-01,eco,0.0,0.0,25.0,0,0,,,16,hold-repair levers of the recovered 800 MHz layout from one placement through the ECO stage: default levers 8128 hold cells; chains reordered after the tree 4097; delay cells in hold repair 6567; both 3534 (chosen; limit 3825); leaf changes 4419 to 806; chain wire 13.3 to 29.4 mm; flow timing setup +60.4 ps and hold +25.0 ps; 43.45 to 43.30 mW at TT with spares; chain check fails on the placement's table
