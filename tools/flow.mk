@@ -202,3 +202,13 @@ hold-census:
 chain-check: $(LAYOUT).v
 	python3 scripts/check_scan_chains.py --netlist $(LAYOUT).v --chains $(CHAINS)
 	python3 scripts/check_scan_chains.py --netlist $(LAYOUT).v --chains $(STALE_CHAINS) --expect-mismatch
+
+# The gate report must fail on release 1.1's layout, where no macro has a gate
+gating-report-bad: $(ECO_FLOW)/eco.odb
+	mkdir -p $(CHECKS)/gating/bad
+	if GATING_CORNER=ss GATING_DATABASE=$(ECO_FLOW)/eco.odb GATING_SPEF=$(ECO_FLOW)/eco.spef GATING_SDC_PREFIX=$(SDC_PREFIX) \
+	    GATING_REPORT=$(CHECKS)/gating/bad/gates_ss.tsv $(LAYPNR) scripts/gating_report.tcl > $(CHECKS)/gating/bad/run.log 2>&1; then \
+	  echo "gating-report-bad: the report passed a layout without macro gates"; exit 1; \
+	fi
+	grep "clocked without a gate" $(CHECKS)/gating/bad/run.log
+	echo "gating-report-bad: the report fails without the gates, as it must"
