@@ -639,25 +639,20 @@ clean rebuild.
        cells per path than ``BUFx2`` and ``BUFx4``.
    * - ``flow_cts_args``
      - empty
-     - empty
-     - The tree stage's own options hold. Larger sink clusters gave more
-       hold cells (hold-levers-01).
+     - ``-sink_clustering_size 30 -sink_clustering_max_diameter 50``
+     - Larger leaves take about 180 of the 720 tree buffers out and 0.35 mW
+       of logic power (power-levers-01). Judged on hold alone at the tree
+       stage, they had looked no better (hold-levers-01).
    * - ``flow_scan_reorder``
      - 0
      - 1
      - The chains are ordered by clock leaf after the tree, so that fewer
        scan hops need hold repair.
-   * - ``flow_recover_power``
-     - 0
-     - 0
-     - Percentage of paths that the ECO stage downsizes for power. At 0 it
-       downsizes nothing.
-   * - ``flow_recover_floor``
-     - 40
-     - 40
-     - Setup slack in ps that the downsizing must leave.
 
 The clock-network and datapath trials are recorded in run power-levers-01.
+Power recovery after routing was tried there as a setting of the ECO stage and
+dropped, because it resized no cell and left hold under the margin, so the
+flow has no such setting.
 
 ``hold_repair_cells`` in ``flow/settings.tcl`` swaps the main list for the
 hold list around every ``repair_timing -hold`` of the tree, global-route and

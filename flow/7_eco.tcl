@@ -65,13 +65,6 @@ report_checks -corner ff -path_delay min -group_path_count 5 > $report_dir/7_eco
 remove_fillers
 set cells_before [cell_state]
 global_route -start_incremental
-
-# Downsize cells on paths above the setup floor
-# Only a level that sets flow_recover_power does this.
-if {$flow_recover_power > 0} {
-  repair_timing -recover_power $flow_recover_power -setup_margin $flow_recover_floor
-}
-
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 hold_repair_cells 1

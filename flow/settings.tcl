@@ -22,8 +22,6 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set flow_hold_dont_use $flow_dont_use
 set flow_cts_args {}
 set flow_scan_reorder 0
-set flow_recover_power 0
-set flow_recover_floor 40
 set flow_levers [flow_setting FLOW_LEVERS ""]
 if {$flow_levers ne ""} {
   source $flow_levers
