@@ -95,7 +95,7 @@ include $(wildcard tools/*.mk)
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
-.PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold hold-census chain-check gating-report gating-report-bad power-breakdown power-breakdown-bad power-r11
+.PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold reach-check hold-census chain-check gating-report gating-report-bad power-breakdown power-breakdown-bad power-r11
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
@@ -172,7 +172,7 @@ signoff-r14: r14-gds r14-checks
 
 # Spares within reach of every logic cell of the recovered layout
 r14-reach: $(R14_SPARES).def
-	$(MAKE) spares-reach SPARES_FINAL=$(R14_SPARES) SPARES=$(R14)
+	$(MAKE) reach-check REACH_DEF=$(R14_SPARES).def REACH_DIR=$(R14)/reach
 
 # Chains traced in the final netlist against the chain table, and a stale
 # table that must fail
@@ -238,15 +238,18 @@ signoff-spares: spares-gds spares-checks
 # Hold every logic cell to a whole spare group within reach, and see the
 # check fail on a copy without the group that covers the most cells alone
 spares-reach: $(SPARES_FINAL).def
-	mkdir -p $(SPARES)/reach
-	python3 scripts/check_spare_reach.py check $(SPARES_FINAL).def 2>&1 | tee $(SPARES)/reach/check.log
-	python3 scripts/check_spare_reach.py remove-group $(SPARES_FINAL).def $(SPARES)/reach/without_group.def \
-	  2>&1 | tee $(SPARES)/reach/remove_group.log
-	if python3 scripts/check_spare_reach.py check $(SPARES)/reach/without_group.def > $(SPARES)/reach/without_group.log 2>&1; then \
-	  echo "spares-reach: the check passed a layout without a group"; exit 1; \
+	$(MAKE) reach-check REACH_DEF=$(SPARES_FINAL).def REACH_DIR=$(SPARES)/reach
+
+reach-check:
+	mkdir -p $(REACH_DIR)
+	python3 scripts/check_spare_reach.py check $(REACH_DEF) 2>&1 | tee $(REACH_DIR)/check.log
+	python3 scripts/check_spare_reach.py remove-group $(REACH_DEF) $(REACH_DIR)/without_group.def \
+	  2>&1 | tee $(REACH_DIR)/remove_group.log
+	if python3 scripts/check_spare_reach.py check $(REACH_DIR)/without_group.def > $(REACH_DIR)/without_group.log 2>&1; then \
+	  echo "reach-check: the check passed a layout without a group"; exit 1; \
 	fi
-	tail -2 $(SPARES)/reach/without_group.log
-	echo "spares-reach: the check fails without the group, as it must"
+	tail -2 $(REACH_DIR)/without_group.log
+	echo "reach-check: the check fails without the group, as it must"
 
 # Release 1.3: the metal revision, its own checks and sign-off
 metal: signoff-metal
