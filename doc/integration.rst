@@ -292,7 +292,7 @@ Software tells the builds apart by ``ID``:
 
    * - handed-off layout
      - ``ID``
-   * - release 1.0 or 1.1, 800 MHz
+   * - release 1.4 recovered layout (or release 1.0 or 1.1), 800 MHz
      - 0x4854_0010
    * - release 1.3 metal revision, 900 MHz
      - 0x4854_1110
@@ -308,6 +308,117 @@ inputs tied low in each group, and the spare flops are outside the clock tree
 and the scan chains. A later fix in metal alone starts from the revision's
 layout, as the section "Metal-only revisions" of "Placement, scan, clock tree
 and routing" describes.
+
+Recovered 800 MHz layout
+------------------------
+
+Release 1.4 hands off a new layout of the 800 MHz grade, which replaces
+release 1.1's layout for the chip. It has release 1.1's function, outline,
+pins, pin order, bumps and grid, reads the same ``ID`` (0x4854_0010), and
+draws 42.95 mW on the workload where release 1.1 draws 60.67 mW
+(r14-signoff-01). Each macro's clock now passes a clock gate, and the tree is
+built anew with larger leaves, so the layout is not a timing drop-in for
+release 1.1. The chip balances its clock to the new layout's own timing
+models, which ``make r14`` writes into ``build/r14/flow/views/`` with release
+1.1's constraints. The figures below come from ``make clock-report`` and the
+views of release 1.1 (r11-eco-01) and of release 1.4 (r14-signoff-01), read
+the same way as the tables above.
+
+.. list-table:: Clock insertion from the ``clk`` pin, late, with 5% derate
+   :header-rows: 1
+
+   * - corner
+     - layout
+     - registers on ``clk``, least / mean / greatest
+     - SRAM clock pins, least / mean / greatest
+     - AXI4-Lite registers, mean
+     - ``s_axil_aclk`` port
+   * - SS
+     - release 1.1
+     - 373.0 / 393.3 / 415.8 ps
+     - 383.2 / 391.7 / 397.0 ps
+     - 391.8 ps
+     - 384.6 ps
+   * - SS
+     - release 1.4
+     - 361.5 / 381.2 / 397.9 ps
+     - 354.8 / 372.7 / 398.1 ps
+     - 385.4 ps
+     - 377.8 ps
+   * - TT
+     - release 1.1
+     - 268.4 / 282.0 / 297.0 ps
+     - 275.1 / 279.7 / 283.4 ps
+     - 283.0 ps
+     - 278.3 ps
+   * - TT
+     - release 1.4
+     - 258.3 / 270.7 / 281.9 ps
+     - 253.5 / 266.3 / 280.7 ps
+     - 273.4 ps
+     - 268.2 ps
+   * - FF
+     - release 1.1
+     - 209.2 / 218.8 / 229.2 ps
+     - 212.8 / 216.0 / 219.1 ps
+     - 221.4 ps
+     - 217.7 ps
+   * - FF
+     - release 1.4
+     - 198.8 / 208.3 / 219.0 ps
+     - 196.4 / 206.3 / 214.5 ps
+     - 209.7 ps
+     - 205.8 ps
+
+The core port registers' mean arrival, from which the pixel and primary
+budgets count, moves from 391.8 to 373.8 ps at SS, 281.4 to 266.1 ps at TT
+and 218.7 to 205.1 ps at FF.
+
+.. list-table:: Arcs at the ``clk`` pin, 0 ps input slew, 4 fF load
+   :header-rows: 1
+
+   * - arc
+     - release 1.1, SS
+     - release 1.4, SS
+     - release 1.1, FF
+     - release 1.4, FF
+   * - ``s_px_*`` setup / hold
+     - -159 to -92 / 188 to 245 ps
+     - -147 to -73 / 166 to 228 ps
+     - -102 to -77 / 127 to 153 ps
+     - -91 to -60 / 107 to 139 ps
+   * - ``m_pr_tready`` setup / hold
+     - -122 to -91 / 226 to 241 ps
+     - -43 to 11 / 175 to 176 ps
+     - -81 to -69 / 136 to 146 ps
+     - -44 to -28 / 112 to 120 ps
+   * - ``m_pr_*`` clock to output
+     - 565 to 701 ps
+     - 548 to 677 ps
+     - 300 to 357 ps
+     - 289 to 343 ps
+   * - ``s_px_tready`` clock to output
+     - 573 to 618 ps
+     - 611 to 652 ps
+     - 303 to 320 ps
+     - 320 to 337 ps
+   * - AXI4-Lite outputs, clock to output
+     - 480 to 598 ps
+     - 482 to 614 ps
+     - 261 to 310 ps
+     - 254 to 311 ps
+
+The block still meets every port budget of the specification against its own
+port registers, so a chip that times the slice from the new models needs no
+other change. A chip that kept release 1.1's models would misjudge the
+``m_pr_tready`` setup by up to 102 ps at SS and ``s_px_tready`` by up to
+38 ps. Hold inside the block is at least +22.1 ps at FF in both modes.
+
+The gates add no port and change no register, so scan, the BIST, resets and
+bring-up are as for release 1.1. The chains keep their ports but not their
+order, which is in ``build/r14/flow/reports/scan_chains.tsv``. Chains 6 and 7
+still cross to the AXI4-Lite branch through one lockup latch each. The spare
+cells add nothing that the chip sees, as in the 900 MHz grade.
 
 Bring-up
 --------

@@ -84,3 +84,21 @@ corbina_ht_r11,setup_slack_ns,0.069853
 corbina_ht_r11,synth_cells,29663
 corbina_ht_r11,timed_endpoints,33580
 corbina_ht_r11,wire_length_um,316186
+corbina_ht_r14,bench_cycles,49182
+corbina_ht_r14,bench_pixels_per_cycle,1.9988
+corbina_ht_r14,bench_stream_end_ns,79407.8
+corbina_ht_r14,bench_stream_start_ns,17930.3
+corbina_ht_r14,cell_area_um2,5736.97
+corbina_ht_r14,core_area_um2,73564.8
+corbina_ht_r14,die_area_um2,74758.1
+corbina_ht_r14,excepted_endpoints,8
+corbina_ht_r14,exceptions,8
+corbina_ht_r14,hold_slack_ns,0.022087
+corbina_ht_r14,logic_power_mw,11.8766
+corbina_ht_r14,max_delays_ns,1.25
+corbina_ht_r14,period_ns,1.25
+corbina_ht_r14,power_mw,42.9463
+corbina_ht_r14,setup_slack_ns,0.074037
+corbina_ht_r14,synth_cells,29452
+corbina_ht_r14,timed_endpoints,33604
+corbina_ht_r14,wire_length_um,332536
