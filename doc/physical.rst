@@ -650,9 +650,11 @@ clean rebuild.
        scan hops need hold repair.
 
 The clock-network and datapath trials are recorded in run power-levers-01.
-Power recovery after routing was tried there as a setting of the ECO stage and
-dropped, because it resized no cell and left hold under the margin, so the
-flow has no such setting.
+Power recovery after routing was tried there as a setting of the ECO stage.
+It changed 382 cells to a smaller drive or a higher threshold voltage, took
+the flow's setup from +60.4 to +40.5 ps, rerouted 1,325 nets and left hold at
+24.8 ps with ten endpoints under the margin, so it was dropped before a power
+run and the flow has no such setting.
 
 ``hold_repair_cells`` in ``flow/settings.tcl`` swaps the main list for the
 hold list around every ``repair_timing -hold`` of the tree, global-route and

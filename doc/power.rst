@@ -170,5 +170,354 @@ no rule assigns, on a table it cannot read and on a total that differs from
 Release 1.4
 -----------
 
-Release 1.4's figures follow from the recovered layout, measured with the
-same check and workload, and will be given here beside release 1.1's.
+Release 1.4 lays release 1.1's function out anew with a clock gate in front
+of every macro and the levers of ``flow/levers_r14.tcl``. Its final layout
+(``build/r14/flow/spares.def``) draws 42.95 mW on the workload, 29% less than
+release 1.1, and its logic 11.88 mW. Both figures meet the specification's
+power goals (at most 51.6 mW, and logic power not above release 1.1's 12.5 mW)
+in the layout's whole sign-off, run r14-signoff-01
+(``build/signoff/corbina_ht_r14``).
+
+The steps between were measured with the same check on layouts with their
+spares placed. The gates alone were laid out with release 1.1's levers, and
+then with the hold levers (run hold-levers-01). The final layout adds the
+larger clock-tree leaves (run power-levers-01).
+
+.. list-table:: Power on the workload, mW
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - gates alone
+     - gates and hold levers
+     - final layout
+   * - run, folder under ``build/signoff``
+     - r11-power-01, ``r11_power``
+     - hold-levers-01, ``r14_power_base``
+     - hold-levers-01, ``r14_power_c``
+     - r14-signoff-01, ``corbina_ht_r14``
+   * - ``power_mw``
+     - 60.668
+     - 43.446
+     - 43.298
+     - 42.946
+   * - ``macro_power_mw``
+     - 48.116
+     - 31.071
+     - 31.071
+     - 31.070
+   * - logic power
+     - 12.552
+     - 12.375
+     - 12.227
+     - 11.877
+   * - clock
+     - 2.873
+     - 2.772
+     - 2.779
+     - 2.446
+   * - sequential
+     - 5.346
+     - 5.334
+     - 5.329
+     - 5.375
+   * - combinational
+     - 4.333
+     - 4.269
+     - 4.119
+     - 4.056
+   * - leakage, macros included
+     - 1.576
+     - 1.573
+     - 1.570
+     - 1.570
+
+Logic power is ``power_mw`` less ``macro_power_mw``, and the clock,
+sequential and combinational figures add up to it. Leakage is that of the
+whole layout. Its macro share, 1.55 mW, is part of the macro figure.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+The gates take 17.05 mW off the macros, almost all of it from the views'
+clock charge. The twelve macros' internal power in the check's per-instance
+table falls from 25.85 mW (r11-power-01) to 8.82 mW (r14-signoff-01). That is more than the
+12.9 mW expected from six idle error-line macros, because a gated macro is
+charged only for the cycles in which it is enabled, and none of the twelve is
+enabled in every cycle. Against the 2.152 mW of a free-running clock, each
+macro's internal power below corresponds to the share of cycles in which its
+gate opens.
+
+.. list-table:: Macros in r14-signoff-01, mW each
+   :header-rows: 1
+
+   * - macros
+     - count
+     - internal
+     - table, leakage included
+     - added by sign-off
+     - internal against 2.152 mW
+   * - error line (``fakeram7_2048x39``)
+     - 9
+     - 0.558
+     - 0.689 to 0.701
+     - 1.5
+     - 26%
+   * - table copies (``fakeram_256x128``)
+     - 2
+     - 1.673
+     - 1.844, 1.858
+     - 3
+     - 78%
+   * - tile (``fakeram7_128x64``)
+     - 1
+     - 0.460
+     - 0.602
+     - 1
+     - 21%
+
+This saving rests on the kit's memory views. They charge 1.345 pJ on both
+edges of the clock in every cycle in which the gate passes it, and nothing
+in the other cycles. A compiled memory draws most of its clock energy only
+when it is enabled, so in silicon release 1.1's free-running clocks cost
+less than the views say, and the gates save less. The 20.5 mW that sign-off
+adds by the specification does not change.
+
+Logic
+~~~~~
+
+The logic draws 0.68 mW less than release 1.1's, although it now holds 12
+more clock gates and 517 spare and tie cells. The layout with the gates alone
+drew 0.18 mW less than release 1.1's. The hold levers took 0.15 mW, almost all of it combinational, where the
+hold-repair cells are (``r14_power_c`` against ``r14_power_base``). Leaves of
+up to 30 sinks took the tree from 720 to 540 buffers and the clock power from
+2.779 to 2.446 mW (power-levers-01). The flops draw about as much as before,
+since 7,715 of the 7,971 are already SDFHx1.
+
+.. list-table:: Power by cell role, mW
+   :header-rows: 1
+
+   * - role
+     - release 1.1 cells
+     - release 1.1 power
+     - release 1.4 cells
+     - release 1.4 power
+   * - macros, as their views give it
+     - 12
+     - 27.62
+     - 12
+     - 10.57
+   * - macros, added by sign-off
+     - 
+     - 20.50
+     - 
+     - 20.50
+   * - flops
+     - 7,971
+     - 5.34
+     - 7,971
+     - 5.37
+   * - clock buffers
+     - 726
+     - 2.81
+     - 541
+     - 2.36
+   * - clock gates
+     - 55
+     - 0.07
+     - 67
+     - 0.09
+   * - lockup latches
+     - 2
+     - 0.00
+     - 2
+     - 0.00
+   * - hold-repair cells
+     - 7,652
+     - 0.26
+     - 3,373
+     - 0.09
+   * - spare and tie cells
+     - 
+     - 
+     - 517
+     - 0.00
+   * - datapath
+     - 23,845
+     - 4.07
+     - 23,898
+     - 3.97
+
+The clock buffers include the buffer that drives the forwarded
+``s_axil_aclk`` port.
+
+.. list-table:: Logic power by unit, mW
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 cells
+     - release 1.1 power
+     - release 1.4 cells
+     - release 1.4 power
+   * - ``u_core.u_lane1``
+     - 8,185
+     - 3.18
+     - 8,187
+     - 3.18
+   * - ``u_core.u_lane0``
+     - 7,778
+     - 2.96
+     - 7,799
+     - 2.95
+   * - clock tree
+     - 726
+     - 2.81
+     - 541
+     - 2.36
+   * - ``u_core``, shared by its units
+     - 3,069
+     - 0.89
+     - 3,127
+     - 0.89
+   * - ``u_core.u_error_line``
+     - 2,583
+     - 0.60
+     - 2,591
+     - 0.59
+   * - ``u_core.u_px_in``
+     - 1,140
+     - 0.46
+     - 1,127
+     - 0.46
+   * - ``u_core.u_skew01``, ``u_skew12``, ``u_skew23``
+     - 1,868
+     - 0.47
+     - 1,871
+     - 0.47
+   * - hold repair
+     - 7,652
+     - 0.26
+     - 3,373
+     - 0.09
+   * - ``u_core.u_pr_out``
+     - 1,589
+     - 0.20
+     - 1,589
+     - 0.21
+   * - ``u_axil_regs``
+     - 1,307
+     - 0.18
+     - 1,296
+     - 0.18
+   * - ``u_mem_load``
+     - 494
+     - 0.16
+     - 483
+     - 0.15
+   * - ``u_core.u_tile``
+     - 1,610
+     - 0.13
+     - 1,662
+     - 0.11
+   * - other units, ports and scan
+     - 2,250
+     - 0.27
+     - 2,206
+     - 0.24
+   * - spares
+     - 
+     - 
+     - 517
+     - 0.00
+
+.. list-table:: Power by threshold voltage, mW
+   :header-rows: 1
+
+   * - Vt
+     - release 1.1 cells
+     - release 1.1 power
+     - release 1.4 cells
+     - release 1.4 power
+   * - RVT
+     - 34,995
+     - 10.77
+     - 31,552
+     - 10.01
+   * - LVT
+     - 3,140
+     - 0.81
+     - 3,415
+     - 1.08
+   * - SLVT
+     - 2,116
+     - 0.97
+     - 1,402
+     - 0.79
+   * - macros
+     - 12
+     - 48.12
+     - 12
+     - 31.07
+
+The release 1.4 cell counts include the spare and tie cells, which are RVT.
+
+Levers left
+~~~~~~~~~~~
+
+Ranked by what their cells draw in r14-signoff-01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - lever
+     - power (mW)
+   * - 1
+     - macros' internal power in the views, gated
+     - 8.82
+   * - 2
+     - flops
+     - 5.37
+   * - 3
+     - clock network, buffers and gates
+     - 2.45
+   * - 4
+     - datapath of ``u_core.u_lane1``
+     - 1.37
+   * - 5
+     - datapath of ``u_core.u_lane0``
+     - 1.19
+   * - 6
+     - datapath shared in ``u_core``
+     - 0.89
+   * - 7
+     - datapath of the other units
+     - 0.52
+   * - 8
+     - hold repair
+     - 0.09
+
+Note that the script's own lever table still puts "clock charge of the
+memory views" first, at 25.82 mW. The script computes that row from the
+Liberty views alone: the largest rise and fall energy of each macro's clock
+pin, added and divided by the clock period, for all twelve macros. That is
+the charge of a clock that runs free, as in release 1.1. For gated macros it
+no longer holds, and on this layout the row exceeds the 10.57 mW that the
+twelve macros draw in the per-instance table in all. The script's macro table
+likewise shows 2.152 mW of clock charge beside every macro, where each macro
+draws 0.60 to 1.86 mW in total. Take the macro figures from the role and
+macro tables above instead.
+
+You can repeat this breakdown with::
+
+    make power-breakdown LAYOUT=build/r14/flow/spares CHECKS=build/r14 SIGNOFF_OUT=build/signoff/corbina_ht_r14
+
+which writes ``build/r14/power/power_groups.tsv`` and
+``power_breakdown.rst``. Its total agrees with ``power_mw`` and its clock
+buffers and gates with ``clock_power_mw``. ``make power-breakdown-bad`` with
+the same variables passes, each of its six damaged tables failing with its
+own message.
+
+The share of cycles in which each macro is enabled was read from its
+internal power in the views, not from the workload's enable activity. Every
+macro figure rests on the typical-only memory views and is an estimate.

@@ -148,5 +148,5 @@ The estimates and open points of releases 1.0 to 1.3 stand, but for the
   time, the 8 ps uncertainty and the 25 ps margin (hold-levers-01). Chains
   into memory inputs rose from 129 to 391 once the hold cells were allowed,
   which was not traced.
-- Power recovery after routing resized no cell in the one trial and was
-  dropped (power-levers-01).
+- Power recovery after routing left hold under the margin in its one trial
+  and was dropped before its power was measured (power-levers-01).

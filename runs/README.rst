@@ -78,3 +78,6 @@ Records
 - ``release-04.rst``: clean rebuild of all five layouts and release sign-off of the metal revision
 - ``r11-power-01.rst``: power breakdown of release 1.1 by role, unit and threshold voltage
 - ``hold-levers-01.rst``: hold-repair levers of the recovered 800 MHz layout
+- ``power-levers-01.rst``: clock-tree leaves, buffer sizes and power recovery after routing on the recovered 800 MHz layout
+- ``r14-route-01.rst``: the recovered 800 MHz layout built from the committed scripts, its spares and its own checks
+- ``r14-signoff-01.rst``: whole sign-off of the recovered 800 MHz layout

@@ -39,3 +39,6 @@ ci-04,ci,,,,,,,,16,landing checks with the metal revision's ID bench through .ci
 release-04,signoff,0.0,0.0,22.9,0,0,39866.0,50908,16,clean clone of 65c2d17 (7afd35c pulled before first use of the changed script) with an empty build: make -j 2 SIGNOFF_JOBS=7 of all five layouts with own checks and five whole sign-offs: SIGNOFF PASS for all five in 2 h 2 min; DEFs equal the working build's; signoff --release of corbina_ht_900_metal: SIGNOFF PASS in 42 min
 r11-power-01,power,,,,,,,,16,sign-off's power check alone on release 1.1's final layout at TT on the workload: 60.668 mW; macros 48.116 (27.616 from the views and 20.5 added); logic 12.552; the views charge 1.345 pJ on every clock edge of every macro (25.824 mW for twelve); hold-repair cells 0.26 mW; six damaged inputs each fail the breakdown; 9 min 28 s on 4 cores
 hold-levers-01,eco,0.0,0.0,25.0,0,0,,,16,hold-repair levers of the recovered 800 MHz layout from one placement through the ECO stage: default levers 8128 hold cells; chains reordered after the tree 4097; delay cells in hold repair 6567; both 3534 (chosen; limit 3825); leaf changes 4419 to 806; chain wire 13.3 to 29.4 mm; flow timing setup +60.4 ps and hold +25.0 ps; 43.45 to 43.30 mW at TT with spares; chain check fails on the placement's table
+power-levers-01,eco,0.0,0.0,25.0,0,0,,46059,16,clock-network and datapath levers of the recovered 800 MHz layout from one placement through the ECO stage and spares: leaves of up to 30 sinks within 50 um 720 to 540 tree buffers and 43.298 to 42.946 mW at TT (logic 12.227 to 11.877; kept); BUFx5 and BUFx6f in the tree 43.053 mW; both 42.964 mW; leaves of 40 and power recovery after routing leave hold under the margin (recovery changed 382 cells); kept layout 3373 hold cells; flow setup +55.4 ps and hold +25.0 ps; sign-off slack +74.0 ps setup and +22.1 ps hold
+r14-route-01,eco,0.0,0.0,25.0,0,0,5737.0,46059,16,recovered 800 MHz layout from the committed scripts at 0a32bd4: 540 tree buffers; chains reordered; ECO stage 146 cells added and 298 nets rerouted; flow setup +55.4 ps and hold +25.0 ps; 3373 hold-repair cells; 47 spare groups of 517 cells with worst reach 29.862 um; own checks pass; final DEF equals the cluster trial of power-levers-01
+r14-signoff-01,signoff,0.0,0.0,22.1,0,0,5737.0,46059,16,whole sign-off of corbina_ht_r14 with --record at fb68bbc: SIGNOFF PASS; 42.946 mW at TT (release 1.1 60.668); logic 11.877 mW; setup +74.0 ps; hold +22.1 ps at FF; goals met; bump-fed IR 1.23%/1.18% nominal and 1.39%/1.18% swapped
