@@ -762,10 +762,11 @@ IR drop, and ``make r14`` (``signoff-r14``) adds the whole sign-off and then
 those two, since they read its power. ``make power-r11`` runs the breakdown
 and its damaged tables on release 1.1's own power run (r11-power-01).
 
-The gating report was seen to fail on release 1.1's layout, where no macro
-has a gate. The chain check and the shift simulation were run on the layout
-of hold-levers-01, and its hold-repair cells were counted there. The others
-run with the level's first whole sign-off.
+``make gating-report-bad``, part of ``r14-checks``, runs the gating report
+on release 1.1's layout, where no macro has a gate, and passes only if the
+report fails there. Every check above passed on the layout of r14-route-01,
+the power breakdown and the IR drop on its sign-off, r14-signoff-01, and the
+clean rebuild of release-05 ran them all again.
 
 Running the testbench
 ---------------------
