@@ -81,3 +81,4 @@ Records
 - ``power-levers-01.rst``: clock-tree leaves, buffer sizes and power recovery after routing on the recovered 800 MHz layout
 - ``r14-route-01.rst``: the recovered 800 MHz layout built from the committed scripts, its spares and its own checks
 - ``r14-signoff-01.rst``: whole sign-off of the recovered 800 MHz layout
+- ``release-05.rst``: clean rebuild of all six layouts and release sign-off of the recovered 800 MHz layout
