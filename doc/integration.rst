@@ -11,8 +11,9 @@ another run, it comes from the release 1.0 layout of run signoff-06. Release
 1.1 adds 31 cells to that layout and moves none (r11-eco-01). Its timing
 models differ from release 1.0's by at most 0.03 ps, so the clock, port and
 IR figures below hold for both releases. Release 1.1's views are in
-``build/eco/flow/views/``. The 900 MHz grade of release 1.2 has its own
-section below.
+``build/eco/flow/views/``. The 900 MHz grade of release 1.2 and the
+recovered 800 MHz layout of release 1.4, which replaces release 1.1's layout
+for the chip, have their own sections below.
 
 Hand-off views
 --------------

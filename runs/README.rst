@@ -82,3 +82,4 @@ Records
 - ``r14-route-01.rst``: the recovered 800 MHz layout built from the committed scripts, its spares and its own checks
 - ``r14-signoff-01.rst``: whole sign-off of the recovered 800 MHz layout
 - ``release-05.rst``: clean rebuild of all six layouts and release sign-off of the recovered 800 MHz layout
+- ``ci-05.rst``: landing checks with release 1.1's testbench on the gated RTL, and their time

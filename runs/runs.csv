@@ -43,3 +43,4 @@ power-levers-01,eco,0.0,0.0,25.0,0,0,,46059,16,clock-network and datapath levers
 r14-route-01,eco,0.0,0.0,25.0,0,0,5737.0,46059,16,recovered 800 MHz layout from the committed scripts at 0a32bd4: 540 tree buffers; chains reordered; ECO stage 146 cells added and 298 nets rerouted; flow setup +55.4 ps and hold +25.0 ps; 3373 hold-repair cells; 47 spare groups of 517 cells with worst reach 29.862 um; own checks pass; final DEF equals the cluster trial of power-levers-01
 r14-signoff-01,signoff,0.0,0.0,22.1,0,0,5737.0,46059,16,whole sign-off of corbina_ht_r14 with --record at fb68bbc: SIGNOFF PASS; 42.946 mW at TT (release 1.1 60.668); logic 11.877 mW; setup +74.0 ps; hold +22.1 ps at FF; goals met; bump-fed IR 1.23%/1.18% nominal and 1.39%/1.18% swapped
 release-05,signoff,0.0,0.0,22.1,0,0,5737.0,46059,16,clean clone of fb68bbc (2ae1ce9 with the recorded figures pulled before the recovered layout's sign-off) with an empty build: make -j 2 SIGNOFF_JOBS=7 of all six layouts with own checks and six whole sign-offs: SIGNOFF PASS for all six in 2 h 30 min; DEFs of releases 1.0 to 1.3 equal release-04's; signoff --release of corbina_ht_r14: SIGNOFF PASS in 50 min
+ci-05,ci,,,,,,,,16,landing checks with release 1.1's testbench on the RTL with the memory clock gates through .ci/run on a clean clone of 3d6885a with no HOME: pass in 16 min 47 s

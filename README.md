@@ -9,7 +9,24 @@ mode. The block is built flat in ASAP7 with twelve SRAM macros, in two speed
 grades of one RTL: 800 MHz for a print bar of 250,000 lines per second and
 900 MHz for 281,250.
 
-![Final layout of release 1.1: nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout.png)
+![Final layout of release 1.4 (run r14-route-01): nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout_r14.png)
+
+## Release 1.4
+
+Release 1.4 lays the 800 MHz grade out anew for power and area, in release
+1.1's outline, pins and grid, and hands the new layout off in place of
+release 1.1's. Each memory macro's clock now passes a clock gate enabled by
+the chip enable that the macro samples, because the kit's memory views charge
+clock energy on every edge, enabled or not. The layout takes levers that only
+its own level sets: the kit's hold cells for hold repair, the scan chains
+reordered by clock leaf after the tree, and larger clock-tree leaves. Spare
+cells are placed into the final layout as in the 900 MHz grade. On the
+sustained workload the grade draws 42.95 mW where release 1.1 draws
+60.67 mW, with less than half of release 1.1's hold-repair cells. The level
+ends in `SIGNOFF PASS` (`signoff/corbina_ht_r14.toml`), releases 1.0 to 1.3
+stay signed off beside it, and their final DEFs rebuild byte for byte
+(release-05). What the release holds and hands over is in
+[doc/release_1_4.rst](doc/release_1_4.rst).
 
 ## Release 1.3
 
@@ -36,36 +53,38 @@ places and order, so that the chip can place either grade without change
 
 ## Targets and results
 
-The 800 MHz figures are release 1.1's (r11-eco-01 at commit 8070d46, rebuilt
-in release-02, release-03 and release-04). The 900 MHz figures are those of
-the grade's first metal revision (metal-signoff-01 at commit 18a26c6, its
-own checks at 0fd36fb, rebuilt in release-04), which equal release 1.2's
-grade (g900-signoff-01) but for the spares. A single figure holds for both
-grades.
+The 800 MHz figures are those of the recovered layout of release 1.4
+(r14-signoff-01 at commit fb68bbc, its own checks in r14-route-01, rebuilt in
+release-05), with release 1.1's figures (r11-eco-01 at commit 8070d46)
+beside them where they differ. The 900 MHz figures are those of the grade's
+first metal revision (metal-signoff-01 at commit 18a26c6, its own checks at
+0fd36fb, rebuilt in release-04 and release-05). A single figure holds for
+both grades.
 
-| target | required, 800 MHz / 900 MHz | 800 MHz grade | 900 MHz grade, metal revision |
+| target | required, 800 MHz / 900 MHz | 800 MHz grade, recovered layout (release 1.1) | 900 MHz grade, metal revision |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV | +69.9 ps | +48.3 ps |
+| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; release 1.4 at least +25 ps | +74.0 ps (+69.9 ps) | +48.3 ps |
 | AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met |
 | scan shift clock | 10,000 ps | met | met |
-| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +20.6 ps (func), +20.9 ps (shift) at FF; +51.8 ps at SS | +22.9 ps (both modes) at FF; +37.2 ps at SS |
+| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +22.9 ps (shift) at FF; +45.9 ps at SS (+20.6, +20.9, +51.8 ps) | +22.9 ps (both modes) at FF; +37.2 ps at SS |
 | port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met |
 | reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met |
 | throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 |
-| size | about 48,000 placed cells | 49,941 with taps and memories (40,251 logic cells) | 50,908 (40,668 logic cells, 550 spare and tie cells) |
-| SLVT share | at most 32% of cells | 5.3% final | 9.2% synthesized, 4.6% final |
-| outline and pins | about 1.4:1, long side east-west, 54% utilization; the grade in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), 55.17% placed | the same outline, pins and pin order (frozen check); 55.23% placed |
+| power at TT on the sustained workload | release 1.4 at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW (60.67 mW) | 68.2 mW |
+| logic power, less the macros | release 1.4 not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW (12.55 mW) | not a target |
+| hold-repair cells | release 1.4 at most half of release 1.1's 7,650, at the same margins | 3,373 (7,652) | 7,615 |
+| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells; release 1.1: 49,941) | 50,908 (40,668 logic cells, 550 spare and tie cells) |
+| SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 9.2% synthesized, 4.6% final |
+| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | the same outline, pins and pin order (frozen check); 55.23% placed |
 | PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held |
 | routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations |
-| static IR drop | 3% per rail at 1.25 times the grade's peak power | 1.88% VDD, 1.29% VSS (nominal bumps); 1.62%, 1.61% (swapped) | 2.11% VDD, 1.46% VSS (nominal); 1.83%, 1.81% (swapped) |
-| memory BIST | all 12 macros at once, final netlist | passes; each OR-write memory model fails exactly its own macros | the same |
-| scan | full scan, chains stitched by location | 8 chains of 996 to 998 flops, shift simulation passes | 8 chains of 996 or 997 flops, shift simulation passes |
+| static IR drop | 3% per rail at 1.25 times the layout's peak power | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 2.11% VDD, 1.46% VSS (nominal); 1.83%, 1.81% (swapped) |
+| memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | the same, without gates |
+| scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 996 or 997 flops stitched by location, shift simulation passes |
 | DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 159 of 792 windows |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses |
-| ECO size (800 MHz grade) | release 1.0's cells, pins and outline kept | 31 cells added, 0 moved, resized or removed, 90 nets rerouted | not an ECO |
-| power | none | 60.7 mW at TT on the sustained workload | 68.2 mW |
 | `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_0010 | 0x4854_1110 |
-| spare cells (900 MHz) | a whole group of about ten RVT spares within 30 um of every logic cell | none | 50 groups, worst reach 29.92 um (spares-place-01) |
+| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um (r14-route-01) | 50 groups, worst reach 29.92 um (spares-place-01) |
 | metal revision (900 MHz) | M1 to M4 and V1 to V3 only, no cell changed | not a revision | 5 spares, 11 nets rerouted, V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
@@ -87,15 +106,33 @@ the three mutants that survive. The run names refer to `runs/`.
   (rounding-01).
 - Seven gates of release 1.0 lost their only load to the release 1.1 ECO and
   stay in that layout, because the ECO removes no released cell.
-- The 800 MHz grade has no spare cells, so a fix to it needs a new layout.
 - Release 1.2's grade and the spare layout read `GRADE` 0 though they are
   900 MHz layouts. Neither is handed off, and the metal revision reads 1.
 - Spare groups are placed just densely enough: the worst reach is 29.92 um of
   30, and 1,222 logic cells have one group in reach (spares-place-01).
 - The 900 MHz grade is signed off at 900 MHz only.
-- Most of the grade's 7,615 hold buffers lie on scan hops, three quarters of
-  them between two clock leaves. A chain order by clock leaf would remove
-  part of them, but they cost neither setup nor room (g900-route-01).
+- Most of the 900 MHz grade's 7,615 hold buffers lie on scan hops, three
+  quarters of them between two clock leaves. The chain order by clock leaf
+  and the hold cells that release 1.4 uses would remove part of them, but the
+  grade keeps its layout (g900-route-01).
+- The memory clock gates save 17 mW on the kit's memory views, which charge
+  clock energy on both edges of every cycle. A compiled memory draws most of
+  its clock energy only when enabled, so in silicon the saving is smaller.
+- Reordering the chains by clock leaf doubled the scan wire of the recovered
+  layout (13.6 to 31.8 mm), whose power is inside the measured figure but was
+  not measured alone (hold-levers-01).
+- In the recovered layout 1,929 chains of hold cells still sit on scan hops
+  between flops on one clock leaf, where the flop's own clock-to-output is
+  short of its hold time, the uncertainty and the 25 ps margin, and chains
+  into memory inputs rose from 129 to 391 once the hold cells were allowed,
+  which was not traced (r14-route-01).
+- Of the datapath levers, power recovery after routing was tried once and
+  dropped for its hold result before its power was measured, and synthesis
+  settings and threshold swaps were not tried (power-levers-01). The
+  breakdown script's lever row for the memories' clock charge assumes a free
+  clock and overstates gated macros.
+- The recovered layout's spares reach every logic cell within 29.86 um of
+  the 30 um allowed (r14-route-01).
 
 ## Release 1.1
 
@@ -123,6 +160,7 @@ are in [doc/integration.rst](doc/integration.rst).
 From a clean checkout, with `build/` empty or a link to an empty folder:
 
     make -j 2 SIGNOFF_JOBS=7
+    signoff run signoff/corbina_ht_r14.toml --release
     signoff run signoff/corbina_ht_900_metal.toml --release
 
 `make` builds synthesis, release 1.0's layout to its ECO stage, the hand-off
@@ -130,14 +168,15 @@ views and their check, and the whole sign-off of release 1.0 with the
 project's own checks. It then applies the release 1.1 patches, makes the ECO
 on release 1.0's database, runs the new sweeps on both RTLs, and checks and
 signs off release 1.1. It lays out the 900 MHz grade at 1.111 ns with release
-1.1's pins and checks and signs it off. Last it places the spare cells into
-the grade's layout, maps the ID patch onto them as the metal revision, and
-checks and signs off both layouts. With `-j 2` a sign-off runs beside the
-next layout, and `SIGNOFF_JOBS=7` keeps the two within the machine's 15
-cores. The whole run took 2 h 2 min (release-04). The second
-command applies the release bars to the metal revision, under which no item
-may stay open, and `signoff run signoff/corbina_ht_r11.toml --release` does
-the same for the 800 MHz grade.
+1.1's pins and checks and signs it off, places the spare cells into the
+grade's layout, maps the ID patch onto them as the metal revision, and checks
+and signs off both layouts. Last it applies the memory clock gates to release
+1.1's RTL, lays out the recovered 800 MHz layout with its levers and spares,
+and checks and signs it off. With `-j 2` a sign-off runs beside the next
+layout, and `SIGNOFF_JOBS=7` keeps the two within the machine's 15 cores. The
+whole run took 2 h 30 min (release-05). The other two commands apply the
+release bars to the two handed-off layouts, under which no item may stay
+open.
 
 ## Building
 
@@ -166,6 +205,11 @@ sign-off command `signoff`, which judges the block.
 | `make metal-bench` | the revision's testbench, which must fail on release 1.1's `ID` and pass on the revision's |
 | `make metal-masks` | the layer-by-layer comparison of the revision with the spare layout, failing on any change above M4 |
 | `make spare-map` | the picture of the spare groups, `doc/spare_map.png` |
+| `make r14` | the recovered 800 MHz layout in `build/r14/`: patched sources, synthesis, layout with its levers, spares, own checks, views and whole sign-off |
+| `make r14-gds` | the recovered layout with its spares, `build/r14/flow/spares.gds` |
+| `make r14-checks` | the project's own checks of the recovered layout: reach, chain table, hold census, gate report and the checks of every final layout |
+| `make power-r11` | release 1.1's power from a power run of its own, grouped by role, unit and threshold voltage |
+| `make power-breakdown`, `power-breakdown-bad` | the grouping of a sign-off's per-instance power, and its failing runs on damaged tables |
 | `make rounding-share` | primary shares on flat patches from the model |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints in `build/flow/views/`, held to the block by `make views-check` |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
@@ -173,8 +217,8 @@ sign-off command `signoff`, which judges the block.
 | `make check` | the project's own checks on the placed design (SLVT share, floorplan and scan) |
 | `make scan-sim`, `reset-xcheck`, `bist-netlist`, `clock-report`, `ir-bumps` | the project's own checks on the final layout, which `make signoff` also runs |
 | `make bench` | the testbench on the RTL in the four-state simulator |
-| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1, the 900 MHz grade, its spare layout and its metal revision (`signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`) |
-| `make clean` | removes `build/flow`, `build/eco`, `build/g900`, `build/spares`, `build/metal` and the sign-off reports |
+| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1, the 900 MHz grade, its spare layout, its metal revision and the recovered 800 MHz layout (`signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`, `signoff-r14`) |
+| `make clean` | removes `build/flow`, `build/eco`, `build/g900`, `build/spares`, `build/metal`, `build/r14` and the sign-off reports |
 
 `PRIMARIES=N` on the make command line overrides the top parameter for
 synthesis and the equivalence check. `LAYOUT_THREADS` and `SIGNOFF_JOBS` (8 by
@@ -189,12 +233,14 @@ The landing checks are
 
 which runs the design, testbench, coverage and mutant checks of sign-off, the
 design and testbench checks of release 1.1's configuration on the patched
-sources, the new sweeps on both RTLs, the metal revision's ID bench on release
-1.1's and the revision's RTL, the flow through placement with its own checks,
-the equivalence check of the placed netlist, sign-off's early check on the
-placed DEF, and the 900 MHz grade's synthesis with its early check. The two
+sources, the same two checks of release 1.4's configuration on the sources
+with the memory clock gates (release 1.1's testbench on the patched RTL), the
+new sweeps on both RTLs, the metal revision's ID bench on release 1.1's and
+the revision's RTL, the flow through placement with its own checks, the
+equivalence check of the placed netlist, sign-off's early check on the placed
+DEF, and the 900 MHz grade's synthesis with its early check. The three
 sign-off runs go side by side. `.ci/run` calls it on a clean checkout, and it
-takes about 14 minutes (ci-04).
+takes about 17 minutes (ci-05).
 
 ## Documents
 
@@ -211,5 +257,7 @@ takes about 14 minutes (ci-04).
 - `doc/release_1_1.rst`: the release 1.1 ECO, the erratum of release 1.0 and what release 1.1 hands over
 - `doc/release_1_2.rst`: the two grades of release 1.2 and what the 900 MHz grade hands over
 - `doc/release_1_3.rst`: the spare layout and the first metal revision of the 900 MHz grade, and what the revision hands over
+- `doc/release_1_4.rst`: the recovered 800 MHz layout, its levers and what it hands over
+- `doc/power.rst`: the power on the workload, its breakdown and the levers
 - `runs/README.rst`: the run table and the records of deciding runs
 - `tools/README.rst`: the tools, their versions and which runs each step
