@@ -1,8 +1,13 @@
 // Halftoner reference model
 
+// Column count of the build, 6,144 unless the derivative's define sets 4,096
+`ifndef CORBINA_HT_COLUMNS
+`define CORBINA_HT_COLUMNS 6144
+`endif
+
 package ht_model_pkg;
 
-  localparam int Columns = 6144;
+  localparam int Columns = `CORBINA_HT_COLUMNS;
   localparam int Rows = 4;
   localparam int Slots = 16;
   localparam int FixedThreshold = 128;
