@@ -7,60 +7,18 @@ read_verilog $flow_dir/1_synth.v
 link_design corbina_ht
 
 set block [ord::get_db_block]
-
-# Find instances by master, in name order
-proc instances_of {master_name} {
-    set found [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            dict set found [$inst getName] $inst
-        }
-    }
-    set ordered {}
-    foreach name [lsort -dictionary [dict keys $found]] {
-        lappend ordered [dict get $found $name]
-    }
-    return $ordered
-}
-
-# Round to a step
-proc snap {value step} {
-    return [expr {round($value / $step) * $step}]
-}
-
-# Sum the cell and macro areas
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
+source flow/floorplan_procs.tcl
+lassign [design_areas] cell_area macro_area
 
 # Size the outline
-# Utilization counts cells, taps and macros over the core less the PLL keep-out. Taps are about
-# 0.7% of the free row area at a 25 um tap distance, which the outline allows for before they exist.
 # The core is inset by four rows on every side so that the outermost rails lie inside the die.
 set utilization 0.54
 set aspect 1.4
 set keepout 50.0
-set tap_share 0.007
 set row_height 0.27
 set site_width 0.054
 set margin [expr {4 * $row_height}]
-set used [expr {$cell_area + $macro_area}]
-set free [expr {($used - $tap_share * $macro_area) / ($utilization - $tap_share)}]
-set linear [expr {2 * $margin * ($aspect + 1)}]
-set constant [expr {4 * $margin * $margin - ($keepout - $margin) ** 2 - $free}]
-set height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set height [snap $height [expr {2 * $row_height}]]
-set width [snap [expr {$aspect * $height}] [expr {10 * $site_width}]]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um (%.3f:1), core inset %.2f um" \
-    $cell_area $macro_area $width $height [expr {$width / $height}] $margin]
+lassign [solve_outline $cell_area $macro_area $utilization $aspect $keepout $margin $row_height $site_width] width height
 
 # Hold the outline frozen at RTL freeze
 # The computed outline is still printed, so a later netlist that would need another size shows.
@@ -70,42 +28,7 @@ puts [format "Outline: frozen at %.3f x %.3f um" $width $height]
 
 set core_right [expr {$width - $margin}]
 set core_top [expr {$height - $margin}]
-initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "$margin $margin $core_right $core_top"
-source $platform_dir/openRoad/make_tracks.tcl
-
-# Keep the PLL corner clear
-# A hard placement blockage keeps cells out, and obstructions on M1 to M7 keep out wires
-# and the lower grid. M8 and M9 may cross it.
-create_blockage -region "0 0 $keepout $keepout"
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        0 0 [ord::microns_to_dbu $keepout] [ord::microns_to_dbu $keepout]
-}
-
-# Start the rows beside the keep-out east of it
-# Neither the blockage nor cut_rows shortens these rows, and taps would land in the corner.
-set keepout_dbu [ord::microns_to_dbu $keepout]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $keepout_dbu} {
-        continue
-    }
-    set site [$row getSite]
-    set step [$site getWidth]
-    set first [expr {($keepout_dbu + $step - 1) / $step}]
-    set count [expr {[$row getSiteCount] - $first}]
-    set name [$row getName]
-    set y [$box yMin]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site [expr {$first * $step}] $y $orient HORIZONTAL $count $step
-}
-
-# Place one macro
-proc put_macro {inst x y orient} {
-    place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orient
-    $inst setPlacementStatus FIRM
-}
+make_core $width $height $margin $keepout $platform_dir
 
 # Macros that stand back to back keep a gap, since abutting obstructions and supply pins break
 # the M4 spacing rules.
@@ -160,21 +83,10 @@ set tile_x [expr {floor(($keepout - $tile_width) / $site_width) * $site_width}]
 put_macro [lindex $tile 0] $tile_x [expr {$keepout + $halo}] R180
 
 # Make rows and taps
-cut_rows -halo_width_x $halo -halo_width_y $halo
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $halo -halo_width_y $halo
+make_rows_and_taps $halo
 
 # Report utilization
-set core_free [expr {($core_right - $margin) * ($core_top - $margin) - ($keepout - $margin) ** 2}]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    }
-}
-puts [format "Utilization: %.2f%% (cells and taps %.1f um2, macros %.1f um2, core less keep-out %.1f um2)" \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_free}] $cell_area $macro_area $core_free]
+report_utilization $margin $keepout $core_right $core_top $macro_area
 
 # Build the power grid
 source flow/pdn.tcl
@@ -199,33 +111,13 @@ if {$pin_def eq ""} {
         -region [format "bottom:%.3f-%.3f" [expr {$keepout + $halo}] [expr {$first_line_x - $halo}]]
     place_pins -hor_layers M4 -ver_layers M5
 } else {
-    set stream [open $pin_def]
-    set def_text [read $stream]
-    close $stream
-    regexp {UNITS DISTANCE MICRONS (\d+)} $def_text -> def_units
-    regexp {\nPINS \d+ ;(.*)\nEND PINS} $def_text -> pin_text
     set copied 0
-    foreach entry [split $pin_text ";"] {
-        if {![regexp {^\s*- (\S+) \+ NET} $entry -> pin_name] || [string match "* SPECIAL *" $entry]} continue
-        if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]} {
-            error "floorplan: no shape for pin $pin_name in $pin_def"
-        }
-        regexp {PLACED \( (-?\d+) (-?\d+) \)} $entry -> x y
-        set size [list [expr {double($x1 - $x0) / $def_units}] [expr {double($y1 - $y0) / $def_units}]]
-        set center [list [expr {($x + ($x0 + $x1) / 2.0) / $def_units}] [expr {($y + ($y0 + $y1) / 2.0) / $def_units}]]
-        place_pin -pin_name $pin_name -layer $layer -location $center -pin_size $size -placed_status
+    foreach pin [read_def_pins $pin_def] {
+        lassign $pin pin_name layer x y pin_width pin_height
+        place_pin -pin_name $pin_name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height] -placed_status
         incr copied
     }
-    set signal_pins 0
-    foreach bterm [$block getBTerms] {
-        if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
-            incr signal_pins
-        }
-    }
-    puts "floorplan: copied $copied pins from $pin_def"
-    if {$copied != $signal_pins} {
-        error "floorplan: $copied pins copied for $signal_pins signal ports"
-    }
+    check_pin_count $copied $pin_def
 }
 
 # Check the grid
