@@ -24,6 +24,7 @@ IR_MAPS ?= doc
 SDC_PREFIX ?= constraints/corbina_ht
 LIMITS ?= signoff/corbina_ht.limits.toml
 PERIOD_NS ?= 1.25
+MACROS ?= 12
 
 # Release 1.1
 ECO := build/eco
@@ -81,6 +82,23 @@ R14_LAYOUT := LAYOUT=$(R14_SPARES) CHECKS=$(R14) VIEWS=$(R14_FLOW)/views CHAINS=
   CLOCK_REPORTS=$(R14_FLOW)/reports DESIGN=$(R14)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r14 IR_MAPS=$(R14)/ir \
   LOGS=$(R14_FLOW)/logs
 
+# Release 1.5: the 4,096-column derivative of release 1.4, with its own
+# floorplan, outline, grid and pins
+D4096 := build/d4096
+D4096_SRC := $(D4096)/src
+D4096_PATCHES := eco/columns_rtl.patch eco/columns_tb.patch
+D4096_DEFINE := CORBINA_HT_COLUMNS=4096
+D4096_FLOW := $(D4096)/flow
+D4096_FINAL := $(D4096_FLOW)/7_eco
+D4096_SPARES := $(D4096_FLOW)/spares
+D4096_CONFIG := signoff/corbina_ht_4096.toml
+D4096_LEVERS := flow/levers_r14.tcl
+D4096_SETTINGS := FLOW_DIR=$(D4096_FLOW) FLOW_SDC=constraints/corbina_ht_flow.sdc FLOW_PIN_ORDER=$(ECO_FLOW)/eco.def \
+  FLOW_LEVERS=$(D4096_LEVERS)
+D4096_LAYOUT := LAYOUT=$(D4096_SPARES) CHECKS=$(D4096) VIEWS=$(D4096_FLOW)/views CHAINS=$(D4096_FLOW)/reports/scan_chains.tsv \
+  CLOCK_REPORTS=$(D4096_FLOW)/reports DESIGN=$(D4096)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_4096 IR_MAPS=$(D4096)/ir \
+  LOGS=$(D4096_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9
+
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
 
@@ -91,10 +109,11 @@ SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include $(wildcard tools/*.mk)
 
-.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow ci-signoff ci-signoff-r11 ci-signoff-r14 early equivalence views clean
+.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 d4096-early early equivalence views clean
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
+.PHONY: d4096 d4096-src d4096-gds d4096-checks signoff-d4096 d4096-reach d4096-chains d4096-hold d4096-bank-paths d4096-equivalence d4096-elab d4096-bench
 .PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold reach-check hold-census chain-check gating-report gating-report-bad power-breakdown power-breakdown-bad power-r11
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
@@ -121,9 +140,10 @@ early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
 # Full sign-off of release 1.0, of the release 1.1 ECO, of the 900 MHz grade,
-# of its spare layout, of its metal revision and of the recovered 800 MHz
-# layout, each followed by the checks that need its power
-signoff: signoff-r10 signoff-r11 signoff-g900 signoff-spares signoff-metal signoff-r14
+# of its spare layout, of its metal revision, of the recovered 800 MHz layout
+# and of the 4,096-column derivative, each followed by the checks that need
+# its power
+signoff: signoff-r10 signoff-r11 signoff-g900 signoff-spares signoff-metal signoff-r14 signoff-d4096
 
 signoff-r10: gds check scan-sim reset-xcheck bist-netlist clock-report views
 	$(SIGNOFF) $(CONFIG)
@@ -336,6 +356,68 @@ $(R14_SRC)/.patched: $(ECO_SRC)/.patched $(R14_PATCHES)
 $(R14)/design.json: design.json scripts/eco_design.py $(R14_SRC)/.patched
 	python3 scripts/eco_design.py design.json $(R14_SRC) > $@
 
+# Release 1.5: the 4,096-column derivative alone, its own checks and sign-off
+d4096: signoff-d4096
+
+d4096-gds: eco-r11 d4096-src $(D4096_SPARES).gds
+
+d4096-checks: d4096-gds d4096-reach d4096-chains d4096-hold d4096-bank-paths d4096-equivalence d4096-elab
+	python3 scripts/check_vt_share.py $(D4096_FLOW)/1_synth.v
+	python3 scripts/check_vt_share.py $(D4096_FLOW)/3_place.def
+	python3 scripts/check_vt_share.py $(D4096_SPARES).def
+	python3 scripts/check_floorplan.py --columns 4096 $(D4096_FLOW)/3_place.def
+	python3 scripts/check_floorplan.py --columns 4096 --final $(D4096_SPARES).def
+	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views gating-report gating-report-bad $(D4096_LAYOUT)
+
+signoff-d4096: d4096-gds d4096-checks
+	$(SIGNOFF) $(D4096_CONFIG)
+	$(MAKE) ir-bumps power-breakdown $(D4096_LAYOUT)
+
+# Spares within reach of every logic cell of the derivative
+d4096-reach: $(D4096_SPARES).def
+	$(MAKE) reach-check REACH_DEF=$(D4096_SPARES).def REACH_DIR=$(D4096)/reach
+
+# Chains traced in the derivative's final netlist against its chain table
+d4096-chains: $(D4096_SPARES).v
+	$(MAKE) chain-check LAYOUT=$(D4096_SPARES) CHECKS=$(D4096) CHAINS=$(D4096_FLOW)/reports/scan_chains.tsv \
+	  STALE_CHAINS=$(D4096_FLOW)/reports/scan_chains_place.tsv
+
+# The column patch at 6,144 columns proved equal to release 1.4's RTL
+d4096-equivalence: $(D4096_SRC)/.patched
+	tools/eqcheck/rtl_equal.sh $(R14_SRC)/rtl $(D4096_SRC)/rtl $(D4096)/rtl_equal 2>&1 | tee $(D4096)/rtl_equal.log
+
+# The patched bench at 4,096 columns, and at 6,144 columns on release 1.4's RTL
+d4096-bench: d4096-src
+	tools/columns_bench.sh $(D4096_SRC) $(R14_SRC)
+
+# Elaboration at 4,096 and 6,144 columns, and a stop at any other count
+d4096-elab: $(D4096_SRC)/.patched
+	tools/columns_elab.sh $(D4096_SRC)/rtl $(D4096)/elab 2>&1 | tee $(D4096)/elab.log
+
+# Bank 1's long request, read and clock-enable paths, with their slack at placement
+d4096-bank-paths: $(D4096_FLOW)/3_place.odb
+	$(MAKE) bank-paths BANK_DB=$(D4096_FLOW)/3_place.odb BANK_REPORT=$(D4096_FLOW)/reports/bank_paths_place.tsv LOGS=$(D4096_FLOW)/logs
+
+# Hold-repair cells of the derivative, held to release 1.4's limit
+d4096-hold: $(D4096_SPARES).odb
+	$(MAKE) hold-buffers hold-census $(D4096_LAYOUT) HOLD_MAX=$(R14_HOLD_MAX)
+
+# Release 1.5: release 1.4's patched copies with the column count on top
+d4096-src: $(D4096_SRC)/.patched $(D4096)/design.json
+
+$(D4096_SRC)/.patched: $(R14_SRC)/.patched $(D4096_PATCHES)
+	rm -rf $(D4096_SRC)
+	mkdir -p $(D4096_SRC)
+	cp -r $(R14_SRC)/rtl $(R14_SRC)/tb $(D4096_SRC)/
+	for patch in $(D4096_PATCHES); do \
+	  echo "d4096: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(D4096_SRC) < $$patch; \
+	done
+	touch $@
+
+$(D4096)/design.json: design.json scripts/eco_design.py $(D4096_SRC)/.patched
+	python3 scripts/eco_design.py design.json $(D4096_SRC) --define $(D4096_DEFINE) > $@
+
 # Release 1.3: the revision's sources, release 1.1's patched copies with the ID patches on top
 metal-src: $(METAL_SRC)/.patched $(METAL)/design.json
 
@@ -368,17 +450,21 @@ eco-views: eco-r11
 	$(MAKE) views $(ECO_LAYOUT)
 
 # Landing checks
-# The three sign-off runs go side by side, because the mutants of the first
-# take twice as long as the benches of the other two.
+# The four sign-off runs go side by side, because the mutants of the first
+# take twice as long as the benches of the other three.
 ci:
 	$(MAKE) eco-src
 	$(MAKE) r14-src
-	$(MAKE) -j 3 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14
+	$(MAKE) d4096-src
+	$(MAKE) -j 4 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096
 	$(MAKE) eco-bench
 	$(MAKE) metal-src
 	$(MAKE) metal-bench
 	$(MAKE) ci-flow
 	$(MAKE) g900-early
+	$(MAKE) d4096-elab
+	$(MAKE) d4096-bench
+	$(MAKE) d4096-early
 
 ci-signoff:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
@@ -390,7 +476,17 @@ ci-signoff-r11: eco-src
 ci-signoff-r14: r14-src
 	$(SIGNOFF) $(R14_CONFIG) --only design,bench --out build/signoff/corbina_ht_r14_ci
 
+# Release 1.5: both column patches apply, and the derivative's bench passes at 4,096 columns
+ci-signoff-d4096: d4096-src
+	$(SIGNOFF) $(D4096_CONFIG) --only design,bench --out build/signoff/corbina_ht_4096_ci
+
+# Constraints of the derivative on its synthesized netlist
+# Its layout takes release 1.1's pin order, which only the whole build of
+# release 1.0 and the ECO gives, so the landing checks stop at synthesis.
+d4096-early: d4096-src $(D4096_FLOW)/1_synth.v
+	$(SIGNOFF) $(D4096_CONFIG) --early $(D4096_FLOW)/1_synth.v --out build/signoff/corbina_ht_4096_early
+
 ci-flow: place check equivalence early
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) build/signoff
+	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) $(D4096) build/signoff

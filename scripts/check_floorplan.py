@@ -321,7 +321,7 @@ def check_pins(units, die, pins, components, masters):
     report("pin layers", not high, "signal pins on M1 to M7" if not high else f"{len(high)} above M7, first {high[0]}")
 
 
-def check_macros(units, core, components, masters):
+def check_macros(units, core, components, masters, columns):
     boxes = {}
     for name, component in components.items():
         master = masters.get(component["master"])
@@ -330,7 +330,8 @@ def check_macros(units, core, components, masters):
     lines = sorted((boxes[name][0], name) for name, component in components.items() if component["master"] == ERROR_LINE and name in boxes)
     tables = [name for name, component in components.items() if component["master"] == TABLE and name in boxes]
     tiles = [name for name, component in components.items() if component["master"] == TILE and name in boxes]
-    report("macro count", len(lines) == 9 and len(tables) == 2 and len(tiles) == 1,
+    banks = columns // 2048
+    report("macro count", len(lines) == 3 * banks and len(tables) == 2 and len(tiles) == 1,
            f"{len(lines)} error-line macros, {len(tables)} table copies, {len(tiles)} tile placed")
 
     problems = []
@@ -350,8 +351,14 @@ def check_macros(units, core, components, masters):
             facing = [other for other in boxes.values() if other != box and other[0] < box[2] + 10 * units and other[2] > box[2] and other[1] < box[3] and other[3] > box[1]]
         if facing:
             problems.append(f"{name} has its pins against another macro")
+    # The derivative's row stands against the east edge of the core
+    if columns == 4096 and lines and abs(max(boxes[name][2] for _, name in lines) - core[2]) > units:
+        problems.append("the row does not reach the east edge of the core")
     report("error-line macros", bool(lines) and not problems,
            f"{len(lines)} in one row along the south edge of the core, mirrored about x, pins facing open channels" if not problems else "; ".join(problems[:3]))
+    if columns == 4096:
+        check_table_column(units, core, components, boxes, tables, tiles, limit)
+        return
 
     problems = []
     for name in tables:
@@ -365,6 +372,25 @@ def check_macros(units, core, components, masters):
             problems.append(f"{name} is not beside the table column")
     report("table and tile", bool(tables) and not problems,
            "table copies in the west column above the keep-out, pins east, tile beside them" if not problems else "; ".join(problems[:3]))
+
+
+def check_table_column(units, core, components, boxes, tables, tiles, limit):
+    problems = []
+    for name in tables:
+        box = boxes[name]
+        if components[name]["orient"] not in ("S", "FN"):
+            problems.append(f"{name} is {components[name]['orient']}, pins not facing east")
+        if box[1] < limit or box[2] > limit:
+            problems.append(f"{name} is not in the west column above the keep-out")
+    if len({boxes[name][1] for name in tables}) > 1:
+        problems.append("the table copies do not stand side by side")
+    for name in tiles:
+        box = boxes[name]
+        if tables and (box[1] < max(boxes[table][3] for table in tables) or box[2] > limit):
+            problems.append(f"{name} is not above the table copies")
+    report("table and tile", bool(tables) and not problems,
+           "table copies side by side in the west column above the keep-out, pins east, tile above them"
+           if not problems else "; ".join(problems[:3]))
 
 
 def check_layers(special, wires, flow_dir):
@@ -387,8 +413,8 @@ def check_layers(special, wires, flow_dir):
            f"{len(settings)} settings, none above M7" if not above else f"above M7: {', '.join(above)}")
 
 
-def check_settings(flow_dir):
-    path = os.path.join(flow_dir, "2_floorplan.tcl")
+def check_settings(flow_dir, columns):
+    path = os.path.join(flow_dir, "2_floorplan.tcl" if columns == 6144 else f"2_floorplan_{columns}.tcl")
     if not os.path.exists(path):
         report("floorplan settings", False, f"no {path}")
         return
@@ -522,6 +548,8 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the ASAP7 views that the flow reads)")
     parser.add_argument("--final", action="store_true", help="a final layout, whose utilization is only reported")
+    parser.add_argument("--columns", type=int, choices=(4096, 6144), default=6144,
+                        help="column count, which sets the error-line macros and the floorplan script")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -543,9 +571,9 @@ def main():
     check_utilization(units, core, components, masters, args.final)
     check_keepout(units, components, masters, pins, blockages, special, wires)
     check_pins(units, die, pins, components, masters)
-    check_macros(units, core, components, masters)
+    check_macros(units, core, components, masters, args.columns)
     check_layers(special, wires, args.flow)
-    check_settings(args.flow)
+    check_settings(args.flow, args.columns)
     check_scan(components, masters, nets, placed)
 
     if failures:

@@ -12,6 +12,8 @@ def main():
     parser.add_argument("source", help="folder holding the patched rtl/ and tb/")
     parser.add_argument("--period", type=float, help="core clock period of a speed grade, in ns")
     parser.add_argument("--sdc", nargs="+", help="functional constraints of a speed grade")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro that the RTL and the testbench read, such as the column count")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -33,6 +35,10 @@ def main():
             clock["target_ns"] = arguments.period
     if arguments.sdc:
         design["flow"]["sdc"] = arguments.sdc
+
+    # Set the macros of a derivative
+    if arguments.define:
+        design["defines"] = dict(entry.split("=", 1) for entry in arguments.define)
     print(json.dumps(design, indent=2))
 
 

@@ -6,7 +6,7 @@ set database $::env(GATING_DATABASE)
 set spef_file $::env(GATING_SPEF)
 set sdc_prefix $::env(GATING_SDC_PREFIX)
 set report_file $::env(GATING_REPORT)
-set expected 12
+set expected [expr {[info exists ::env(GATING_EXPECTED)] ? $::env(GATING_EXPECTED) : 12}]
 
 source flow/platform.tcl
 read_db $database
