@@ -68,12 +68,16 @@ mapfile -t cells < <(grep '/cells/' "$out/cells_prep/files.f")
 design_file=${DESIGN_FILE:-design.json}
 mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design_file")
 (( ${#bench[@]} > 0 )) || fail "no bench files in $design_file"
+
+# Take the derivative's macros, such as its column count, for the bench
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(f"-D{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design_file")
+(( ${#defines[@]} == 0 )) || echo "bist_netlist: bench defines ${defines[*]}"
 files=("${models[@]}" "${cells[@]}" "$netlist" "${bench[@]}")
 log=$out/bist.log
 echo "bist_netlist: simulating +test=bist on $threads threads, log in $log"
 start=$SECONDS
 set +e
-poppy sim "${files[@]}" --top corbina_ht_tb --seed 1 -nospecify --timescale 1ns/1ps --threads "$threads" \
+poppy sim "${defines[@]}" "${files[@]}" --top corbina_ht_tb --seed 1 -nospecify --timescale 1ns/1ps --threads "$threads" \
     +test=bist +period_ns="${BIST_PERIOD_NS:-1.25}" 2>&1 | tee "$log" | sed -u -n 's/^\[\([^]]*\)\] bist: /bist_netlist: \1: /p'
 status=${PIPESTATUS[0]}
 set -e
@@ -92,6 +96,7 @@ echo "bist_netlist: BIST_STATUS 0x$(printf %08x $value), DONE $done_bit PASS $pa
 echo "bist_netlist: DONE rose after the poll at $clear_at and by the poll at $cycles clk cycles from the START response"
 
 # Decode FAIL for each macro, from bit 16 up
+# The 4,096-column derivative has no bank 2, whose bits must read 0.
 macros=(u_core.u_lane0.u_table.u_macro u_core.u_lane1.u_table.u_macro u_core.u_tile.u_tile.u_macro)
 masters=(fakeram_256x128 fakeram_256x128 fakeram7_128x64)
 for bank in 0 1 2; do
@@ -100,9 +105,19 @@ for bank in 0 1 2; do
         masters+=(fakeram7_2048x39)
     done
 done
+grep -qF "fakeram7_2048x39 \\u_core.u_error_line.g_bank[2]" "$netlist" && present=12 || present=9
+echo "bist_netlist: $present macros in the netlist"
 expected=0
 count=0
 for bit in "${!macros[@]}"; do
+    if (( bit >= present )); then
+        if grep -qF "\\${macros[$bit]} " "$netlist"; then
+            fail "${macros[$bit]} is in $netlist beside the other $present"
+        fi
+        (( (fail_bits >> bit) & 1 )) && fail "FAIL bit $(( bit + 16 )) of the absent ${macros[$bit]} is set" || true
+        printf "bist_netlist: FAIL bit %d  %-16s  %-4s  %s\n" $(( bit + 16 )) "absent" "0" "${macros[$bit]}"
+        continue
+    fi
     grep -qF "${masters[$bit]} \\${macros[$bit]} " "$netlist" || fail "no ${masters[$bit]} ${macros[$bit]} in $netlist"
     if [[ ${masters[$bit]} == "$or_writes" ]]; then
         expected=$(( expected | 1 << bit ))
@@ -123,7 +138,7 @@ if [[ -n $or_writes ]]; then
     (( status == 1 )) || fail "the simulator exited with $status"
     (( done_bit == 1 && pass_bit == 0 )) || fail "DONE $done_bit PASS $pass_bit, expected DONE 1 PASS 0"
     (( fail_bits == expected )) || fail "FAIL 0x$(printf %03x $fail_bits) is not exactly the $or_writes macros"
-    echo "bist_netlist: PASS, March C- failed on every $or_writes macro ($count of 12) and on no other, $elapsed s"
+    echo "bist_netlist: PASS, March C- failed on every $or_writes macro ($count of $present) and on no other, $elapsed s"
     exit 0
 fi
 
@@ -134,5 +149,5 @@ if grep -q "BENCH FAIL" "$log"; then
 fi
 (( status == 0 )) || fail "the simulator exited with $status"
 grep -q "^BENCH PASS" "$log" || fail "no BENCH PASS in $log"
-(( done_bit == 1 && pass_bit == 1 && fail_bits == 0 )) || fail "BIST did not pass on all twelve macros"
-echo "bist_netlist: PASS, DONE and PASS with no FAIL bit on all twelve macros, then a page streamed, $elapsed s"
+(( done_bit == 1 && pass_bit == 1 && fail_bits == 0 )) || fail "BIST did not pass on all $present macros"
+echo "bist_netlist: PASS, DONE and PASS with no FAIL bit on all $present macros, then a page streamed, $elapsed s"

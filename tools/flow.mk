@@ -13,11 +13,12 @@ $(BUILD)/1_synth.v: $(RTL) constraints/corbina_ht_func.sdc tools/synth.tcl | $(L
 
 # Layout stages of one build
 # $(1) is the build folder, $(2) the layout constraints, $(3) the settings that
-# flow/settings.tcl reads and $(4) any further inputs of the grade.
+# flow/settings.tcl reads, $(4) any further inputs of the grade and $(5) a
+# floorplan script of its own.
 define layout_stages
-$(1)/2_floorplan.odb: $(1)/1_synth.v flow/2_floorplan.tcl flow/platform.tcl flow/settings.tcl flow/pdn.tcl $(4)
+$(1)/2_floorplan.odb: $(1)/1_synth.v $(or $(5),flow/2_floorplan.tcl) flow/floorplan_procs.tcl flow/platform.tcl flow/settings.tcl flow/pdn.tcl $(4)
 	mkdir -p $(1)/logs
-	$(3) $$(LAYPNR) flow/2_floorplan.tcl 2>&1 | tee $(1)/logs/2_floorplan.log
+	$(3) $$(LAYPNR) $(or $(5),flow/2_floorplan.tcl) 2>&1 | tee $(1)/logs/2_floorplan.log
 
 $(1)/3_place.odb $(1)/3_place.def &: $(1)/2_floorplan.odb flow/3_place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/platform.tcl flow/settings.tcl $(2) $(4)
 	$(3) $$(LAYPNR) flow/3_place.tcl 2>&1 | tee $(1)/logs/3_place.log
@@ -187,7 +188,7 @@ gating-report: $(LAYOUT).odb $(LAYOUT).spef
 	mkdir -p $(CHECKS)/gating
 	for corner in ss tt ff; do \
 	  GATING_CORNER=$$corner GATING_DATABASE=$(LAYOUT).odb GATING_SPEF=$(LAYOUT).spef GATING_SDC_PREFIX=$(SDC_PREFIX) \
-	    GATING_REPORT=$(CHECKS)/gating/gates_$$corner.tsv $(LAYPNR) scripts/gating_report.tcl 2>&1 | tee $(LOGS)/gating_$$corner.log; \
+	    GATING_EXPECTED=$(MACROS) GATING_REPORT=$(CHECKS)/gating/gates_$$corner.tsv $(LAYPNR) scripts/gating_report.tcl 2>&1 | tee $(LOGS)/gating_$$corner.log; \
 	done
 
 # Hold-repair cells against a limit, and the check failing under a far lower one
@@ -212,3 +213,22 @@ gating-report-bad: $(ECO_FLOW)/eco.odb
 	fi
 	grep "clocked without a gate" $(CHECKS)/gating/bad/run.log
 	echo "gating-report-bad: the report fails without the gates, as it must"
+
+# Release 1.5: synthesis of the derivative at 4,096 columns, and its layout
+$(D4096_FLOW)/1_synth.v: $(D4096_SRC)/.patched constraints/corbina_ht_func.sdc tools/synth.tcl
+	mkdir -p $(D4096_FLOW)/logs
+	SYNTH_DEFINES=$(D4096_DEFINE) $(SYNTH) tools/synth.tcl $(D4096_FLOW) "$(PRIMARIES)" $(addprefix $(D4096_SRC)/,$(RTL)) 2>&1 | tee $(D4096_FLOW)/logs/1_synth.log
+
+$(eval $(call layout_stages,$(D4096_FLOW),constraints/corbina_ht_flow.sdc,$(D4096_SETTINGS),$(ECO_FLOW)/eco.def $(D4096_LEVERS) flow/scan_reorder.tcl flow/scan_procs.tcl,flow/2_floorplan_4096.tcl))
+
+# Release 1.5: spare cells placed into the derivative's final database
+$(D4096_SPARES).odb $(D4096_SPARES).def $(D4096_SPARES).v $(D4096_SPARES).spef $(D4096_SPARES).gds &: \
+  $(D4096_FINAL).odb flow/spares.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_flow.sdc
+	SPARES_DB=$(D4096_FINAL).odb SPARES_SDC=constraints/corbina_ht_flow.sdc SPARES_DIR=$(D4096_FLOW) \
+	  $(LAYPNR) flow/spares.tcl 2>&1 | tee $(D4096_FLOW)/logs/spares.log
+
+# Slack and span of the error-line bank paths at placement, at the slow corner
+bank-paths:
+	mkdir -p $(dir $(BANK_REPORT))
+	BANK_DATABASE=$(BANK_DB) BANK_SDC=constraints/corbina_ht_flow.sdc BANK_REPORT=$(BANK_REPORT) \
+	  $(LAYPNR) scripts/bank_paths.tcl 2>&1 | tee $(LOGS)/bank_paths.log

@@ -24,12 +24,15 @@ else
 fi
 files=("${models[@]}" "${cells[@]}" "${design[@]}" tb/reset_xcheck_tb.sv)
 
+# Take the derivative's macros, such as its column count
+mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(f"-D{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design_file")
+
 # Run one release order and report
 run() {
     local name=$1
     shift
     local log="$out/${label}_$name.log"
-    if poppy sim "${files[@]}" --top reset_xcheck_tb --seed 1 -nospecify "$@" > "$log" 2>&1 \
+    if poppy sim "${defines[@]}" "${files[@]}" --top reset_xcheck_tb --seed 1 -nospecify "$@" > "$log" 2>&1 \
         && grep -q "reset_xcheck: PASS" "$log"; then
         echo "reset_xcheck: $label $name passed"
         return 0

@@ -42,10 +42,17 @@ set_dont_use {
 }
 
 # Read the RTL
+# SYNTH_DEFINES holds a derivative's macros, such as CORBINA_HT_COLUMNS=4096.
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach define $env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
 if {$primaries ne ""} {
-    read_rtl -top corbina_ht -parameter PRIMARIES=$primaries {*}$sources
+    read_rtl -top corbina_ht {*}$defines -parameter PRIMARIES=$primaries {*}$sources
 } else {
-    read_rtl -top corbina_ht {*}$sources
+    read_rtl -top corbina_ht {*}$defines {*}$sources
 }
 
 # Keep every register as written
