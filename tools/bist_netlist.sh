@@ -70,7 +70,7 @@ mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(ope
 (( ${#bench[@]} > 0 )) || fail "no bench files in $design_file"
 
 # Take the derivative's macros, such as its column count, for the bench
-mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(f"-D{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design_file")
+mapfile -t defines < <(python3 -c 'import json, sys; sys.stdout.write("".join(f"-D{name}={value}\n" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design_file")
 (( ${#defines[@]} == 0 )) || echo "bist_netlist: bench defines ${defines[*]}"
 files=("${models[@]}" "${cells[@]}" "$netlist" "${bench[@]}")
 log=$out/bist.log

@@ -25,7 +25,7 @@ fi
 files=("${models[@]}" "${cells[@]}" "${design[@]}" tb/reset_xcheck_tb.sv)
 
 # Take the derivative's macros, such as its column count
-mapfile -t defines < <(python3 -c 'import json, sys; print("\n".join(f"-D{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design_file")
+mapfile -t defines < <(python3 -c 'import json, sys; sys.stdout.write("".join(f"-D{name}={value}\n" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design_file")
 
 # Run one release order and report
 run() {
