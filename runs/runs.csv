@@ -44,3 +44,9 @@ r14-route-01,eco,0.0,0.0,25.0,0,0,5737.0,46059,16,recovered 800 MHz layout from 
 r14-signoff-01,signoff,0.0,0.0,22.1,0,0,5737.0,46059,16,whole sign-off of corbina_ht_r14 with --record at fb68bbc: SIGNOFF PASS; 42.946 mW at TT (release 1.1 60.668); logic 11.877 mW; setup +74.0 ps; hold +22.1 ps at FF; goals met; bump-fed IR 1.23%/1.18% nominal and 1.39%/1.18% swapped
 release-05,signoff,0.0,0.0,22.1,0,0,5737.0,46059,16,clean clone of fb68bbc (2ae1ce9 with the recorded figures pulled before the recovered layout's sign-off) with an empty build: make -j 2 SIGNOFF_JOBS=7 of all six layouts with own checks and six whole sign-offs: SIGNOFF PASS for all six in 2 h 30 min; DEFs of releases 1.0 to 1.3 equal release-04's; signoff --release of corbina_ht_r14: SIGNOFF PASS in 50 min
 ci-05,ci,,,,,,,,16,landing checks with release 1.1's testbench on the RTL with the memory clock gates through .ci/run on a clean clone of 3d6885a with no HOME: pass in 16 min 47 s
+d4096-synth-01,synth,-173.4,-102828.7,,,,27689.4,28940,16,first synthesis of the 4096-column derivative (release 1.4's RTL with the column patch at 4096 columns): 7722 flops 62 clock gates 9 macros; SLVT 6.0%; slack by ideal clocks before repair
+d4096-place-01,place,0.0,0.0,1.8,,,28908.0,38265,16,derivative floorplan and placement: first floorplan run stopped with the north pins 8 nm past the edge (rounding after scaling); second run placed 186 pins in release 1.1's order; outline 279.18 x 199.26 um frozen; 55.37% placed; bank 1's longest path +221.9 ps over 301 um
+d4096-route-01,eco,0.0,0.0,24.9,3,0,5591.9,42440,16,derivative layout from the committed scripts: 541 tree buffers; ECO stage 120 cells added and 242 nets rerouted; flow setup +32.8 ps and hold +24.9 ps; 2840 hold-repair cells; 40 spare groups of 440 cells with worst reach 29.781 um; global route ended with 3 edges over by one track; own checks pass except the views check (0.016 to 0.065 ps on s_axil_bready setup)
+d4096-eq-01,equivalence,,,,,,,,16,column patch at 6144 columns equal to release 1.4's RTL (both proved equal to one netlist) in 32 s; seen to fail undecided on a wrong tile group and not equivalent on a wrong part number; elaboration stops at 2048 columns
+d4096-bench-01,bench,,,,,,,,16,patched bench: 25 of 25 runs (12 at 4096 columns on the derivative's RTL; 12 at 6144 on release 1.4's RTL; the D1 page failing on a late tile prefetch) in 17 s; sign-off design and bench pass; 1.9988 pixels per cycle
+d4096-signoff-01,signoff,0.0,0.0,22.5,0,0,5591.9,42440,16,whole sign-off of corbina_ht_4096 with --record at 859a7c2: SIGNOFF PASS in 41 min 49 s; 42.43 mW at TT (release 1.4 42.95); setup +47.4 ps; hold +22.5 ps at FF; sign-off IR 0.99%; goals met

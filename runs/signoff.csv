@@ -16,6 +16,23 @@ corbina_ht,setup_slack_ns,0.069853
 corbina_ht,synth_cells,29366
 corbina_ht,timed_endpoints,33572
 corbina_ht,wire_length_um,315867
+corbina_ht_4096,bench_cycles,49182
+corbina_ht_4096,bench_pixels_per_cycle,1.9988
+corbina_ht_4096,bench_stream_end_ns,79407.8
+corbina_ht_4096,bench_stream_start_ns,17930.3
+corbina_ht_4096,cell_area_um2,5591.93
+corbina_ht_4096,core_area_um2,54600.6
+corbina_ht_4096,die_area_um2,55629.4
+corbina_ht_4096,excepted_endpoints,8
+corbina_ht_4096,exceptions,8
+corbina_ht_4096,hold_slack_ns,0.022479
+corbina_ht_4096,max_delays_ns,1.25
+corbina_ht_4096,period_ns,1.25
+corbina_ht_4096,power_mw,42.4293
+corbina_ht_4096,setup_slack_ns,0.047448
+corbina_ht_4096,synth_cells,28931
+corbina_ht_4096,timed_endpoints,32286
+corbina_ht_4096,wire_length_um,281164
 corbina_ht_900,bench_cycles,49182
 corbina_ht_900,bench_pixels_per_cycle,1.9988
 corbina_ht_900,bench_stream_end_ns,70641

@@ -71,5 +71,41 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getM
     incr rows
   }
 }
+
+# Walk each bank's own registers
+# Requests are registered at the bank's channel, and its read data once more
+# there before the long return into row 0's prefetch.
+set registers [lmap cell [all_registers -cells] {get_full_name $cell}]
+for {set bank 0} {1} {incr bank} {
+  set names [lsearch -all -inline -regexp $registers "^u_core\\.u_error_line\\.g_bank\\\\?\\\[$bank\\\\?\\\]\\."]
+  if {[llength $names] == 0} {
+    break
+  }
+  set names [lsearch -all -inline -not -regexp $names {\.u_sram\.}]
+  set cells [get_cells $names]
+  foreach {label kind} {bank_requests to bank_return from} {
+    if {$kind eq "to"} {
+      set paths [find_timing_paths -to $cells -path_delay max -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -from $cells -path_delay max -group_path_count 1]
+    }
+    if {[llength $paths] == 0} {
+      error "bank_paths: no timed $label path at bank $bank"
+    }
+    set path [lindex $paths 0]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set from [pin_location $start]
+    set to [pin_location $end]
+    set span [format %.1f [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]]
+    set slack [expr {[get_property $path slack]}]
+    puts $stream [format "bank %d\t%s\t%.1f\t%s\t%s\t%s" $bank $label $slack $span $start $end]
+    puts [format "bank_paths: bank %d %-54s %-13s %7.1f ps %6s um" $bank "([llength $names] registers)" $label $slack $span]
+    incr rows
+  }
+}
+if {$bank == 0} {
+  error "bank_paths: no error-line bank registers found"
+}
 close $stream
 puts "bank_paths: $rows paths written to $report_file"
