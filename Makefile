@@ -25,6 +25,7 @@ SDC_PREFIX ?= constraints/corbina_ht
 LIMITS ?= signoff/corbina_ht.limits.toml
 PERIOD_NS ?= 1.25
 MACROS ?= 12
+BUMPS ?= signoff/corbina_ht_bumps.toml
 
 # Release 1.1
 ECO := build/eco
@@ -97,7 +98,7 @@ D4096_SETTINGS := FLOW_DIR=$(D4096_FLOW) FLOW_SDC=constraints/corbina_ht_flow.sd
   FLOW_LEVERS=$(D4096_LEVERS)
 D4096_LAYOUT := LAYOUT=$(D4096_SPARES) CHECKS=$(D4096) VIEWS=$(D4096_FLOW)/views CHAINS=$(D4096_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(D4096_FLOW)/reports DESIGN=$(D4096)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_4096 IR_MAPS=$(D4096)/ir \
-  LOGS=$(D4096_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9
+  LOGS=$(D4096_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9 BUMPS=signoff/corbina_ht_4096_bumps.toml
 
 # Leave empty to take the default of the RTL
 PRIMARIES ?=

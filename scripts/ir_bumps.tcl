@@ -94,6 +94,9 @@ if {[info exists ::env(IR_OUT)]} {
 file mkdir $out
 
 set nominal signoff/corbina_ht_bumps.toml
+if {[info exists ::env(IR_NOMINAL)]} {
+    set nominal $::env(IR_NOMINAL)
+}
 set swapped $out/corbina_ht_bumps_swapped.toml
 if {[info exists ::env(IR_SWAPPED)]} {
     set swapped $::env(IR_SWAPPED)
