@@ -109,7 +109,7 @@ clock-report: $(LAYOUT).odb
 ir-bumps: $(LAYOUT).odb $(LAYOUT).def
 	mkdir -p $(CHECKS)/ir
 	python3 scripts/bump_sources.py $(LAYOUT).def --swap -o $(CHECKS)/ir/corbina_ht_bumps_swapped.toml
-	status=0; IR_DATABASE=$(LAYOUT).odb IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv IR_OUT=$(CHECKS)/ir IR_LIMITS=$(LIMITS) \
+	status=0; IR_DATABASE=$(LAYOUT).odb IR_POWER=$(SIGNOFF_OUT)/power/instances.tsv IR_OUT=$(CHECKS)/ir IR_LIMITS=$(LIMITS) IR_NOMINAL=$(BUMPS) \
 	  $(LAYPNR) scripts/ir_bumps.tcl 2>&1 | tee $(LOGS)/ir_bumps.log || status=$$?; \
 	python3 scripts/ir_map.py --ir $(CHECKS)/ir --def $(LAYOUT).def --out $(IR_MAPS) $(if $(IR_RUN),--run "$(IR_RUN)") 2>&1 | tee $(LOGS)/ir_map.log; \
 	exit $$status
