@@ -443,3 +443,71 @@ and the plan was changed for each. The runs named below are in ``runs/``.
        beside release 1.1's.
      - views check on the recovered layout, clock report at every corner and
        mode, integration notes (Recovered 800 MHz layout)
+
+Review of the 4,096-column derivative
+-------------------------------------
+
+The plan for release 1.5 was read against the requirements, the derivative's
+limits and the implementation as released in 1.4, looking for faults at band
+and bank boundaries, resets and BIST, and against the budgets. The read
+recomputed the line rate, outline, memory power for IR, bank, BIST and ``ID``
+maps, the throughput of a six-band run, the pin counts by edge, the routing
+tracks by region and the bump current, and found them sound. It found one
+serious fault and four minor ones, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ``threshold_tile`` prefetches the next band's tile row from column
+       6,136, a constant the plan's list left out. At 4,096 columns the
+       counter stops at 4,095, so columns 0 to 7 of every continuing band
+       take the thresholds of the wrong tile row. The proof at 6,144 columns
+       can't see it.
+     - serious
+     - Every constant that the column count sets follows from ``COLUMNS``,
+       the tile's last group (``COLUMNS`` - 8) among them.
+     - the bench's multi-band page over a tile of distinct thresholds at
+       4,096 columns, on the RTL (``d4096-bench-01``, seen to fail on RTL
+       with the 6,144-column prefetch) and on the final netlist in sign-off's
+       gate-level runs (``d4096-signoff-01``)
+   * - D2
+     - The plan said the error buses run under about 100 um. With the macro
+       row against the east edge, bank 1's far channel lies about 150 um
+       east of the lanes, so its requests, its read data, the BIST read data
+       and its clock-gate enables run 140 to 300 um.
+     - minor
+     - The plan states the real lengths, and the first placement lists these
+       paths with their slack.
+     - ``d4096-place-01`` (worst: +221.9 ps over 301 um into bank 1's last
+       slice)
+   * - D3
+     - The derivative's outline goal sat only in the level's unlocked
+       configuration, while the block's outline is a locked goal.
+     - minor
+     - The outline is recorded as a die-area goal in the level's
+       configuration at the derivative's RTL freeze, and joins the locked
+       limits after the release.
+     - sign-off's goals and lock check (``d4096-signoff-01``)
+   * - D4
+     - The plan called ``cells`` a ceiling of twice the estimate, while
+       sign-off's size check allows 1.5 times ``cells`` in the synthesized
+       netlist.
+     - minor
+     - ``cells`` is twice the estimate, as for the block, and the check
+       allows 1.5 times that.
+     - sign-off's size check (``d4096-signoff-01``)
+   * - D5
+     - ``COLUMNS`` = 2,048 was allowed but undefined: a zero-width bank
+       index, no ``ID`` part number and no bench case.
+     - minor
+     - Only 4,096 and 6,144 are allowed, and elaboration stops on any other
+       value.
+     - ``make d4096-elab``: 2,048 stops elaboration in synthesis and the
+       simulator, and fails Verilator's lint (``d4096-bench-01``)

@@ -259,3 +259,343 @@ registers.
 
 The rule that no chain ends on a synchronizer's first stage has not been seen
 to fail on a doctored input.
+
+4,096-column derivative
+-----------------------
+
+The 4,096-column derivative (level ``corbina_ht_4096``) has six error-line
+macros instead of nine, and its netlist solves to a die of about 279 x 199 um.
+Release 1.1's floorplan does not carry over to that outline. The error-line
+macros are 166.6 um tall, so a macro row along the south edge leaves a band of
+only about 28 um above it, against about 61 um in the block, and the west
+column above the keep-out is about 148 um tall, which cannot hold the two
+84 um table copies one above the other. The derivative's floorplan is therefore
+designed again from its data flow. It is built by
+``flow/2_floorplan_4096.tcl``, which uses the block's outline, keep-out, row,
+tap and pin procedures (``flow/floorplan_procs.tcl``) and finds every macro by
+its master name. Its log, ``build/d4096/flow/logs/2_floorplan.log``, prints
+the outline, the macro row, the regions and the pin ranges.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is solved by the block's method from the netlist of
+d4096-synth-01 and was frozen at the derivative's RTL freeze. The level's
+sign-off configuration holds it with a die-area goal of 55,621 to
+55,637 um2. The figures of the floorplan and placement come from
+d4096-place-01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - synthesized cell area
+     - 4,470.4 um2 (7,722 flops, 62 clock gates and 21,147 other cells)
+   * - macro area (6 + 2 + 1 macros)
+     - 23,492.0 um2
+   * - die
+     - 279.180 x 199.260 um (1.401:1)
+   * - core
+     - 277.020 x 197.100 um, inset 1.08 um
+   * - core less keep-out
+     - 52,207.5 um2
+   * - taps and end caps
+     - 1,292 and 6,036 cells, 213.7 um2
+   * - utilization at the floorplan
+     - 53.97%
+   * - utilization after placement
+     - 55.37%
+
+Macros of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six error-line macros stand in one row along the south edge, against the
+east edge of the core, from x 112.162 to 278.100 um. They keep the block's
+pairing and orientation. The west macro of each pair is turned R180 (pins
+east) and the east one MX (pins west), both mirrored about x so that the read
+data lies at the top, nearest the band. Each pair faces one shared channel of
+13.986 um, and the pairs stand back to back 1 um apart. Bank 0 is at the west
+end, so the name order is the order along the row. With the row against the
+east edge, the area between the keep-out and the row stays one full-height
+region for the lanes.
+
+The table copies are read in every cycle, so they stay above the keep-out next
+to the pixel pins. They stand side by side, both R180 with the read data at
+the top. Lane 0's copy sits at the west edge and opens its pins into the
+15.464 um channel between the two, and lane 1's copy is flush with the east
+edge of the keep-out and opens into the logic region. The tile stands on lane
+1's copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - master
+     - orientation
+     - lower left (um)
+   * - ``u_core.u_error_line.g_bank[0].g_slice[0]``
+     - ``fakeram7_2048x39``
+     - R180, pins east
+     - 112.162, 1.088
+   * - ``u_core.u_error_line.g_bank[0].g_slice[1]``
+     - ``fakeram7_2048x39``
+     - MX, pins west
+     - 146.478, 1.088
+   * - ``u_core.u_error_line.g_bank[0].g_slice[2]``
+     - ``fakeram7_2048x39``
+     - R180, pins east
+     - 167.808, 1.088
+   * - ``u_core.u_error_line.g_bank[1].g_slice[0]``
+     - ``fakeram7_2048x39``
+     - MX, pins west
+     - 202.124, 1.088
+   * - ``u_core.u_error_line.g_bank[1].g_slice[1]``
+     - ``fakeram7_2048x39``
+     - R180, pins east
+     - 223.454, 1.088
+   * - ``u_core.u_error_line.g_bank[1].g_slice[2]``
+     - ``fakeram7_2048x39``
+     - MX, pins west
+     - 257.770, 1.088
+   * - ``u_core.u_lane0.u_table``
+     - ``fakeram_256x128``
+     - R180, pins east
+     - 1.080, 52.008
+   * - ``u_core.u_lane1.u_table``
+     - ``fakeram_256x128``
+     - R180, pins east
+     - 33.264, 52.008
+   * - ``u_core.u_tile.u_tile``
+     - ``fakeram7_128x64``
+     - R180, pins east
+     - 33.264, 138.024
+
+Regions of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions are sized from the cell area of each unit in the netlist of
+d4096-synth-01. Synthesis keeps the hierarchy only in the names of registers,
+clock gates and macros, so each combinational cell is counted with the units
+whose registers, macros or ports it feeds, and split equally where it feeds
+several.
+
+.. list-table::
+   :header-rows: 1
+
+   * - units
+     - flops
+     - cell area (um2)
+     - region
+   * - ``u_lane0``, ``u_lane1``
+     - 2,951
+     - 2,266.9
+     - logic region
+   * - ``u_skew01``, ``u_skew12``, ``u_skew23``
+     - 1,716
+     - 695.6
+     - logic region
+   * - ``u_tile``
+     - 799
+     - 319.3
+     - logic region, beside the tile
+   * - ``u_band_ctrl``
+     - 79
+     - 51.8
+     - logic region
+   * - ``u_error_line``
+     - 847
+     - 372.4
+     - channel mouths, logic region
+   * - ``u_mbist``
+     - 52
+     - 76.5
+     - logic region
+   * - ``u_pr_out``
+     - 374
+     - 217.0
+     - band above the row
+   * - ``u_px_in``
+     - 382
+     - 181.9
+     - west column
+   * - ``u_axil_regs``, ``u_mem_load``
+     - 504
+     - 280.8
+     - west column
+   * - clock divider, reset synchronizers, top
+     - 18
+     - 8.2
+     - west column
+   * - total
+     - 7,722
+     - 4,470.4
+     -
+
+The logic region takes the datapath that the table buses feed: both lanes,
+the skew buffers, ``band_ctrl`` and the tile logic, 3,333.6 um2 in synthesis.
+Placement swaps in the scan flops and repairs the design, which makes the
+whole netlist 16% larger (5,202.1 um2 placed, taps aside), so the datapath
+needs about 3,880 um2. The region between the table column and the macro row
+is 60.16 um wide over the full core height, 11,633 um2 of rows, and the
+datapath fills a third of it. The rest is wiring room for the two 128-bit
+table buses, which enter from the west (lane 0's across lane 1's copy), and
+for the error-line buses, which leave to the east.
+
+The band above the row is sized by its routing, not its cells. It holds
+``pr_out`` next to the primary pins, a twentieth of its rows. The macros'
+obstructions block M1 to M4, so every east-west path to the banks and to the
+north pins east of the logic region runs on M2 and M4 in the band, or on M6 in
+the band or over the row. Over 28.5 um the band has 593 M4 tracks and 445 M6
+tracks, of which the grid takes 11.9%, and M6 over the 166.6 um row adds 2,293
+tracks clear of the grid. In d4096-place-01, 404 nets cross bank 0's
+back-to-back pair and 189 cross bank 1's. The band alone would hold the larger
+count on 41% of its M4 and M6 tracks, and with M6 over the row the share is
+12%.
+
+Each channel carries the 184 signal pins of its two macros north to the band.
+It keeps the block's width of about 14 um (13.986 um, a whole number of
+sites), with 388 M3 tracks and 265 M5 and 200 M7 tracks clear of the grid,
+4.6 tracks a pin. Its 9.99 um of rows between the macros' halos take the bank
+registers at the channel mouth.
+
+The west column is 48.92 um wide, which the two table copies and the channel
+between them fill. That channel carries lane 0's 267 signal pins on 429 M3
+tracks and 293 M5 and 221 M7 tracks clear of the grid. Above the tile (y 159.6
+to 198.18 um) and above lane 0's copy the column holds ``px_in`` next to the
+pixel pins, and placement puts the register slave and the window logic there
+as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent (um)
+     - rows (um2)
+     - placed cells and taps (um2)
+     - density
+   * - logic region
+     - x 50.0 to 110.162, full height
+     - 11,633
+     - 3,478
+     - 29.9%
+   * - band above the row
+     - x 110.162 to 278.1, y 169.68 to 198.18
+     - 4,769
+     - 276
+     - 5.8%
+   * - channels of the row
+     - three, 13.986 um wide, up to y 169.68
+     - 5,022
+     - 923
+     - 18.4%
+   * - west column
+     - x 1.08 to 50.0, above the keep-out
+     - 3,494
+     - 739
+     - 21.1%
+
+The global route of d4096-route-01 used 8.8% of the routing resources, and
+M6, which carries the buses over the row, was the fullest layer at 14.4%.
+Three gcell edges at the table copies' pin edges (x 32.5 and 49.0 to
+50.2 um, y 111.7 to 128.8 um) were left one track over, and detailed routing
+finished with no violation.
+
+Error-line paths of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the row against the east edge, the error-line buses are not short. Bank
+1's far channel lies 134 to 148 um east of the logic region, so its request
+buses, its 112-bit return into row 0's prefetch, the BIST read data (taken
+from the macro outputs without a bank register) and the enables of its clock
+gates run up to about 300 um. The requests are registered at each bank's
+channel mouth, as in the block. ``make d4096-bank-paths`` reports the worst
+path into each macro's request pins, through its read data and into its
+clock gate's enable, at the slow corner with the wires estimated from
+placement. The span is the Manhattan distance between the path's start and
+end instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - paths
+     - span (um)
+     - slack in d4096-place-01 (ps)
+   * - 0
+     - requests
+     - 155 to 211
+     - +410.3 to +484.8
+   * - 0
+     - read data
+     - 141 to 157
+     - +541.4 to +649.0
+   * - 0
+     - clock-gate enables
+     - 176 to 230
+     - +440.9 to +569.7
+   * - 1
+     - requests
+     - 245 to 301
+     - +221.9 to +364.2
+   * - 1
+     - read data
+     - 174 to 212
+     - +594.9 to +616.3
+   * - 1
+     - clock-gate enables
+     - 238 to 239
+     - +261.2 to +351.2
+
+Every worst request and enable path starts at the BIST's select register
+(``u_mbist.test_sel``), and every worst read-data path ends at a BIST
+failure flag, so the memory test sets the longest paths. The worst, 301 um
+into bank 1's last slice, keeps 221.9 ps, and no register was added.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep release 1.1's order on each edge, read from release 1.1's final
+DEF, so that the chip routes both layouts alike. Each edge keeps release
+1.1's spacing where it fits. Release 1.1's north pins span 302.8 um, so on
+the derivative's shorter north edge their positions are scaled by 0.898, with
+neighbours kept at least two M5 tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - pin centres (um)
+   * - ``s_px_*`` (pixel input)
+     - 36
+     - west
+     - M4
+     - y 177.228 to 180.588, above the tile
+   * - ``m_pr_*`` (primary output)
+     - 20
+     - east
+     - M4
+     - y 178.956 to 188.940, in the band above the row
+   * - ``s_axil_*``, ``scan_*``
+     - 128
+     - north
+     - M5
+     - x 3.564 to 275.628
+   * - ``rst_n``, ``clk``
+     - 2
+     - south
+     - M5
+     - x 51.996 and 62.076, just east of the keep-out
+
+You check the placed derivative with the option ``--columns 4096``, which
+expects six error-line macros against the south and east edges and the table
+copies side by side:
+
+.. code-block:: text
+
+   python3 scripts/check_floorplan.py --columns 4096 build/d4096/flow/3_place.def
+
+On d4096-place-01 every check passes, with chains of 965 and 966 registers.

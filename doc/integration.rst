@@ -421,19 +421,153 @@ order, which is in ``build/r14/flow/reports/scan_chains.tsv``. Chains 6 and 7
 still cross to the AXI4-Lite branch through one lockup latch each. The spare
 cells add nothing that the chip sees, as in the 900 MHz grade.
 
+4,096-column derivative
+-----------------------
+
+Release 1.5 hands off a second slice for a narrower print module, 4,096
+columns wide, which runs at 375,000 lines per second at the same 800 MHz
+clock. It is release 1.4's function at 4,096 columns with six error-line
+macros, in its own outline of 279.18 x 199.26 um (1.401:1). It reads ``ID``
+0x4834_0010, so software tells it from the 6,144-column slice (0x4854) by
+bits 31:16. A band is 4,096 columns, ``s_px_tlast`` marks column 4,095, and
+``BIST_STATUS.FAIL`` bits 27:25 read 0 because bank 2 is absent. The
+registers, ports, resets, modes and port budgets are the block's.
+
+The chip places the derivative on the bump grid like the block, with its
+origin on a bump-grid point, so that it sees bumps at (25 + 50i, 25 + 50j) um.
+It has six columns and four rows of bumps, 12 of each net. Its pins are on
+the block's edges and in release 1.1's order on each edge, at its own
+positions (``build/d4096/flow/views/corbina_ht.lef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span along the edge
+   * - west
+     - 36 pixel input pins, above the tile
+     - y 177.228 to 180.588 um
+   * - east
+     - 20 primary output pins, above the error-line row
+     - y 178.956 to 188.940 um
+   * - north
+     - 128 AXI4-Lite and scan pins
+     - x 3.564 to 275.628 um
+   * - south
+     - ``rst_n``, ``clk``, just east of the keep-out
+     - x 51.996 and 62.076 um
+
+The figures below come from ``make clock-report`` and the views of release
+1.4 (r14-signoff-01) and of the derivative (d4096-signoff-01).
+
+.. list-table:: Clock insertion from the ``clk`` pin, late, with 5% derate
+   :header-rows: 1
+
+   * - corner
+     - layout
+     - registers on ``clk``, least / mean / greatest
+     - SRAM clock pins, least / mean / greatest
+     - AXI4-Lite registers, mean
+     - ``s_axil_aclk`` port
+   * - SS
+     - release 1.4
+     - 361.5 / 381.2 / 397.9 ps
+     - 354.8 / 372.7 / 398.1 ps
+     - 385.4 ps
+     - 377.8 ps
+   * - SS
+     - derivative
+     - 338.3 / 358.9 / 377.7 ps
+     - 353.1 / 358.1 / 364.2 ps
+     - 361.3 ps
+     - 346.9 ps
+   * - TT
+     - release 1.4
+     - 258.3 / 270.7 / 281.9 ps
+     - 253.5 / 266.3 / 280.7 ps
+     - 273.4 ps
+     - 268.2 ps
+   * - TT
+     - derivative
+     - 244.1 / 258.7 / 270.0 ps
+     - 253.4 / 258.6 / 263.7 ps
+     - 261.8 ps
+     - 253.4 ps
+   * - FF
+     - release 1.4
+     - 198.8 / 208.3 / 219.0 ps
+     - 196.4 / 206.3 / 214.5 ps
+     - 209.7 ps
+     - 205.8 ps
+   * - FF
+     - derivative
+     - 191.2 / 202.0 / 210.6 ps
+     - 197.4 / 202.8 / 207.1 ps
+     - 205.5 ps
+     - 200.5 ps
+
+The core port registers' mean arrival, from which the pixel and primary
+budgets count, is 360.2 ps at SS, 259.0 ps at TT and 201.9 ps at FF
+(release 1.4: 373.8, 266.1 and 205.1 ps).
+
+.. list-table:: Arcs at the ``clk`` pin, at the first point of each table (0 ps slews, the smallest load)
+   :header-rows: 1
+
+   * - arc
+     - release 1.4, SS
+     - derivative, SS
+     - release 1.4, FF
+     - derivative, FF
+   * - ``s_px_*`` setup / hold
+     - -147 to -73 / 166 to 256 ps
+     - -107 to -14 / 149 to 193 ps
+     - -91 to -57 / 107 to 139 ps
+     - -74 to -36 / 108 to 125 ps
+   * - ``m_pr_tready`` setup / hold
+     - -43 to 11 / 175 to 176 ps
+     - -77 to -50 / 186 to 187 ps
+     - -44 to -28 / 112 to 120 ps
+     - -62 to -52 / 120 to 121 ps
+   * - ``m_pr_*`` clock to output, early to late
+     - 536 to 685 ps
+     - 546 to 661 ps
+     - 282 to 347 ps
+     - 288 to 336 ps
+   * - ``s_px_tready`` clock to output, early to late
+     - 599 to 638 ps
+     - 456 to 494 ps
+     - 314 to 331 ps
+     - 248 to 263 ps
+   * - AXI4-Lite outputs, clock to output, early to late
+     - 471 to 600 ps
+     - 428 to 563 ps
+     - 249 to 305 ps
+     - 243 to 299 ps
+
+The derivative meets every port budget of the specification against its own
+port registers. Its timing models differ from the block's own timing by up
+to 0.065 ps on the setup of ``s_axil_bready`` (the models are the
+pessimistic side), which the views check lists as a miss (``signoff/pending``).
+Scan has the block's eight chains (965 or 966 flops, one lockup latch in each
+of chains 6 and 7), and the BIST runs all nine macros at once. The spare
+cells add nothing that the chip sees.
+
 Bring-up
 --------
 
 Software brings a slice up in this order.
 
 1. Release both resets and read ``ID``. Bits 7:0 give the number of
-   primaries and bits 11:8 the grade.
+   primaries, bits 11:8 the grade and bits 31:16 the part (0x4834 for the
+   4,096-column derivative).
 2. Optionally run the memory BIST as above.
 3. Load every table entry into both table copies and every tile word, through
    ``WDATA0`` to ``WDATA3`` and the windows.
 4. Write ``MODE``, then set ``CTRL.ENABLE``.
 5. Start each page with ``s_px_tuser`` on its first beat, and send bands of
-   6,144 columns back to back with ``s_px_tlast`` on the last column.
+   6,144 columns (4,096 on the derivative) back to back with
+   ``s_px_tlast`` on the last column.
 
 To load new tables, clear ``CTRL.ENABLE``, wait for ``STATUS.BUSY`` to fall,
 which happens after the current band has finished, and then load. After a

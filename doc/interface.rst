@@ -50,7 +50,8 @@ near its pin, except ``s_axil_aclk``, which is the divided clock itself.
      - in
      - 1
      - ``clk``
-     - last column of a band (column 6,143)
+     - last column of a band (column 6,143, or 4,095 in the 4,096-column
+       derivative)
    * - ``s_px_tuser``
      - in
      - 1
@@ -180,16 +181,19 @@ south edge just east of the PLL keep-out.
 Pixel and primary streams
 -------------------------
 
-A band is 6,144 columns of four rows. One input beat carries one column, and
-one output beat carries the four primaries of one column, in column order. The
+A band is 6,144 columns of four rows. In the 4,096-column derivative a band is
+4,096 columns of four rows, which takes 8,192 ``clk`` cycles, and the module
+runs at 375,000 lines per second. One input beat carries one column, and one
+output beat carries the four primaries of one column, in column order. The
 block accepts at most one beat every two ``clk`` cycles and sends at most one
 every two cycles. ``s_px_tready`` is low in the cycle after every accepted
 beat, and ``m_pr_tvalid`` is low in the cycle after every transfer.
 ``s_px_tready`` may be high while no beat is offered.
 
 Bands follow each other with no gap. The column count, not ``s_px_tlast``,
-ends a band: the beat after column 6,143 is column 0 of the next band.
-``m_pr_tlast`` is high on column 6,143 of every band.
+ends a band: the beat after column 6,143 (4,095 in the derivative) is column
+0 of the next band. ``m_pr_tlast`` is high on column 6,143 (4,095) of every
+band.
 
 A page starts with a beat whose ``s_px_tuser`` is high. That beat is column 0
 of the first band of the page. Row 0 of that band takes no error from above,
@@ -204,6 +208,7 @@ Malformed input is handled as follows.
    * - case
      - outcome
    * - ``s_px_tlast`` high on a column other than 6,143, or low on column 6,143
+       (4,095 in the derivative)
      - The beat is processed as its column. ``STATUS.TLAST_ERR`` is set.
    * - ``s_px_tuser`` high on a column other than 0
      - The bit is ignored and the beat is processed as its column.
@@ -291,12 +296,13 @@ changes nothing.
      - RO
      - 0
      - bit 0 ``DONE``, bit 1 ``PASS``, bits 27:16 ``FAIL``, one bit a macro
+       (bits 27:25 read 0 in the derivative)
    * - 0x014
      - ``ID``
      - RO
      - see below
      - bits 7:0 ``PRIMARIES``, bits 11:8 ``GRADE``, bits 15:12 ``REVISION``,
-       bits 31:16 0x4854
+       bits 31:16 0x4854 (0x4834 in the derivative)
    * - 0x020 to 0x02C
      - ``WDATA0`` to ``WDATA3``
      - RW
@@ -323,7 +329,9 @@ changes nothing.
      -
      - word i of the threshold tile
 
-``ID`` tells the build apart. ``PRIMARIES`` is the number of primaries.
+``ID`` tells the build apart. The part number in bits 31:16 is 0x4854 for
+6,144 columns and 0x4834 for the 4,096-column derivative, whose ``ID`` reads
+0x4834_0010. ``PRIMARIES`` is the number of primaries.
 ``GRADE`` is 0 for the 800 MHz block and 1 for the 900 MHz grade.
 ``REVISION`` is 0 for a release built from the base layers up and counts one
 up with each metal-only revision of that release. The specification gives the
@@ -390,8 +398,8 @@ Requests that meet
      - SLVERR, and ``ENABLE`` stays 0. Other bits of the write are ignored.
    * - ``CTRL.ENABLE`` cleared in mid-band
      - OKAY. The block accepts the rest of the current band, up to column
-       6,143, and then stops. ``BUSY`` falls when all four rows have finished
-       that band.
+       6,143 (4,095 in the derivative), and then stops. ``BUSY`` falls when
+       all four rows have finished that band.
    * - ``CTRL.ENABLE`` cleared while the block waits at column 0
      - OKAY. A page start can still be accepted on the first ``clk`` edge
        after the write's ``s_axil_bvalid`` edge, and never later, as given
@@ -417,11 +425,14 @@ BIST
 Writing 1 to ``BIST_CTRL.START`` runs March C- on all twelve macros at once.
 ``BIST_STATUS.DONE`` rises when every macro is finished. ``PASS`` is high when
 no macro failed. ``FAIL`` bit 16 is table copy 0, bit 17 table copy 1, bit 18
-the tile, and bits 19 to 27 the error-line macros 0 to 8, where macro
-3b + s is slice s of bank b. A new start clears ``DONE``, ``PASS`` and
-``FAIL``. The BIST overwrites every macro, so you load the tables and tile
-again after it, and the next band must start a page because the error line
-is overwritten too. A core reset ends a BIST and clears ``BIST_STATUS``.
+the tile, and bits 19 to 27 the error-line macros 0 to 8, where macro 3b + s
+is slice s of bank b. The 4,096-column derivative has nine macros, which its
+BIST runs at once. Its ``FAIL`` keeps the same positions, with bits 19 to 24
+for the six error-line macros of banks 0 and 1, and bits 25 to 27 read 0. A
+new start clears ``DONE``, ``PASS`` and ``FAIL``. The BIST overwrites every
+macro, so you load the tables and tile again after it, and the next band must
+start a page because the error line is overwritten too. A core reset ends a
+BIST and clears ``BIST_STATUS``.
 
 Resets
 ------

@@ -889,3 +889,79 @@ Detailed routing of the previous floorplan left two M4 spacing violations
 where the table copies stood 48 nm apart. With the 1 um gap the router
 clears every violation (route-01). The shift-mode hold misses of the first
 routed layout were removed by the shift constraints (sta-01).
+
+4,096-column derivative
+-----------------------
+
+Release 1.5 adds the 4,096-column derivative as the level
+``corbina_ht_4096``, built in ``build/d4096``. ``make d4096-src`` copies
+release 1.4's patched sources to ``build/d4096/src`` and applies
+``eco/columns_rtl.patch`` and ``eco/columns_tb.patch``. Synthesis reads that
+copy with ``SYNTH_DEFINES=CORBINA_HT_COLUMNS=4096`` and release 1.1's
+constraints. The floorplan is the derivative's own,
+``flow/2_floorplan_4096.tcl``, which shares its helpers with the block's
+floorplan in ``flow/floorplan_procs.tcl`` and places the pins in the order
+of release 1.1's final DEF (``FLOW_PIN_ORDER``). The floorplan document
+derives its outline, regions and pins. The grid is the block's
+(``flow/pdn.tcl``), derived again for the derivative's current in the power
+grid document.
+
+The later stages are the block's scripts with ``FLOW_DIR=build/d4096/flow``,
+``FLOW_SDC=constraints/corbina_ht_flow.sdc`` and release 1.4's levers,
+``FLOW_LEVERS=flow/levers_r14.tcl``: the delay cells for hold repair alone,
+the chains ordered by clock leaf after the tree, and tree leaves of up to 30
+sinks within 50 um. The spare script then runs on the ECO stage's database
+with ``SPARES_DB=build/d4096/flow/7_eco.odb`` and
+``SPARES_DIR=build/d4096/flow``. The derivative sets no lever of its own, and
+no older level reads any of these settings, so releases 1.0 to 1.4 rebuild to
+the same final DEFs.
+
+You build, check and sign off the level with ``make d4096``, which signs off
+with ``signoff/corbina_ht_4096.toml`` and then runs the own checks
+(``make d4096-checks``). ``make d4096-gds`` stops at the layout with its
+spares. The whole layout takes about four minutes on eight threads.
+
+.. list-table:: Layout of d4096-route-01
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (r14-route-01)
+     - derivative
+   * - cells, taps and memories included
+     - 46,059
+     - 42,440
+   * - logic cells, spare and tie cells among them
+     - 36,369 (517)
+     - 35,103 (440)
+   * - chains, flops per chain, lockup latches
+     - 8, 996 or 997, 2
+     - 8, 965 or 966, 2
+   * - tree buffers, leaf buffers
+     - 540, 432
+     - 541, 396
+   * - register clock arrival at SS, tree stage
+     - 411.5 to 440.9 ps
+     - 388.9 to 416.5 ps
+   * - chain wire, placement order to after the tree
+     - 13.6 to 31.8 mm
+     - 13.6 to 31.2 mm
+   * - flow's setup at SS, hold at FF after the ECO stage
+     - +55.4 ps, +25.0 ps
+     - +32.8 ps, +24.9 ps
+   * - cells added and nets rerouted by the ECO stage
+     - 146, 298
+     - 120, 242
+   * - hold-repair cells (census)
+     - 3,373
+     - 2,840
+   * - spare groups, cells, worst reach
+     - 47, 517, 29.862 um
+     - 40, 440, 29.781 um
+   * - SLVT share, synthesized and final
+     - 7.1%, 3.9%
+     - 6.0%, 2.5%
+
+The worst setup path is the error loop's, from lane 1's ``right_term`` to
+``mid_sum``, as in the block. The lanes sit in a logic region 60 um wide
+between the table column and the error-line row instead of the block's band,
+and the loop keeps 47.4 ps at sign-off (release 1.4: 74.0 ps).

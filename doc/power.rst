@@ -521,3 +521,56 @@ own message.
 The share of cycles in which each macro is enabled was read from its
 internal power in the views, not from the workload's enable activity. Every
 macro figure rests on the typical-only memory views and is an estimate.
+
+4,096-column derivative
+-----------------------
+
+The derivative runs the same workload as release 1.4, 98,304 pixels over
+49,182 cycles, in six bands of 4,096 columns instead of four of 6,144. It
+draws 42.43 mW at TT (d4096-signoff-01), against release 1.4's 42.95 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, mW at TT on the workload
+     - release 1.4 (r14-signoff-01)
+     - derivative (d4096-signoff-01)
+   * - ``power_mw``
+     - 42.95
+     - 42.43
+   * - ``macro_power_mw``, memory power for IR included
+     - 31.07
+     - 30.63
+   * - memory power added by sign-off
+     - 20.5 (12 macros)
+     - 20.5 (9 macros)
+   * - logic, ``power_mw`` less ``macro_power_mw``
+     - 11.88
+     - 11.80
+   * - clock network (buffers and gates)
+     - 2.45
+     - 2.57
+   * - flops
+     - 5.37
+     - 5.31
+   * - datapath
+     - 3.97
+     - 3.84
+   * - hold-repair cells
+     - 0.09
+     - 0.08
+   * - leakage, macros included
+     - 1.57
+     - 1.18
+
+The macros' own views draw 10.13 mW against release 1.4's 10.57 mW, and the
+difference is their leakage (1.16 against 1.55 mW). Their internal power is
+8.82 mW in both, because the gated views charge an edge only for an enabled
+access, and the derivative's six error-line macros make the same accesses as
+release 1.4's nine, each enabled for half of every band instead of a third. The logic does the same work per pixel, and its
+power is within 1% of release 1.4's. The breakdown is repeated with::
+
+    make power-breakdown LAYOUT=build/d4096/flow/spares CHECKS=build/d4096 SIGNOFF_OUT=build/signoff/corbina_ht_4096 LIMITS=signoff/corbina_ht_4096.limits.toml
+
+which writes ``build/d4096/power/``. As for release 1.4, the memory figures
+rest on the typical-only views and are estimates.

@@ -342,3 +342,145 @@ macros. At 1.25 times that is 85.3 mW, or 122 mA per rail, still below the
 
 The drop rises with the power, by about an eighth, and the worst points stay
 on the tile and the table copies. The grid needs no change for the grade.
+
+4,096-column derivative
+-----------------------
+
+The 4,096-column derivative keeps the block's grid, ``flow/pdn.tcl`` with
+every strap width, pitch and offset unchanged, and the block's bump map. Its
+current density is its own. The memories draw the block's 20.5 mW on a die of
+55,629 um2 instead of 74,758 um2, and twelve bumps of each net feed it
+instead of fifteen.
+
+At 279.18 x 199.26 um the die holds six columns by four rows of bump centres,
+12 VDD and 12 VSS bumps. The pads of the east column (x = 275 um) reach past
+the die. The VSS strap at x = 282.5 um lies outside it, so the two VSS bumps
+of that column each feed one M9 strap, in either assignment. The derivative's
+feed points are in ``signoff/corbina_ht_4096_bumps.toml`` (48 VDD and 44 VSS
+points), which you regenerate from its floorplan:
+
+.. code-block:: text
+
+   python3 scripts/bump_sources.py build/d4096/flow/2_floorplan.def -o signoff/corbina_ht_4096_bumps.toml
+
+``make d4096`` writes the swapped assignment for the project's own IR run.
+
+Memory power for IR is 2.25 mW for each error-line macro, 3 mW for each table
+copy and 1 mW for the tile, 20.5 mW in all. The six error-line macros make the
+accesses of the block's nine, so each draws 9/6 of the block's 1.5 mW. The
+logic is estimated as in the block, 45 mW for the 43,000 planned cells (the
+block's 50 mW for 48,000). That is 65.5 mW for the workload, 81.9 mW at 1.25
+times, or 117 mA per rail.
+
+The lower layers carry the logic's local density. In d4096-place-01 the cells
+(5,415.8 um2 with taps) cover up to 57% of a 20 um square, in the logic region
+and above the tile. The logic's 80.4 mA at 1.25 times then draws up to
+8.5 uA/um2 there, the block's figure, because the derivative's logic is placed
+as densely as the block's. The memories draw less per area. An error-line
+macro takes 4.0 mA per rail at 1.25 times (2.7 mA in the block), 1.2 uA/um2
+over its area, and the table copies and the tile draw 3.8 and 4.9 uA/um2 as in
+the block. The parts from the rails to V7 therefore keep the block's drops.
+
+The mesh carries the bump current, and that rises. Spread over 12 bumps, the
+117 mA is 9.7 mA a bump on VDD. VSS counts its two half-fed bumps as one, so
+it has 11 bumps of 10.6 mA. The mesh is sized for twice the average, as in the
+block, and the drop from a pad to its share of the mesh (4.1 mV for 17.6 mA in
+the block, 0.23 ohm) scales with that current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - what sets it
+     - block (mV, estimate)
+     - derivative (mV, estimate)
+   * - M1 and M2 rails
+     - rails fed every 5.376 um by M5
+     - 0.5
+     - 0.5
+   * - V2 to V4 stacks
+     - 25 uA through each rail crossing
+     - 0.5
+     - 0.5
+   * - M5 straps
+     - fed every 5.376 um by M6
+     - 0.6
+     - 0.6
+   * - V5
+     - 0.24 mA through four cuts
+     - 0.7
+     - 0.7
+   * - M6 straps
+     - fed every 10.752 um by M7
+     - 1.6
+     - 1.6
+   * - V6
+     - 0.49 mA through two cuts
+     - 2.0
+     - 2.0
+   * - M7 straps
+     - fed every 10 um by M8
+     - 1.6
+     - 1.6
+   * - V7
+     - 0.9 mA through 92 cuts
+     - 0.1
+     - 0.1
+   * - M8 and M9 mesh
+     - a 25 um pad into 2.2 ohm a square: 17.6 mA in the block, 19.5 mA
+       (VDD) and 21.3 mA (VSS) in the derivative
+     - 4.1
+     - 4.5 (VDD), 5.0 (VSS)
+   * - total
+     -
+     - 11.7 (1.7%)
+     - 12.1 (1.7%) VDD, 12.6 (1.8%) VSS
+
+Each strap keeps its width and pitch:
+
+- The M1 and M2 rails are those of the cells, and the density that they carry
+  is the block's.
+- M5 (0.12 um every 5.376 um) and M7 (0.288 um every 10.752 um) see the
+  block's density and keep the block's drops.
+- M6 (0.16 um every 5.376 um) also sees the block's density. It is kept
+  narrow because M6 carries the east-west buses over the macro row and
+  through the 28.5 um band above it, and a wider strap would take their
+  tracks.
+- M8 and M9 (1.8 um every 10 um) carry the higher bump current, and their
+  drop rises by 0.9 mV to 5.0 mV. The 10 um repeat keeps two whole straps of
+  each net under every pad in either assignment. M8 may be no wider than
+  2.0 um, which would take only a tenth off the mesh's drop, about 0.5 mV.
+
+The total of 12.6 mV leaves 8.4 mV of the 21 mV for what the hand figures
+miss, as the block's 11.7 mV leaves 9.3 mV. The grid takes the same share of
+the M5 to M7 tracks as in the block.
+
+Sign-off solves the nominal assignment at the workload's power against the
+specification's 2.4%, and ``make d4096`` runs ``scripts/ir_bumps.tcl`` on both
+assignments at 1.25 times against 3%, with the derivative's memory power from
+its limits. The figures rest on the macros' typical-only views and the stated
+memory power, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - assignment
+     - power
+     - VDD worst drop and point
+     - VSS worst drop and point
+   * - d4096-signoff-01
+     - nominal
+     - workload (42.43 mW)
+     - 6.96 mV, 0.99% (limit 2.4%), at (30.6, 146.6) um, between the tile and lane 0's table copy
+     - 5.80 mV, 0.83% (limit 2.4%), at (52.6, 77.2) um, just east of lane 1's table copy
+   * - d4096-route-01
+     - nominal
+     - 1.25 times (53.04 mW)
+     - 9.49 mV, 1.36% (limit 3%), 2.7 um east of bank 0's first macro
+     - 8.13 mV, 1.16% (limit 3%), on lane 0's table copy
+   * - d4096-route-01
+     - swapped
+     - 1.25 times (53.04 mW)
+     - 9.72 mV, 1.39% (limit 3%), at the same cell
+     - 8.33 mV, 1.19% (limit 3%), on lane 0's table copy

@@ -258,6 +258,11 @@ Each layout reads this ``ID``:
      - 1
      - 0x4854_1110
      - yes
+   * - release 1.5, 4,096-column derivative, 800 MHz
+     - 0
+     - 0
+     - 0x4834_0010
+     - yes
 
 Release 1.2's grade and the spare layout read ``GRADE`` 0, because they were
 built before the field existed. Only the metal revision is handed off as the
@@ -307,3 +312,80 @@ setting of the layout flow that only this level sets (``physical.rst``).
 Every other target is release 1.1's. The layout has spare cells, placed as in
 the 900 MHz grade. Its clock insertion and port timing differ from release
 1.1's, so it hands over its own views (``integration.rst``).
+
+4,096-column derivative
+-----------------------
+
+Release 1.5 adds a slice for a narrower print module of 4,096 columns, 3.41
+inches at 1,200 dpi, four of which make a 13.65-inch bar. It is release 1.4's
+RTL with the column count as the top's parameter ``COLUMNS``
+(``eco/columns_rtl.patch``, applied after release 1.4's patches), laid out in
+an outline, floorplan and pin placement of its own. Its level is
+``corbina_ht_4096`` and its limits are in
+``signoff/corbina_ht_4096.limits.toml``. The clocks, arithmetic, pipeline,
+register map and resets are release 1.4's.
+
+A band is 4,096 columns by four rows, 16,384 pixels, and takes 8,192 cycles at
+two pixels per cycle. With the block's 4% blanking a band has 8,533 cycles at
+800 MHz, so the module runs at 375,000 lines per second (93,750 bands per
+second). The sustained rate must still be at least 1.99 pixels per cycle.
+
+``COLUMNS`` is 6,144 unless the macro ``CORBINA_HT_COLUMNS`` sets it, and the
+derivative's build defines it as 4,096 on every tool's command line.
+Elaboration stops on any other value. Every constant that the column count
+sets follows from it:
+
+- the band's last column, ``COLUMNS`` - 1 (4,095), on which ``s_px_tlast`` is
+  checked and ``m_pr_tlast`` is high, and at which the terms to column
+  ``COLUMNS`` are dropped
+- the width of every column counter (12 bits)
+- the column from which each row prefetches the next band's tile row,
+  ``COLUMNS`` - 8 (4,088)
+- the error line's banks, ``COLUMNS`` / 2,048 of three 39-bit slices (two
+  banks, six macros), and the wrap after the last bank
+- the macros that the BIST runs (nine)
+- the part number in ``ID`` bits 31:16, 0x4834 at 4,096 columns, so ``ID``
+  reads 0x4834_0010
+
+Column x still lies in bank ``x / 2048`` at address ``x mod 2048``, and the
+tile stays 32 x 32, because 4,096 is a multiple of 32. ``BIST_STATUS.FAIL``
+keeps its bit positions. Bits 17:16 are the table copies, bit 18 the tile and
+bit 19 + 3b + s slice s of bank b, so bits 24:19 are the six error-line macros
+and bits 27:25 read 0. With ``COLUMNS`` at 6,144 the patched RTL is proven
+equal to release 1.4's RTL, so the parameter leaves the released layouts as
+they are. These targets differ from the base block's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 4,096-column derivative
+   * - memory power for IR, per error-line macro, table copy and tile
+     - 2.25, 3 and 1 mW, 20.5 mW in all
+   * - outline
+     - 279.18 x 199.26 um, frozen at the derivative's RTL freeze (die area
+       55,621 to 55,637 um2)
+   * - hold at SS and FF, both modes, after 8 ps uncertainty
+     - at least +15 ps, the block's reserve for the chip
+   * - planned size
+     - about 42,400 placed cells with taps and memories, set from the first
+       synthesis (28,940 cells, d4096-synth-01) and its layout
+       (d4096-route-01), against the earlier estimate of 43,000. ``cells``
+       in the limits stays at twice that estimate (86,000), and sign-off's
+       size check allows 1.5 times ``cells`` in the synthesized netlist.
+   * - BIST
+     - all nine macros at once, on the final netlist
+
+The error line makes the block's 112-bit read and write per column pair over
+six macros instead of nine, so each bank is enabled for half of the band
+instead of a third, and each macro draws 1.5 mW x 9/6. The outline is solved
+by the block's rules (54% utilization, 1.4:1, long side east-west) from the
+derivative's own netlist.
+
+Every other target is the base block's at 4,096 columns: the clocks,
+uncertainty, corners and 5% OCV, setup at SS in both modes, the port budgets,
+the reset bound, the two modes with full scan and clock gating, at most 32%
+SLVT cells, the PLL keep-out, the pin edges, signals on M1 to M7, the bump
+map, IR within 3% per rail at 1.25 times the derivative's own peak workload
+power for both bump assignments, and the hand-off views. The floorplan and
+power grid documents derive the derivative's floorplan and grid.

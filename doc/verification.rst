@@ -838,3 +838,97 @@ What is not tested
   first revision needs only that form, and the script stops on any other.
 * The spare layout's and release 1.2's ``GRADE`` field, which reads 0 in a
   900 MHz layout. Neither is handed off.
+
+Release 1.5 checks
+------------------
+
+The 4,096-column derivative runs release 1.4's testbench with
+``eco/columns_tb.patch`` on top. The bench reads the column count from the
+reference model's package, which takes ``CORBINA_HT_COLUMNS`` (6,144 unless
+defined), the macro that also sets the RTL's ``COLUMNS``. The derivative's
+design description, ``build/d4096/design.json``, defines it as 4,096 for the
+RTL and the bench alike, so the bench overrides no parameter. Every case of
+release 1.4's bench runs at the build's column count, and the patch adds
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - what it checks at 4,096 columns
+     - design review row
+   * - every run
+     - ``ID`` reads 0x4834_00xx (0x4854_00xx at 6,144 columns)
+     -
+   * - ``bist``
+     - the BIST over the nine macros present, and ``FAIL`` bits 27:25 of the
+       absent bank reading 0
+     -
+   * - ``workload``
+     - 24,576 columns at full rate, six bands at 4,096 columns and the same
+       49,182 cycles as release 1.4's four bands, with ``FIGURE
+       pixels_per_cycle`` and the activity for power and IR
+     -
+   * - ``long_page``
+     - nine bands over the tile of distinct thresholds, every continuing band
+       compared to its last column, which covers the bank change at column
+       2,048 and the wrap from column 4,095 through the error line; then a
+       probe page with diffusion off, in which each primary shows the
+       threshold used, so a wrong tile row in columns 0 to 7 of any
+       continuing band fails, and a new page on column 0 of band 9
+     - D1
+   * - ``malformed``
+     - ``s_px_tlast`` right on column 4,095 (no ``TLAST_ERR``), missing there
+       (``TLAST_ERR``) and early on column 100, and a page start on column 0
+       of a later band
+     -
+   * - ``core_reset``
+     - the reset point drawn from 500 to ``Columns`` - 1,144 into band 2,
+       release 1.4's draw at 6,144 columns
+     -
+
+The same patched bench at 6,144 columns passes on release 1.4's RTL, so the
+patch weakens no case. ``make d4096-bench`` runs both, and the multi-band page
+on RTL whose tile prefetch waits for column 6,136, which must fail
+(d4096-bench-01). ``make ci`` runs the derivative's design and bench checks
+under sign-off as ``ci-signoff-d4096``, ``make d4096-elab``,
+``make d4096-bench`` and ``make d4096-early``.
+
+The project's own checks of release 1.4 run on the derivative's final layout,
+``build/d4096/flow/spares``, with its nine macros: the BIST on the final
+netlist clean and with each OR-write model, the scan shift through every
+chain, the four-state reset check on RTL and netlist, the chain check with
+its stale table, the hold census (limit 3,825, and a limit of 100 that must
+fail), the gate report for the nine macro gates at three corners with its
+failing run on release 1.1's layout, the clock report at every corner and
+mode with port-register skew, the floorplan check (``--columns 4096``), the
+SLVT check, the reach check with its copy without a group, the views and the
+views check, and the bump-fed IR for both assignments. Three checks are the
+derivative's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - check
+     - what it does
+     - make target
+   * - equivalence at 6,144 columns
+     - Proves release 1.4's RTL and the patched RTL at 6,144 columns equal to
+       one netlist of the patched RTL. Any exit but 0 fails. Seen to fail on
+       a copy with a wrong part number and on one with a wrong tile group
+       (d4096-eq-01).
+     - ``d4096-equivalence``
+   * - elaboration
+     - Elaborates at 6,144 and 4,096 columns in synthesis, the simulator and
+       Verilator's lint, and expects all three to stop at 2,048. It fails on
+       release 1.4's RTL, which has no stop.
+     - ``d4096-elab``
+   * - bank paths
+     - Reports the worst path into and out of each error-line macro and
+       each bank's registers at placement, with its span (review row D2).
+     - ``d4096-bank-paths``
+
+The views check misses on the derivative by 0.016 to 0.065 ps on two setup
+arcs of ``s_axil_bready`` at each corner, and stands in ``signoff/pending``.

@@ -7,9 +7,32 @@ threshold tile, and returns the 4-bit primaries on a second AXI4-Stream at two
 pixels per cycle. An AXI4-Lite port loads the tables and the tile and sets the
 mode. The block is built flat in ASAP7 with twelve SRAM macros, in two speed
 grades of one RTL: 800 MHz for a print bar of 250,000 lines per second and
-900 MHz for 281,250.
+900 MHz for 281,250. A derivative for 4,096-column modules runs the same RTL
+with six error-line macros at 375,000 lines per second.
 
 ![Final layout of release 1.4 (run r14-route-01): nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout_r14.png)
+
+## Release 1.5
+
+Release 1.5 adds a 4,096-column derivative of release 1.4 for a narrower
+print module. The column count is now the top's parameter `COLUMNS` (6,144
+by default, or 4,096), and every constant it sets follows from it: the last
+column, the tile prefetch, the counter widths, the error line's banks, the
+BIST's macros and the part number in `ID`, which reads 0x4834_0010. At 6,144
+columns the patched RTL is proven equal to release 1.4's. The derivative is
+laid out in its own floorplan and outline of 279.18 x 199.26 um, with its six
+error-line macros against the south and east edges, the two table copies side
+by side above the PLL keep-out, its own bumps and release 1.1's pin order on
+each edge. It ends in `SIGNOFF PASS` (`signoff/corbina_ht_4096.toml`) with
++47.4 ps of setup and +22.5 ps of hold, and draws 42.43 mW on the workload.
+One of the project's own checks misses: its timing models differ from the
+block by up to 0.065 ps on two setup arcs, beyond the views check's 0.01 ps,
+so the derivative is listed in `signoff/pending` and is not fully signed
+off by the project's rules. Releases 1.0 to 1.4 stay signed off beside it.
+What the release holds and hands over is in
+[doc/release_1_5.rst](doc/release_1_5.rst).
+
+![Final layout of the 4,096-column derivative (run d4096-route-01): six error-line macros against the south and east edges, table copies side by side and the tile above the keep-out](doc/layout_4096.png)
 
 ## Release 1.4
 
@@ -58,34 +81,36 @@ The 800 MHz figures are those of the recovered layout of release 1.4
 release-05), with release 1.1's figures (r11-eco-01 at commit 8070d46)
 beside them where they differ. The 900 MHz figures are those of the grade's
 first metal revision (metal-signoff-01 at commit 18a26c6, its own checks at
-0fd36fb, rebuilt in release-04 and release-05). A single figure holds for
-both grades.
+0fd36fb, rebuilt in release-04 and release-05). The derivative's figures are
+those of d4096-signoff-01 at commit 859a7c2, with its own checks in
+d4096-route-01 (rebuilt in release-06). A single figure holds for every
+layout.
 
-| target | required, 800 MHz / 900 MHz | 800 MHz grade, recovered layout (release 1.1) | 900 MHz grade, metal revision |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; release 1.4 at least +25 ps | +74.0 ps (+69.9 ps) | +48.3 ps |
-| AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met |
-| scan shift clock | 10,000 ps | met | met |
-| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +22.9 ps (shift) at FF; +45.9 ps at SS (+20.6, +20.9, +51.8 ps) | +22.9 ps (both modes) at FF; +37.2 ps at SS |
-| port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met |
-| reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met |
-| throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 |
-| power at TT on the sustained workload | release 1.4 at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW (60.67 mW) | 68.2 mW |
-| logic power, less the macros | release 1.4 not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW (12.55 mW) | not a target |
-| hold-repair cells | release 1.4 at most half of release 1.1's 7,650, at the same margins | 3,373 (7,652) | 7,615 |
-| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells; release 1.1: 49,941) | 50,908 (40,668 logic cells, 550 spare and tie cells) |
-| SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 9.2% synthesized, 4.6% final |
-| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | the same outline, pins and pin order (frozen check); 55.23% placed |
-| PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held |
-| routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations |
-| static IR drop | 3% per rail at 1.25 times the layout's peak power | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 2.11% VDD, 1.46% VSS (nominal); 1.83%, 1.81% (swapped) |
-| memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | the same, without gates |
-| scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 996 or 997 flops stitched by location, shift simulation passes |
-| DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 159 of 792 windows |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses |
-| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_0010 | 0x4854_1110 |
-| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um (r14-route-01) | 50 groups, worst reach 29.92 um (spares-place-01) |
-| metal revision (900 MHz) | M1 to M4 and V1 to V3 only, no cell changed | not a revision | 5 spares, 11 nets rerouted, V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed |
+| target | required, 800 MHz / 900 MHz | 800 MHz grade, recovered layout (release 1.1) | 900 MHz grade, metal revision | 4,096-column derivative, release 1.5 |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; release 1.4 at least +25 ps | +74.0 ps (+69.9 ps) | +48.3 ps | +47.4 ps |
+| AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met | met |
+| scan shift clock | 10,000 ps | met | met | met |
+| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +22.9 ps (shift) at FF; +45.9 ps at SS (+20.6, +20.9, +51.8 ps) | +22.9 ps (both modes) at FF; +37.2 ps at SS | +22.5 ps (both modes) at FF; +54.8 ps at SS |
+| port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met | met |
+| reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met | met |
+| throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 | 1.9988 |
+| power at TT on the sustained workload | release 1.4 at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW (60.67 mW) | 68.2 mW | 42.43 mW (reported beside release 1.4's) |
+| logic power, less the macros | release 1.4 not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW (12.55 mW) | not a target | 11.80 mW (not a target) |
+| hold-repair cells | release 1.4 at most half of release 1.1's 7,650, at the same margins | 3,373 (7,652) | 7,615 | 2,840 (held to release 1.4's 3,825) |
+| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells; release 1.1: 49,941) | 50,908 (40,668 logic cells, 550 spare and tie cells) | 42,440 with taps and memories (35,103 logic cells, 440 spare and tie cells; plan about 43,000) |
+| SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 9.2% synthesized, 4.6% final | 6.0% synthesized, 2.5% final |
+| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | the same outline, pins and pin order (frozen check); 55.23% placed | 279.18 x 199.26 um (1.401:1) of its own, frozen with a die-area goal; release 1.1's pin edges and order (frozen check); 53.97% at the floorplan |
+| PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held | held |
+| routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations | held, 0 router violations |
+| static IR drop | 3% per rail at 1.25 times the layout's peak power | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 2.11% VDD, 1.46% VSS (nominal); 1.83%, 1.81% (swapped) | 1.36% VDD, 1.16% VSS (nominal); 1.39%, 1.19% (swapped) |
+| memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | the same, without gates | all 9 macros at once, passes; each OR-write model fails exactly its own macros; absent bank's FAIL bits 0 |
+| scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 996 or 997 flops stitched by location, shift simulation passes | 8 chains of 965 or 966 flops, reordered after the tree, shift simulation passes, chain table matches |
+| DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 159 of 792 windows | pass, DRC on 112 of 560 windows |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses | LEF matches; the SS, TT and FF models miss by 0.016 to 0.065 ps on two setup arcs of `s_axil_bready` (listed in `signoff/pending`) |
+| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_0010 | 0x4854_1110 | 0x4834_0010 |
+| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um (r14-route-01) | 50 groups, worst reach 29.92 um (spares-place-01) | 40 groups, worst reach 29.78 um (d4096-route-01) |
+| metal revision (900 MHz) | M1 to M4 and V1 to V3 only, no cell changed | not a revision | 5 spares, 11 nets rerouted, V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | not a revision |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -133,6 +158,15 @@ the three mutants that survive. The run names refer to `runs/`.
   clock and overstates gated macros.
 - The recovered layout's spares reach every logic cell within 29.86 um of
   the 30 um allowed (r14-route-01).
+- The derivative's timing models give the setup constraint of
+  `s_axil_bready` 0.016 to 0.065 ps above the block's own timing at every
+  corner, beyond the views check's 0.01 ps tolerance. The models are the
+  pessimistic side and the cause was not found (`signoff/pending`,
+  d4096-route-01).
+- Release 1.4's RTL connects the tile macro's clock gate test enable to
+  `scan_en`, which is not a port of `threshold_tile`, so the pin is
+  undriven in releases 1.4 and 1.5. The equivalence at 6,144 columns
+  therefore takes both RTLs' unknowns as free (d4096-eq-01).
 
 ## Release 1.1
 
@@ -208,6 +242,11 @@ sign-off command `signoff`, which judges the block.
 | `make r14` | the recovered 800 MHz layout in `build/r14/`: patched sources, synthesis, layout with its levers, spares, own checks, views and whole sign-off |
 | `make r14-gds` | the recovered layout with its spares, `build/r14/flow/spares.gds` |
 | `make r14-checks` | the project's own checks of the recovered layout: reach, chain table, hold census, gate report and the checks of every final layout |
+| `make d4096` | the 4,096-column derivative in `build/d4096/`: patched sources, synthesis, its own floorplan, layout with release 1.4's levers, spares, whole sign-off, IR, power breakdown, own checks and views |
+| `make d4096-gds` | the derivative's layout with its spares, `build/d4096/flow/spares.gds` |
+| `make d4096-checks` | the project's own checks of the derivative, with the equivalence at 6,144 columns, the elaboration check and the bank paths |
+| `make d4096-bench` | the patched testbench at 4,096 columns on the derivative's RTL and at 6,144 on release 1.4's, and the tile prefetch case failing on bad RTL |
+| `make d4096-early` | sign-off's early check of the derivative's constraints on its synthesized netlist |
 | `make power-r11` | release 1.1's power from a power run of its own, grouped by role, unit and threshold voltage |
 | `make power-breakdown`, `power-breakdown-bad` | the grouping of a sign-off's per-instance power, and its failing runs on damaged tables |
 | `make rounding-share` | primary shares on flat patches from the model |
@@ -217,8 +256,8 @@ sign-off command `signoff`, which judges the block.
 | `make check` | the project's own checks on the placed design (SLVT share, floorplan and scan) |
 | `make scan-sim`, `reset-xcheck`, `bist-netlist`, `clock-report`, `ir-bumps` | the project's own checks on the final layout, which `make signoff` also runs |
 | `make bench` | the testbench on the RTL in the four-state simulator |
-| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1, the 900 MHz grade, its spare layout, its metal revision and the recovered 800 MHz layout (`signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`, `signoff-r14`) |
-| `make clean` | removes `build/flow`, `build/eco`, `build/g900`, `build/spares`, `build/metal`, `build/r14` and the sign-off reports |
+| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1, the 900 MHz grade, its spare layout, its metal revision, the recovered 800 MHz layout and the 4,096-column derivative (`signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`, `signoff-r14`, `signoff-d4096`) |
+| `make clean` | removes `build/flow`, `build/eco`, `build/g900`, `build/spares`, `build/metal`, `build/r14`, `build/d4096` and the sign-off reports |
 
 `PRIMARIES=N` on the make command line overrides the top parameter for
 synthesis and the equivalence check. `LAYOUT_THREADS` and `SIGNOFF_JOBS` (8 by
@@ -258,6 +297,7 @@ takes about 17 minutes (ci-05).
 - `doc/release_1_2.rst`: the two grades of release 1.2 and what the 900 MHz grade hands over
 - `doc/release_1_3.rst`: the spare layout and the first metal revision of the 900 MHz grade, and what the revision hands over
 - `doc/release_1_4.rst`: the recovered 800 MHz layout, its levers and what it hands over
+- `doc/release_1_5.rst`: the 4,096-column derivative and what it hands over
 - `doc/power.rst`: the power on the workload, its breakdown and the levers
 - `runs/README.rst`: the run table and the records of deciding runs
 - `tools/README.rst`: the tools, their versions and which runs each step
