@@ -9,7 +9,6 @@ fi
 golden_rtl=$1
 candidate_rtl=$2
 work=$3
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # Use the real path, since eqcheck refuses paths through a link
 mkdir -p "$work"
@@ -18,16 +17,7 @@ rm -rf "$work/in" "$work/synth" "$work"/*.yaml "$work"/*.json "$work"/*.log
 mkdir -p "$work/in"
 
 # Collect the slow Liberty
-libraries=()
-for vt in LVT SLVT RVT; do
-    for group in INVBUF SIMPLE AO OA; do
-        libraries+=("$(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz)")
-    done
-    libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
-done
-for macro in fakeram_256x128 fakeram7_128x64 fakeram7_2048x39; do
-    libraries+=("$lib_dir/$macro.lib")
-done
+source "$(dirname "$0")/libraries.sh"
 
 # Build the candidate at its default parameters
 # The checker takes word-level logic on the golden side alone, so the two

@@ -7,7 +7,6 @@ stages=$2
 work=$3
 shift 3
 sources=("$@")
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # Use the real path, since eqcheck refuses paths through a link
 mkdir -p "$work"
@@ -16,16 +15,7 @@ rm -rf "$work/in"
 mkdir -p "$work/in"
 
 # Collect the slow Liberty
-libraries=()
-for vt in LVT SLVT RVT; do
-    for group in INVBUF SIMPLE AO OA; do
-        libraries+=("$(ls "$lib_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz)")
-    done
-    libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
-done
-for macro in fakeram_256x128 fakeram7_128x64 fakeram7_2048x39; do
-    libraries+=("$lib_dir/$macro.lib")
-done
+source "$(dirname "$0")/libraries.sh"
 
 # Write the reference without the scan outputs
 echo "eqcheck: writing the reference from ${#sources[@]} RTL files"
