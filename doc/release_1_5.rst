@@ -11,6 +11,9 @@ module runs at 375,000 lines per second. The derivative reads ``ID``
 and with ``COLUMNS`` at its default of 6,144 the patched RTL is proven equal
 to release 1.4's.
 
+.. image:: layout_4096.png
+   :alt: Final layout of the derivative (d4096-route-01): six error-line macros against the south and east edges, the table copies side by side and the tile above the PLL keep-out
+
 Level
 -----
 

@@ -32,8 +32,6 @@ off by the project's rules. Releases 1.0 to 1.4 stay signed off beside it.
 What the release holds and hands over is in
 [doc/release_1_5.rst](doc/release_1_5.rst).
 
-![Final layout of the 4,096-column derivative (run d4096-route-01): six error-line macros against the south and east edges, table copies side by side and the tile above the keep-out](doc/layout_4096.png)
-
 ## Release 1.4
 
 Release 1.4 lays the 800 MHz grade out anew for power and area, in release
@@ -277,9 +275,14 @@ with the memory clock gates (release 1.1's testbench on the patched RTL), the
 new sweeps on both RTLs, the metal revision's ID bench on release 1.1's and
 the revision's RTL, the flow through placement with its own checks, the
 equivalence check of the placed netlist, sign-off's early check on the placed
-DEF, and the 900 MHz grade's synthesis with its early check. The three
-sign-off runs go side by side. `.ci/run` calls it on a clean checkout, and it
-takes about 17 minutes (ci-05).
+DEF, the 900 MHz grade's synthesis with its early check, and the
+derivative's checks: both column patches applied, the design and testbench
+checks of its configuration at 4,096 columns, the elaboration check, the
+patched testbench at both column counts and the early check of its
+synthesized netlist. The four sign-off runs go side by side. `.ci/run` calls
+it on a clean checkout, and it took 21 min 44 s beside two other sign-offs
+(ci-06) and about 17 minutes on an idle machine before the derivative's
+checks were added (ci-05).
 
 ## Documents
 
