@@ -41,6 +41,9 @@ Results
 
 Every target of the specification at 4,096 columns is met (d4096-signoff-01,
 d4096-route-01), and one of the project's own checks misses, as listed below.
+A clean rebuild of all seven layouts ended in ``SIGNOFF PASS`` at every level,
+with the final DEFs of releases 1.0 to 1.4 unchanged byte for byte, and the
+derivative passed ``signoff run --release`` (release-06).
 
 .. list-table::
    :header-rows: 1

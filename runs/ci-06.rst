@@ -45,4 +45,7 @@ release-06 ran two sign-offs on the same machine, and passed in 21 min 44 s::
      - 21 min 44 s
 
 The run shared the machine with two sign-offs of the clean rebuild, so its
-time is longer than on an idle machine. It was not repeated on an idle one.
+time is longer than on an idle machine. ``.ci/run`` passed again on a clean
+clone of edd69f3, the last commit that changes a script, with no ``HOME``, in
+20 min 30 s beside one sign-off of the rebuild. It was not repeated on an
+idle machine.

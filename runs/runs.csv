@@ -50,3 +50,5 @@ d4096-route-01,eco,0.0,0.0,24.9,3,0,5591.9,42440,16,derivative layout from the c
 d4096-eq-01,equivalence,,,,,,,,16,column patch at 6144 columns equal to release 1.4's RTL (both proved equal to one netlist) in 32 s; seen to fail undecided on a wrong tile group and not equivalent on a wrong part number; elaboration stops at 2048 columns
 d4096-bench-01,bench,,,,,,,,16,patched bench: 25 of 25 runs (12 at 4096 columns on the derivative's RTL; 12 at 6144 on release 1.4's RTL; the D1 page failing on a late tile prefetch) in 17 s; sign-off design and bench pass; 1.9988 pixels per cycle
 d4096-signoff-01,signoff,0.0,0.0,22.5,0,0,5591.9,42440,16,whole sign-off of corbina_ht_4096 with --record at 859a7c2: SIGNOFF PASS in 41 min 49 s; 42.43 mW at TT (release 1.4 42.95); setup +47.4 ps; hold +22.5 ps at FF; sign-off IR 0.99%; goals met
+ci-06,ci,,,,,,,,16,landing checks with the derivative's patch check (both column patches; design and bench at 4096 columns; elaboration; bench at both counts; early check) through .ci/run on a clean clone of 8fd3740 with no HOME beside two sign-offs: pass in 21 min 44 s; again on edd69f3 in 20 min 30 s
+release-06,signoff,0.0,0.0,22.5,0,0,5591.9,42440,16,clean clone of 1d42d82 (8fd3740 and 44a544e pulled while it ran) with an empty build: make -j 2 SIGNOFF_JOBS=7 built all seven layouts and signed off five in 2 h 43 min then stopped at the derivative's views check miss; make -k signoff-r14 and signoff-metal and the derivative's IR and checks finished the rest: SIGNOFF PASS at all seven levels; DEFs of releases 1.0 to 1.4 equal release-05's; derivative's DEF equals the working build's; signoff --release of corbina_ht_4096: SIGNOFF PASS

@@ -191,7 +191,8 @@ are in [doc/integration.rst](doc/integration.rst).
 
 From a clean checkout, with `build/` empty or a link to an empty folder:
 
-    make -j 2 SIGNOFF_JOBS=7
+    make -j 2 -k SIGNOFF_JOBS=7
+    signoff run signoff/corbina_ht_4096.toml --release
     signoff run signoff/corbina_ht_r14.toml --release
     signoff run signoff/corbina_ht_900_metal.toml --release
 
@@ -202,13 +203,18 @@ on release 1.0's database, runs the new sweeps on both RTLs, and checks and
 signs off release 1.1. It lays out the 900 MHz grade at 1.111 ns with release
 1.1's pins and checks and signs it off, places the spare cells into the
 grade's layout, maps the ID patch onto them as the metal revision, and checks
-and signs off both layouts. Last it applies the memory clock gates to release
+and signs off both layouts. It applies the memory clock gates to release
 1.1's RTL, lays out the recovered 800 MHz layout with its levers and spares,
-and checks and signs it off. With `-j 2` a sign-off runs beside the next
-layout, and `SIGNOFF_JOBS=7` keeps the two within the machine's 15 cores. The
-whole run took 2 h 30 min (release-05). The other two commands apply the
-release bars to the two handed-off layouts, under which no item may stay
-open.
+and checks and signs it off. Last it applies the column patches, lays out the
+4,096-column derivative in its own floorplan, signs it off and runs its own
+checks. With `-j 2` a sign-off runs beside the next layout, and
+`SIGNOFF_JOBS=7` keeps the two within the machine's 15 cores. The
+derivative's views check misses (see above), so `make` ends with an error
+there; `-k` lets every other level finish. The other commands apply the
+release bars to the three handed-off layouts, under which no item may stay
+open. The clean rebuild of release-06 took 2 h 43 min up to the
+derivative's views check, with the remaining sign-offs finished by further
+calls.
 
 ## Building
 
@@ -280,7 +286,7 @@ derivative's checks: both column patches applied, the design and testbench
 checks of its configuration at 4,096 columns, the elaboration check, the
 patched testbench at both column counts and the early check of its
 synthesized netlist. The four sign-off runs go side by side. `.ci/run` calls
-it on a clean checkout, and it took 21 min 44 s beside two other sign-offs
+it on a clean checkout, and it took 20 to 22 minutes beside other sign-offs
 (ci-06) and about 17 minutes on an idle machine before the derivative's
 checks were added (ci-05).
 
