@@ -280,8 +280,8 @@ Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline is solved by the block's method from the netlist of
-d4096-synth-01 and was frozen at the derivative's RTL freeze. The level's
-sign-off configuration holds it with a die-area goal of 55,621 to
+d4096-synth-01 and was frozen at the derivative's RTL freeze. The
+derivative's locked limits hold it with a die-area goal of 55,621 to
 55,637 um2. The figures of the floorplan and placement come from
 d4096-place-01.
 

@@ -86,3 +86,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.99
+
+# Outline frozen at the derivative's RTL freeze: 279.18 x 199.26 um (1.4:1), 54% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 55621
+max = 55637

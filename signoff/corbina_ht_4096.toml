@@ -19,9 +19,3 @@ reason = "The derivative places every pin on release 1.1's edge and in release 1
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.015
-
-# Outline frozen at the derivative's RTL freeze: 279.18 x 199.26 um
-[[goal]]
-figure = "die_area_um2"
-min = 55621
-max = 55637
