@@ -100,6 +100,22 @@ D4096_LAYOUT := LAYOUT=$(D4096_SPARES) CHECKS=$(D4096) VIEWS=$(D4096_FLOW)/views
   CLOCK_REPORTS=$(D4096_FLOW)/reports DESIGN=$(D4096)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_4096 IR_MAPS=$(D4096)/ir \
   LOGS=$(D4096_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9 BUMPS=signoff/corbina_ht_4096_bumps.toml
 
+# Release 1.6: metal revisions of release 1.4's layout and of the derivative,
+# on one RTL that drives the tile gate's test enable and reports the revision
+R16 := build/r16
+R16_SRC := $(R16)/src
+R16_PATCHES := eco/revision_rtl.patch eco/revision_tb.patch
+R14M := build/r14_metal
+R14M_FLOW := $(R14M)/flow
+R14M_FINAL := $(R14M_FLOW)/metal
+R14M_CONFIG := signoff/corbina_ht_r14_metal.toml
+R14M_DEFINES := CORBINA_HT_REVISION=1
+D4096M := build/d4096_metal
+D4096M_FLOW := $(D4096M)/flow
+D4096M_FINAL := $(D4096M_FLOW)/metal
+D4096M_CONFIG := signoff/corbina_ht_4096_metal.toml
+D4096M_DEFINES := CORBINA_HT_COLUMNS=4096 CORBINA_HT_REVISION=1
+
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
 
@@ -116,6 +132,7 @@ include $(wildcard tools/*.mk)
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
 .PHONY: d4096 d4096-src d4096-gds d4096-checks signoff-d4096 d4096-reach d4096-chains d4096-hold d4096-bank-paths d4096-equivalence d4096-elab d4096-bench
 .PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold reach-check hold-census chain-check gating-report gating-report-bad power-breakdown power-breakdown-bad power-r11
+.PHONY: r16-src
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
@@ -421,6 +438,65 @@ $(D4096_SRC)/.patched: $(R14_SRC)/.patched $(D4096_PATCHES)
 
 $(D4096)/design.json: design.json scripts/eco_design.py $(D4096_SRC)/.patched
 	python3 scripts/eco_design.py design.json $(D4096_SRC) --define $(D4096_DEFINE) > $@
+
+# Release 1.6: the derivative's patched copies with the gate and ID patches on top
+r16-src: $(R16_SRC)/.patched $(R14M)/design.json $(D4096M)/design.json
+
+$(R16_SRC)/.patched: $(D4096_SRC)/.patched $(R16_PATCHES)
+	rm -rf $(R16_SRC)
+	mkdir -p $(R16_SRC)
+	cp -r $(D4096_SRC)/rtl $(D4096_SRC)/tb $(R16_SRC)/
+	for patch in $(R16_PATCHES); do \
+	  echo "r16: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(R16_SRC) < $$patch; \
+	done
+	touch $@
+
+$(R14M)/design.json: design.json scripts/eco_design.py $(R16_SRC)/.patched
+	mkdir -p $(R14M)
+	python3 scripts/eco_design.py design.json $(R16_SRC) $(addprefix --define ,$(R14M_DEFINES)) > $@
+
+$(D4096M)/design.json: design.json scripts/eco_design.py $(R16_SRC)/.patched
+	mkdir -p $(D4096M)
+	python3 scripts/eco_design.py design.json $(R16_SRC) $(addprefix --define ,$(D4096M_DEFINES)) > $@
+
+# Release 1.6: the change list of a revision on its released layout
+# $(1) is the revision's flow folder, $(2) the released final layout, $(3) the
+# released flow folder, $(4) the released sources, $(5) the released layout's
+# defines and $(6) the revision's.
+define metal_change
+$(1)/metal_changed.txt: $(R16_SRC)/.patched $(4)/.patched scripts/rtl_changes.py
+	mkdir -p $(1)/logs
+	python3 scripts/rtl_changes.py --release $(4) $(addprefix --release-define ,$(5)) \
+	  --revision $(R16_SRC) $(addprefix --revision-define ,$(6)) --out $$@ 2>&1 | tee $(1)/logs/rtl_changes.log
+
+$(1)/spare_edits.tcl $(1)/spare_nets.txt &: $(1)/1_synth.v $(1)/metal_changed.txt $(2).v $(2).def scripts/eco_spares.py scripts/eco_cones.py
+	mkdir -p $(1)/reports
+	python3 scripts/eco_spares.py --synth $(1)/1_synth.v --changed $(1)/metal_changed.txt --routed $(2).v --def $(2).def \
+	  --groups $(3)/reports/spare_groups.tsv --tcl $(1)/spare_edits.tcl --nets $(1)/spare_nets.txt \
+	  --report $(1)/reports/spare_changes.txt 2>&1 | tee $(1)/logs/eco_spares.log
+
+$(1)/gate_edits.tcl $(1)/gate_nets.txt &: $(2).v $(2).def scripts/gate_enable_fix.py scripts/eco_spares.py scripts/eco_cones.py
+	mkdir -p $(1)/reports $(1)/logs
+	python3 scripts/gate_enable_fix.py --routed $(2).v --def $(2).def --gate $(TILE_GATE) --reference '$(TILE_GATE_REFERENCE)' \
+	  --tcl $(1)/gate_edits.tcl --nets $(1)/gate_nets.txt --report $(1)/reports/gate_change.txt 2>&1 | tee $(1)/logs/gate_enable_fix.log
+
+$(1)/metal_edits.tcl $(1)/metal_nets.txt &: $(1)/gate_edits.tcl $(1)/gate_nets.txt $(1)/spare_edits.tcl $(1)/spare_nets.txt
+	cat $(1)/gate_edits.tcl $(1)/spare_edits.tcl > $(1)/metal_edits.tcl
+	sort -u $(1)/gate_nets.txt $(1)/spare_nets.txt > $(1)/metal_nets.txt
+	echo "metal: $$$$(grep -c '^metal_connect' $(1)/metal_edits.tcl) pin edits, $$$$(wc -l < $(1)/metal_nets.txt) nets to reroute"
+
+$(1)/metal.def: $(1)/metal_patched.def $(1)/metal_scratch.def $(1)/metal_nets.txt scripts/splice_def.py
+	python3 scripts/splice_def.py --base $(1)/metal_patched.def --routed $(1)/metal_scratch.def \
+	  --nets $(1)/metal_nets.txt --out $$@ 2>&1 | tee $(1)/logs/splice.log
+endef
+
+# The tile gate whose test enable the revisions join to the scan enable
+TILE_GATE := u_core.u_tile.u_tile.u_gate.u_icg
+TILE_GATE_REFERENCE := u_core.u_tile.g_row*
+
+$(eval $(call metal_change,$(R14M_FLOW),$(R14_SPARES),$(R14_FLOW),$(R14_SRC),,$(R14M_DEFINES)))
+$(eval $(call metal_change,$(D4096M_FLOW),$(D4096_SPARES),$(D4096_FLOW),$(D4096_SRC),$(D4096_DEFINE),$(D4096M_DEFINES)))
 
 # Release 1.3: the revision's sources, release 1.1's patched copies with the ID patches on top
 metal-src: $(METAL_SRC)/.patched $(METAL)/design.json

@@ -1,9 +1,19 @@
 # Metal revision: reconnect the spares
 
 source flow/platform.tcl
-read_db build/spares/flow/spares.odb
-set block [ord::get_db_block]
+
+# Read the released layout
+# METAL_DB and METAL_DIR name another layout's revision than the 900 MHz grade's.
+set start_db build/spares/flow/spares.odb
+if {[info exists ::env(METAL_DB)]} {
+  set start_db $::env(METAL_DB)
+}
 set out_dir build/metal/flow
+if {[info exists ::env(METAL_DIR)]} {
+  set out_dir $::env(METAL_DIR)
+}
+read_db $start_db
+set block [ord::get_db_block]
 
 # Record each cell's master, place and orientation
 proc cell_state {} {

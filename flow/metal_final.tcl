@@ -2,11 +2,18 @@
 
 source flow/platform.tcl
 set out_dir build/metal/flow
+if {[info exists ::env(METAL_DIR)]} {
+  set out_dir $::env(METAL_DIR)
+}
 set report_dir $out_dir/reports
 read_def $out_dir/metal.def
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/corbina_ht_900_flow.sdc
+set sdc_file constraints/corbina_ht_900_flow.sdc
+if {[info exists ::env(METAL_SDC)]} {
+  set sdc_file $::env(METAL_SDC)
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Mark the spares dont_touch again

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import itertools
 import math
 import os
 import random
@@ -461,8 +462,30 @@ def main():
                 if term_found:
                     break
             log(f"{instance}/{pin}: {pairs} pairs tried")
+
+        # Try the AND of three or four nets
+        # A decode that the layout keeps only on a net with wiring above M4 is
+        # rebuilt from the inputs of its gates, which stay on low layers.
+        for size in (3, 4):
+            if term_found:
+                break
+            tried = 0
+            for group in itertools.combinations(range(len(ones)), size):
+                vector = MASK
+                for index in group:
+                    vector &= ones[index][1]
+                if vector & zero:
+                    continue
+                tried += 1
+                names = [ones[index][0] for index in group]
+                term = (lambda cone, names=names:
+                        "(and " + " ".join(cone.term(name) for name in names) + ")")
+                if confirm(term):
+                    term_found = (f"and{size}", "true", names)
+                    break
+            log(f"{instance}/{pin}: {tried} sets of {size} nets tried")
         if not term_found:
-            fail(f"no net or pair of nets of the spare layout gives the new term of {instance}/{pin}")
+            fail(f"no net or AND of up to four nets of the spare layout gives the new term of {instance}/{pin}")
         log(f"{instance}/{pin}: new = old OR {term_found[0]} {term_found[1]} {' '.join(term_found[2])}")
         plans.append((instance, pin, old_net, term_found))
 
@@ -480,6 +503,8 @@ def main():
         term_gate = None
         if kind == "and":
             term_gate = ("NAND2" if polarity == "true" else "NOR2", list(names))
+        elif kind in ("and3", "and4"):
+            term_gate = ("NOR2", list(names))
         needs.append((kind, polarity, list(names), term_gate, users))
 
     # Pick the spares, nearest first
@@ -541,7 +566,7 @@ def main():
         if kind == "net":
             term_net = names[0]
             term_is_complement = polarity == "inverted"
-        else:
+        elif kind == "and":
             gate, inputs = term_gate
             cell, distance = take(gate, centre_x, centre_y)
             spares_used.append((cell, gate, distance))
@@ -550,6 +575,33 @@ def main():
             connect(cell, "B", inputs[1])
             connect(cell, "Y", term_net)
             term_is_complement = True
+        else:
+            # Three or four nets as NOR2 of two complements
+            # a AND b AND c is NOR2 of NAND2(a, b) and INV(c), and four nets
+            # take NAND2 on both sides, so one group's cells serve.
+            _, inputs = term_gate
+            halves = []
+            for half in (inputs[:2], inputs[2:]):
+                if len(half) == 2:
+                    cell, distance = take("NAND2", centre_x, centre_y)
+                    spares_used.append((cell, "NAND2", distance))
+                    complement = new_net()
+                    connect(cell, "A", half[0])
+                    connect(cell, "B", half[1])
+                else:
+                    cell, distance = take("INV", centre_x, centre_y)
+                    spares_used.append((cell, "INV", distance))
+                    complement = new_net()
+                    connect(cell, "A", half[0])
+                connect(cell, "Y", complement)
+                halves.append(complement)
+            cell, distance = take("NOR2", centre_x, centre_y)
+            spares_used.append((cell, "NOR2", distance))
+            term_net = new_net()
+            connect(cell, "A", halves[0])
+            connect(cell, "B", halves[1])
+            connect(cell, "Y", term_net)
+            term_is_complement = False
         touched.add(term_net)
         for instance, pin, old_net in users:
             x, y = place_of(instance)

@@ -35,9 +35,10 @@ def write_stubs(path, models):
         handle.write("\n".join(lines) + "\n")
 
 
-def read_design(name, files, stubs):
+def read_design(name, files, stubs, defines=()):
+    macros = "".join(f" -D {define}" for define in defines)
     return "\n".join([
-        f"read_slang --top corbina_ht {' '.join(files)} {stubs}",
+        f"read_slang --top corbina_ht{macros} {' '.join(files)} {stubs}",
         "hierarchy -top corbina_ht",
         "proc",
         "memory",
@@ -54,6 +55,10 @@ def main():
     parser.add_argument("--revision", required=True, help="folder with the changed rtl/")
     parser.add_argument("--models", default="model", help="folder with the memory models")
     parser.add_argument("--out", required=True, help="registers to write, one a line")
+    parser.add_argument("--release-define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro of the released layout, such as its column count")
+    parser.add_argument("--revision-define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro of the revision, such as its revision number")
     arguments = parser.parse_args()
 
     release = sorted(glob.glob(os.path.join(arguments.release, "rtl", "*.sv")))
@@ -70,8 +75,8 @@ def main():
 
         # Match every signal of equal name and prove what the change leaves equal
         script = "\n".join([
-            read_design("release", release, stubs),
-            read_design("revision", revision, stubs),
+            read_design("release", release, stubs, arguments.release_define),
+            read_design("revision", revision, stubs, arguments.revision_define),
             "design -copy-from release -as release release",
             "design -copy-from revision -as revision revision",
             "equiv_make release revision equiv",
@@ -82,6 +87,9 @@ def main():
         with open(os.path.join(work, "compare.ys"), "w") as handle:
             handle.write(script + "\n")
         log(f"comparing {len(release)} RTL files of {arguments.release} and {arguments.revision}")
+        for side, defines in (("release", arguments.release_define), ("revision", arguments.revision_define)):
+            if defines:
+                log(f"{side} defines {' '.join(defines)}")
         result = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "compare.log"), os.path.join(work, "compare.ys")],
                                 capture_output=True, text=True)
         compare_log = open(os.path.join(work, "compare.log")).read()
@@ -104,7 +112,7 @@ def main():
         # Follow each changed signal to the first registers that take it
         selection = " ".join(f"w:{signal}" for signal in changed_signals)
         script = "\n".join([
-            read_design("revision", revision, stubs),
+            read_design("revision", revision, stubs, arguments.revision_define),
             "design -load revision",
             f"select -set cone {selection} %co*:-{FLOP_TYPES}",
             f"select -set flops @cone %co1 " + " ".join(f"t:{kind}" for kind in FLOP_TYPES.split(",")) +
