@@ -232,3 +232,30 @@ bank-paths:
 	mkdir -p $(dir $(BANK_REPORT))
 	BANK_DATABASE=$(BANK_DB) BANK_SDC=constraints/corbina_ht_flow.sdc BANK_REPORT=$(BANK_REPORT) \
 	  $(LAYPNR) scripts/bank_paths.tcl 2>&1 | tee $(LOGS)/bank_paths.log
+
+# Release 1.6: synthesis of the revised RTL with each revision's defines, the equivalence reference
+$(R14M_FLOW)/1_synth.v: $(R16_SRC)/.patched constraints/corbina_ht_func.sdc tools/synth.tcl
+	mkdir -p $(R14M_FLOW)/logs
+	SYNTH_DEFINES="$(R14M_DEFINES)" $(SYNTH) tools/synth.tcl $(R14M_FLOW) "$(PRIMARIES)" $(addprefix $(R16_SRC)/,$(RTL)) 2>&1 | tee $(R14M_FLOW)/logs/1_synth.log
+
+$(D4096M_FLOW)/1_synth.v: $(R16_SRC)/.patched constraints/corbina_ht_func.sdc tools/synth.tcl
+	mkdir -p $(D4096M_FLOW)/logs
+	SYNTH_DEFINES="$(D4096M_DEFINES)" $(SYNTH) tools/synth.tcl $(D4096M_FLOW) "$(PRIMARIES)" $(addprefix $(R16_SRC)/,$(RTL)) 2>&1 | tee $(D4096M_FLOW)/logs/1_synth.log
+
+# Release 1.6: a revision's edits on its released layout, the reroute with every other wire held, and its views
+# $(1) is the revision's flow folder and $(2) the released final layout.
+define metal_revision
+$(1)/metal_patched.def: $(2).odb $(1)/metal_edits.tcl $(1)/metal_nets.txt flow/metal_eco.tcl flow/platform.tcl
+	METAL_DB=$(2).odb METAL_DIR=$(1) $$(LAYPNR) flow/metal_eco.tcl 2>&1 | tee $(1)/logs/metal_eco.log
+
+$(1)/metal_scratch.def: $(1)/metal_patched.def $(1)/metal_nets.txt flow/metal_route.tcl flow/platform.tcl
+	ROUTE_DEF=$(1)/metal_patched.def ROUTE_NETS=$(1)/metal_nets.txt ROUTE_OUT=$$@ ROUTE_REPORT=$(1)/reports \
+	  $$(LAYPNR) flow/metal_route.tcl 2>&1 | tee $(1)/logs/metal_route.log
+
+$(1)/metal.odb $(1)/metal.v $(1)/metal.spef $(1)/metal.gds &: $(1)/metal.def flow/metal_final.tcl flow/platform.tcl flow/merge_gds.py \
+  constraints/corbina_ht_flow.sdc
+	METAL_DIR=$(1) METAL_SDC=constraints/corbina_ht_flow.sdc $$(LAYPNR) flow/metal_final.tcl 2>&1 | tee $(1)/logs/metal_final.log
+endef
+
+$(eval $(call metal_revision,$(R14M_FLOW),$(R14_SPARES)))
+$(eval $(call metal_revision,$(D4096M_FLOW),$(D4096_SPARES)))
