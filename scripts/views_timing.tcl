@@ -104,6 +104,48 @@ foreach name $clock_ports {
     }
 }
 
+# Hold every other input at its slew limit for setup
+# The model writes each input's setup table with the late slew of every other input at
+# the top of that input's own slew axis, the headroom to the limit of its loads. Where
+# two inputs meet at a gate, the slower one sets the slew beyond it, so the block is
+# timed the same way. Early slews stay as the constraints give them, as in the model.
+set own_slews {}
+set limit_slews {}
+foreach port [by_name [all_inputs]] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet -of_objects $port]
+    if {$name in $clock_ports || $net in {"" NULL}} {
+        continue
+    }
+    sta::with_output_to_variable text [list report_check_types -max_slew -net $net \
+        -max_count 1000000 -digits 6 -no_line_splits]
+    set headroom ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*\S+\s+[-+0-9.eE]+\s+[-+0-9.eE]+\s+([-+0-9.eE]+)\s+\((MET|VIOLATED)\)$} [string trim $line] -> slack]} {
+            if {$headroom eq "" || $slack < $headroom} {
+                set headroom $slack
+            }
+        }
+    }
+    if {$headroom eq "" || $headroom < 0} {
+        error "views_timing: no slew limit with headroom on the loads of $name"
+    }
+    dict set own_slews $name [list [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+    dict set limit_slews $name $headroom
+    set_input_transition -max $headroom $port
+}
+dict for {name headroom} $limit_slews {
+    set port [get_ports $name]
+    foreach rf {rise fall} {
+        if {abs([get_property $port slew_max_$rf] - $headroom) > 1e-3} {
+            error "views_timing: the late $rf slew of $name stays at [get_property $port slew_max_$rf] ps, not $headroom ps"
+        }
+    }
+}
+set headrooms [lsort -real [dict values $limit_slews]]
+puts [format "views_timing: %d inputs held at late slews of %.3f to %.3f ps" \
+    [dict size $limit_slews] [lindex $headrooms 0] [lindex $headrooms end]]
+
 # Input setup and hold against the clk edge
 # Each endpoint gives data delay from the port, less the capture clock latency, plus the
 # library check, and the worst endpoint sets the port's figure. Derates stay as the
@@ -116,6 +158,13 @@ foreach port [by_name [all_inputs]] {
     }
     incr input_count
     set timed 0
+
+    # Give the port its own late slew back while it is timed
+    if {[dict exists $own_slews $name]} {
+        lassign [dict get $own_slews $name] own_rise own_fall
+        set_input_transition -max -rise $own_rise $port
+        set_input_transition -max -fall $own_fall $port
+    }
     foreach rf {rise fall} {
         foreach {check path_side clock_side} {setup max min hold min max} {
             set worst ""
@@ -172,8 +221,18 @@ foreach port [by_name [all_inputs]] {
     if {!$timed} {
         puts $report "input $name untimed"
     }
+    if {[dict exists $limit_slews $name]} {
+        set_input_transition -max [dict get $limit_slews $name] $port
+    }
 }
 puts "views_timing: $input_count inputs"
+
+# Restore the constraints' input slews for the outputs
+dict for {name slews} $own_slews {
+    lassign $slews own_rise own_fall
+    set_input_transition -max -rise $own_rise [get_ports $name]
+    set_input_transition -max -fall $own_fall [get_ports $name]
+}
 
 # Output delays from the clk edge, without derates
 # The model's delay arcs leave the derate to the level above, which applies its own
