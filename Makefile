@@ -24,6 +24,7 @@ IR_MAPS ?= doc
 SDC_PREFIX ?= constraints/corbina_ht
 LIMITS ?= signoff/corbina_ht.limits.toml
 PERIOD_NS ?= 1.25
+ID_LEVEL ?= corbina_ht
 MACROS ?= 12
 BUMPS ?= signoff/corbina_ht_bumps.toml
 
@@ -35,7 +36,7 @@ ECO_CONFIG := signoff/corbina_ht_r11.toml
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_LAYOUT := LAYOUT=$(ECO_FLOW)/eco CHECKS=$(ECO) VIEWS=$(ECO_FLOW)/views CHAINS=$(ECO_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(ECO_FLOW)/reports DESIGN=$(ECO)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r11 IR_MAPS=$(ECO)/ir \
-  LOGS=$(ECO_FLOW)/logs
+  LOGS=$(ECO_FLOW)/logs ID_LEVEL=corbina_ht_r11
 
 # Release 1.2: the 900 MHz grade of release 1.1's RTL, laid out anew with release 1.1's pins
 G900 := build/g900
@@ -45,7 +46,8 @@ G900_CONFIG := signoff/corbina_ht_900.toml
 G900_SETTINGS := FLOW_DIR=$(G900_FLOW) FLOW_SDC=constraints/corbina_ht_900_flow.sdc FLOW_PINS=$(ECO_FLOW)/eco.def
 G900_LAYOUT := LAYOUT=$(G900_FINAL) CHECKS=$(G900) VIEWS=$(G900_FLOW)/views CHAINS=$(G900_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(G900_FLOW)/reports DESIGN=$(G900)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900 IR_MAPS=$(G900)/ir \
-  LOGS=$(G900_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml PERIOD_NS=1.111
+  LOGS=$(G900_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml PERIOD_NS=1.111 \
+  ID_LEVEL=corbina_ht_900
 
 # Release 1.3: spare cells in the 900 MHz grade, and its first metal revision
 SPARES := build/spares
@@ -62,10 +64,10 @@ GRADE_CHECKS := SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_
   CHAINS=$(G900_FLOW)/reports/scan_chains.tsv
 SPARES_LAYOUT := LAYOUT=$(SPARES_FINAL) CHECKS=$(SPARES) VIEWS=$(SPARES_FLOW)/views CLOCK_REPORTS=$(SPARES_FLOW)/reports \
   DESIGN=$(G900)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900_spares IR_MAPS=$(SPARES)/ir LOGS=$(SPARES_FLOW)/logs \
-  $(GRADE_CHECKS)
+  ID_LEVEL=corbina_ht_900_spares $(GRADE_CHECKS)
 METAL_LAYOUT := LAYOUT=$(METAL_FINAL) CHECKS=$(METAL) VIEWS=$(METAL_FLOW)/views CLOCK_REPORTS=$(METAL_FLOW)/reports \
   DESIGN=$(METAL)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900_metal IR_MAPS=$(METAL)/ir LOGS=$(METAL_FLOW)/logs \
-  $(GRADE_CHECKS)
+  ID_LEVEL=corbina_ht_900_metal $(GRADE_CHECKS)
 HELD_LAYERS := V4,V5,V6,V7,V8,V9,M5,M6,M7,M8,M9,Pad
 
 # Release 1.4: the 800 MHz grade laid out anew for power and area, with
@@ -81,7 +83,7 @@ R14_LEVERS := flow/levers_r14.tcl
 R14_SETTINGS := FLOW_DIR=$(R14_FLOW) FLOW_SDC=constraints/corbina_ht_flow.sdc FLOW_PINS=$(ECO_FLOW)/eco.def FLOW_LEVERS=$(R14_LEVERS)
 R14_LAYOUT := LAYOUT=$(R14_SPARES) CHECKS=$(R14) VIEWS=$(R14_FLOW)/views CHAINS=$(R14_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(R14_FLOW)/reports DESIGN=$(R14)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r14 IR_MAPS=$(R14)/ir \
-  LOGS=$(R14_FLOW)/logs
+  LOGS=$(R14_FLOW)/logs ID_LEVEL=corbina_ht_r14
 
 # Release 1.5: the 4,096-column derivative of release 1.4, with its own
 # floorplan, outline, grid and pins
@@ -98,7 +100,8 @@ D4096_SETTINGS := FLOW_DIR=$(D4096_FLOW) FLOW_SDC=constraints/corbina_ht_flow.sd
   FLOW_LEVERS=$(D4096_LEVERS)
 D4096_LAYOUT := LAYOUT=$(D4096_SPARES) CHECKS=$(D4096) VIEWS=$(D4096_FLOW)/views CHAINS=$(D4096_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(D4096_FLOW)/reports DESIGN=$(D4096)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_4096 IR_MAPS=$(D4096)/ir \
-  LOGS=$(D4096_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9 BUMPS=signoff/corbina_ht_4096_bumps.toml
+  LOGS=$(D4096_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9 BUMPS=signoff/corbina_ht_4096_bumps.toml \
+  ID_LEVEL=corbina_ht_4096
 
 # Release 1.6: metal revisions of release 1.4's layout and of the derivative,
 # on one RTL that drives the tile gate's test enable and reports the revision
@@ -115,6 +118,13 @@ D4096M_FLOW := $(D4096M)/flow
 D4096M_FINAL := $(D4096M_FLOW)/metal
 D4096M_CONFIG := signoff/corbina_ht_4096_metal.toml
 D4096M_DEFINES := CORBINA_HT_COLUMNS=4096 CORBINA_HT_REVISION=1
+R14M_LAYOUT := LAYOUT=$(R14M_FINAL) CHECKS=$(R14M) VIEWS=$(R14M_FLOW)/views CHAINS=$(R14_FLOW)/reports/scan_chains.tsv \
+  CLOCK_REPORTS=$(R14M_FLOW)/reports DESIGN=$(R14M)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r14_metal IR_MAPS=$(R14M)/ir \
+  LOGS=$(R14M_FLOW)/logs ID_LEVEL=corbina_ht_r14_metal
+D4096M_LAYOUT := LAYOUT=$(D4096M_FINAL) CHECKS=$(D4096M) VIEWS=$(D4096M_FLOW)/views CHAINS=$(D4096_FLOW)/reports/scan_chains.tsv \
+  CLOCK_REPORTS=$(D4096M_FLOW)/reports DESIGN=$(D4096M)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_4096_metal IR_MAPS=$(D4096M)/ir \
+  LOGS=$(D4096M_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9 BUMPS=signoff/corbina_ht_4096_bumps.toml \
+  ID_LEVEL=corbina_ht_4096_metal
 
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
@@ -132,7 +142,9 @@ include $(wildcard tools/*.mk)
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
 .PHONY: d4096 d4096-src d4096-gds d4096-checks signoff-d4096 d4096-reach d4096-chains d4096-hold d4096-bank-paths d4096-equivalence d4096-elab d4096-bench
 .PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold reach-check hold-census chain-check gating-report gating-report-bad power-breakdown power-breakdown-bad power-r11
-.PHONY: r16-src
+.PHONY: r16-src r16-equivalence r14-metal d4096-metal r14-metal-gds d4096-metal-gds r14-metal-checks d4096-metal-checks
+.PHONY: signoff-r14-metal signoff-d4096-metal id-check enable-checks enable-checks-bad macro-clock macro-clock-selftest
+.PHONY: gate-trace gate-trace-bad lint lint-bad
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
@@ -161,9 +173,11 @@ early: $(BUILD)/3_place.def
 # of its spare layout, of its metal revision, of the recovered 800 MHz layout
 # and of the 4,096-column derivative, each followed by the checks that need
 # its power
-signoff: signoff-r10 signoff-r11 signoff-g900 signoff-spares signoff-metal signoff-r14 signoff-d4096
+signoff: signoff-r10 signoff-r11 signoff-g900 signoff-spares signoff-metal signoff-r14 signoff-d4096 signoff-r14-metal \
+  signoff-d4096-metal
 
 signoff-r10: gds check scan-sim reset-xcheck bist-netlist clock-report views
+	$(MAKE) id-check enable-checks
 	$(SIGNOFF) $(CONFIG)
 	$(MAKE) ir-bumps
 
@@ -185,7 +199,8 @@ g900-checks: g900-gds
 	python3 scripts/check_vt_share.py $(G900_FLOW)/3_place.def
 	python3 scripts/check_vt_share.py $(G900_FINAL).def
 	python3 scripts/check_floorplan.py $(G900_FLOW)/3_place.def
-	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views hold-buffers $(G900_LAYOUT)
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views hold-buffers $(G900_LAYOUT)
+	$(MAKE) enable-checks $(G900_LAYOUT) LINT_RTL=$(ECO_SRC)/rtl
 
 signoff-g900: g900-gds g900-checks
 	$(SIGNOFF) $(G900_CONFIG)
@@ -202,11 +217,14 @@ r14-checks: r14-gds r14-reach r14-chains r14-hold
 	python3 scripts/check_vt_share.py $(R14_SPARES).def
 	python3 scripts/check_floorplan.py $(R14_FLOW)/3_place.def
 	python3 scripts/check_floorplan.py --final $(R14_SPARES).def
-	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views gating-report gating-report-bad $(R14_LAYOUT)
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views gating-report gating-report-bad $(R14_LAYOUT)
 
+# The three checks of the tile gate fail on this layout, as signoff/pending
+# lists, so they run last.
 signoff-r14: r14-gds r14-checks
 	$(SIGNOFF) $(R14_CONFIG)
 	$(MAKE) ir-bumps power-breakdown $(R14_LAYOUT)
+	$(MAKE) enable-checks $(R14_LAYOUT) LINT_RTL=$(R14_SRC)/rtl MACRO_CLOCK_GATED=1
 
 # Spares within reach of every logic cell of the recovered layout
 r14-reach: $(R14_SPARES).def
@@ -259,6 +277,134 @@ power-breakdown-bad:
 	done
 	echo "power-breakdown-bad: PASS"
 
+# ID read back by the bench on the final netlist against the level's value,
+# and the same log held to another level's value, which must fail
+ID_OTHER_LEVEL = $(if $(filter corbina_ht_900_metal,$(ID_LEVEL)),corbina_ht,corbina_ht_900_metal)
+id-check:
+	python3 scripts/check_id.py --level $(ID_LEVEL) $(CHECKS)/bist_netlist/clean/bist.log
+	if python3 scripts/check_id.py --level $(ID_OTHER_LEVEL) $(CHECKS)/bist_netlist/clean/bist.log > /dev/null; then \
+	  echo "id-check: the log passed as $(ID_OTHER_LEVEL)"; exit 1; \
+	fi
+	echo "id-check: the log fails as $(ID_OTHER_LEVEL), as it must"
+
+# Test enables traced, RTL linted and macro clocks simulated
+# Releases 1.4 and 1.5 fail these three at the tile gate, as signoff/pending
+# lists, so each level runs all three before it reports.
+LINT_RTL ?= rtl
+enable-checks:
+	$(MAKE) -k gate-trace lint macro-clock
+
+# Trace every clock gate's test enable in a final netlist
+# The divider's gate opens on scan_mode in the shift mode, as the clocking
+# document's test modes give, so its test enable must reach that port instead.
+# The netlist is no prerequisite, so that a check never rebuilds a layout
+# whose sources are newer; a missing netlist fails the check.
+GATE_TRACE_EXPECT ?= u_clock_divider.u_gate.u_icg=scan_mode
+GATE_TRACE_ARGS = $(addprefix --expect ,$(GATE_TRACE_EXPECT))
+GATE_TRACE_BAD = $(CHECKS)/gate_trace/bad
+
+gate-trace: gate-trace-bad
+	mkdir -p $(CHECKS)/gate_trace
+	python3 scripts/check_gate_enables.py check $(LAYOUT).v $(GATE_TRACE_ARGS) \
+	  --report $(CHECKS)/gate_trace/gates.tsv 2>&1 | tee $(CHECKS)/gate_trace/check.log
+
+# Pass only if every damaged copy of the netlist fails, each with its own message
+gate-trace-bad:
+	rm -rf $(GATE_TRACE_BAD) && mkdir -p $(GATE_TRACE_BAD)
+	python3 scripts/check_gate_enables.py damage $(LAYOUT).v $(GATE_TRACE_BAD) 2>&1 | tee $(GATE_TRACE_BAD)/damage.log
+	for case in "inverter:inverters, an odd count" "tie:ends at the tie cell gate_trace_bad_tie" \
+	    "logic:ends at the logic cell gate_trace_bad_and" "port:ends at the port scan_mode, not scan_en" \
+	    "undriven:ends at the undriven net gate_trace_bad_net" "nogates:no clock gates" "unparsed:unparsed line"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  echo "gate-trace-bad: $$name netlist, expecting a failure"; \
+	  if python3 scripts/check_gate_enables.py check $(GATE_TRACE_BAD)/$$name.v $(GATE_TRACE_ARGS) \
+	      > $(GATE_TRACE_BAD)/$$name.log 2>&1; then \
+	    echo "gate-trace-bad: FAIL ($$name netlist passed)"; exit 1; \
+	  fi; \
+	  if ! grep -F "$$message" $(GATE_TRACE_BAD)/$$name.log; then \
+	    echo "gate-trace-bad: FAIL ($$name netlist failed for another reason)"; tail -3 $(GATE_TRACE_BAD)/$$name.log; exit 1; \
+	  fi; \
+	done
+	rm -f $(GATE_TRACE_BAD)/*.v
+	echo "gate-trace-bad: PASS"
+
+# Lint the RTL that the level's synthesis reads, with the level's defines
+LINT_DESIGN ?= $(DESIGN)
+LINT_MODELS ?= $(sort $(wildcard model/fakeram*.sv))
+LINT_STUBS = $(addprefix --model ,$(LINT_MODELS))
+LINT_BAD = $(CHECKS)/lint/bad
+
+lint: lint-bad
+	mkdir -p $(CHECKS)/lint
+	python3 scripts/lint_rtl.py check --rtl $(LINT_RTL) --design $(LINT_DESIGN) $(LINT_STUBS) \
+	  --out $(CHECKS)/lint 2>&1 | tee $(CHECKS)/lint/check.log
+
+# Pass only if every damaged copy of the RTL fails, each with its own message
+lint-bad:
+	rm -rf $(LINT_BAD) && mkdir -p $(LINT_BAD)
+	python3 scripts/lint_rtl.py damage --rtl $(LINT_RTL) --design $(LINT_DESIGN) --out $(LINT_BAD) \
+	  2>&1 | tee $(LINT_BAD)/damage.log
+	for case in "empty:'test_en': open input" "missing:'test_en': open input" \
+	    "implicit:'test_enable' in 'corbina_ht.u_core.u_tile': implicit net, undriven signal" \
+	    "undriven:'test_hold' in 'corbina_ht.u_core.u_tile': undriven signal" "syntax:FAIL, Verilator stopped"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  echo "lint-bad: $$name RTL, expecting a failure"; \
+	  if python3 scripts/lint_rtl.py check --rtl $(LINT_BAD)/$$name/rtl --design $(LINT_BAD)/$$name/design.json \
+	      $(LINT_STUBS) --out $(LINT_BAD)/$$name/lint > $(LINT_BAD)/$$name/check.log 2>&1; then \
+	    echo "lint-bad: FAIL ($$name RTL passed)"; exit 1; \
+	  fi; \
+	  if ! grep -F "$$message" $(LINT_BAD)/$$name/check.log; then \
+	    echo "lint-bad: FAIL ($$name RTL failed for another reason)"; tail -3 $(LINT_BAD)/$$name/check.log; exit 1; \
+	  fi; \
+	done
+	echo "lint-bad: PASS"
+
+# Macro clock check of one level, on the RTL and on the final netlist
+# Set MACRO_CLOCK_GATED=1 on the layouts whose macros are clocked through
+# their own clock gates, so that an idle macro's clock must also stay low.
+MACRO_CLOCK_GATED ?= 0
+MACRO_CLOCK_THREADS ?= 1
+MACRO_CLOCK = tools/macro_clock.sh --design $(DESIGN) --macros $(MACROS) --gated $(MACRO_CLOCK_GATED) \
+  --period $(PERIOD_NS) --threads $(MACRO_CLOCK_THREADS)
+
+macro-clock: $(LAYOUT).v
+	mkdir -p $(CHECKS)/macro_clock
+	status=0; \
+	$(MACRO_CLOCK) --out $(CHECKS)/macro_clock/rtl 2>&1 | tee $(CHECKS)/macro_clock/rtl.log || status=1; \
+	$(MACRO_CLOCK) --out $(CHECKS)/macro_clock/netlist --netlist $(LAYOUT).v 2>&1 | tee $(CHECKS)/macro_clock/netlist.log || status=1; \
+	exit $$status
+
+# The macro clock check's bad inputs on RTL and netlist
+enable-checks-bad:
+	$(MAKE) macro-clock-selftest MACRO_CLOCK_SELFTEST_ON=rtl
+	$(MAKE) macro-clock-selftest MACRO_CLOCK_SELFTEST_ON=netlist
+
+# Bad inputs on a level that passes, each of which must fail in exactly its way
+# Set MACRO_CLOCK_SELFTEST_ON=netlist to run them on the final netlist. A held
+# pin needs a netlist or a gated RTL, where each macro clock is a net of its
+# own. In an ungated RTL the macro's pin is the core clock itself.
+MACRO_CLOCK_HELD ?= u_core.u_lane1.u_table.u_macro
+MACRO_CLOCK_SELFTEST_ON ?= rtl
+MACRO_CLOCK_SELFTEST = $(CHECKS)/macro_clock/selftest_$(MACRO_CLOCK_SELFTEST_ON)
+MACRO_CLOCK_TESTED = $(MACRO_CLOCK) $(if $(filter netlist,$(MACRO_CLOCK_SELFTEST_ON)),--netlist $(LAYOUT).v)
+comma := ,
+MACRO_CLOCK_UNKNOWN_MISS = a,b$(if $(filter 1,$(MACRO_CLOCK_GATED)),$(comma)c)
+macro-clock-selftest:
+	mkdir -p $(MACRO_CLOCK_SELFTEST)
+	$(MACRO_CLOCK_TESTED) --out $(MACRO_CLOCK_SELFTEST)/count --macros $$(( $(MACROS) + 1 )) --expect-count-miss \
+	  2>&1 | tee $(MACRO_CLOCK_SELFTEST)/count.log
+	$(MACRO_CLOCK_TESTED) --out $(MACRO_CLOCK_SELFTEST)/cut --cut-at 100000 2>&1 | tee $(MACRO_CLOCK_SELFTEST)/cut.log
+	if [[ "$(MACRO_CLOCK_GATED)" == 1 || "$(MACRO_CLOCK_SELFTEST_ON)" == netlist ]]; then \
+	  $(MACRO_CLOCK_TESTED) --out $(MACRO_CLOCK_SELFTEST)/held_low --force '$(MACRO_CLOCK_HELD)=0' \
+	    --expect-miss '$(MACRO_CLOCK_HELD):b' 2>&1 | tee $(MACRO_CLOCK_SELFTEST)/held_low.log; \
+	  $(MACRO_CLOCK_TESTED) --out $(MACRO_CLOCK_SELFTEST)/held_unknown --force '$(MACRO_CLOCK_HELD)=x' \
+	    --expect-miss '$(MACRO_CLOCK_HELD):$(MACRO_CLOCK_UNKNOWN_MISS)' 2>&1 | tee $(MACRO_CLOCK_SELFTEST)/held_unknown.log; \
+	fi
+	if [[ "$(MACRO_CLOCK_GATED)" != 1 ]]; then \
+	  $(MACRO_CLOCK_TESTED) --out $(MACRO_CLOCK_SELFTEST)/as_gated --gated 1 \
+	    --expect-miss '*:c' 2>&1 | tee $(MACRO_CLOCK_SELFTEST)/as_gated.log; \
+	fi
+
 # Release 1.3: the spare layout, its own checks and sign-off
 spares: signoff-spares
 
@@ -267,7 +413,8 @@ spares-gds: g900-gds $(SPARES_FINAL).gds
 spares-checks: spares-gds spares-reach
 	python3 scripts/check_vt_share.py $(SPARES_FINAL).def
 	python3 scripts/check_floorplan.py --final $(SPARES_FINAL).def
-	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views $(SPARES_LAYOUT)
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views $(SPARES_LAYOUT)
+	$(MAKE) enable-checks $(SPARES_LAYOUT) LINT_RTL=$(ECO_SRC)/rtl
 
 signoff-spares: spares-gds spares-checks
 	$(SIGNOFF) $(SPARES_CONFIG)
@@ -297,7 +444,8 @@ metal-gds: spares-gds metal-src $(METAL_FINAL).gds
 metal-checks: metal-gds metal-bench metal-masks
 	python3 scripts/check_vt_share.py $(METAL_FINAL).def
 	python3 scripts/check_floorplan.py --final $(METAL_FINAL).def
-	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views $(METAL_LAYOUT)
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views $(METAL_LAYOUT)
+	$(MAKE) enable-checks $(METAL_LAYOUT) LINT_RTL=$(METAL_SRC)/rtl
 
 signoff-metal: metal-gds metal-checks
 	$(SIGNOFF) $(METAL_CONFIG)
@@ -385,14 +533,17 @@ d4096-checks: d4096-gds d4096-reach d4096-chains d4096-hold d4096-bank-paths d40
 	python3 scripts/check_vt_share.py $(D4096_SPARES).def
 	python3 scripts/check_floorplan.py --columns 4096 $(D4096_FLOW)/3_place.def
 	python3 scripts/check_floorplan.py --columns 4096 --final $(D4096_SPARES).def
-	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report gating-report gating-report-bad views $(D4096_LAYOUT)
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report gating-report gating-report-bad views $(D4096_LAYOUT)
 
 # The sign-off runs ahead of the own checks, so that a miss among them, which
 # signoff/pending lists, does not keep it from running.
 signoff-d4096: d4096-gds
 	$(SIGNOFF) $(D4096_CONFIG)
 	$(MAKE) ir-bumps power-breakdown $(D4096_LAYOUT)
-	$(MAKE) d4096-checks
+	status=0; \
+	$(MAKE) d4096-checks || status=1; \
+	$(MAKE) enable-checks $(D4096_LAYOUT) LINT_RTL=$(D4096_SRC)/rtl MACRO_CLOCK_GATED=1 || status=1; \
+	exit $$status
 
 # Spares within reach of every logic cell of the derivative
 d4096-reach: $(D4096_SPARES).def
@@ -460,6 +611,52 @@ $(D4096M)/design.json: design.json scripts/eco_design.py $(R16_SRC)/.patched
 	mkdir -p $(D4096M)
 	python3 scripts/eco_design.py design.json $(R16_SRC) $(addprefix --define ,$(D4096M_DEFINES)) > $@
 
+# Release 1.6: the metal revisions alone, their own checks and sign-off
+r14-metal: signoff-r14-metal
+d4096-metal: signoff-d4096-metal
+
+r14-metal-gds: r14-gds r16-src $(R14M_FINAL).gds
+d4096-metal-gds: d4096-gds r16-src $(D4096M_FINAL).gds
+
+# Every check of the released layout, the held masks, ID and the three
+# checks of the tile gate with their bad inputs
+r14-metal-checks: r14-metal-gds r16-equivalence
+	python3 scripts/compare_masks.py $(R14_SPARES).def $(R14M_FINAL).def --held $(HELD_LAYERS) \
+	  2>&1 | tee $(R14M_FLOW)/reports/metal_masks.txt
+	$(MAKE) reach-check REACH_DEF=$(R14M_FINAL).def REACH_DIR=$(R14M)/reach
+	$(MAKE) chain-check $(R14M_LAYOUT) STALE_CHAINS=$(R14_FLOW)/reports/scan_chains_place.tsv
+	$(MAKE) hold-buffers hold-census $(R14M_LAYOUT) HOLD_MAX=$(R14_HOLD_MAX)
+	python3 scripts/check_vt_share.py $(R14M_FINAL).def
+	python3 scripts/check_floorplan.py --final $(R14M_FINAL).def
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views gating-report gating-report-bad $(R14M_LAYOUT)
+	$(MAKE) enable-checks enable-checks-bad $(R14M_LAYOUT) LINT_RTL=$(R16_SRC)/rtl MACRO_CLOCK_GATED=1
+
+d4096-metal-checks: d4096-metal-gds r16-equivalence
+	python3 scripts/compare_masks.py $(D4096_SPARES).def $(D4096M_FINAL).def --held $(HELD_LAYERS) \
+	  2>&1 | tee $(D4096M_FLOW)/reports/metal_masks.txt
+	$(MAKE) reach-check REACH_DEF=$(D4096M_FINAL).def REACH_DIR=$(D4096M)/reach
+	$(MAKE) chain-check $(D4096M_LAYOUT) STALE_CHAINS=$(D4096_FLOW)/reports/scan_chains_place.tsv
+	$(MAKE) hold-buffers hold-census $(D4096M_LAYOUT) HOLD_MAX=$(R14_HOLD_MAX)
+	python3 scripts/check_vt_share.py $(D4096M_FINAL).def
+	python3 scripts/check_floorplan.py --columns 4096 --final $(D4096M_FINAL).def
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report gating-report gating-report-bad views $(D4096M_LAYOUT)
+	$(MAKE) enable-checks enable-checks-bad $(D4096M_LAYOUT) LINT_RTL=$(R16_SRC)/rtl MACRO_CLOCK_GATED=1
+
+signoff-r14-metal: r14-metal-gds
+	$(SIGNOFF) $(R14M_CONFIG)
+	$(MAKE) ir-bumps power-breakdown $(R14M_LAYOUT)
+	$(MAKE) r14-metal-checks
+
+signoff-d4096-metal: d4096-metal-gds
+	$(SIGNOFF) $(D4096M_CONFIG)
+	$(MAKE) ir-bumps power-breakdown $(D4096M_LAYOUT)
+	$(MAKE) d4096-metal-checks
+
+# The revised RTL at its defaults proved equal to the derivative's RTL, at both column counts
+r16-equivalence: $(R16_SRC)/.patched $(D4096_SRC)/.patched
+	tools/eqcheck/rtl_equal.sh $(D4096_SRC)/rtl $(R16_SRC)/rtl $(R16)/rtl_equal_6144 2>&1 | tee $(R16)/rtl_equal_6144.log
+	tools/eqcheck/rtl_equal.sh $(D4096_SRC)/rtl $(R16_SRC)/rtl $(R16)/rtl_equal_4096 "$(D4096_DEFINE)" 2>&1 | tee $(R16)/rtl_equal_4096.log
+
 # Release 1.6: the change list of a revision on its released layout
 # $(1) is the revision's flow folder, $(2) the released final layout, $(3) the
 # released flow folder, $(4) the released sources, $(5) the released layout's
@@ -524,7 +721,8 @@ eco-r11: eco-src $(ECO_FLOW)/eco.gds
 
 # Own checks and views of the ECO layout
 eco-checks: eco-r11
-	$(MAKE) scan-sim reset-xcheck bist-netlist clock-report views $(ECO_LAYOUT)
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views $(ECO_LAYOUT)
+	$(MAKE) enable-checks $(ECO_LAYOUT) LINT_RTL=$(ECO_SRC)/rtl
 
 eco-views: eco-r11
 	$(MAKE) views $(ECO_LAYOUT)
