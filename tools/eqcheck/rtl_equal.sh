@@ -2,13 +2,33 @@
 # Equivalence of two RTL versions
 
 set -euo pipefail
-if (( $# != 3 )); then
-    echo "usage: $0 REFERENCE_RTL_FOLDER CANDIDATE_RTL_FOLDER WORK_FOLDER" >&2
+if (( $# < 3 || $# > 4 )); then
+    echo "usage: $0 REFERENCE_RTL_FOLDER CANDIDATE_RTL_FOLDER WORK_FOLDER [\"NAME=VALUE ..\"]" >&2
     exit 1
 fi
 golden_rtl=$1
 candidate_rtl=$2
 work=$3
+
+# Check the macros
+# Both versions and the netlist are read with the same macros, such as
+# CORBINA_HT_COLUMNS=4096. None given means the RTL's defaults.
+read -r -a defines <<< "${4:-}"
+for define in "${defines[@]}"; do
+    if [[ ! $define =~ ^[A-Za-z_][A-Za-z0-9_]*=[^=]+$ ]]; then
+        echo "rtl_equal: FAIL, '$define' is not NAME=VALUE" >&2
+        exit 1
+    fi
+done
+define_flags=()
+for define in "${defines[@]}"; do
+    define_flags+=(-D "$define")
+done
+if (( ${#defines[@]} )); then
+    setting="with ${defines[*]}"
+else
+    setting="at its defaults"
+fi
 
 # Use the real path, since eqcheck refuses paths through a link
 mkdir -p "$work"
@@ -19,11 +39,15 @@ mkdir -p "$work/in"
 # Collect the slow Liberty
 source "$(dirname "$0")/libraries.sh"
 
-# Build the candidate at its default parameters
+# Build the candidate
 # The checker takes word-level logic on the golden side alone, so the two
 # versions are each proved against this one netlist.
-echo "rtl_equal: synthesizing $candidate_rtl at its defaults"
-env -u SYNTH_DEFINES gatesyn tools/synth.tcl "$work/synth" "" "$candidate_rtl"/*.sv > "$work/synth.log" 2>&1 || {
+echo "rtl_equal: synthesizing $candidate_rtl $setting"
+synth_env=(env -u SYNTH_DEFINES)
+if (( ${#defines[@]} )); then
+    synth_env=(env SYNTH_DEFINES="${defines[*]}")
+fi
+"${synth_env[@]}" gatesyn tools/synth.tcl "$work/synth" "" "$candidate_rtl"/*.sv > "$work/synth.log" 2>&1 || {
     echo "rtl_equal: FAIL, synthesis of $candidate_rtl stopped, see $work/synth.log"
     exit 1
 }
@@ -39,8 +63,8 @@ for side in golden candidate; do
         folder=$candidate_rtl
     fi
     sources=("$folder"/*.sv)
-    echo "rtl_equal: writing the $side reference from ${#sources[@]} files in $folder"
-    gatesyn ref --top corbina_ht $(printf -- "--lib %s " "${libraries[@]}") \
+    echo "rtl_equal: writing the $side reference from ${#sources[@]} files in $folder $setting"
+    gatesyn ref --top corbina_ht "${define_flags[@]}" $(printf -- "--lib %s " "${libraries[@]}") \
         --findings "$work/in/$side.findings" -o "$work/in/$side.v" "${sources[@]}"
 done
 
@@ -78,6 +102,7 @@ golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
 hints: ['in/stages']
 threads: 4
 budget_wall_s: 1800
@@ -85,9 +110,25 @@ report_json: '$side.json'
 log_file: '$side.log'
 JOB
 
-    echo "rtl_equal: proving the $side reference against the netlist"
+    # Scan is added after synthesis, so the proofs cover the functional mode
+    # alone, as sign-off's do.
+    echo "rtl_equal: proving the $side reference against the netlist, golden_x: $golden_x, constants: scan_en 0, scan_mode 0"
     status=0
+    start=$SECONDS
     eqcheck --config "$side.yaml" || status=$?
+    echo "rtl_equal: the $side proof took $(( SECONDS - start )) s"
+
+    # Quote the verdict and its assumptions
+    grep -q 'Verdict:' "$side.log" || echo "rtl_equal: no verdict in $side.log"
+    python3 - "$side.json" <<'REPORT' || echo "rtl_equal: $side.json can't be read"
+import json, sys
+report = json.load(open(sys.argv[1]))
+for assumption in report.get("assumes", []):
+    print(f"rtl_equal:   assumes {assumption}")
+for difference in report.get("comparison", {}).get("differences", [])[:8]:
+    print(f"rtl_equal:   differs at {difference.get('golden')} after {difference.get('frames')} frames")
+REPORT
+
     if [[ $status -ne 0 ]]; then
         echo "rtl_equal: the $side reference FAILED, exit $status"
         failed=1
@@ -100,4 +141,4 @@ if (( failed )); then
     echo "rtl_equal: FAIL"
     exit 1
 fi
-echo "rtl_equal: PASS, $candidate_rtl is equal to $golden_rtl"
+echo "rtl_equal: PASS, $candidate_rtl is equal to $golden_rtl $setting"
