@@ -136,7 +136,7 @@ SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include $(wildcard tools/*.mk)
 
-.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 d4096-early early equivalence views clean
+.PHONY: all synth floorplan place cts route finish gds eco signoff check bench ci ci-flow ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal ci-signoff-d4096-metal d4096-early early equivalence views clean
 .PHONY: scan-sim reset-xcheck bist-netlist clock-report ir-bumps image views-check
 .PHONY: eco-src eco-r11 eco-checks eco-views eco-bench signoff-r10 signoff-r11 rounding-share
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
@@ -728,13 +728,15 @@ eco-views: eco-r11
 	$(MAKE) views $(ECO_LAYOUT)
 
 # Landing checks
-# The four sign-off runs go side by side, because the mutants of the first
-# take twice as long as the benches of the other three.
+# The six sign-off runs go side by side, because the mutants of the first
+# take twice as long as the benches of the other five.
 ci:
 	$(MAKE) eco-src
 	$(MAKE) r14-src
 	$(MAKE) d4096-src
-	$(MAKE) -j 4 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096
+	$(MAKE) r16-src
+	$(MAKE) -j 6 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal \
+	  ci-signoff-d4096-metal
 	$(MAKE) eco-bench
 	$(MAKE) metal-src
 	$(MAKE) metal-bench
@@ -743,6 +745,16 @@ ci:
 	$(MAKE) d4096-elab
 	$(MAKE) d4096-bench
 	$(MAKE) d4096-early
+	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(R14M)/design.json CHECKS=$(R14M)
+	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(D4096M)/design.json CHECKS=$(D4096M)
+
+# Release 1.6: every patch applies, and the revised bench passes with each
+# revision's defines at both column counts
+ci-signoff-r14-metal: r16-src
+	$(SIGNOFF) $(R14M_CONFIG) --only design,bench --out build/signoff/corbina_ht_r14_metal_ci
+
+ci-signoff-d4096-metal: r16-src
+	$(SIGNOFF) $(D4096M_CONFIG) --only design,bench --out build/signoff/corbina_ht_4096_metal_ci
 
 ci-signoff:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
@@ -767,4 +779,4 @@ d4096-early: d4096-src $(D4096_FLOW)/1_synth.v
 ci-flow: place check equivalence early
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) $(D4096) build/signoff
+	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) $(D4096) $(R16) $(R14M) $(D4096M) build/signoff
