@@ -83,3 +83,16 @@ Records
 - ``r14-signoff-01.rst``: whole sign-off of the recovered 800 MHz layout
 - ``release-05.rst``: clean rebuild of all six layouts and release sign-off of the recovered 800 MHz layout
 - ``ci-05.rst``: landing checks with release 1.1's testbench on the gated RTL, and their time
+- ``d4096-synth-01.rst``: first synthesis of the 4,096-column derivative and its size
+- ``d4096-place-01.rst``: the derivative's floorplan, outline and placement, with the failed first floorplan run
+- ``d4096-eq-01.rst``: the column patch at 6,144 columns proved equal to release 1.4's RTL
+- ``d4096-bench-01.rst``: the patched testbench at both column counts, and its failing cases
+- ``d4096-route-01.rst``: the derivative's tree, routing, spares and own checks
+- ``d4096-signoff-01.rst``: whole sign-off of the derivative
+- ``ci-06.rst``: landing checks with the derivative's patch check, and their time
+- ``release-06.rst``: clean rebuild of all seven layouts and release sign-off of the derivative
+- ``gate-fault-01.rst``: the tile gate's test enable in the released layouts of releases 1.4 and 1.5
+- ``d4096-views-01.rst``: the cause of the derivative's views check miss, and its fix in the check's block timing
+- ``r16-eq-01.rst``: release 1.6's RTL at its defaults proved equal to release 1.5's at both column counts
+- ``r16-metal-01.rst``: the change lists, reroute and mask comparison of both metal revisions
+- ``r16-checks-01.rst``: the netlist trace, lint and macro-clock checks on every level, with their failing runs
