@@ -309,9 +309,10 @@ twelve as failed.
 Memory clock gates
 ------------------
 
-In the recovered 800 MHz layout (release 1.4) every macro is clocked through
-a clock gate of its own, ``u_gate`` in its memory wrapper (``ICGx2_ASAP7_75t_R``
-behind ``clock_gate``). The gate's enable is the chip enable that the macro
+In the recovered 800 MHz layout (release 1.4), the 4,096-column derivative
+and their metal revisions, every macro is clocked through a clock gate of its
+own, ``u_gate`` in its memory wrapper (``ICGx2_ASAP7_75t_R`` behind
+``clock_gate``). The gate's enable is the chip enable that the macro
 samples on the same edge, ``ce`` from the unit or ``test_ce`` while
 ``test_sel`` gives the macro to the BIST, and its test enable is ``scan_en``.
 The memory views charge clock energy on both edges of every cycle, enabled or
@@ -349,6 +350,20 @@ modes by sign-off and listed per gate by ``make gating-report``.
 The saving rests on the kit's views. A compiled memory draws most of its
 clock energy only when it is enabled, so in silicon the gates save less than
 the power figures show.
+
+In releases 1.4 and 1.5 the tile macro's gate does not open in shift. Its
+wrapper's test enable is connected to ``scan_en`` inside ``threshold_tile``,
+which has no such port, so the net is implicit and undriven, and synthesis
+tied it low. The final netlists drive the gate's ``SE`` from a tie cell of its
+own (``u_core.u_tile.u_tile.u_gate.u_icg``, run gate-fault-01). In shift the
+tile macro then sees an edge only in a cycle in which its chip enable, which
+comes from scanned registers, happens to be 1. The functional mode, the BIST
+and capture are not affected, because the intended test enable is 0 there
+too. Release 1.6 connects the wrapper to ``threshold_tile``'s own ``test_en``
+in the RTL, and its metal revisions of both layouts join the gate's ``SE`` to
+the ``scan_en`` tree, so the table above holds for every macro of the
+revisions. The macro-clock check of the verification plan (section Release
+1.6 checks) simulates each level's macro clocks in both modes.
 
 Test modes
 ----------

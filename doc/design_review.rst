@@ -511,3 +511,85 @@ serious fault and four minor ones, and the plan was changed for each.
        value.
      - ``make d4096-elab``: 2,048 stops elaboration in synthesis and the
        simulator, and fails Verilator's lint (``d4096-bench-01``)
+
+Review of the metal revisions of the 800 MHz grade and the derivative
+---------------------------------------------------------------------
+
+The plan for release 1.6 was read against the requirements and the
+implementation as released in 1.5, looking for faults of the two metal
+revisions in ordinary operation, at mode changes (functional, shift, BIST,
+reset) and against the budgets. The read found sound the patch order,
+``threshold_tile``'s existing ``test_en`` port at both column counts, the
+``ID`` values against every released one, the absence of any new timing,
+BIST or memory effect in shift (the other gates already open on
+``scan_en``), and the frozen keys and goals, which copy those of the 900 MHz
+revision. It counted three spares (two NAND2 and an inverter) within reach
+for the ``REVISION`` bit in both layouts. On release 1.4's layout the bit took
+five spares, because no net or pair of nets on M1 to M4 gives the term
+(r16-metal-01). It found three serious faults and one minor one, and the plan
+was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A lint gate that fails the build on any RTL that synthesis reads stops
+       CI's early check of the derivative and ``make signoff`` at the
+       synthesis of releases 1.4 and 1.5, whose RTL keeps the fault. The
+       revisions' start DEFs are then never built, and the older releases no
+       longer rebuild.
+     - serious
+     - Lint is a check target of each level, not a step of synthesis. It
+       passes on releases 1.0 to 1.3 and on the revisions, and fails on
+       releases 1.4 and 1.5 with exactly the tile finding, which
+       ``signoff/pending`` lists under those levels.
+     - ``make lint`` on every level with its expected outcome, and in
+       ``make ci`` on the revised RTL with both revisions' defines
+       (``r16-checks-01``; verification plan, Release 1.6 checks)
+   * - V2
+     - The idle-clock clause fails on every ungated layout (releases 1.0 to
+       1.3 clock their macros directly) and by design on releases 1.4 and
+       1.5, so their check targets fail inside ``make signoff``. The reset
+       check's bench is a locked file.
+     - serious
+     - A macro-clock bench of its own, with each level's expectation: no
+       unknown macro clock after reset and every macro clock following the
+       core clock in shift on every level, and the idle-low clause on the
+       gated layouts only. The failures on releases 1.4 and 1.5 are listed
+       in ``signoff/pending``.
+     - ``make macro-clock`` on the RTL and the final netlist of every level,
+       failing on releases 1.4 and 1.5 at the tile macro only, and its
+       self-test (``r16-checks-01``; verification plan, Release 1.6
+       checks)
+   * - V3
+     - The project's equivalence and sign-off's ``equiv`` and ``rtl`` checks
+       hold ``scan_en`` at 0, where a gate's effective enable is its
+       functional enable whatever drives its test-enable pin, so a revision
+       that changed only ``ID`` would pass every proof. The plan also took
+       the revised RTL to keep five reads that can pass an array's end, so
+       that no proof could leave the RTL's unknowns unset.
+     - serious
+     - The proofs are stated to cover ``ID`` and the functional mode only. A
+       trace of each final netlist requires every clock gate's test-enable
+       pin to reach the ``scan_en`` port through buffers and inverter pairs
+       alone, and is seen failing on releases 1.4 and 1.5. The unknowns that
+       remain are listed, not claimed away: three, none of them a read past
+       an array's end.
+     - ``make gate-trace`` on both revisions and both base layouts, and the
+       unknowns of each proof's references (``r16-eq-01``)
+   * - V4
+     - ``REVISION`` 1 fixed in the RTL that every later layout shares would
+       make a later base-layer layout read 0x4854_1010, the 800 MHz
+       revision's ``ID``, and a later 900 MHz layout read ``GRADE`` 0.
+     - minor
+     - ``GRADE`` and ``REVISION`` are defines of each level, as the column
+       count is, and the bench takes its expected ``ID`` from them.
+     - ``make id-check`` on each level's final netlist against the level's
+       value, 0x4854_1010 and 0x4834_1010 on the revisions; the proof of a
+       copy whose default ``GRADE`` is 1 fails (``r16-eq-01``)

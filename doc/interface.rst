@@ -329,13 +329,81 @@ changes nothing.
      -
      - word i of the threshold tile
 
-``ID`` tells the build apart. The part number in bits 31:16 is 0x4854 for
-6,144 columns and 0x4834 for the 4,096-column derivative, whose ``ID`` reads
-0x4834_0010. ``PRIMARIES`` is the number of primaries.
-``GRADE`` is 0 for the 800 MHz block and 1 for the 900 MHz grade.
-``REVISION`` is 0 for a release built from the base layers up and counts one
-up with each metal-only revision of that release. The specification gives the
-value that each handed-off layout reads.
+``ID`` tells the build apart. Its fields are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:16
+     - part number
+     - 0x4854 at 6,144 columns, 0x4834 in the 4,096-column derivative
+   * - 15:12
+     - ``REVISION``
+     - 0 for a layout built from the base layers up, one more for each
+       metal-only revision of it
+   * - 11:8
+     - ``GRADE``
+     - 0 for 800 MHz, 1 for the 900 MHz grade
+   * - 7:0
+     - ``PRIMARIES``
+     - the number of primaries, 16
+
+Each layout reads the following value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - level
+     - ``ID``
+     - handed off
+   * - releases 1.0 and 1.1, 800 MHz
+     - ``corbina_ht``, ``corbina_ht_r11``
+     - 0x4854_0010
+     - replaced by release 1.4
+   * - release 1.2, 900 MHz grade
+     - ``corbina_ht_900``
+     - 0x4854_0010
+     - replaced by release 1.3's metal revision
+   * - release 1.3, spare layout of the 900 MHz grade
+     - ``corbina_ht_900_spares``
+     - 0x4854_0010
+     - no, it is the base of the metal revision
+   * - release 1.3, metal revision of the 900 MHz grade
+     - ``corbina_ht_900_metal``
+     - 0x4854_1110
+     - yes
+   * - release 1.4, recovered 800 MHz layout
+     - ``corbina_ht_r14``
+     - 0x4854_0010
+     - replaced by its metal revision of release 1.6
+   * - release 1.5, 4,096-column derivative
+     - ``corbina_ht_4096``
+     - 0x4834_0010
+     - replaced by its metal revision of release 1.6
+   * - release 1.6, metal revision of release 1.4's layout
+     - ``corbina_ht_r14_metal``
+     - 0x4854_1010
+     - yes
+   * - release 1.6, metal revision of the derivative
+     - ``corbina_ht_4096_metal``
+     - 0x4834_1010
+     - yes
+
+Release 1.2's grade and the spare layout read ``GRADE`` 0 although they are
+900 MHz layouts, because they were built before the field existed. Neither is
+handed off, so a slice that reads ``GRADE`` 0 runs at 800 MHz.
+
+From release 1.6 on, the RTL takes ``GRADE`` and ``REVISION`` from the macros
+``CORBINA_HT_GRADE`` and ``CORBINA_HT_REVISION``, as it takes the column count
+from ``CORBINA_HT_COLUMNS``. Each field is 0 unless the level's build defines
+its macro, and elaboration stops on a value outside 0 to 15. Both revisions
+of release 1.6 define ``CORBINA_HT_REVISION=1``, and the derivative's also
+``CORBINA_HT_COLUMNS=4096``. Release 1.3's revision has its values written
+into its own RTL.
 
 ``STATUS`` reads ``BUSY`` high while any accepted column has not been
 processed by all four rows, or ``px_in`` holds a beat. ``BIST_RUN`` is high
@@ -475,3 +543,15 @@ least two divided edges after the divider runs, so it never sees a short
 cycle. Each reset alone leaves the other domain working: during ``rst_n`` the
 registers answer and window accesses get SLVERR, and during
 ``s_axil_aresetn`` the streams keep running to the end of the band.
+
+Tile macro clock of releases 1.4 and 1.5
+----------------------------------------
+
+In releases 1.4 and 1.5 ``scan_en`` does not reach the tile macro's clock
+gate, whose test enable is tied low (run gate-fault-01). In shift the tile
+macro is clocked only in the cycles in which its chip enable, which comes
+from scanned registers, happens to be 1, and not on every edge as the
+clocking description states. Nothing changes at the ports, because the macro
+does nothing on an edge without its chip enable. The functional mode,
+capture and the BIST behave as specified. Release 1.6's metal revisions of
+both layouts correct the fault and replace them for the chip.

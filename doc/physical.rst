@@ -586,10 +586,10 @@ To map a later fix onto spares:
    the spares that the first revision used from the group table.
 #. Run ``make metal``. The RTL comparison names the registers, and the mapping
    script proves and maps the change. If the change is not an OR of one net
-   or of the AND of two nets into register inputs, the script stops and says
-   so. You then write the gates from the spare types by hand in the same edit
-   format (``metal_net`` and ``metal_connect``), and the rest of the flow and
-   its checks run as before.
+   or of the AND of two to four nets into register inputs, the script stops
+   and says so. You then write the gates from the spare types by hand in the
+   same edit format (``metal_net`` and ``metal_connect``), and the rest of
+   the flow and its checks run as before.
 #. Raise the ``nets_rerouted`` goal of the revision's configuration to the new
    change's net count, and give the revision its own ``REVISION`` value.
 
@@ -965,3 +965,145 @@ The worst setup path is the error loop's, from lane 1's ``right_term`` to
 ``mid_sum``, as in the block. The lanes sit in a logic region 60 um wide
 between the table column and the error-line row instead of the block's band,
 and the loop keeps 47.4 ps at sign-off (release 1.4: 74.0 ps).
+
+Metal revisions of release 1.6
+------------------------------
+
+Release 1.6 fixes the tile gate of release 1.4's layout and of the
+derivative's in metal alone, by the method of the section Metal-only
+revisions, and puts ``REVISION`` 1 into ``ID``. Each revision starts from its
+base layout with spares, ``build/r14/flow/spares`` and
+``build/d4096/flow/spares``, and writes ``metal.odb``, ``.def``, ``.v``,
+``.spef`` and ``.gds`` into ``build/r14_metal/flow`` and
+``build/d4096_metal/flow``. Every cell, fill included, keeps its master,
+place and orientation, and only M1 to M4 and V1 to V3 may change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base layout
+     - defines
+     - make target
+   * - ``corbina_ht_r14_metal``
+     - release 1.4's ``spares.odb``
+     - ``CORBINA_HT_REVISION=1``
+     - ``make r14-metal``
+   * - ``corbina_ht_4096_metal``
+     - the derivative's ``spares.odb``
+     - ``CORBINA_HT_COLUMNS=4096 CORBINA_HT_REVISION=1``
+     - ``make d4096-metal``
+
+``make r16-src`` copies the derivative's patched sources to ``build/r16/src``
+and applies ``eco/revision_rtl.patch`` and ``eco/revision_tb.patch``, so both
+revisions and every later layout share one RTL. Synthesis of that copy with
+each level's defines is the revision's equivalence reference
+(``build/r14_metal/flow/1_synth.v``, 29,630 cells, and
+``build/d4096_metal/flow/1_synth.v``, 30,787 cells, run r16-metal-01). The
+steps are those of release 1.3, with the base database given by
+``METAL_DB`` and the revision's folder by ``METAL_DIR``:
+
+#. ``scripts/rtl_changes.py`` compares each released RTL with the revised one
+   at the level's defines and finds one changed signal in both,
+   ``u_axil_regs.register_value``, which only ``s_axil_rdata`` takes. The
+   gate's test enable does not show there, because the memories and the
+   clock gate are empty modules in that comparison.
+#. ``scripts/gate_enable_fix.py`` writes the gate's edit from the released
+   netlist and DEF. It cuts ``SE`` of ``u_core.u_tile.u_tile.u_gate.u_icg``
+   from its tie cell and joins it to a net of the ``scan_en`` tree.
+#. ``scripts/eco_spares.py`` finds that ``s_axil_rdata[12]`` is the one
+   changed register input of 32 and maps its new term onto spares.
+#. ``flow/metal_eco.tcl`` makes both edits, ``flow/metal_route.tcl`` routes
+   the listed nets on M2 to M4 with every other net held as special wiring,
+   ``scripts/splice_def.py`` puts their wiring into the patched DEF, and
+   ``flow/metal_final.tcl`` writes the revision's database, netlist,
+   parasitics and GDS.
+
+The tile's own three gate kinds (12 gates) share a buffered scan-enable net,
+``net14`` in release 1.4 and ``net2830`` in the derivative, and both nets have
+wiring above M4. A rerouted net is routed again on M2 to M4 alone, so taking
+that net would change held masks. The script therefore takes the net of the
+``scan_en`` tree whose wiring stays on M1 to M4 and whose nearest load lies
+closest to the gate, and first traces it back to ``scan_en`` through buffers.
+The tie cells stay in place without a load, since no cell may be removed.
+
+.. list-table:: The gate's edit (r16-metal-01)
+   :header-rows: 1
+
+   * - revision
+     - old driver of ``SE``
+     - net joined
+     - its driver and loads before
+     - nearest load
+   * - ``corbina_ht_r14_metal``
+     - ``u_icg_3293`` (``TIELOx1``), ``net3293``
+     - ``scan_en_buf_0_0_y``
+     - ``BUFx4``, 31
+     - 38.6 um
+   * - ``corbina_ht_4096_metal``
+     - ``u_icg_2732`` (``TIELOx1``), ``net2732``
+     - ``scan_en_buf_0_73_y``
+     - ``BUFx4``, 30
+     - 1.8 um
+
+On the derivative the new term of bit 12 is the AND of two nets, as in the
+900 MHz revision, and three spares of group 24 build it: two NAND2 and an
+inverter. On release 1.4's layout the only single net that gives the term,
+``_10556_``, has wiring on M5, and no pair of nets on M1 to M4 gives it, so
+the term search goes on to AND terms of three and four nets. It found
+``_10380_ AND _10385_ AND _10400_ AND _10444_``, built as the NOR2 of two
+NAND2 and ORed into the old data with a NOR2 and an inverter, five spares of
+groups 28 and 37. With the four-net search, the script writes release 1.3's
+change list as before, and release 1.3's rebuilt ``metal.def`` has
+release-06's checksum.
+
+.. list-table:: Change and reroute (r16-metal-01)
+   :header-rows: 1
+
+   * - figure
+     - ``corbina_ht_r14_metal``
+     - ``corbina_ht_4096_metal``
+   * - spares used
+     - ``spare_28_nand0``, ``spare_28_nand1``, ``spare_28_nor0``,
+       ``spare_28_nor1``, ``spare_37_inv0``, 21.9 to 22.4 um from the
+       register
+     - ``spare_24_nand0``, ``spare_24_nand1``, ``spare_24_inv1``, 14.8 to
+       15.5 um from the register
+   * - nets rerouted
+     - 14: the gate's 2, the 5 new nets, the 4 decode nets, the old data net,
+       2 tie nets
+     - 9: the gate's 2, the 3 new nets, the 2 decode nets, the old data net,
+       1 tie net
+   * - nets held, shapes held
+     - 38,348, 692,567
+     - 36,948, 671,634
+   * - new wire on M2, M3, M4
+     - 8.6, 201.3, 120.9 um
+     - 4.0, 73.9, 46.5 um
+   * - router violations, shapes above M4
+     - 0, 0
+     - 0, 0
+   * - cells in place, fill included
+     - 957,702
+     - 704,286
+
+``scripts/compare_masks.py`` compared each revision with its base layout.
+M1 to M4 and V1 to V3 changed on the listed nets alone, every placement is
+the same, and V4 to V9, M5 to M9 and Pad are unchanged. The flow's timing of
+each revision equals that of its base layout to 0.1 ps: setup +55.4 ps at
+SS and hold +45.2 ps at SS and +25.0 ps at FF on release 1.4's revision,
++32.8, +55.8 and +24.9 ps on the derivative's.
+
+Each level's sign-off configuration, ``signoff/corbina_ht_r14_metal.toml``
+and ``signoff/corbina_ht_4096_metal.toml``, includes its base layout's locked
+limits and freezes ``base_layers``, ``clock_tree``, ``pins``, ``pin_order``
+and ``outline`` against the base layout's ``spares.def``, with V4 to V9, M5
+to M9 and Pad held. Its goals are the change list's net count as the ceiling
+on ``nets_rerouted`` (14 and 9), no cell added, moved, resized or removed,
+and the base layout's goals: release 1.4's power, logic power, setup and
+hold for the first, the derivative's die area (in its locked limits) and
+hold for the second.
+
+The reach check counts a group as whole while all its cells stand, used or
+not, so on the revisions it still counts groups 24, 28 and 37 as whole,
+although some of their spares are now in use.

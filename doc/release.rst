@@ -68,3 +68,27 @@ bound inside the block runs only in the four-state RTL runs, and three mutants
 survive, each argued unreachable from the ports in the verification plan.
 Table copies loaded with different contents, scan mode in the testbench and
 ``PRIMARIES`` other than 16 are not tested.
+
+Later releases
+--------------
+
+Each later release has a note of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - note
+     - content
+   * - Release 1.1
+     - a functional ECO of the page start on release 1.0's layout
+   * - Release 1.2
+     - the 900 MHz grade
+   * - Release 1.3
+     - spare cells and the first metal revision of the 900 MHz grade
+   * - Release 1.4
+     - the recovered 800 MHz layout with memory clock gates
+   * - Release 1.5
+     - the 4,096-column derivative
+   * - Release 1.6
+     - metal revisions of releases 1.4 and 1.5 that fix the tile macro's
+       clock gate

@@ -131,6 +131,35 @@ the gates and the new tree move the clock insertion and the port arcs. The
 integration notes (section "Recovered 800 MHz layout") list its figures
 beside release 1.1's, and the chip balances its clock to the new views.
 
+Tile gate fault
+---------------
+
+The memory clock-gating patch connects the tile wrapper's test enable to
+``scan_en`` inside ``threshold_tile``, which has no such port, so the net is
+implicit and undriven. Synthesis tied it low, and the final netlist drives
+the tile macro's clock gate, ``u_core.u_tile.u_tile.u_gate.u_icg``, from a tie
+cell of its own (run gate-fault-01). The other eleven gates open on
+``scan_en`` as planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - effect
+   * - functional, capture, BIST (``scan_en`` = 0)
+     - none, because the intended test enable is 0 there too. The power and
+       every sign-off figure above stand.
+   * - shift (``scan_en`` = 1)
+     - the tile macro is clocked only in the cycles in which its chip
+       enable, which comes from scanned registers, happens to be 1, instead
+       of on every edge
+
+Release 1.6's metal revision of this layout, ``corbina_ht_r14_metal``, joins
+the gate to the scan-enable tree and replaces this layout for the chip. This
+layout keeps the fault. The three checks that see it, the test-enable trace,
+the lint of the RTL and the macro-clock simulation, fail on it and stand in
+``signoff/pending``.
+
 Open points
 -----------
 

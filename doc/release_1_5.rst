@@ -40,7 +40,8 @@ Results
 -------
 
 Every target of the specification at 4,096 columns is met (d4096-signoff-01,
-d4096-route-01), and one of the project's own checks misses, as listed below.
+d4096-route-01). One of the project's own checks, the views check, missed at
+the release and was fixed in release 1.6, as listed below.
 A clean rebuild of all seven layouts ended in ``SIGNOFF PASS`` at every level,
 with the final DEFs of releases 1.0 to 1.4 unchanged byte for byte, and the
 derivative passed ``signoff run --release`` (release-06).
@@ -138,22 +139,56 @@ Its outline, bumps, pin positions, clock insertion and port arcs are its own,
 and the integration notes (section "4,096-column derivative") list them. Its
 pins keep the block's edges and release 1.1's order on each edge.
 
+Tile gate fault
+---------------
+
+The derivative has release 1.4's memory clock gates and their fault. The
+tile wrapper's test enable is connected to ``scan_en`` inside
+``threshold_tile``, which has no such port, so the net is implicit and
+undriven. Synthesis tied it low, and the final netlist drives the tile
+macro's clock gate, ``u_core.u_tile.u_tile.u_gate.u_icg``, from a tie cell of
+its own (run gate-fault-01). The other eight gates open on ``scan_en`` as
+planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - effect
+   * - functional, capture, BIST (``scan_en`` = 0)
+     - none, because the intended test enable is 0 there too. The power and
+       every sign-off figure above stand.
+   * - shift (``scan_en`` = 1)
+     - the tile macro is clocked only in the cycles in which its chip
+       enable, which comes from scanned registers, happens to be 1, instead
+       of on every edge
+
+Release 1.6's metal revision of the derivative, ``corbina_ht_4096_metal``,
+joins the gate to the scan-enable tree and replaces this layout for the chip.
+This layout keeps the fault. The three checks that see it, the test-enable
+trace, the lint of the RTL and the macro-clock simulation, fail on it and
+stand in ``signoff/pending``.
+
 Open points
 -----------
 
 The estimates and open points of releases 1.0 to 1.4 stand. In addition:
 
-- The views check misses on the derivative: its timing models give the setup
-  constraint of ``s_axil_bready`` 0.016 to 0.065 ps above the block's own
-  timing at each corner, against the check's 0.01 ps tolerance. The models
-  are the pessimistic side, and the cause was not found
-  (``signoff/pending``, d4096-route-01).
+- The views check missed on the derivative at the release: its timing
+  models gave the setup constraint of ``s_axil_bready`` 0.016 to 0.065 ps
+  above the block's own timing at each corner, against the check's 0.01 ps
+  tolerance (d4096-route-01). Release 1.6 found the cause in the check's own
+  timing of the block, not in the layout or the models. That timing held
+  every other input at 0 ps slew, while the models take the other inputs at
+  their late slew limits, and ``s_axil_rready`` meets the path of
+  ``s_axil_bready`` in one gate. The check now times the block the same way
+  and passes on every level, with its tolerance unchanged. The derivative's
+  layout and views are as released (d4096-views-01).
 - Release 1.4's RTL leaves the tile macro's clock gate test enable
-  undriven: ``threshold_tile`` connects it to ``scan_en``, which is not one
-  of its ports. The derivative keeps it, because the column patch must
-  leave release 1.4's function unchanged at 6,144 columns. The equivalence
-  at 6,144 columns therefore takes both RTLs' unknowns as free
-  (d4096-eq-01).
+  undriven, as the section Tile gate fault describes. The derivative keeps
+  it, because the column patch must leave release 1.4's function unchanged
+  at 6,144 columns. The equivalence at 6,144 columns therefore takes both
+  RTLs' unknowns as free (d4096-eq-01).
 - Verilator reports the elaboration stop on an unsupported column count as a
   warning, so a Verilator build that lets warnings pass would not stop on
   it. Synthesis and the simulator stop.

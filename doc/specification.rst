@@ -242,6 +242,11 @@ Each layout reads this ``ID``:
      - 0
      - 0
      - 0x4854_0010
+     - replaced by its metal revision
+   * - release 1.6 metal revision of release 1.4, 800 MHz
+     - 0
+     - 1
+     - 0x4854_1010
      - yes
    * - release 1.2, 900 MHz grade
      - 0
@@ -262,6 +267,11 @@ Each layout reads this ``ID``:
      - 0
      - 0
      - 0x4834_0010
+     - replaced by its metal revision
+   * - release 1.6 metal revision of the derivative
+     - 0
+     - 1
+     - 0x4834_1010
      - yes
 
 Release 1.2's grade and the spare layout read ``GRADE`` 0, because they were
@@ -389,3 +399,21 @@ SLVT cells, the PLL keep-out, the pin edges, signals on M1 to M7, the bump
 map, IR within 3% per rail at 1.25 times the derivative's own peak workload
 power for both bump assignments, and the hand-off views. The floorplan and
 power grid documents derive the derivative's floorplan and grid.
+
+Metal revisions of the 800 MHz grade and the derivative
+-------------------------------------------------------
+
+Release 1.4's memory clock-gating patch left the tile macro's clock gate
+with its test enable on a tie cell, in release 1.4's layout and in the
+derivative's. Release 1.6 fixes both hand-offs as metal-only revisions by
+release 1.3's method (levels ``corbina_ht_r14_metal`` and
+``corbina_ht_4096_metal``). Their RTL is the derivative's RTL with
+``eco/revision_rtl.patch``: the tile wrapper's test enable takes
+``threshold_tile``'s ``test_en``, and ``ID`` reports ``GRADE`` and
+``REVISION`` from the defines ``CORBINA_HT_GRADE`` and
+``CORBINA_HT_REVISION`` (0 unless defined). Each revision defines
+``REVISION`` 1. A revision may change only M1 to M4 and V1 to V3, keeps every
+cell, and meets every target of its base layout with release 1.4's goals on
+power, logic power and setup for the 800 MHz revision and the 15 ps hold
+reserve for both.
+

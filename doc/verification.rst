@@ -930,5 +930,193 @@ derivative's own:
        each bank's registers at placement, with its span (review row D2).
      - ``d4096-bank-paths``
 
-The views check misses on the derivative by 0.016 to 0.065 ps on two setup
-arcs of ``s_axil_bready`` at each corner, and stands in ``signoff/pending``.
+The views check missed on the derivative by 0.016 to 0.065 ps on two setup
+arcs of ``s_axil_bready`` at each corner. The cause lay in the check's own
+timing of the block and was fixed there in release 1.6, as the section
+Release 1.6 checks describes.
+
+Release 1.6 checks
+------------------
+
+Release 1.6's RTL is release 1.5's with ``eco/revision_rtl.patch``, and its
+testbench release 1.5's with ``eco/revision_tb.patch``. The bench takes
+``GRADE`` and ``REVISION`` from the macros ``CORBINA_HT_GRADE`` and
+``CORBINA_HT_REVISION`` that the RTL reads, 0 unless defined, and every run
+checks ``ID`` bits 31:8 against the part number, ``REVISION`` and ``GRADE`` of
+the build. Each revision's design description defines its macros, so sign-off
+runs the bench of ``corbina_ht_r14_metal`` expecting 0x4854_10xx and that of
+``corbina_ht_4096_metal`` expecting 0x4834_10xx. ``make ci`` runs the design
+and bench checks of both under sign-off (``ci-signoff-r14-metal``,
+``ci-signoff-d4096-metal``) and lints the revised RTL with both revisions'
+design descriptions.
+
+Every proof of the project and of sign-off holds ``scan_en`` at 0, where a
+clock gate opens on its functional enable whatever drives its test enable.
+The proofs therefore cover ``ID`` and the functional mode only, and none of
+them sees the tile gate's fault (gate-fault-01, r16-eq-01). Three checks of
+the project's own see it, and each runs on every level with that level's
+expected outcome. ``make enable-checks`` runs all three on one level, and
+``make enable-checks-bad`` the macro-clock self-test on the RTL and on the
+final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 26 14
+
+   * - check
+     - what it does
+     - bad inputs, each of which must fail with its own message
+     - make target
+   * - test-enable trace, ``scripts/check_gate_enables.py``
+     - Reads a final netlist, finds every clock gate and traces its ``SE``
+       pin back to a port. Buffers and inverters are told apart by their
+       Liberty function. The pin must reach ``scan_en`` through buffers and
+       an even number of inverters. The AXI4-Lite divider's gate,
+       ``u_clock_divider.u_gate.u_icg``, opens on ``scan_mode`` by design
+       (clocking description, Test modes), so its pin must reach that port
+       instead, and the check fails if that gate is missing.
+     - seven damaged copies of the level's netlist: one inverter added (an
+       odd count), a tie cell, an AND2, the ``scan_mode`` port, an undriven
+       net, no clock gates, a garbled line
+     - ``gate-trace``, ``gate-trace-bad``
+   * - lint, ``scripts/lint_rtl.py``
+     - Lints the RTL that the level's synthesis reads, with the defines of
+       its design description, in Verilator's lint and in Yosys's slang
+       frontend. It fails on an implicit net, an undriven signal or an open
+       input, and on any tool output that it can't read. Other warnings are
+       listed and pass.
+     - five damaged copies of the RTL: an empty connection, a removed pin, a
+       misspelled net (implicit), a declared net that nothing drives, a
+       syntax error
+     - ``lint``, ``lint-bad``
+   * - macro clocks, ``scripts/macro_clock_sim.sv``
+     - A bench of its own, run by ``tools/macro_clock.sh`` on the level's RTL
+       and on its final netlist and judged by ``scripts/macro_clock_sim.py``.
+       Both resets are held for 8 ``clk`` cycles. In 64 functional cycles no
+       macro clock pin may be unknown or floating (clause a), sampled a
+       quarter period after both edges. On a gated layout every macro is
+       then left idle for 128 cycles, and its clock pin must stay low
+       (clause c). In shift (``scan_mode`` and ``scan_en`` at 1, a 10 ns
+       clock, random ``scan_in``) every pin must follow ``clk`` on all 128
+       cycles after 4 to settle (clause b). The run fails if it finds a
+       different number of macros than the level has.
+     - one macro more than the level has, a run cut short, a macro clock
+       pin held at 0 (clause b must miss), a pin held unknown (clauses a, b
+       and, on a gated layout, c must miss), and on an ungated layout the
+       idle clause applied, which must miss on every macro. Held pins need a
+       netlist or a gated RTL, where each macro clock is a net of its own.
+     - ``macro-clock``, ``macro-clock-selftest``
+
+Each level's outcome is the following. The idle clause applies to the gated
+layouts, releases 1.4 and 1.5 and both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 26 28
+
+   * - level
+     - test-enable trace
+     - lint
+     - macro clocks, RTL and final netlist
+   * - releases 1.0 to 1.3 (five levels)
+     - pass, 55 gates each
+     - pass, no finding
+     - pass, 12 of 12 on both
+   * - ``corbina_ht_r14``
+     - fail, 1 of 67 gates: the tile gate's ``SE`` ends at its own tie cell
+       ``u_icg_3293`` (``TIELOx1``)
+     - fail, ``threshold_tile.sv:111``: ``scan_en`` on ``u_tile``'s
+       ``test_en`` is an implicit, undriven net
+     - fail at the tile macro alone. On the RTL it is unknown after reset
+       (112 of 128 samples), follows ``clk`` in 0 of 128 shift cycles and is
+       not low while idle. On the netlist it follows ``clk`` in 21 of 128
+       shift cycles.
+   * - ``corbina_ht_4096``
+     - fail, 1 of 62 gates: the same gate, at its tie cell ``u_icg_2732``
+     - fail, the same finding at ``threshold_tile.sv:114``
+     - fail at the tile macro alone, as release 1.4 on the RTL, and
+       following ``clk`` in 7 of 128 shift cycles on the netlist
+   * - ``corbina_ht_r14_metal``
+     - pass, 67 gates, the tile gate through 4 buffers
+     - pass, no finding
+     - pass, 12 of 12 on both
+   * - ``corbina_ht_4096_metal``
+     - pass, 62 gates, the tile gate through 2 buffers
+     - pass, no finding
+     - pass, 9 of 9 on both
+
+The synthesized netlist of release 1.4 fails the trace at the same gate, with
+``SE`` on the shared tie cell of synthesis. The lint lists four other
+warnings on every level, the open outputs ``result_last`` and
+``result_page_start`` of ``halftone_core``, which are not findings. The three
+failures of releases 1.4 and 1.5 stand in ``signoff/pending`` under those
+levels' keys, since the released layouts keep the fault, so ``make r14`` and
+``make d4096`` run the three checks after sign-off.
+
+Three more checks cover the revision's RTL and ``ID``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - check
+     - what it does
+     - make target
+   * - ``ID`` on the final netlist
+     - Reads the ``ID`` that the BIST run on the final netlist reports and
+       holds it to the level's value, from a table of all nine levels
+       (interface description, Register map). The same log held to another
+       level's value must fail.
+     - ``id-check``, on every level
+   * - the revision patch at its defaults
+     - Proves the derivative's RTL and the revised RTL, with neither
+       ``GRADE`` nor ``REVISION`` defined, equal to one netlist of the revised
+       RTL, at 6,144 and at 4,096 columns. Any exit but 0 fails. A copy whose
+       default ``GRADE`` is 1 fails at ``s_axil_rdata[8]`` (r16-eq-01).
+     - ``r16-equivalence``
+   * - held masks
+     - Compares each revision's DEF with its base layout's, layer by layer,
+       and fails if a shape on V4 to V9, M5 to M9 or Pad changed. It also
+       reports the nets whose wiring changed and whether every cell kept its
+       place, which sign-off's goals hold at 0 cells added, moved, resized or
+       removed.
+     - ``r14-metal-checks``, ``d4096-metal-checks``
+
+Every check of the base layouts runs on each revision's final layout as well
+(``make r14-metal-checks``, ``make d4096-metal-checks``): the BIST on the final
+netlist clean and with each OR-write model, the scan shift through every
+chain, the four-state reset check on RTL and netlist, the chain check against
+the base layout's chain table with the placement's stale one, the hold
+census, the gating report, the clock report, the reach check, the floorplan
+and SLVT checks, the views and the views check, and after sign-off the power
+breakdown and the bump-fed IR for both assignments.
+
+The views check now times each input of the block with every other input at
+its late slew limit, which it reads from the max-slew check of that input's
+net, as the timing models are written. Before, it held the other inputs at
+0 ps, and on the derivative ``s_axil_rready`` set the slew on the path of
+``s_axil_bready`` in one gate of the models but not of the block. With the
+fix every level passes at all three corners, with the tolerance unchanged at
+0.01 ps, and the check still fails on a setup or hold entry moved by 0.1 ps
+(d4096-views-01).
+
+The following are not covered:
+
+* Shift mode in the proofs. The trace and the macro-clock simulation stand
+  in for them, and neither covers a scan pattern's capture through the tile
+  macro.
+* In the macro-clock check, the RTL has no scan chains, so clause b on the
+  RTL shows only the gates' test enables. On a netlist clause b depends on
+  the random scan data of seed 1, the netlist runs at zero delay and is
+  sampled twice a cycle, clause a runs only after reset, and the probe is
+  bound to a macro pin named ``clk``. The held-pin self-test can't run on an
+  ungated RTL.
+* The lint has no self-test for a tool output line that it does not know,
+  although it fails on one.
+* The trace accepts any chain of buffers and inverter pairs. It does not
+  check that the tile gate's ``SE`` shares a net with the tile's other gates,
+  which in the revisions it does not ("Placement, scan, clock tree and
+  routing", section Metal revisions of release 1.6).
+* The views check does not see a clock-to-output arc moved by 0.1 ps,
+  because delay arcs keep a 1 ps allowance for the model writer's own
+  sampling (d4096-views-01).
