@@ -11,9 +11,11 @@ another run, it comes from the release 1.0 layout of run signoff-06. Release
 1.1 adds 31 cells to that layout and moves none (r11-eco-01). Its timing
 models differ from release 1.0's by at most 0.03 ps, so the clock, port and
 IR figures below hold for both releases. Release 1.1's views are in
-``build/eco/flow/views/``. The 900 MHz grade of release 1.2 and the
-recovered 800 MHz layout of release 1.4, which replaces release 1.1's layout
-for the chip, have their own sections below.
+``build/eco/flow/views/``. The 900 MHz grade of release 1.2, the recovered
+800 MHz layout of release 1.4, which replaces release 1.1's layout for the
+chip, the 4,096-column derivative of release 1.5 and the metal revisions of
+release 1.6, which replace the layouts of releases 1.4 and 1.5 for the chip,
+have their own sections below.
 
 Hand-off views
 --------------
@@ -291,18 +293,26 @@ Software tells the builds apart by ``ID``:
 .. list-table::
    :header-rows: 1
 
-   * - handed-off layout
+   * - layout
      - ``ID``
-   * - release 1.4 recovered layout (or release 1.0 or 1.1), 800 MHz
-     - 0x4854_0010
-   * - release 1.3 metal revision, 900 MHz
+   * - release 1.6 metal revision of release 1.4's layout, 800 MHz (handed off)
+     - 0x4854_1010
+   * - release 1.6 metal revision of the derivative, 800 MHz (handed off)
+     - 0x4834_1010
+   * - release 1.3 metal revision, 900 MHz (handed off)
      - 0x4854_1110
+   * - release 1.4 recovered layout, or release 1.0 or 1.1, 800 MHz
+     - 0x4854_0010
+   * - release 1.5 derivative, 800 MHz
+     - 0x4834_0010
 
 Bits 11:8 (``GRADE``) tell the boot code which clock to program into the
 module PLL, 1 for 900 MHz and 0 for 800 MHz. Release 1.2's grade and the spare
 layout also read 0x4854_0010. Neither is handed off, so a slice that reads
 ``GRADE`` 0 is an 800 MHz slice. The spare layout is signed off only as the
-base of the metal revision.
+base of the metal revision. Bits 15:12 (``REVISION``) count the metal
+revisions of a layout. On an 800 MHz slice ``REVISION`` 0 marks a layout of
+releases 1.0 to 1.5, and 1 one of release 1.6's revisions.
 
 The spares add nothing that the chip sees: their outputs are open, their
 inputs tied low in each group, and the spare flops are outside the clock tree
@@ -546,12 +556,128 @@ budgets count, is 360.2 ps at SS, 259.0 ps at TT and 201.9 ps at FF
      - 243 to 299 ps
 
 The derivative meets every port budget of the specification against its own
-port registers. Its timing models differ from the block's own timing by up
-to 0.065 ps on the setup of ``s_axil_bready`` (the models are the
-pessimistic side), which the views check lists as a miss (``signoff/pending``).
+port registers. Its views check missed at the release by up to 0.065 ps on
+the setup of ``s_axil_bready``, the models being the pessimistic side. The
+cause lay in the check's own timing of the block, and with the check fixed
+the models, which are unchanged, agree with the block (d4096-views-01).
 Scan has the block's eight chains (965 or 966 flops, one lockup latch in each
 of chains 6 and 7), and the BIST runs all nine macros at once. The spare
 cells add nothing that the chip sees.
+
+Metal revisions of release 1.6
+------------------------------
+
+In releases 1.4 and 1.5 the tile macro's clock gate has its test enable tied
+low, so ``scan_en`` does not open it, and in shift the tile macro is clocked
+only in the cycles in which its chip enable happens to be 1 (run
+gate-fault-01). The functional mode, capture and the BIST are not affected,
+and neither is any figure above. A chip that holds either layout and relies
+on the tile macro's clock in shift, for example to test the macro or to
+count its edges in a power or IR analysis of shift, will see it stop.
+
+Release 1.6 fixes both hand-offs as metal revisions, which replace release
+1.4's layout and the derivative for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - replaces
+     - ``ID``
+     - views
+   * - ``corbina_ht_r14_metal``
+     - release 1.4's recovered layout
+     - 0x4854_1010
+     - ``build/r14_metal/flow/views/``, ``make r14-metal``
+   * - ``corbina_ht_4096_metal``
+     - release 1.5's 4,096-column derivative
+     - 0x4834_1010
+     - ``build/d4096_metal/flow/views/``, ``make d4096-metal``
+
+Each revision is its base layout with a change in M1 to M4 and V1 to V3
+alone. Every cell and fill cell is in place, and every shape on V4 to V9, M5
+to M9 and Pad is unchanged (r16-metal-01). The outline, pins, pin order,
+bumps, grid and clock tree are those of the base layout, and each abstract
+holds the same pins and shapes as its base layout's. The chip therefore
+places a revision where it placed the base layout, and it is a drop-in at
+every mask from V4 up. The constraints are the base layout's.
+
+The clock tree is unchanged, so the clock insertion is the base layout's.
+``make clock-report`` on each revision gives the same figures as on its base
+layout for the registers on ``clk``, the SRAM clock pins and the core port
+registers, at every corner in the functional mode. The AXI4-Lite branch and
+the port registers of the shift mode differ by at most 0.2 ps.
+
+.. list-table:: Clock insertion of the revisions from the ``clk`` pin, late, with 5% derate
+   :header-rows: 1
+
+   * - corner
+     - revision
+     - registers on ``clk``, least / mean / greatest
+     - SRAM clock pins, least / mean / greatest
+     - AXI4-Lite registers, mean (base layout)
+     - ``s_axil_aclk`` port (base layout)
+   * - SS
+     - release 1.4's
+     - 361.5 / 381.2 / 397.9 ps
+     - 354.8 / 372.7 / 398.1 ps
+     - 385.5 ps (385.4 ps)
+     - 377.9 ps (377.8 ps)
+   * - SS
+     - derivative's
+     - 338.3 / 358.9 / 377.7 ps
+     - 353.1 / 358.1 / 364.2 ps
+     - 361.4 ps (361.3 ps)
+     - 346.9 ps (346.9 ps)
+   * - TT
+     - release 1.4's
+     - 258.3 / 270.7 / 281.9 ps
+     - 253.5 / 266.3 / 280.7 ps
+     - 273.5 ps (273.4 ps)
+     - 268.3 ps (268.2 ps)
+   * - TT
+     - derivative's
+     - 244.1 / 258.7 / 270.0 ps
+     - 253.4 / 258.6 / 263.7 ps
+     - 261.8 ps (261.8 ps)
+     - 253.4 ps (253.4 ps)
+   * - FF
+     - release 1.4's
+     - 198.8 / 208.3 / 219.0 ps
+     - 196.4 / 206.3 / 214.5 ps
+     - 209.8 ps (209.7 ps)
+     - 205.8 ps (205.8 ps)
+   * - FF
+     - derivative's
+     - 191.2 / 202.0 / 210.6 ps
+     - 197.4 / 202.8 / 207.1 ps
+     - 205.5 ps (205.5 ps)
+     - 200.5 ps (200.5 ps)
+
+The core port registers' mean arrival is 373.8, 266.1 and 205.1 ps on
+release 1.4's revision and 360.2, 259.0 and 201.9 ps on the derivative's, at
+SS, TT and FF, as on the base layouts.
+
+The timing models of each revision, read at the first point of each table as
+in the table of the section 4,096-column derivative, give the same ranges as
+its base layout's in every row of that table but one: the AXI4-Lite clock to
+output of release 1.4's revision reaches 601 ps at SS instead of 600 ps.
+At the first point of every table, no arc of either revision's models
+differs from its base layout's by more than 1.25 ps at SS, 0.79 ps at TT and
+0.52 ps at FF. The largest differences are the later clock to output of
+``s_axil_rdata[16]`` on release 1.4's revision and of ``s_axil_rdata[27]`` on
+the derivative's. Release 1.4's revision passes sign-off, the port budgets
+and the skew at the port registers included, with hold inside the block at
+least +21.9 ps at FF in both modes. The derivative's revision passes sign-off
+with hold at +22.5 ps at FF in both modes, as its base (r16-signoff-01). The
+chip should time each revision from its own views.
+
+The revisions add no port and change no register field but ``REVISION``.
+Scan, the BIST, resets and bring-up are those of the base layouts, and the
+spares that the revisions use (five in release 1.4's layout, three in the
+derivative's) drive only the read data of ``ID``. The chains keep the base
+layouts' order (``build/r14/flow/reports/scan_chains.tsv`` and
+``build/d4096/flow/reports/scan_chains.tsv``).
 
 Bring-up
 --------
@@ -559,8 +685,8 @@ Bring-up
 Software brings a slice up in this order.
 
 1. Release both resets and read ``ID``. Bits 7:0 give the number of
-   primaries, bits 11:8 the grade and bits 31:16 the part (0x4834 for the
-   4,096-column derivative).
+   primaries, bits 11:8 the grade, bits 15:12 the metal revision and bits
+   31:16 the part (0x4834 for the 4,096-column derivative).
 2. Optionally run the memory BIST as above.
 3. Load every table entry into both table copies and every tile word, through
    ``WDATA0`` to ``WDATA3`` and the windows.

@@ -96,3 +96,6 @@ Records
 - ``r16-eq-01.rst``: release 1.6's RTL at its defaults proved equal to release 1.5's at both column counts
 - ``r16-metal-01.rst``: the change lists, reroute and mask comparison of both metal revisions
 - ``r16-checks-01.rst``: the netlist trace, lint and macro-clock checks on every level, with their failing runs
+- ``r16-signoff-01.rst``: whole sign-off of both metal revisions, beside their base layouts
+- ``ci-07.rst``: landing checks with release 1.6's patch check and lint, and their time
+- ``release-07.rst``: clean rebuild of all nine layouts, the byte comparison of the older DEFs, and release sign-off of both revisions

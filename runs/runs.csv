@@ -52,3 +52,12 @@ d4096-bench-01,bench,,,,,,,,16,patched bench: 25 of 25 runs (12 at 4096 columns 
 d4096-signoff-01,signoff,0.0,0.0,22.5,0,0,5591.9,42440,16,whole sign-off of corbina_ht_4096 with --record at 859a7c2: SIGNOFF PASS in 41 min 49 s; 42.43 mW at TT (release 1.4 42.95); setup +47.4 ps; hold +22.5 ps at FF; sign-off IR 0.99%; goals met
 ci-06,ci,,,,,,,,16,landing checks with the derivative's patch check (both column patches; design and bench at 4096 columns; elaboration; bench at both counts; early check) through .ci/run on a clean clone of 8fd3740 with no HOME beside two sign-offs: pass in 21 min 44 s; again on edd69f3 in 20 min 30 s
 release-06,signoff,0.0,0.0,22.5,0,0,5591.9,42440,16,clean clone of 1d42d82 (8fd3740 and 44a544e pulled while it ran) with an empty build: make -j 2 SIGNOFF_JOBS=7 built all seven layouts and signed off five in 2 h 43 min then stopped at the derivative's views check miss; make -k signoff-r14 and signoff-metal and the derivative's IR and checks finished the rest: SIGNOFF PASS at all seven levels; DEFs of releases 1.0 to 1.4 equal release-05's; derivative's DEF equals the working build's; signoff --release of corbina_ht_4096: SIGNOFF PASS
+gate-fault-01,netlist,,,,,,,,16,read of releases 1.4 and 1.5: the tile gate's SE on a TIELOx1 of its own in both final netlists (a shared constant 0 in synthesis); gate mapped and kept; no effect in func BIST and capture; in shift the tile macro is clocked only when its chip enable is 1
+d4096-views-01,views,,,,,,,,16,derivative's views check miss traced to the check's block timing (other inputs at 0 ps slew where the models hold them at their slew limits); fixed in the check; 0 misses on all seven levels at SS TT FF with the 0.01 ps tolerance; a model moved by 0.1 ps fails
+r16-eq-01,equivalence,,,,,,,,16,release 1.6's RTL at its defaults equal to release 1.5's at 6144 columns (34 s) and 4096 columns (32 s) with scan_en and scan_mode held at 0 and unknowns don't care; a default GRADE of 1 fails at s_axil_rdata[8]
+r16-metal-01,route,0.0,0.0,25.0,0,0,5737.0,46059,16,release 1.4's revision: tile gate SE joined to scan_en_buf_0_0_y; REVISION bit from 5 spares (AND of four nets); 14 nets rerouted on M2 to M4 with 0 violations; held masks unchanged; flow timing equal to release 1.4's
+r16-metal-01,route,0.0,0.0,24.9,0,0,5591.9,42440,16,derivative's revision: tile gate SE joined to scan_en_buf_0_73_y; REVISION bit from 3 spares; 9 nets rerouted on M2 to M4 with 0 violations; held masks unchanged; flow timing equal to the derivative's; release 1.3's change list rebuilt byte for byte
+r16-checks-01,checks,,,,,,,,16,test-enable trace; lint; macro-clock simulation on all nine levels: pass on releases 1.0 to 1.3 and both revisions; fail on releases 1.4 and 1.5 at exactly the tile gate; each with its bad inputs failing
+r16-signoff-01,signoff,0.0,0.0,21.9,0,0,5737.0,46059,16,whole sign-off of corbina_ht_r14_metal with --record at 78e5c82: SIGNOFF PASS in 1 h 16 min beside two sign-offs; setup +74.0 ps; hold +21.9 ps at FF; 42.95 mW; logic 11.88 mW; 14 nets rerouted; goals met
+r16-signoff-01,signoff,0.0,0.0,22.5,0,0,5591.9,42440,16,whole sign-off of corbina_ht_4096_metal with --record in the clean rebuild at 368877f: SIGNOFF PASS in 34 min 45 s; setup +47.4 ps; hold +22.5 ps at FF; 42.43 mW; 9 nets rerouted; goals met
+ci-07,ci,,,,,,,,16,landing checks with release 1.6's patch check (design and bench of both revisions) and the lint of the revised RTL through .ci/run on a clean clone of 368877f with no HOME beside three sign-offs: pass in 21 min 40 s

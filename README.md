@@ -12,6 +12,27 @@ with six error-line macros at 375,000 lines per second.
 
 ![Final layout of release 1.4 (run r14-route-01): nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout_r14.png)
 
+## Release 1.6
+
+Release 1.6 hands off the 800 MHz grade and the 4,096-column derivative as
+metal revisions of releases 1.4 and 1.5. In both released layouts the tile
+macro's clock gate takes its test enable from a tie cell instead of the scan
+enable, because release 1.4's gating patch connected it to a name that
+`threshold_tile` does not have (gate-fault-01). The gate works as planned in
+the functional, BIST and capture modes, but in the shift mode the tile
+macro is clocked only when its chip enable happens to be high. Release 1.6's
+RTL joins the test enable to `threshold_tile`'s own `test_en` and reports
+`GRADE` and `REVISION` in `ID` from per-level defines. Each revision cuts the
+gate's test enable from its tie cell and joins it to the scan-enable tree,
+and builds `REVISION` 1 from spares, with wiring on M1 to M4 alone:
+`corbina_ht_r14_metal` reads 0x4854_1010 and `corbina_ht_4096_metal`
+0x4834_1010. Three new checks run on every level, a trace of every clock
+gate's test enable in the final netlist, a lint of the RTL and a
+macro-clock simulation, and they fail on releases 1.4 and 1.5 at exactly the
+tile gate. The derivative's views check now passes, since its miss came
+from the check's own timing of the block. What the release holds and hands
+over is in [doc/release_1_6.rst](doc/release_1_6.rst).
+
 ## Release 1.5
 
 Release 1.5 adds a 4,096-column derivative of release 1.4 for a narrower
@@ -74,41 +95,44 @@ places and order, so that the chip can place either grade without change
 
 ## Targets and results
 
-The 800 MHz figures are those of the recovered layout of release 1.4
-(r14-signoff-01 at commit fb68bbc, its own checks in r14-route-01, rebuilt in
-release-05), with release 1.1's figures (r11-eco-01 at commit 8070d46)
-beside them where they differ. The 900 MHz figures are those of the grade's
-first metal revision (metal-signoff-01 at commit 18a26c6, its own checks at
-0fd36fb, rebuilt in release-04 and release-05). The derivative's figures are
-those of d4096-signoff-01 at commit 859a7c2, with its own checks in
-d4096-route-01 (rebuilt in release-06). A single figure holds for every
-layout.
+The 800 MHz figures are those of release 1.6's metal revision of release
+1.4's layout (r16-signoff-01, whole sign-off with its record at commit
+78e5c82, own checks in r16-checks-01 and r16-metal-01), with release 1.4's
+figures (r14-signoff-01 at commit fb68bbc) beside them where they differ.
+The 900 MHz figures are those of the grade's first metal revision
+(metal-signoff-01 at commit 18a26c6, rebuilt in release-04 to release-06;
+its layout rebuilt byte for byte in release-07).
+The derivative's figures are those of its metal revision (r16-signoff-01 at
+commit 368877f, in the clean rebuild of release-07), with release 1.5's
+(d4096-signoff-01 at commit 859a7c2) beside them where they differ. A single
+figure holds for every layout.
 
-| target | required, 800 MHz / 900 MHz | 800 MHz grade, recovered layout (release 1.1) | 900 MHz grade, metal revision | 4,096-column derivative, release 1.5 |
+| target | required, 800 MHz / 900 MHz | 800 MHz grade, metal revision (release 1.4) | 900 MHz grade, metal revision | 4,096-column derivative, metal revision (release 1.5) |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; release 1.4 at least +25 ps | +74.0 ps (+69.9 ps) | +48.3 ps | +47.4 ps |
+| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; the 800 MHz layout at least +25 ps | +74.0 ps | +48.3 ps | +47.4 ps |
 | AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met | met |
 | scan shift clock | 10,000 ps | met | met | met |
-| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +22.9 ps (shift) at FF; +45.9 ps at SS (+20.6, +20.9, +51.8 ps) | +22.9 ps (both modes) at FF; +37.2 ps at SS | +22.5 ps (both modes) at FF; +54.8 ps at SS |
+| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +21.9 ps (shift) at FF; +46.7 ps at SS (shift +22.9 ps at FF, +45.9 ps at SS) | +22.9 ps (both modes) at FF; +37.2 ps at SS | +22.5 ps (both modes) at FF; +54.8 ps at SS |
 | port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met | met |
 | reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met | met |
 | throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 | 1.9988 |
-| power at TT on the sustained workload | release 1.4 at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW (60.67 mW) | 68.2 mW | 42.43 mW (reported beside release 1.4's) |
-| logic power, less the macros | release 1.4 not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW (12.55 mW) | not a target | 11.80 mW (not a target) |
-| hold-repair cells | release 1.4 at most half of release 1.1's 7,650, at the same margins | 3,373 (7,652) | 7,615 | 2,840 (held to release 1.4's 3,825) |
-| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells; release 1.1: 49,941) | 50,908 (40,668 logic cells, 550 spare and tie cells) | 42,440 with taps and memories (35,103 logic cells, 440 spare and tie cells; plan about 43,000) |
+| power at TT on the sustained workload | the 800 MHz layout at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW | 68.2 mW | 42.43 mW |
+| logic power, less the macros | the 800 MHz layout not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW | not a target | 11.80 mW (not a target) |
+| hold-repair cells | the 800 MHz layout at most half of release 1.1's 7,650, at the same margins | 3,373 | 7,615 | 2,840 (held to 3,825) |
+| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells) | 50,908 (40,668 logic cells, 550 spare and tie cells) | 42,440 with taps and memories (35,103 logic cells, 440 spare and tie cells; plan about 43,000) |
 | SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 9.2% synthesized, 4.6% final | 6.0% synthesized, 2.5% final |
-| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | the same outline, pins and pin order (frozen check); 55.23% placed | 279.18 x 199.26 um (1.401:1) of its own, frozen with a die-area goal; release 1.1's pin edges and order (frozen check); 53.97% at the floorplan |
+| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | the same outline, pins and pin order (frozen check); 55.23% placed | 279.18 x 199.26 um (1.401:1) of its own, held by the locked die-area goal; release 1.1's pin edges and order (frozen check); 53.97% at the floorplan |
 | PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held | held |
 | routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations | held, 0 router violations |
 | static IR drop | 3% per rail at 1.25 times the layout's peak power | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 2.11% VDD, 1.46% VSS (nominal); 1.83%, 1.81% (swapped) | 1.36% VDD, 1.16% VSS (nominal); 1.39%, 1.19% (swapped) |
 | memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | the same, without gates | all 9 macros at once, passes; each OR-write model fails exactly its own macros; absent bank's FAIL bits 0 |
 | scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 996 or 997 flops stitched by location, shift simulation passes | 8 chains of 965 or 966 flops, reordered after the tree, shift simulation passes, chain table matches |
+| clock-gate test enables | every macro clocked in shift, as the clocking description gives | every gate's test enable reaches `scan_en` through buffers, every macro clock follows `clk` in shift, lint clean (release 1.4: the tile gate's test enable is on a tie cell, listed in `signoff/pending`) | the same, without macro gates | the same (release 1.5: the tile gate's fault, listed in `signoff/pending`) |
 | DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 159 of 792 windows | pass, DRC on 112 of 560 windows |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses | LEF matches; the SS, TT and FF models miss by 0.016 to 0.065 ps on two setup arcs of `s_axil_bready` (listed in `signoff/pending`) |
-| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_0010 | 0x4854_1110 | 0x4834_0010 |
-| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um (r14-route-01) | 50 groups, worst reach 29.92 um (spares-place-01) | 40 groups, worst reach 29.78 um (d4096-route-01) |
-| metal revision (900 MHz) | M1 to M4 and V1 to V3 only, no cell changed | not a revision | 5 spares, 11 nets rerouted, V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | not a revision |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses | the same, 0 misses (release 1.5 now also 0, after the check's fix in d4096-views-01) |
+| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_1010 (0x4854_0010) | 0x4854_1110 | 0x4834_1010 (0x4834_0010) |
+| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um, five cells of groups 28 and 37 now used | 50 groups, worst reach 29.92 um (spares-place-01) | 40 groups, worst reach 29.78 um, three cells of group 24 now used |
+| metal revision | M1 to M4 and V1 to V3 only, no cell changed | 5 spares, 14 nets rerouted (ceiling 14), V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | 5 spares, 11 nets rerouted, the same | 3 spares, 9 nets rerouted (ceiling 9), the same |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -156,15 +180,20 @@ the three mutants that survive. The run names refer to `runs/`.
   clock and overstates gated macros.
 - The recovered layout's spares reach every logic cell within 29.86 um of
   the 30 um allowed (r14-route-01).
-- The derivative's timing models give the setup constraint of
-  `s_axil_bready` 0.016 to 0.065 ps above the block's own timing at every
-  corner, beyond the views check's 0.01 ps tolerance. The models are the
-  pessimistic side and the cause was not found (`signoff/pending`,
-  d4096-route-01).
-- Release 1.4's RTL connects the tile macro's clock gate test enable to
-  `scan_en`, which is not a port of `threshold_tile`, so the pin is
-  undriven in releases 1.4 and 1.5. The equivalence at 6,144 columns
-  therefore takes both RTLs' unknowns as free (d4096-eq-01).
+- Releases 1.4 and 1.5 keep the tile gate's test enable on a tie cell. Their
+  three check failures stand in `signoff/pending`, and the chip takes the
+  release 1.6 revisions in their place (gate-fault-01).
+- Every proof holds `scan_en` at 0, so the proofs cover `ID` and the
+  functional mode only, and they take the RTL's unknowns as don't care
+  because three remain (r16-eq-01).
+- The revisions join the tile gate to the nearest scan-enable net on M1 to
+  M4, not to the tile's own net, which has wiring above M4. Release 1.4's
+  `REVISION` bit needs five spares, since its `ID` decode net runs on M5
+  (r16-metal-01).
+- The reach check counts spare cells, not free ones, so groups 24, 28 and 37
+  still count as whole though some of their cells are used.
+- The views check does not see a clock-to-output arc moved by 0.1 ps, which
+  its 1 ps allowance for the model's sampling covers (d4096-views-01).
 
 ## Release 1.1
 
@@ -191,9 +220,9 @@ are in [doc/integration.rst](doc/integration.rst).
 
 From a clean checkout, with `build/` empty or a link to an empty folder:
 
-    make -j 2 -k SIGNOFF_JOBS=7
-    signoff run signoff/corbina_ht_4096.toml --release
-    signoff run signoff/corbina_ht_r14.toml --release
+    make -j 3 -k SIGNOFF_JOBS=4
+    signoff run signoff/corbina_ht_r14_metal.toml --release
+    signoff run signoff/corbina_ht_4096_metal.toml --release
     signoff run signoff/corbina_ht_900_metal.toml --release
 
 `make` builds synthesis, release 1.0's layout to its ECO stage, the hand-off
@@ -205,16 +234,19 @@ signs off release 1.1. It lays out the 900 MHz grade at 1.111 ns with release
 grade's layout, maps the ID patch onto them as the metal revision, and checks
 and signs off both layouts. It applies the memory clock gates to release
 1.1's RTL, lays out the recovered 800 MHz layout with its levers and spares,
-and checks and signs it off. Last it applies the column patches, lays out the
-4,096-column derivative in its own floorplan, signs it off and runs its own
-checks. With `-j 2` a sign-off runs beside the next layout, and
-`SIGNOFF_JOBS=7` keeps the two within the machine's 15 cores. The
-derivative's views check misses (see above), so `make` ends with an error
-there; `-k` lets every other level finish. The other commands apply the
-release bars to the three handed-off layouts, under which no item may stay
-open. The clean rebuild of release-06 took 2 h 43 min up to the
-derivative's views check, with the remaining sign-offs finished by further
-calls.
+and checks and signs it off. It applies the column patches, lays out the
+4,096-column derivative in its own floorplan, and signs it off with its own
+checks. Last it applies release 1.6's patches, maps each revision's change
+onto release 1.4's and the derivative's layouts, reroutes the changed nets
+with every other wire held, and checks and signs off both revisions. Every
+level also runs the trace of its clock gates' test enables, the lint of its
+RTL and the macro-clock simulation. On releases 1.4 and 1.5 these three
+fail at the tile gate, as `signoff/pending` lists, so `make` ends with an
+error there, and `-k` lets every other target finish. A sign-off holds
+about 8 GB, and three at once with four jobs each stay within the machine's
+48 GB, though the DRC windows then take most of a run. The other commands
+apply the release bars to the three handed-off layouts, under which no item
+may stay open. What the clean rebuild of release 1.6 ran is in release-07.
 
 ## Building
 
@@ -251,6 +283,13 @@ sign-off command `signoff`, which judges the block.
 | `make d4096-checks` | the project's own checks of the derivative, with the equivalence at 6,144 columns, the elaboration check and the bank paths |
 | `make d4096-bench` | the patched testbench at 4,096 columns on the derivative's RTL and at 6,144 on release 1.4's, and the tile prefetch case failing on bad RTL |
 | `make d4096-early` | sign-off's early check of the derivative's constraints on its synthesized netlist |
+| `make r16-src` | release 1.6's patched RTL and testbench in `build/r16/src/` and both revisions' design descriptions |
+| `make r14-metal`, `d4096-metal` | each metal revision: synthesis of the revised RTL, change list, edits, held-wiring reroute, splice, whole sign-off, IR, power breakdown and own checks |
+| `make r14-metal-gds`, `d4096-metal-gds` | each revision's final layout, `build/r14_metal/flow/metal.gds` and `build/d4096_metal/flow/metal.gds` |
+| `make r14-metal-checks`, `d4096-metal-checks` | each revision's own checks: masks, reach, chain table, hold census, SLVT, floorplan, scan shift, reset check, BIST, `ID`, clock and gate reports, views and the three test-enable checks with their bad inputs |
+| `make r16-equivalence` | release 1.6's RTL at its defaults proved equal to release 1.5's at both column counts |
+| `make enable-checks` | the test-enable trace, lint and macro-clock simulation of one level (`gate-trace`, `lint`, `macro-clock`, each with its bad inputs) |
+| `make id-check` | `ID` read back on a level's final netlist against its value |
 | `make power-r11` | release 1.1's power from a power run of its own, grouped by role, unit and threshold voltage |
 | `make power-breakdown`, `power-breakdown-bad` | the grouping of a sign-off's per-instance power, and its failing runs on damaged tables |
 | `make rounding-share` | primary shares on flat patches from the model |
@@ -260,8 +299,8 @@ sign-off command `signoff`, which judges the block.
 | `make check` | the project's own checks on the placed design (SLVT share, floorplan and scan) |
 | `make scan-sim`, `reset-xcheck`, `bist-netlist`, `clock-report`, `ir-bumps` | the project's own checks on the final layout, which `make signoff` also runs |
 | `make bench` | the testbench on the RTL in the four-state simulator |
-| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1, the 900 MHz grade, its spare layout, its metal revision, the recovered 800 MHz layout and the 4,096-column derivative (`signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`, `signoff-r14`, `signoff-d4096`) |
-| `make clean` | removes `build/flow`, `build/eco`, `build/g900`, `build/spares`, `build/metal`, `build/r14`, `build/d4096` and the sign-off reports |
+| `make signoff` | the full sign-off and the project's own checks of release 1.0, release 1.1, the 900 MHz grade, its spare layout, its metal revision, the recovered 800 MHz layout, the 4,096-column derivative and both release 1.6 revisions (`signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`, `signoff-r14`, `signoff-d4096`, `signoff-r14-metal`, `signoff-d4096-metal`) |
+| `make clean` | removes `build/flow`, `build/eco`, `build/g900`, `build/spares`, `build/metal`, `build/r14`, `build/d4096`, `build/r16`, `build/r14_metal`, `build/d4096_metal` and the sign-off reports |
 
 `PRIMARIES=N` on the make command line overrides the top parameter for
 synthesis and the equivalence check. `LAYOUT_THREADS` and `SIGNOFF_JOBS` (8 by
@@ -285,10 +324,12 @@ DEF, the 900 MHz grade's synthesis with its early check, and the
 derivative's checks: both column patches applied, the design and testbench
 checks of its configuration at 4,096 columns, the elaboration check, the
 patched testbench at both column counts and the early check of its
-synthesized netlist. The four sign-off runs go side by side. `.ci/run` calls
-it on a clean checkout, and it took 20 to 22 minutes beside other sign-offs
-(ci-06) and about 17 minutes on an idle machine before the derivative's
-checks were added (ci-05).
+synthesized netlist, and release 1.6's checks: every patch applied, the design
+and testbench checks of both revisions' configurations (the revised
+testbench with each revision's defines, at 6,144 and at 4,096 columns), and
+the lint of the revised RTL with both revisions' defines. The six sign-off
+runs go side by side. `.ci/run` calls it on a clean checkout; its time with
+release 1.6's checks is in ci-07.
 
 ## Documents
 
@@ -307,6 +348,7 @@ checks were added (ci-05).
 - `doc/release_1_3.rst`: the spare layout and the first metal revision of the 900 MHz grade, and what the revision hands over
 - `doc/release_1_4.rst`: the recovered 800 MHz layout, its levers and what it hands over
 - `doc/release_1_5.rst`: the 4,096-column derivative and what it hands over
+- `doc/release_1_6.rst`: the metal revisions of release 1.4's layout and of the derivative, and the checks of clock-gate test enables
 - `doc/power.rst`: the power on the workload, its breakdown and the levers
 - `runs/README.rst`: the run table and the records of deciding runs
 - `tools/README.rst`: the tools, their versions and which runs each step
