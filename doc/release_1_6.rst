@@ -393,7 +393,7 @@ The estimates and open points of releases 1.0 to 1.5 stand. In addition:
 - Releases 1.4 and 1.5 keep the fault in their layouts. Their three check
   failures stand in ``signoff/pending`` under ``corbina_ht_r14`` and
   ``corbina_ht_4096``, and the revisions replace them for the chip.
-- The final DEFs of releases 1.0 to 1.5 must rebuild byte for byte. Only
-  release 1.3's metal revision has been rebuilt and compared since the
-  change of the term search (r16-metal-01). The clean rebuild of every level
-  has not been run for this release.
+- The clean rebuild of release-07 rebuilt all nine layouts, every older
+  final DEF byte for byte, and ran every level's own checks, but it ran as
+  several make calls and did not repeat the sign-off of every older level;
+  release-07 lists which ran.

@@ -29,9 +29,12 @@ and builds `REVISION` 1 from spares, with wiring on M1 to M4 alone:
 0x4834_1010. Three new checks run on every level, a trace of every clock
 gate's test enable in the final netlist, a lint of the RTL and a
 macro-clock simulation, and they fail on releases 1.4 and 1.5 at exactly the
-tile gate. The derivative's views check now passes, since its miss came
-from the check's own timing of the block. What the release holds and hands
-over is in [doc/release_1_6.rst](doc/release_1_6.rst).
+tile gate. Both revisions end in `SIGNOFF PASS` (`signoff/corbina_ht_r14_metal.toml`,
+`signoff/corbina_ht_4096_metal.toml`), also under the release bars, with
+every figure within 1 ps of their base layouts. The derivative's views check
+now passes, since its miss came from the check's own timing of the block.
+What the release holds and hands over is in
+[doc/release_1_6.rst](doc/release_1_6.rst).
 
 ## Release 1.5
 
@@ -46,10 +49,10 @@ error-line macros against the south and east edges, the two table copies side
 by side above the PLL keep-out, its own bumps and release 1.1's pin order on
 each edge. It ends in `SIGNOFF PASS` (`signoff/corbina_ht_4096.toml`) with
 +47.4 ps of setup and +22.5 ps of hold, and draws 42.43 mW on the workload.
-One of the project's own checks misses: its timing models differ from the
-block by up to 0.065 ps on two setup arcs, beyond the views check's 0.01 ps,
-so the derivative is listed in `signoff/pending` and is not fully signed
-off by the project's rules. Releases 1.0 to 1.4 stay signed off beside it.
+Its views check missed by up to 0.065 ps on two setup arcs when it was
+released; release 1.6 traced that to the check's own timing of the block and
+fixed it there, and the check now passes on it (d4096-views-01). Releases
+1.0 to 1.4 stay signed off beside it.
 What the release holds and hands over is in
 [doc/release_1_5.rst](doc/release_1_5.rst).
 
