@@ -61,3 +61,4 @@ r16-checks-01,checks,,,,,,,,16,test-enable trace; lint; macro-clock simulation o
 r16-signoff-01,signoff,0.0,0.0,21.9,0,0,5737.0,46059,16,whole sign-off of corbina_ht_r14_metal with --record at 78e5c82: SIGNOFF PASS in 1 h 16 min beside two sign-offs; setup +74.0 ps; hold +21.9 ps at FF; 42.95 mW; logic 11.88 mW; 14 nets rerouted; goals met
 r16-signoff-01,signoff,0.0,0.0,22.5,0,0,5591.9,42440,16,whole sign-off of corbina_ht_4096_metal with --record in the clean rebuild at 368877f: SIGNOFF PASS in 34 min 45 s; setup +47.4 ps; hold +22.5 ps at FF; 42.43 mW; 9 nets rerouted; goals met
 ci-07,ci,,,,,,,,16,landing checks with release 1.6's patch check (design and bench of both revisions) and the lint of the revised RTL through .ci/run on a clean clone of 368877f with no HOME beside three sign-offs: pass in 21 min 40 s
+release-07,signoff,0.0,0.0,21.9,0,0,,,16,clean clone of 78e5c82 (368877f and bde0882 pulled) with an empty build: all nine layouts built; final DEFs of releases 1.0 to 1.5 equal release-06's and the revisions' equal the working build's; SIGNOFF PASS for corbina_ht_4096 and corbina_ht_4096_metal; --release SIGNOFF PASS for both revisions; own checks of every level run (test-enable checks failing on 1.4 and 1.5 as listed); sign-offs of the six older levels stopped for time
