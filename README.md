@@ -197,6 +197,10 @@ the three mutants that survive. The run names refer to `runs/`.
   still count as whole though some of their cells are used.
 - The views check does not see a clock-to-output arc moved by 0.1 ps, which
   its 1 ps allowance for the model's sampling covers (d4096-views-01).
+- The clean rebuild of release 1.6 rebuilt every layout byte for byte and
+  signed off the derivative and both revisions, but the sign-offs of the six
+  older levels were stopped for time (release-07); their last sign-off in a
+  clean rebuild is release-06's.
 
 ## Release 1.1
 
