@@ -126,6 +126,22 @@ D4096M_LAYOUT := LAYOUT=$(D4096M_FINAL) CHECKS=$(D4096M) VIEWS=$(D4096M_FLOW)/vi
   LOGS=$(D4096M_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9 BUMPS=signoff/corbina_ht_4096_bumps.toml \
   ID_LEVEL=corbina_ht_4096_metal
 
+# Release 1.7: the 900 MHz grade laid out anew from release 1.6's RTL with
+# release 1.4's levers, in release 1.1's outline, pins and grid
+R17 := build/r17
+R17_FLOW := $(R17)/flow
+R17_FINAL := $(R17_FLOW)/7_eco
+R17_SPARES := $(R17_FLOW)/spares
+R17_CONFIG := signoff/corbina_ht_900_r17.toml
+R17_DEFINES := CORBINA_HT_GRADE=1 CORBINA_HT_REVISION=2
+R17_LEVERS := flow/levers_r17.tcl
+R17_SETTINGS := FLOW_DIR=$(R17_FLOW) FLOW_SDC=constraints/corbina_ht_900_flow.sdc FLOW_PINS=$(ECO_FLOW)/eco.def \
+  FLOW_LEVERS=$(R17_LEVERS)
+R17_LAYOUT := LAYOUT=$(R17_SPARES) CHECKS=$(R17) VIEWS=$(R17_FLOW)/views CHAINS=$(R17_FLOW)/reports/scan_chains.tsv \
+  CLOCK_REPORTS=$(R17_FLOW)/reports DESIGN=$(R17)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900_r17 IR_MAPS=$(R17)/ir \
+  LOGS=$(R17_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml PERIOD_NS=1.111 \
+  ID_LEVEL=corbina_ht_900_r17
+
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
 
@@ -145,6 +161,8 @@ include $(wildcard tools/*.mk)
 .PHONY: r16-src r16-equivalence r14-metal d4096-metal r14-metal-gds d4096-metal-gds r14-metal-checks d4096-metal-checks
 .PHONY: signoff-r14-metal signoff-d4096-metal id-check enable-checks enable-checks-bad macro-clock macro-clock-selftest
 .PHONY: gate-trace gate-trace-bad lint lint-bad
+.PHONY: r10-checks r11-checks g900-after spares-after metal-after r14-after d4096-after r14-metal-after d4096-metal-after
+.PHONY: r17 r17-src r17-gds r17-checks r17-after r17-reach r17-chains r17-hold power-metal signoff-r17 ci-signoff-r17
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
@@ -169,20 +187,71 @@ check: $(BUILD)/1_synth.v $(BUILD)/3_place.def
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
-# Full sign-off of release 1.0, of the release 1.1 ECO, of the 900 MHz grade,
-# of its spare layout, of its metal revision, of the recovered 800 MHz layout
-# and of the 4,096-column derivative, each followed by the checks that need
-# its power
-signoff: signoff-r10 signoff-r11 signoff-g900 signoff-spares signoff-metal signoff-r14 signoff-d4096 signoff-r14-metal \
-  signoff-d4096-metal
+# Full sign-off of every level, the three layouts that the chip takes first
+# Each level's sign-off leaves a stamp only on SIGNOFF PASS, and its own checks
+# and IR another, so that a stopped call resumes at the first level without
+# them.
+signoff: signoff-r14-metal signoff-r17 signoff-d4096-metal signoff-r10 signoff-r11 signoff-g900 signoff-spares \
+  signoff-metal signoff-r14 signoff-d4096
 
-signoff-r10: gds check scan-sim reset-xcheck bist-netlist clock-report views
+# Inputs that every level's sign-off reads
+SIGNOFF_SHARED := signoff/corbina_ht_block.toml signoff/corbina_ht_bumps.toml signoff/corbina_ht_4096_bumps.toml \
+  signoff/corbina_ht_modes_800.toml signoff/corbina_ht_modes_900.toml signoff/corbina_ht.limits.toml \
+  signoff/corbina_ht_900.limits.toml signoff/corbina_ht_4096.limits.toml $(sort $(wildcard constraints/corbina_ht_*.sdc)) \
+  $(sort $(wildcard model/*))
+
+# Stamps of one level
+# $(1) is the output folder's name, $(2) the configuration, $(3) the layout and
+# sources that it reads and $(4) the target of its checks after sign-off.
+define signoff_level
+build/signoff/$(1).pass: $(2) $(SIGNOFF_SHARED) $(3)
+	$$(SIGNOFF) $(2)
+	touch $$@
+
+build/signoff/$(1).checks: build/signoff/$(1).pass
+	$$(MAKE) $(4)
+	touch $$@
+endef
+
+$(eval $(call signoff_level,corbina_ht,$(CONFIG),$(FINAL).def $(FINAL).gds $(BUILD)/1_synth.v design.json $(RTL) \
+  $(wildcard tb/*.sv),r10-checks))
+$(eval $(call signoff_level,corbina_ht_r11,$(ECO_CONFIG),$(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.gds $(ECO_FLOW)/1_synth.v \
+  $(ECO)/design.json $(FINAL).def,r11-checks))
+$(eval $(call signoff_level,corbina_ht_900,$(G900_CONFIG),$(G900_FINAL).def $(G900_FINAL).gds $(G900_FLOW)/1_synth.v \
+  $(G900)/design.json $(ECO_FLOW)/eco.def,g900-after))
+$(eval $(call signoff_level,corbina_ht_900_spares,$(SPARES_CONFIG),$(SPARES_FINAL).def $(SPARES_FINAL).gds \
+  $(G900_FLOW)/1_synth.v $(G900)/design.json $(G900_FINAL).def,spares-after))
+$(eval $(call signoff_level,corbina_ht_900_metal,$(METAL_CONFIG),$(METAL_FINAL).def $(METAL_FINAL).gds \
+  $(METAL_FLOW)/1_synth.v $(METAL)/design.json $(SPARES_FINAL).def,metal-after))
+$(eval $(call signoff_level,corbina_ht_r14,$(R14_CONFIG),$(R14_SPARES).def $(R14_SPARES).gds $(R14_FLOW)/1_synth.v \
+  $(R14)/design.json $(ECO_FLOW)/eco.def,r14-after))
+$(eval $(call signoff_level,corbina_ht_4096,$(D4096_CONFIG),$(D4096_SPARES).def $(D4096_SPARES).gds \
+  $(D4096_FLOW)/1_synth.v $(D4096)/design.json $(ECO_FLOW)/eco.def,d4096-after))
+$(eval $(call signoff_level,corbina_ht_r14_metal,$(R14M_CONFIG),$(R14M_FINAL).def $(R14M_FINAL).gds \
+  $(R14M_FLOW)/1_synth.v $(R14M)/design.json $(R14_SPARES).def,r14-metal-after))
+$(eval $(call signoff_level,corbina_ht_4096_metal,$(D4096M_CONFIG),$(D4096M_FINAL).def $(D4096M_FINAL).gds \
+  $(D4096M_FLOW)/1_synth.v $(D4096M)/design.json $(D4096_SPARES).def,d4096-metal-after))
+$(eval $(call signoff_level,corbina_ht_900_r17,$(R17_CONFIG),$(R17_SPARES).def $(R17_SPARES).gds $(R17_FLOW)/1_synth.v \
+  $(R17)/design.json $(ECO_FLOW)/eco.def,r17-after))
+
+signoff-r10: build/signoff/corbina_ht.checks
+signoff-r11: build/signoff/corbina_ht_r11.checks
+signoff-g900: build/signoff/corbina_ht_900.checks
+signoff-spares: build/signoff/corbina_ht_900_spares.checks
+signoff-metal: build/signoff/corbina_ht_900_metal.checks
+signoff-r14: build/signoff/corbina_ht_r14.checks
+signoff-d4096: build/signoff/corbina_ht_4096.checks
+signoff-r14-metal: build/signoff/corbina_ht_r14_metal.checks
+signoff-d4096-metal: build/signoff/corbina_ht_4096_metal.checks
+signoff-r17: build/signoff/corbina_ht_900_r17.checks
+
+# Release 1.0's own checks and IR
+r10-checks: gds check scan-sim reset-xcheck bist-netlist clock-report views
 	$(MAKE) id-check enable-checks
-	$(SIGNOFF) $(CONFIG)
 	$(MAKE) ir-bumps
 
-signoff-r11: eco-r11 eco-bench eco-checks
-	$(SIGNOFF) $(ECO_CONFIG)
+# Release 1.1's own checks and IR
+r11-checks: eco-r11 eco-bench eco-checks
 	$(MAKE) ir-bumps $(ECO_LAYOUT)
 
 # The 900 MHz grade alone: layout, own checks and sign-off
@@ -202,8 +271,7 @@ g900-checks: g900-gds
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views hold-buffers $(G900_LAYOUT)
 	$(MAKE) enable-checks $(G900_LAYOUT) LINT_RTL=$(ECO_SRC)/rtl
 
-signoff-g900: g900-gds g900-checks
-	$(SIGNOFF) $(G900_CONFIG)
+g900-after: g900-checks
 	$(MAKE) ir-bumps $(G900_LAYOUT)
 
 # Release 1.4: the recovered 800 MHz layout alone, its own checks and sign-off
@@ -221,8 +289,7 @@ r14-checks: r14-gds r14-reach r14-chains r14-hold
 
 # The three checks of the tile gate fail on this layout, as signoff/pending
 # lists, so they run last.
-signoff-r14: r14-gds r14-checks
-	$(SIGNOFF) $(R14_CONFIG)
+r14-after: r14-checks
 	$(MAKE) ir-bumps power-breakdown $(R14_LAYOUT)
 	$(MAKE) enable-checks $(R14_LAYOUT) LINT_RTL=$(R14_SRC)/rtl MACRO_CLOCK_GATED=1
 
@@ -416,8 +483,7 @@ spares-checks: spares-gds spares-reach
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views $(SPARES_LAYOUT)
 	$(MAKE) enable-checks $(SPARES_LAYOUT) LINT_RTL=$(ECO_SRC)/rtl
 
-signoff-spares: spares-gds spares-checks
-	$(SIGNOFF) $(SPARES_CONFIG)
+spares-after: spares-checks
 	$(MAKE) ir-bumps $(SPARES_LAYOUT)
 
 # Hold every logic cell to a whole spare group within reach, and see the
@@ -447,8 +513,7 @@ metal-checks: metal-gds metal-bench metal-masks
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views $(METAL_LAYOUT)
 	$(MAKE) enable-checks $(METAL_LAYOUT) LINT_RTL=$(METAL_SRC)/rtl
 
-signoff-metal: metal-gds metal-checks
-	$(SIGNOFF) $(METAL_CONFIG)
+metal-after: metal-checks
 	$(MAKE) ir-bumps $(METAL_LAYOUT)
 
 # Picture of the spare groups and their reach over the logic cells, written to doc/spare_map.png
@@ -535,10 +600,9 @@ d4096-checks: d4096-gds d4096-reach d4096-chains d4096-hold d4096-bank-paths d40
 	python3 scripts/check_floorplan.py --columns 4096 --final $(D4096_SPARES).def
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report gating-report gating-report-bad views $(D4096_LAYOUT)
 
-# The sign-off runs ahead of the own checks, so that a miss among them, which
-# signoff/pending lists, does not keep it from running.
-signoff-d4096: d4096-gds
-	$(SIGNOFF) $(D4096_CONFIG)
+# The tile gate's three checks fail on this layout, as signoff/pending lists,
+# so every other check runs first.
+d4096-after: d4096-gds
 	$(MAKE) ir-bumps power-breakdown $(D4096_LAYOUT)
 	status=0; \
 	$(MAKE) d4096-checks || status=1; \
@@ -642,15 +706,59 @@ d4096-metal-checks: d4096-metal-gds r16-equivalence
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report gating-report gating-report-bad views $(D4096M_LAYOUT)
 	$(MAKE) enable-checks enable-checks-bad $(D4096M_LAYOUT) LINT_RTL=$(R16_SRC)/rtl MACRO_CLOCK_GATED=1
 
-signoff-r14-metal: r14-metal-gds
-	$(SIGNOFF) $(R14M_CONFIG)
+r14-metal-after: r14-metal-gds
 	$(MAKE) ir-bumps power-breakdown $(R14M_LAYOUT)
 	$(MAKE) r14-metal-checks
 
-signoff-d4096-metal: d4096-metal-gds
-	$(SIGNOFF) $(D4096M_CONFIG)
+d4096-metal-after: d4096-metal-gds
 	$(MAKE) ir-bumps power-breakdown $(D4096M_LAYOUT)
 	$(MAKE) d4096-metal-checks
+
+# Release 1.7: the 900 MHz layout alone, its own checks and sign-off
+r17: signoff-r17
+
+r17-src: $(R16_SRC)/.patched $(R17)/design.json
+
+$(R17)/design.json: design.json scripts/eco_design.py $(R16_SRC)/.patched
+	mkdir -p $(R17)
+	python3 scripts/eco_design.py design.json $(R16_SRC) --period 1.111 --sdc constraints/corbina_ht_900_func.sdc \
+	  $(addprefix --define ,$(R17_DEFINES)) > $@
+
+r17-gds: eco-r11 r17-src $(R17_SPARES).gds
+
+# Release 1.4's own checks, ID and the tile gate's three checks, which pass here
+r17-checks: r17-gds r17-reach r17-chains r17-hold
+	python3 scripts/check_vt_share.py $(R17_FLOW)/1_synth.v
+	python3 scripts/check_vt_share.py $(R17_FLOW)/3_place.def
+	python3 scripts/check_vt_share.py $(R17_SPARES).def
+	python3 scripts/check_floorplan.py $(R17_FLOW)/3_place.def
+	python3 scripts/check_floorplan.py --final $(R17_SPARES).def
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views gating-report gating-report-bad $(R17_LAYOUT)
+	$(MAKE) enable-checks enable-checks-bad $(R17_LAYOUT) LINT_RTL=$(R16_SRC)/rtl MACRO_CLOCK_GATED=1
+
+r17-after: r17-gds
+	$(MAKE) ir-bumps power-breakdown $(R17_LAYOUT)
+	$(MAKE) r17-checks
+
+# Spares within reach of every logic cell of the 900 MHz layout
+r17-reach: $(R17_SPARES).def
+	$(MAKE) reach-check REACH_DEF=$(R17_SPARES).def REACH_DIR=$(R17)/reach
+
+# Chains traced in the final netlist against the chain table and a stale one
+r17-chains: $(R17_SPARES).v
+	$(MAKE) chain-check LAYOUT=$(R17_SPARES) CHECKS=$(R17) CHAINS=$(R17_FLOW)/reports/scan_chains.tsv \
+	  STALE_CHAINS=$(R17_FLOW)/reports/scan_chains_place.tsv
+
+# Hold-repair cells, at most half of the metal revision's 7,615
+R17_HOLD_MAX := 3807
+r17-hold: $(R17_SPARES).odb
+	$(MAKE) hold-buffers hold-census $(R17_LAYOUT) HOLD_MAX=$(R17_HOLD_MAX)
+
+# Power of the metal revision from a power run of its own, grouped by role and unit
+METAL_POWER := build/signoff/corbina_ht_900_metal_power
+power-metal: metal-gds
+	$(SIGNOFF) $(METAL_CONFIG) --only power --out $(METAL_POWER)
+	$(MAKE) power-breakdown $(METAL_LAYOUT) SIGNOFF_OUT=$(METAL_POWER)
 
 # The revised RTL at its defaults proved equal to the derivative's RTL, at both column counts
 r16-equivalence: $(R16_SRC)/.patched $(D4096_SRC)/.patched
@@ -728,15 +836,16 @@ eco-views: eco-r11
 	$(MAKE) views $(ECO_LAYOUT)
 
 # Landing checks
-# The six sign-off runs go side by side, because the mutants of the first
-# take twice as long as the benches of the other five.
+# The seven sign-off runs go side by side, because the mutants of the first
+# take twice as long as the benches of the other six.
 ci:
 	$(MAKE) eco-src
 	$(MAKE) r14-src
 	$(MAKE) d4096-src
 	$(MAKE) r16-src
-	$(MAKE) -j 6 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal \
-	  ci-signoff-d4096-metal
+	$(MAKE) r17-src
+	$(MAKE) -j 7 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal \
+	  ci-signoff-d4096-metal ci-signoff-r17
 	$(MAKE) eco-bench
 	$(MAKE) metal-src
 	$(MAKE) metal-bench
@@ -747,6 +856,7 @@ ci:
 	$(MAKE) d4096-early
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(R14M)/design.json CHECKS=$(R14M)
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(D4096M)/design.json CHECKS=$(D4096M)
+	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(R17)/design.json CHECKS=$(R17)
 
 # Release 1.6: every patch applies, and the revised bench passes with each
 # revision's defines at both column counts
@@ -755,6 +865,10 @@ ci-signoff-r14-metal: r16-src
 
 ci-signoff-d4096-metal: r16-src
 	$(SIGNOFF) $(D4096M_CONFIG) --only design,bench --out build/signoff/corbina_ht_4096_metal_ci
+
+# Release 1.7: the revised bench at the 900 MHz grade's clock with GRADE 1 and REVISION 2
+ci-signoff-r17: r17-src
+	$(SIGNOFF) $(R17_CONFIG) --only design,bench --out build/signoff/corbina_ht_900_r17_ci
 
 ci-signoff:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
@@ -779,4 +893,4 @@ d4096-early: d4096-src $(D4096_FLOW)/1_synth.v
 ci-flow: place check equivalence early
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) $(D4096) $(R16) $(R14M) $(D4096M) build/signoff
+	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) $(D4096) $(R16) $(R14M) $(D4096M) $(R17) build/signoff

@@ -16,6 +16,7 @@ EXPECTED = {
     "corbina_ht_4096": 0x4834_0010,
     "corbina_ht_r14_metal": 0x4854_1010,
     "corbina_ht_4096_metal": 0x4834_1010,
+    "corbina_ht_900_r17": 0x4854_2110,
 }
 
 

@@ -1,0 +1,30 @@
+# Release 1.7: the 900 MHz grade laid out anew for power
+# Release 1.6's RTL with GRADE 1 and REVISION 2, its memory clock gates and
+# release 1.4's levers, in release 1.1's outline, pins and grid, with spare cells.
+include = ["signoff/corbina_ht_900.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_900.toml"]
+design = "build/r17/design.json"
+
+[files]
+synth = "build/r17/flow/1_synth.v"
+def = "build/r17/flow/spares.def"
+gds = "build/r17/flow/spares.gds"
+
+# Release 1.1's outline and pins stay, so the chip can place either grade's layout
+[frozen]
+start = "build/eco/flow/eco.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Power at TT on the workload, a quarter below the metal revision's 68.23 mW
+[[goal]]
+figure = "power_mw"
+max = 51.0
+
+# Hold at every corner and mode, with the block's 15 ps reserve for the chip
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015
+
+# Setup at SS after 35 ps uncertainty and 5% OCV
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
