@@ -259,3 +259,17 @@ endef
 
 $(eval $(call metal_revision,$(R14M_FLOW),$(R14_SPARES)))
 $(eval $(call metal_revision,$(D4096M_FLOW),$(D4096_SPARES)))
+
+# Release 1.7: synthesis of the revised RTL at the 900 MHz grade's period with
+# GRADE 1 and REVISION 2, its layout, and spare cells in its final database
+$(R17_FLOW)/1_synth.v: $(R16_SRC)/.patched constraints/corbina_ht_900_func.sdc tools/synth.tcl
+	mkdir -p $(R17_FLOW)/logs
+	SYNTH_SDC=constraints/corbina_ht_900_func.sdc SYNTH_DEFINES="$(R17_DEFINES)" $(SYNTH) tools/synth.tcl $(R17_FLOW) "$(PRIMARIES)" \
+	  $(addprefix $(R16_SRC)/,$(RTL)) 2>&1 | tee $(R17_FLOW)/logs/1_synth.log
+
+$(eval $(call layout_stages,$(R17_FLOW),constraints/corbina_ht_900_flow.sdc,$(R17_SETTINGS),$(ECO_FLOW)/eco.def $(R17_LEVERS) flow/levers_r14.tcl flow/scan_reorder.tcl flow/scan_procs.tcl))
+
+$(R17_SPARES).odb $(R17_SPARES).def $(R17_SPARES).v $(R17_SPARES).spef $(R17_SPARES).gds &: \
+  $(R17_FINAL).odb flow/spares.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_900_flow.sdc
+	SPARES_DB=$(R17_FINAL).odb SPARES_SDC=constraints/corbina_ht_900_flow.sdc SPARES_DIR=$(R17_FLOW) \
+	  $(LAYPNR) flow/spares.tcl 2>&1 | tee $(R17_FLOW)/logs/spares.log
