@@ -188,51 +188,66 @@ early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
 # Full sign-off of every level, the three layouts that the chip takes first
-# Each level's sign-off leaves a stamp only on SIGNOFF PASS, and its own checks
-# and IR another, so that a stopped call resumes at the first level without
-# them.
+# Each level leaves a stamp on SIGNOFF PASS, and its own checks and IR another.
+# A stamp lists the content of every input, so that a stopped call resumes at
+# the first level without one, and a layout rebuilt byte for byte in a new
+# checkout is not signed off again.
 signoff: signoff-r14-metal signoff-r17 signoff-d4096-metal signoff-r10 signoff-r11 signoff-g900 signoff-spares \
   signoff-metal signoff-r14 signoff-d4096
 
-# Inputs that every level's sign-off reads
+# Inputs that every level's sign-off or checks read
 SIGNOFF_SHARED := signoff/corbina_ht_block.toml signoff/corbina_ht_bumps.toml signoff/corbina_ht_4096_bumps.toml \
   signoff/corbina_ht_modes_800.toml signoff/corbina_ht_modes_900.toml signoff/corbina_ht.limits.toml \
   signoff/corbina_ht_900.limits.toml signoff/corbina_ht_4096.limits.toml $(sort $(wildcard constraints/corbina_ht_*.sdc)) \
   $(sort $(wildcard model/*))
+CHECK_INPUTS := $(sort $(wildcard scripts/*.py scripts/*.tcl scripts/*.sv tools/*.sh tools/eqcheck/*.sh flow/views.tcl))
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
+STAMP = python3 scripts/signoff_stamp.py
 
 # Stamps of one level
 # $(1) is the output folder's name, $(2) the configuration, $(3) the layout and
-# sources that it reads and $(4) the target of its checks after sign-off.
+# sources that it reads, $(4) the target of its checks after sign-off and $(5)
+# the final layout that the checks read.
 define signoff_level
 build/signoff/$(1).pass: $(2) $(SIGNOFF_SHARED) $(3)
-	$$(SIGNOFF) $(2)
-	touch $$@
+	if $$(STAMP) check $$@ --config $(2) --tool "$$(SIGNOFF_VERSION)" $(3); then \
+	  touch $$@; \
+	else \
+	  $$(STAMP) show $$@ --config $(2) --tool "$$(SIGNOFF_VERSION)" $(3) > $$@.inputs; \
+	  $$(SIGNOFF) $(2); \
+	  mv $$@.inputs $$@; \
+	fi
 
-build/signoff/$(1).checks: build/signoff/$(1).pass
-	$$(MAKE) $(4)
-	touch $$@
+build/signoff/$(1).checks: build/signoff/$(1).pass $(CHECK_INPUTS) $(5).def $(5).v $(5).spef
+	if $$(STAMP) check $$@ $$^; then \
+	  touch $$@; \
+	else \
+	  $$(STAMP) show $$@ $$^ > $$@.inputs; \
+	  $$(MAKE) $(4); \
+	  mv $$@.inputs $$@; \
+	fi
 endef
 
 $(eval $(call signoff_level,corbina_ht,$(CONFIG),$(FINAL).def $(FINAL).gds $(BUILD)/1_synth.v design.json $(RTL) \
-  $(wildcard tb/*.sv),r10-checks))
+  $(wildcard tb/*.sv),r10-checks,$(FINAL)))
 $(eval $(call signoff_level,corbina_ht_r11,$(ECO_CONFIG),$(ECO_FLOW)/eco.def $(ECO_FLOW)/eco.gds $(ECO_FLOW)/1_synth.v \
-  $(ECO)/design.json $(FINAL).def,r11-checks))
+  $(ECO)/design.json $(FINAL).def,r11-checks,$(ECO_FLOW)/eco))
 $(eval $(call signoff_level,corbina_ht_900,$(G900_CONFIG),$(G900_FINAL).def $(G900_FINAL).gds $(G900_FLOW)/1_synth.v \
-  $(G900)/design.json $(ECO_FLOW)/eco.def,g900-after))
+  $(G900)/design.json $(ECO_FLOW)/eco.def,g900-after,$(G900_FINAL)))
 $(eval $(call signoff_level,corbina_ht_900_spares,$(SPARES_CONFIG),$(SPARES_FINAL).def $(SPARES_FINAL).gds \
-  $(G900_FLOW)/1_synth.v $(G900)/design.json $(G900_FINAL).def,spares-after))
+  $(G900_FLOW)/1_synth.v $(G900)/design.json $(G900_FINAL).def,spares-after,$(SPARES_FINAL)))
 $(eval $(call signoff_level,corbina_ht_900_metal,$(METAL_CONFIG),$(METAL_FINAL).def $(METAL_FINAL).gds \
-  $(METAL_FLOW)/1_synth.v $(METAL)/design.json $(SPARES_FINAL).def,metal-after))
+  $(METAL_FLOW)/1_synth.v $(METAL)/design.json $(SPARES_FINAL).def,metal-after,$(METAL_FINAL)))
 $(eval $(call signoff_level,corbina_ht_r14,$(R14_CONFIG),$(R14_SPARES).def $(R14_SPARES).gds $(R14_FLOW)/1_synth.v \
-  $(R14)/design.json $(ECO_FLOW)/eco.def,r14-after))
+  $(R14)/design.json $(ECO_FLOW)/eco.def,r14-after,$(R14_SPARES)))
 $(eval $(call signoff_level,corbina_ht_4096,$(D4096_CONFIG),$(D4096_SPARES).def $(D4096_SPARES).gds \
-  $(D4096_FLOW)/1_synth.v $(D4096)/design.json $(ECO_FLOW)/eco.def,d4096-after))
+  $(D4096_FLOW)/1_synth.v $(D4096)/design.json $(ECO_FLOW)/eco.def,d4096-after,$(D4096_SPARES)))
 $(eval $(call signoff_level,corbina_ht_r14_metal,$(R14M_CONFIG),$(R14M_FINAL).def $(R14M_FINAL).gds \
-  $(R14M_FLOW)/1_synth.v $(R14M)/design.json $(R14_SPARES).def,r14-metal-after))
+  $(R14M_FLOW)/1_synth.v $(R14M)/design.json $(R14_SPARES).def,r14-metal-after,$(R14M_FINAL)))
 $(eval $(call signoff_level,corbina_ht_4096_metal,$(D4096M_CONFIG),$(D4096M_FINAL).def $(D4096M_FINAL).gds \
-  $(D4096M_FLOW)/1_synth.v $(D4096M)/design.json $(D4096_SPARES).def,d4096-metal-after))
+  $(D4096M_FLOW)/1_synth.v $(D4096M)/design.json $(D4096_SPARES).def,d4096-metal-after,$(D4096M_FINAL)))
 $(eval $(call signoff_level,corbina_ht_900_r17,$(R17_CONFIG),$(R17_SPARES).def $(R17_SPARES).gds $(R17_FLOW)/1_synth.v \
-  $(R17)/design.json $(ECO_FLOW)/eco.def,r17-after))
+  $(R17)/design.json $(ECO_FLOW)/eco.def,r17-after,$(R17_SPARES)))
 
 signoff-r10: build/signoff/corbina_ht.checks
 signoff-r11: build/signoff/corbina_ht_r11.checks

@@ -262,6 +262,11 @@ Each layout reads this ``ID``:
      - 1
      - 1
      - 0x4854_1110
+     - replaced by release 1.7
+   * - release 1.7, 900 MHz grade laid out anew
+     - 1
+     - 2
+     - 0x4854_2110
      - yes
    * - release 1.5, 4,096-column derivative, 800 MHz
      - 0
@@ -275,8 +280,14 @@ Each layout reads this ``ID``:
      - yes
 
 Release 1.2's grade and the spare layout read ``GRADE`` 0, because they were
-built before the field existed. Only the metal revision is handed off as the
-900 MHz grade, so the chip reads ``GRADE`` 1 wherever it holds that grade.
+built before the field existed. Every layout handed off as the 900 MHz grade
+reads ``GRADE`` 1.
+
+``REVISION`` counts the layouts of one part number and grade that have been
+handed to the chip since the field was added, new layouts and metal revisions
+alike. Layouts built before the field was added read 0. Each handed-off layout
+therefore reads its own ``ID``, and a first metal revision of release 1.7's
+layout would read ``REVISION`` 3.
 
 The revision may change only M1 to M4 and V1 to V3. Every cell, fill
 included, and every shape on V4 to V9, M5 to M9 and Pad stays as the spare
@@ -417,3 +428,15 @@ cell, and meets every target of its base layout with release 1.4's goals on
 power, logic power and setup for the 800 MHz revision and the 15 ps hold
 reserve for both.
 
+Power recovery of the 900 MHz grade
+-----------------------------------
+
+Release 1.7 lays the 900 MHz grade out anew (level ``corbina_ht_900_r17``)
+from release 1.6's RTL at 6,144 columns with ``CORBINA_HT_GRADE`` 1 and
+``CORBINA_HT_REVISION`` 2, so ``ID`` reads 0x4854_2110. Every macro clock is
+gated, and every gate's test enable comes from ``scan_en``. The layout keeps
+release 1.1's outline and pins and is held to the grade's limits, with
+``power_mw`` at most 51.0 mW, logic power not above the metal revision's,
+setup at least +25 ps, hold at least 15 ps at every corner and mode, and at
+most 3,807 hold-repair cells. It replaces release 1.3's metal revision for the
+chip.

@@ -19,6 +19,13 @@ keep = ["pins", "pin_order", "outline"]
 figure = "power_mw"
 max = 51.0
 
+# Logic power, gates and spares included, not above the metal revision's
+# 14.25 mW (68.23 less 53.98 mW of macros, run metal-power-01), rounded down
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.2
+
 # Hold at every corner and mode, with the block's 15 ps reserve for the chip
 [[goal]]
 figure = "hold_slack_ns"
