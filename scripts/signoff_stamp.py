@@ -75,7 +75,7 @@ def main():
     parser.add_argument("files", nargs="*", help="further inputs")
     parser.add_argument("--config", action="append", default=[], help="sign-off configuration, read with its includes")
     parser.add_argument("--tool", default="", help="version of the command that the stamp vouches for")
-    arguments = parser.parse_args()
+    arguments = parser.parse_intermixed_args()
 
     current = manifest(arguments)
     if arguments.action == "show":
