@@ -155,9 +155,7 @@ if {$flow_scan_reorder} {
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 10
-hold_repair_cells 1
-repair_timing -hold -hold_margin 25
-hold_repair_cells 0
+repair_hold 25
 detailed_placement
 check_placement -verbose
 global_connect

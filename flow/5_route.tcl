@@ -24,9 +24,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-hold_repair_cells 1
-repair_timing -hold -hold_margin 25
-hold_repair_cells 0
+repair_hold 25
 detailed_placement
 check_placement -verbose
 global_connect

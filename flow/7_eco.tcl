@@ -67,9 +67,7 @@ set cells_before [cell_state]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-hold_repair_cells 1
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-hold_repair_cells 0
+repair_hold $hold_margin -hold_missed_only
 
 # Legalize only new and resized cells
 # Cells that kept their master and place are locked for the legalizer and
