@@ -593,3 +593,70 @@ was changed for each.
      - ``make id-check`` on each level's final netlist against the level's
        value, 0x4854_1010 and 0x4834_1010 on the revisions; the proof of a
        copy whose default ``GRADE`` is 1 fails (``r16-eq-01``)
+
+Review of the power recovery of the 900 MHz grade
+-------------------------------------------------
+
+The plan for release 1.7 was read against the requirements and the
+implementation as released in 1.6, looking for faults of the new layout and
+of the release's sign-off in ordinary operation, at mode changes and against
+the budgets (timing at 1.111 ns, power, IR, hold, and the rebuild's memory
+and time). The read found sound the ``ID`` value and its range check, the
+defines reaching synthesis, the design description and the bench, so that
+the bench and the power workload run at 1.111 ns, the grade's constraints
+against the 800 MHz ones, the levers entering through settings that only
+this level sets, the frozen keys, the power estimate against the 51.0 mW
+target, the hold-cell target of 3,807, the margin of the memory gates'
+enable check at 1.111 ns and the rebuild's memory with two or three
+sign-offs side by side. It found two serious faults and one minor one, and
+the plan was changed for each. The plan's power estimate had also taken
+``macro_power_mw``, which includes the memory power that sign-off adds by
+the grade's limits, for the memory views' own share, and was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The interface description defined ``REVISION`` as 0 for a base-layer
+       layout and one more for each metal revision. The planned ``ID``
+       0x4854_2110 contradicted it, and the bench and the ``ID`` check take
+       their value from the same define, so neither could see it. Under that
+       rule the first metal revision of this layout would read 0x4854_1110,
+       the value of the 900 MHz metal revision, whose macro clocks run free.
+     - serious
+     - ``REVISION`` is restated as the count of the layouts of one part
+       number and grade handed to the chip since the field was added, new
+       layouts and metal revisions alike, with 0 left to the layouts built
+       before it. This layout reads 2, and its first metal revision would
+       read 3.
+     - ``make id-check`` on the final netlist against the interface
+       description's ``ID`` table, which is restated (``r17-checks-01``)
+   * - G2
+     - With ``make signoff`` cut to the three hand-off levels, a change to
+       an input that every level's sign-off or checks read (the shared
+       settings, the memory models, the bench or a check script) leaves
+       every older final DEF byte-identical while a superseded level may now
+       fail, and nothing routine signs that level off. The requirements have
+       ``make signoff`` sign off every level.
+     - serious
+     - ``make signoff`` keeps all ten levels, the hand-off levels first, each
+       with its own stamp so that a stopped run resumes at the first level
+       without one. The rebuild may continue in a later session on the same
+       build folder with no input changed.
+     - the release's clean rebuild, with ``SIGNOFF PASS`` at all ten levels
+       and a record of which call ran each level (``release-08``)
+   * - G3
+     - The plan had the level run every own check of the 900 MHz metal
+       revision. That takes in its mask comparison, which fails on every
+       held layer of a new layout, and its bench of release 1.3's sources.
+     - minor
+     - The level runs release 1.4's own checks, the grade's bench at
+       1.111 ns, the three test-enable checks and the ``ID`` read-back.
+     - ``make r17-checks``, the level's own check target
+       (``r17-checks-01``)

@@ -299,7 +299,9 @@ Software tells the builds apart by ``ID``:
      - 0x4854_1010
    * - release 1.6 metal revision of the derivative, 800 MHz (handed off)
      - 0x4834_1010
-   * - release 1.3 metal revision, 900 MHz (handed off)
+   * - release 1.7 layout, 900 MHz (handed off)
+     - 0x4854_2110
+   * - release 1.3 metal revision, 900 MHz
      - 0x4854_1110
    * - release 1.4 recovered layout, or release 1.0 or 1.1, 800 MHz
      - 0x4854_0010
@@ -310,9 +312,13 @@ Bits 11:8 (``GRADE``) tell the boot code which clock to program into the
 module PLL, 1 for 900 MHz and 0 for 800 MHz. Release 1.2's grade and the spare
 layout also read 0x4854_0010. Neither is handed off, so a slice that reads
 ``GRADE`` 0 is an 800 MHz slice. The spare layout is signed off only as the
-base of the metal revision. Bits 15:12 (``REVISION``) count the metal
-revisions of a layout. On an 800 MHz slice ``REVISION`` 0 marks a layout of
-releases 1.0 to 1.5, and 1 one of release 1.6's revisions.
+base of the metal revision. Bits 15:12 (``REVISION``) count the layouts of
+one part number and grade that have been handed to the chip since the field
+was added, new layouts and metal revisions alike, and layouts built before it
+read 0. On an 800 MHz slice ``REVISION`` 0 marks a layout of releases 1.0 to
+1.5, and 1 one of release 1.6's revisions. On a 900 MHz slice 1 marks release
+1.3's metal revision and 2 release 1.7's layout, whose first metal revision
+would read 3.
 
 The spares add nothing that the chip sees: their outputs are open, their
 inputs tied low in each group, and the spare flops are outside the clock tree

@@ -342,8 +342,10 @@ changes nothing.
      - 0x4854 at 6,144 columns, 0x4834 in the 4,096-column derivative
    * - 15:12
      - ``REVISION``
-     - 0 for a layout built from the base layers up, one more for each
-       metal-only revision of it
+     - the number of layouts of the same part number and grade handed to
+       the chip since the field was added, this one included, new layouts
+       and metal-only revisions alike. A layout built from RTL without the
+       field reads 0.
    * - 11:8
      - ``GRADE``
      - 0 for 800 MHz, 1 for the 900 MHz grade
@@ -375,7 +377,7 @@ Each layout reads the following value.
    * - release 1.3, metal revision of the 900 MHz grade
      - ``corbina_ht_900_metal``
      - 0x4854_1110
-     - yes
+     - replaced by release 1.7's layout
    * - release 1.4, recovered 800 MHz layout
      - ``corbina_ht_r14``
      - 0x4854_0010
@@ -392,6 +394,17 @@ Each layout reads the following value.
      - ``corbina_ht_4096_metal``
      - 0x4834_1010
      - yes
+   * - release 1.7, new layout of the 900 MHz grade
+     - ``corbina_ht_900_r17``
+     - 0x4854_2110
+     - yes
+
+``REVISION`` counts every layout handed off for one part number and grade,
+so each reads its own ``ID``. ``corbina_ht_r14_metal`` and
+``corbina_ht_4096_metal`` are the first of their part numbers at 800 MHz and
+read 1. At 900 MHz the metal revision reads 1 and ``corbina_ht_900_r17``, the
+layout that follows it, reads 2. A first metal revision of
+``corbina_ht_900_r17`` would read 3.
 
 Release 1.2's grade and the spare layout read ``GRADE`` 0 although they are
 900 MHz layouts, because they were built before the field existed. Neither is
@@ -402,8 +415,9 @@ From release 1.6 on, the RTL takes ``GRADE`` and ``REVISION`` from the macros
 from ``CORBINA_HT_COLUMNS``. Each field is 0 unless the level's build defines
 its macro, and elaboration stops on a value outside 0 to 15. Both revisions
 of release 1.6 define ``CORBINA_HT_REVISION=1``, and the derivative's also
-``CORBINA_HT_COLUMNS=4096``. Release 1.3's revision has its values written
-into its own RTL.
+``CORBINA_HT_COLUMNS=4096``. ``corbina_ht_900_r17`` defines
+``CORBINA_HT_GRADE=1`` and ``CORBINA_HT_REVISION=2``. Release 1.3's revision
+has its values written into its own RTL.
 
 ``STATUS`` reads ``BUSY`` high while any accepted column has not been
 processed by all four rows, or ``px_in`` holds a beat. ``BIST_RUN`` is high

@@ -4,9 +4,11 @@ Release 1.0
 Release 1.0 of Corbina-HT is the flat ASAP7 block at 800 MHz with twelve SRAM
 macros, built from the RTL frozen at commit 49756b5 and the outline frozen at
 323.46 x 231.12 um. Its layout is the ECO stage's database, and its whole
-sign-off ends in ``SIGNOFF PASS`` with the project's own checks passing in the
-same run (signoff-06). The README gives the targets against the measured
-results.
+sign-off ends in ``SIGNOFF PASS`` at commit 1f279fe with the project's own
+checks passing in the same run (signoff-06). Its clean rebuild and release
+sign-off are recorded in release-01. The RTL and flow of release 1.0 stay in
+``rtl/``, ``tb/`` and ``flow/``, and ``make`` still rebuilds its database
+exactly, because the ECO of release 1.1 starts from it.
 
 Handed over
 -----------
@@ -92,3 +94,7 @@ Each later release has a note of its own:
    * - Release 1.6
      - metal revisions of releases 1.4 and 1.5 that fix the tile macro's
        clock gate
+   * - Release 1.7
+     - the 900 MHz grade laid out anew from release 1.6's RTL with release
+       1.4's levers as ``corbina_ht_900_r17``, which replaces the grade's
+       metal revision for the chip

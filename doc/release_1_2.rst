@@ -122,8 +122,9 @@ In addition:
 
 - The grade is signed off at 900 MHz only. It is expected to meet 800 MHz as
   well, but no sign-off run covers that.
-- Three quarters of the grade's scan-hop hold buffers lie between flops on
-  two clock leaves. Ordering the chains by clock leaf after the tree is built
-  would remove part of them. They cost the grade neither setup nor room, so
-  the chains are still stitched by location before the tree, as in release
-  1.0 (g900-route-01).
+- Most of the grade's 7,615 hold buffers lie on scan hops, and three
+  quarters of those lie between flops on two clock leaves. Ordering the
+  chains by clock leaf after the tree is built, and the kit's hold cells that
+  release 1.4 takes, would remove part of them. They cost the grade neither
+  setup nor room, so the grade keeps its layout, with the chains stitched by
+  location before the tree as in release 1.0 (g900-route-01).

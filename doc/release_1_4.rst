@@ -37,8 +37,11 @@ goals are ``power_mw`` at most 51.6 mW, ``power_mw`` less
 Results
 -------
 
-Every goal and target is met (r14-signoff-01, r14-route-01). Release 1.1's
-figures come from r11-eco-01 and r11-power-01.
+Every goal and target is met (r14-signoff-01, r14-route-01), and the level
+ends in ``SIGNOFF PASS`` (``signoff/corbina_ht_r14.toml``). In the clean
+rebuild of release-05, releases 1.0 to 1.3 stayed signed off beside it and
+their final DEFs rebuilt byte for byte. Release 1.1's figures come from
+r11-eco-01 and r11-power-01.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +179,12 @@ The estimates and open points of releases 1.0 to 1.3 stand, but for the
   clock leaf, because the flop's own clock-to-output there is under its hold
   time, the 8 ps uncertainty and the 25 ps margin (hold-levers-01). Chains
   into memory inputs rose from 129 to 391 once the hold cells were allowed,
-  which was not traced.
+  which was not traced (r14-route-01).
 - Power recovery after routing left hold under the margin in its one trial
-  and was dropped before its power was measured (power-levers-01).
+  and was dropped before its power was measured. Synthesis settings and flop
+  sizes were not tried as levers (power-levers-01).
+- The breakdown script's lever row for the memories' clock charge assumes a
+  free-running clock, so it overstates the gated macros. The power
+  description says which tables to read instead.
+- The spare groups reach every logic cell within 29.86 um of the 30 um
+  allowed (r14-route-01).

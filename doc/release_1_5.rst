@@ -11,6 +11,13 @@ module runs at 375,000 lines per second. The derivative reads ``ID``
 and with ``COLUMNS`` at its default of 6,144 the patched RTL is proven equal
 to release 1.4's.
 
+Every constant that depends on the column count follows from ``COLUMNS``:
+the last column, the tile prefetch, the counter widths, the error line's
+banks, the BIST's macros and the part number in ``ID``. In the derivative's
+own floorplan the six error-line macros are placed against the south and
+east edges and the two table copies side by side above the PLL keep-out. It
+has its own bumps and keeps release 1.1's pin order on each edge.
+
 .. image:: layout_4096.png
    :alt: Final layout of the derivative (d4096-route-01): six error-line macros against the south and east edges, the table copies side by side and the tile above the PLL keep-out
 
@@ -39,7 +46,8 @@ block's constraints. Its goals hold the frozen outline (55,621 to
 Results
 -------
 
-Every target of the specification at 4,096 columns is met (d4096-signoff-01,
+Every target of the specification at 4,096 columns is met, and the level
+ends in ``SIGNOFF PASS`` (``signoff/corbina_ht_4096.toml``, d4096-signoff-01,
 d4096-route-01). One of the project's own checks, the views check, missed at
 the release and was fixed in release 1.6, as listed below.
 A clean rebuild of all seven layouts ended in ``SIGNOFF PASS`` at every level,
@@ -174,10 +182,10 @@ Open points
 
 The estimates and open points of releases 1.0 to 1.4 stand. In addition:
 
-- The views check missed on the derivative at the release: its timing
-  models gave the setup constraint of ``s_axil_bready`` 0.016 to 0.065 ps
-  above the block's own timing at each corner, against the check's 0.01 ps
-  tolerance (d4096-route-01). Release 1.6 found the cause in the check's own
+- The views check missed on the derivative at the release: on two setup
+  arcs of ``s_axil_bready`` its timing models gave the constraint 0.016 to
+  0.065 ps above the block's own timing at each corner, against the check's
+  0.01 ps tolerance (d4096-route-01). Release 1.6 found the cause in the check's own
   timing of the block, not in the layout or the models. That timing held
   every other input at 0 ps slew, while the models take the other inputs at
   their late slew limits, and ``s_axil_rready`` meets the path of

@@ -174,9 +174,12 @@ views are as released (d4096-views-01).
 Results
 -------
 
-Both revisions end in ``SIGNOFF PASS`` with every goal met (r16-signoff-01;
-release 1.4's revision in the working build, the derivative's in the clean
-rebuild of release-07). The derivative's revision equals its base in every
+Both revisions end in ``SIGNOFF PASS`` with every goal met
+(``signoff/corbina_ht_r14_metal.toml``, ``signoff/corbina_ht_4096_metal.toml``,
+r16-signoff-01; release 1.4's revision in the working build, the derivative's
+in the clean rebuild of release-07). In release-07 both also pass under the
+release bars (``signoff run --release``), with every figure within 1 ps of
+their base layouts. The derivative's revision equals its base in every
 figure of the table. The base layouts'
 figures come from r14-signoff-01 and d4096-signoff-01, and the views check of
 the derivative from d4096-views-01. The project's own checks of both
@@ -395,5 +398,6 @@ The estimates and open points of releases 1.0 to 1.5 stand. In addition:
   ``corbina_ht_4096``, and the revisions replace them for the chip.
 - The clean rebuild of release-07 rebuilt all nine layouts, every older
   final DEF byte for byte, and ran every level's own checks, but it ran as
-  several make calls and did not repeat the sign-off of every older level;
-  release-07 lists which ran.
+  several make calls and signed off only the derivative and both revisions.
+  The sign-offs of the six older levels were stopped for time, so their last
+  sign-off in a clean rebuild is release-06's. Release-07 lists what ran.
