@@ -218,14 +218,13 @@ build/signoff/$(1).pass: $(2) $(SIGNOFF_SHARED) $(3)
 	  mv $$@.inputs $$@; \
 	fi
 
+# The checks run in a line of their own, because make runs every line that
+# calls make even under -n, and the stamp must not be written then.
 build/signoff/$(1).checks: build/signoff/$(1).pass $(CHECK_INPUTS) $(5).def $(5).v $(5).spef
-	if $$(STAMP) check $$@ $$^; then \
-	  touch $$@; \
-	else \
-	  $$(STAMP) show $$@ $$^ > $$@.inputs; \
-	  $$(MAKE) $(4); \
-	  mv $$@.inputs $$@; \
-	fi
+	rm -f $$@.inputs
+	$$(STAMP) check $$@ $$^ || $$(STAMP) show $$@ $$^ > $$@.inputs
+	if [[ -f $$@.inputs ]]; then $$(MAKE) $(4); fi
+	if [[ -f $$@.inputs ]]; then mv $$@.inputs $$@; else touch $$@; fi
 endef
 
 $(eval $(call signoff_level,corbina_ht,$(CONFIG),$(FINAL).def $(FINAL).gds $(BUILD)/1_synth.v design.json $(RTL) \
