@@ -360,8 +360,9 @@ power-breakdown-bad:
 
 # ID read back by the bench on the final netlist against the level's value,
 # and the same log held to another level's value, which must fail
+# The BIST run comes first, because make -j would otherwise read its log early.
 ID_OTHER_LEVEL = $(if $(filter corbina_ht_900_metal,$(ID_LEVEL)),corbina_ht,corbina_ht_900_metal)
-id-check:
+id-check: bist-netlist
 	python3 scripts/check_id.py --level $(ID_LEVEL) $(CHECKS)/bist_netlist/clean/bist.log
 	if python3 scripts/check_id.py --level $(ID_OTHER_LEVEL) $(CHECKS)/bist_netlist/clean/bist.log > /dev/null; then \
 	  echo "id-check: the log passed as $(ID_OTHER_LEVEL)"; exit 1; \
