@@ -192,7 +192,7 @@ gating-report: $(LAYOUT).odb $(LAYOUT).spef
 	done
 
 # Hold-repair cells against a limit, and the check failing under a far lower one
-hold-census:
+hold-census: hold-buffers
 	python3 scripts/check_hold_census.py $(CHECKS)/hold_buffers.tsv --max $(HOLD_MAX)
 	if python3 scripts/check_hold_census.py $(CHECKS)/hold_buffers.tsv --max 100; then \
 	  echo "hold-census: the check passed a limit of 100"; exit 1; \
