@@ -146,8 +146,10 @@ R17_LAYOUT := LAYOUT=$(R17_SPARES) CHECKS=$(R17) VIEWS=$(R17_FLOW)/views CHAINS=
 PRIMARIES ?=
 
 # Cores for sign-off
-# Eight keep a whole run within about 15 GB at this size, beside other work on the machine.
-SIGNOFF_JOBS ?= 8
+# A whole run held 11 to 17 GB here at three to six cores, most of it in the
+# command's own process, and its DRC windows set its length. Run make signoff
+# with -j 2, two levels side by side at seven cores each (signoff-memory-01).
+SIGNOFF_JOBS ?= 7
 SIGNOFF := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include $(wildcard tools/*.mk)

@@ -1107,3 +1107,63 @@ hold for the second.
 The reach check counts a group as whole while all its cells stand, used or
 not, so on the revisions it still counts groups 24, 28 and 37 as whole,
 although some of their spares are now in use.
+
+900 MHz layout of release 1.7
+-----------------------------
+
+Release 1.7 lays the 900 MHz grade out anew from release 1.6's RTL, with its
+memory clock gates, in release 1.1's outline, pins and grid. The level,
+``corbina_ht_900_r17``, builds in ``build/r17``. Synthesis reads
+``build/r16/src`` with ``CORBINA_HT_GRADE=1`` and ``CORBINA_HT_REVISION=2``
+and the grade's constraints, and the stages run with
+``FLOW_DIR=build/r17/flow``, ``FLOW_SDC=constraints/corbina_ht_900_flow.sdc``,
+``FLOW_PINS`` on release 1.1's final DEF and
+``FLOW_LEVERS=flow/levers_r17.tcl``. Spares are placed into the final
+database as for release 1.4. You build, check and sign off the level with
+``make r17``; ``make r17-gds`` stops at the layout with its spares.
+
+``flow/levers_r17.tcl`` starts from release 1.4's levers and changes two
+settings. Each lever was judged at the tree stage from one placement, with
+that lever alone changed (run r17-route-01):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - lever
+     - release 1.7
+     - effect at the tree stage
+   * - delay cells for hold repair (``flow_hold_dont_use``)
+     - kept
+     - 1,417 hold cells against 2,026 without them
+   * - chains reordered by clock leaf after the tree
+     - kept
+     - 1,417 hold cells against 4,655 without it; the scan wire grows from
+       12.8 to 29.7 mm, and two lockup latches are added
+   * - larger tree leaves (``flow_cts_args``)
+     - dropped
+     - 778 against 787 clock buffers, but 93 um more tree wire, 21 ps more
+       insertion and 62 more hold cells
+   * - one-leaf scan hops repaired to 20 ps (``flow_leaf_hold_margin``)
+     - new
+     - 1,417 hold cells against 3,126 at the 25 ps margin
+
+``flow_leaf_hold_margin`` is read by ``repair_hold`` in ``flow/settings.tcl``,
+which the tree, global-route and ECO stages call for every hold repair. With
+the setting empty, as on every other level, it repairs all endpoints to the
+stage's margin as before. With it set, the hold checks into ``SI`` of the
+flops whose chain predecessor hangs on the same clock leaf (7,148 here,
+found through any hold cells of an earlier stage) are disabled while every
+other endpoint is repaired to the stage's margin, and are then repaired to
+their own margin. The chip cannot skew one leaf against itself, so those hops
+need no share of the block's reserve for the chip's flat timing, and sign-off
+read hold 2 to 3 ps under the flow's own figure on release 1.4's layout. The
+ECO stage's count of endpoints under its 25 ps margin therefore holds these
+hops after repair.
+
+The final layout has 787 clock buffers with 405.1 to 431.2 ps of insertion
+at the tree stage, no global-route overflow, 2,404 hold-repair cells and 46
+spare groups with a worst reach of 29.943 um. The memory gates add one cell
+level to each macro clock. Their enable paths are clock-gating checks at
+1.111 ns, with at least +307.7 ps of setup and +100.5 ps of hold over the
+three corners (``make gating-report``).

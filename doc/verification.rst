@@ -1120,3 +1120,43 @@ The following are not covered:
 * The views check does not see a clock-to-output arc moved by 0.1 ps,
   because delay arcs keep a 1 ps allowance for the model writer's own
   sampling (d4096-views-01).
+
+Release 1.7 checks
+------------------
+
+The 900 MHz layout of release 1.7 (``corbina_ht_900_r17``) runs the testbench
+of release 1.6 with ``CORBINA_HT_GRADE=1`` and ``CORBINA_HT_REVISION=2`` at
+the grade's clock of 1.111 ns, every case as the grade's earlier layouts run
+them, and the sustained workload gives its power. ``make ci`` runs that bench
+with the level's defines (``ci-signoff-r17``) and lints its sources.
+
+``make r17-checks`` runs release 1.4's own checks on the level's final
+layout: the spare reach check and its copy without the group that covers the
+most cells, the chain check with the placement's stale table, the hold census
+against 3,807 cells and its failing limit of 100, the SLVT and floorplan
+checks on the synthesized, placed and final netlists, scan shift through
+every chain, the four-state reset check on RTL and netlist, the BIST on all
+twelve macros at once clean and with each OR-write model, the clock report
+at three corners in both modes, the gate report at three corners with its
+failing run on release 1.1's layout, the views and the views check. It then
+reads ``ID`` back from the final netlist (0x4854_2110) and sees the same log
+fail as the 900 MHz metal revision's value, and runs release 1.6's gate
+trace, lint and macro-clock simulation with the idle clause, with their bad
+inputs, all of which must pass here. After sign-off, ``make signoff-r17``
+adds the power breakdown and the bump-fed IR for both assignments. The
+metal revisions' mask comparison and their bench of release 1.3's sources
+don't apply to a new layout and are not run.
+
+The final netlist is proven equal to the RTL at the level's defines by
+sign-off's ``equiv`` and ``rtl`` checks. Both hold ``scan_en`` and
+``scan_mode`` at 0, so the proofs cover the functional mode and ``ID``, not
+shift.
+
+``make signoff`` now keeps one stamp per level for the sign-off and one for
+the checks after it. ``scripts/signoff_stamp.py`` lists the content of every
+input that the configuration names (the configuration and its includes, the
+design description and every file it names, the final DEF, the netlists and
+the frozen start) with the sign-off command's version, and a level is
+signed off again only when that list changes. The GDS is represented by its
+DEF, because its header carries its write time. The checks' stamp adds the
+check scripts, so a changed check runs again on every level.

@@ -62,3 +62,7 @@ r16-signoff-01,signoff,0.0,0.0,21.9,0,0,5737.0,46059,16,whole sign-off of corbin
 r16-signoff-01,signoff,0.0,0.0,22.5,0,0,5591.9,42440,16,whole sign-off of corbina_ht_4096_metal with --record in the clean rebuild at 368877f: SIGNOFF PASS in 34 min 45 s; setup +47.4 ps; hold +22.5 ps at FF; 42.43 mW; 9 nets rerouted; goals met
 ci-07,ci,,,,,,,,16,landing checks with release 1.6's patch check (design and bench of both revisions) and the lint of the revised RTL through .ci/run on a clean clone of 368877f with no HOME beside three sign-offs: pass in 21 min 40 s
 release-07,signoff,0.0,0.0,21.9,0,0,,,16,clean clone of 78e5c82 (368877f and bde0882 pulled) with an empty build: all nine layouts built; final DEFs of releases 1.0 to 1.5 equal release-06's and the revisions' equal the working build's; SIGNOFF PASS for corbina_ht_4096 and corbina_ht_4096_metal; --release SIGNOFF PASS for both revisions; own checks of every level run (test-enable checks failing on 1.4 and 1.5 as listed); sign-offs of the six older levels stopped for time
+metal-power-01,signoff,,,,,,,,16,power run alone on the 900 MHz metal revision: 68.23 mW; macros 53.98 mW; logic 14.25 mW (release 1.7's logic goal 14.2 mW); by role and unit
+r14-hold-trace-01,analysis,,,,,,,,16,release 1.4's hold chains traced: one-leaf scan hops miss the 25 ps margin by clock-to-output against SI hold (20.5 ps median without the chain); memory-input chains move to the macro pin with the delay cells and need no fix
+d4096m-synth-02,synth,,,,,,,,16,derivative revision's synthesis reference 30787 against 28940 cells: both reproduced byte for byte; the difference is synthesis variation in the error loops (seeds give 28629 to 30256 on release 1.5's RTL); area within 0.5%
+r17-route-01,route,0.0,0.0,20.1,0,0,,35882,16,release 1.7's 900 MHz layout: levers judged at the tree stage (delay cells and reorder kept; larger leaves dropped; one-leaf scan hops repaired to 20 ps); flow setup +44.2 ps; hold +20.1 ps; 2404 hold cells; 46 spare groups; worst reach 29.943 um

@@ -1,0 +1,53 @@
+signoff-memory-01: memory and time of a sign-off on this machine
+=================================================================
+
+``scripts/signoff_memory.py`` sampled every running sign-off every 10 s
+through the release's clean rebuild and the working runs beside it: the
+proportional set size of each sign-off command and all its children, and the
+machine's use (total less available memory). The machine has 15 cores and
+47 GiB. The table gives whole sign-offs at 6,144 columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, cores (``-j``)
+     - side by side with
+     - time
+     - peak
+   * - ``corbina_ht_r14_metal``, 6
+     - one sign-off at 6 cores, two at 3, three tree trials
+     - 64.5 min
+     - 16.4 GiB
+   * - ``corbina_ht_4096_metal``, 6
+     - the same
+     - 57.3 min
+     - 16.9 GiB
+   * - ``corbina_ht``, 3
+     - two at 6 or 3 cores, own checks
+     - over 83 min
+     - 15.9 GiB
+   * - ``corbina_ht_900``, 3
+     - two at 3 cores, layouts, own checks
+     - over 44 min
+     - 15.0 GiB
+   * - ``corbina_ht_900_r17`` with ``--record``, 3
+     - two at 3 cores, layouts, own checks
+     - over 66 min
+     - 15.7 GiB
+
+Most of the memory is the command's own process, which held 7 to 10 GiB of
+its own at every core count, so three cores save little against six. The DRC
+check sets the length: its 159 windows run one a core, each 1 to 8 minutes
+under load, and took 56 and 64 minutes of the two runs at six cores. At
+three cores the same windows take about twice as long.
+
+With four sign-offs, three tree trials and two power runs at once, the
+machine reached its 47 GiB and the kernel killed the sign-off of
+``corbina_ht_r11`` (``Out of memory: Killed process 9933 (python3)``,
+10.0 GiB resident). That run was started again.
+
+``make signoff`` is therefore run with ``-j 2`` and ``SIGNOFF_JOBS=7``: two
+levels side by side at seven cores each take about 34 GiB at their peaks,
+which leaves room for the own checks and the layout stages of the next
+levels, and keeps every DRC window on a core of its own. A single level is
+signed off with ``SIGNOFF_JOBS=14``.
