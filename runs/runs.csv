@@ -66,3 +66,4 @@ metal-power-01,signoff,,,,,,,,16,power run alone on the 900 MHz metal revision: 
 r14-hold-trace-01,analysis,,,,,,,,16,release 1.4's hold chains traced: one-leaf scan hops miss the 25 ps margin by clock-to-output against SI hold (20.5 ps median without the chain); memory-input chains move to the macro pin with the delay cells and need no fix
 d4096m-synth-02,synth,,,,,,,,16,derivative revision's synthesis reference 30787 against 28940 cells: both reproduced byte for byte; the difference is synthesis variation in the error loops (seeds give 28629 to 30256 on release 1.5's RTL); area within 0.5%
 r17-route-01,route,0.0,0.0,20.1,0,0,,35882,16,release 1.7's 900 MHz layout: levers judged at the tree stage (delay cells and reorder kept; larger leaves dropped; one-leaf scan hops repaired to 20 ps); flow setup +44.2 ps; hold +20.1 ps; 2404 hold cells; 46 spare groups; worst reach 29.943 um
+ci-08,ci,,,,,,,,16,landing checks with release 1.7's bench (GRADE 1, REVISION 2 at 1.111 ns) and lint through .ci/run on a clean clone of 2c970eb with no HOME beside a sign-off and the rebuild's checks: pass in 23 min 22 s
