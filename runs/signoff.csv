@@ -84,6 +84,24 @@ corbina_ht_900_metal,setup_slack_ns,0.048261
 corbina_ht_900_metal,synth_cells,29752
 corbina_ht_900_metal,timed_endpoints,33580
 corbina_ht_900_metal,wire_length_um,322149
+corbina_ht_900_r17,bench_cycles,49182
+corbina_ht_900_r17,bench_pixels_per_cycle,1.9988
+corbina_ht_900_r17,bench_stream_end_ns,70641.2
+corbina_ht_900_r17,bench_stream_start_ns,15950.8
+corbina_ht_900_r17,cell_area_um2,5738.09
+corbina_ht_900_r17,core_area_um2,73564.8
+corbina_ht_900_r17,die_area_um2,74758.1
+corbina_ht_900_r17,excepted_endpoints,8
+corbina_ht_900_r17,exceptions,8
+corbina_ht_900_r17,hold_slack_ns,0.019077
+corbina_ht_900_r17,logic_power_mw,13.8644
+corbina_ht_900_r17,max_delays_ns,1.111
+corbina_ht_900_r17,period_ns,1.111
+corbina_ht_900_r17,power_mw,48.6724
+corbina_ht_900_r17,setup_slack_ns,0.052965
+corbina_ht_900_r17,synth_cells,29860
+corbina_ht_900_r17,timed_endpoints,33604
+corbina_ht_900_r17,wire_length_um,333283
 corbina_ht_900_spares,bench_cycles,49182
 corbina_ht_900_spares,bench_pixels_per_cycle,1.9988
 corbina_ht_900_spares,bench_stream_end_ns,70641.2
