@@ -636,7 +636,7 @@ the grade's limits, for the memory views' own share, and was corrected.
        before it. This layout reads 2, and its first metal revision would
        read 3.
      - ``make id-check`` on the final netlist against the interface
-       description's ``ID`` table, which is restated (``r17-checks-01``)
+       description's ``ID`` table, which is restated (``r17-signoff-01``)
    * - G2
      - With ``make signoff`` cut to the three hand-off levels, a change to
        an input that every level's sign-off or checks read (the shared
@@ -659,4 +659,4 @@ the grade's limits, for the memory views' own share, and was corrected.
      - The level runs release 1.4's own checks, the grade's bench at
        1.111 ns, the three test-enable checks and the ``ID`` read-back.
      - ``make r17-checks``, the level's own check target
-       (``r17-checks-01``)
+       (``r17-signoff-01``)

@@ -697,7 +697,7 @@ drop-in for the metal revision. The chip balances its clock to the new
 layout's own timing models, which ``make r17`` writes into
 ``build/r17/flow/views/`` with the grade's constraints. The figures below come
 from ``make clock-report`` and the views of the metal revision and of release
-1.7 (r17-checks-01), read the same way as the tables above. The arcs are read
+1.7 (r17-signoff-01), read the same way as the tables above. The arcs are read
 at each table's lowest slew and 4 fF over every pin of the group.
 
 .. list-table:: Clock insertion from the ``clk`` pin, late, with 5% derate
@@ -717,10 +717,10 @@ at each table's lowest slew and 4 fF over every pin of the group.
      - 402.7 ps
    * - SS
      - release 1.7
-     - 377.0 / 401.6 / 422.4 ps
-     - 385.5 / 399.4 / 418.1 ps
-     - 396.3 ps
-     - 390.8 ps
+     - 389.4 / 416.1 / 436.6 ps
+     - 399.1 / 410.3 / 429.3 ps
+     - 416.8 ps
+     - 410.8 ps
    * - TT
      - metal revision
      - 282.7 / 296.3 / 319.8 ps
@@ -729,10 +729,10 @@ at each table's lowest slew and 4 fF over every pin of the group.
      - 290.9 ps
    * - TT
      - release 1.7
-     - 270.9 / 287.6 / 300.4 ps
-     - 276.8 / 285.1 / 297.6 ps
-     - 284.5 ps
-     - 281.1 ps
+     - 278.1 / 298.8 / 310.7 ps
+     - 287.3 / 294.9 / 307.6 ps
+     - 302.0 ps
+     - 298.6 ps
    * - FF
      - metal revision
      - 217.1 / 229.4 / 246.0 ps
@@ -741,14 +741,14 @@ at each table's lowest slew and 4 fF over every pin of the group.
      - 227.2 ps
    * - FF
      - release 1.7
-     - 208.2 / 223.0 / 232.9 ps
-     - 213.5 / 220.5 / 230.9 ps
-     - 220.9 ps
-     - 218.6 ps
+     - 214.9 / 232.0 / 242.2 ps
+     - 223.9 / 229.4 / 238.4 ps
+     - 236.6 ps
+     - 234.4 ps
 
 The core port registers' mean arrival, from which the pixel and primary
-budgets count, moves from 417.0 to 396.2 ps at SS, 298.8 to 284.2 ps at TT
-and 231.5 to 220.8 ps at FF.
+budgets count, moves from 417.0 to 408.1 ps at SS, 298.8 to 293.4 ps at TT
+and 231.5 to 228.5 ps at FF.
 
 .. list-table:: Arcs at the ``clk`` pin
    :header-rows: 1
@@ -760,34 +760,35 @@ and 231.5 to 220.8 ps at FF.
      - release 1.7, FF
    * - ``s_px_*`` setup / hold
      - -148 to -50 / 216 to 268 ps
-     - -182 to -81 / 203 to 266 ps
+     - -155 to -21 / 163 to 250 ps
      - -98 to -40 / 137 to 154 ps
-     - -111 to -69 / 135 to 159 ps
+     - -101 to -43 / 119 to 157 ps
    * - ``m_pr_tready`` setup / hold
      - -130 to -108 / 241 to 245 ps
-     - -67 to -22 / 185 to 191 ps
+     - -106 to -60 / 222 to 228 ps
      - -84 to -75 / 142 to 146 ps
-     - -60 to -45 / 123 to 132 ps
+     - -78 to -63 / 141 to 150 ps
    * - ``m_pr_*`` clock to output
      - 599 to 686 ps
-     - 583 to 677 ps
+     - 598 to 694 ps
      - 316 to 348 ps
-     - 313 to 348 ps
+     - 320 to 361 ps
    * - ``s_px_tready`` clock to output
      - 583 to 626 ps
-     - 555 to 596 ps
+     - 595 to 653 ps
      - 311 to 331 ps
-     - 296 to 312 ps
+     - 316 to 334 ps
    * - AXI4-Lite outputs, clock to output
      - 497 to 643 ps
-     - 487 to 617 ps
+     - 514 to 651 ps
      - 270 to 331 ps
-     - 263 to 317 ps
+     - 281 to 338 ps
 
 The block meets every port budget of the grade against its own port
 registers, so a chip that times the slice from the new models needs no other
 change. A chip that kept the metal revision's models would misjudge the
-``m_pr_tready`` setup by up to 86 ps at SS. The gates add no port, so scan,
+``m_pr_tready`` setup by up to 48 ps and the ``s_px_*`` setup by up to 29 ps
+at SS. The gates add no port, so scan,
 the BIST, resets and bring-up are as for the grade's earlier layouts. The
 chains keep their ports but not their order, which is in
 ``build/r17/flow/reports/scan_chains.tsv``, and chains 6 and 7 cross to the

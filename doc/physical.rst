@@ -1122,9 +1122,10 @@ and the grade's constraints, and the stages run with
 database as for release 1.4. You build, check and sign off the level with
 ``make r17``; ``make r17-gds`` stops at the layout with its spares.
 
-``flow/levers_r17.tcl`` starts from release 1.4's levers and changes two
-settings. Each lever was judged at the tree stage from one placement, with
-that lever alone changed (run r17-route-01):
+``flow/levers_r17.tcl`` starts from release 1.4's levers and adds one
+setting. Each lever was judged at the tree stage from one placement, with
+that lever alone changed, and the tree leaves also by the power of a final
+layout (run r17-route-01):
 
 .. list-table::
    :header-rows: 1
@@ -1132,18 +1133,19 @@ that lever alone changed (run r17-route-01):
 
    * - lever
      - release 1.7
-     - effect at the tree stage
+     - effect
    * - delay cells for hold repair (``flow_hold_dont_use``)
      - kept
-     - 1,417 hold cells against 2,026 without them
+     - 1,417 hold cells at the tree stage against 2,026 without them
    * - chains reordered by clock leaf after the tree
      - kept
      - 1,417 hold cells against 4,655 without it; the scan wire grows from
        12.8 to 29.7 mm, and two lockup latches are added
    * - larger tree leaves (``flow_cts_args``)
-     - dropped
-     - 778 against 787 clock buffers, but 93 um more tree wire, 21 ps more
-       insertion and 62 more hold cells
+     - kept
+     - 778 against 787 clock buffers at the tree stage, with 93 um less tree
+       wire, 21 ps less insertion and 62 fewer hold cells without them; in
+       the final layout the clock buffers draw 3.01 against 3.20 mW
    * - one-leaf scan hops repaired to 20 ps (``flow_leaf_hold_margin``)
      - new
      - 1,417 hold cells against 3,126 at the 25 ps margin
@@ -1161,9 +1163,9 @@ read hold 2 to 3 ps under the flow's own figure on release 1.4's layout. The
 ECO stage's count of endpoints under its 25 ps margin therefore holds these
 hops after repair.
 
-The final layout has 787 clock buffers with 405.1 to 431.2 ps of insertion
-at the tree stage, no global-route overflow, 2,404 hold-repair cells and 46
-spare groups with a worst reach of 29.943 um. The memory gates add one cell
+The final layout has 778 clock buffers with 426.6 to 455.1 ps of insertion
+at the tree stage, no global-route overflow, 2,393 hold-repair cells and 48
+spare groups with a worst reach of 29.916 um. The memory gates add one cell
 level to each macro clock. Their enable paths are clock-gating checks at
-1.111 ns, with at least +307.7 ps of setup and +100.5 ps of hold over the
+1.111 ns, with at least +229.3 ps of setup and +100.1 ps of hold over the
 three corners (``make gating-report``).

@@ -574,3 +574,116 @@ power is within 1% of release 1.4's. The breakdown is repeated with::
 
 which writes ``build/d4096/power/``. As for release 1.4, the memory figures
 rest on the typical-only views and are estimates.
+
+900 MHz grade of release 1.7
+----------------------------
+
+Release 1.7 lays the 900 MHz grade out anew from release 1.6's RTL, with a
+clock gate in front of every macro and release 1.4's levers. Its final layout
+(``build/r17/flow/spares.def``) draws 48.67 mW on the workload at 1.111 ns,
+29% less than the grade's metal revision, and its logic 13.86 mW. Both meet
+the level's goals (at most 51.0 mW, and logic power not above the metal
+revision's 14.25 mW, rounded down to 14.2 mW) in the layout's whole
+sign-off (r17-signoff-01). The metal revision's figures come from a power run
+of its own (metal-power-01).
+
+.. list-table:: Power on the workload at 1.111 ns, mW at TT
+   :header-rows: 1
+
+   * - group
+     - metal revision, cells
+     - metal revision, mW
+     - release 1.7, cells
+     - release 1.7, mW
+   * - macros (``macro_power_mw``)
+     - 12
+     - 53.98
+     - 12
+     - 34.81
+   * - memory power added by sign-off, within the macros
+     - 
+     - 23.10
+     - 
+     - 23.10
+   * - flops
+     - 7,971
+     - 6.04
+     - 7,971
+     - 6.03
+   * - datapath logic
+     - 24,333
+     - 4.74
+     - 24,039
+     - 4.64
+   * - clock buffers
+     - 692
+     - 3.07
+     - 779
+     - 3.01
+   * - clock gates
+     - 55
+     - 0.09
+     - 67
+     - 0.09
+   * - hold repair
+     - 7,615
+     - 0.31
+     - 2,393
+     - 0.09
+   * - logic, ``power_mw`` less ``macro_power_mw``
+     - 
+     - 14.25
+     - 
+     - 13.86
+   * - ``power_mw``
+     - 
+     - 68.23
+     - 
+     - 48.67
+
+Almost all of the saving is in the macros' own views, 30.88 against 11.71 mW,
+because the gated views charge a clock edge only for an enabled access. The
+logic saves 0.39 mW, most of it in the hold-repair cells. The tree, which
+now also balances the twelve gated macro branches, has 87 more buffers than
+the metal revision's and draws 0.06 mW less. The larger leaves count here:
+built with the tree builder's own leaves, the same layout's 788 clock
+buffers drew 3.20 mW (r17-route-01).
+
+.. list-table:: Logic power by unit, mW
+   :header-rows: 1
+
+   * - unit
+     - metal revision
+     - release 1.7
+   * - lane 1
+     - 3.68
+     - 3.71
+   * - lane 0
+     - 3.40
+     - 3.38
+   * - clock tree
+     - 3.07
+     - 3.01
+   * - core glue (``u_core``)
+     - 1.04
+     - 0.95
+   * - error line
+     - 0.68
+     - 0.68
+   * - pixel input
+     - 0.52
+     - 0.52
+   * - hold repair
+     - 0.31
+     - 0.09
+   * - primary output, AXI4-Lite registers, skew buffers, memory load,
+       tile, band control, BIST and the rest
+     - 1.56
+     - 1.52
+
+The breakdown is repeated with::
+
+    make power-breakdown LAYOUT=build/r17/flow/spares CHECKS=build/r17 SIGNOFF_OUT=build/signoff/corbina_ht_900_r17 LIMITS=signoff/corbina_ht_900.limits.toml
+
+As for the 800 MHz grade, the memory figures rest on the typical-only views
+and are estimates, and a compiled memory would save less.

@@ -64,8 +64,9 @@ The flow is release 1.4's in release 1.1's floorplan, grid and pins, at the
 grade's period, with ``flow/levers_r17.tcl`` (r17-route-01). The kit's delay
 cells for hold repair and the chain order by clock leaf after the tree are
 kept, because they save 609 and 3,238 hold cells at the tree stage. The
-larger tree leaves saved only 9 of 787 clock buffers here and cost tree
-wire, insertion and hold cells, so they are dropped. Scan hops inside one
+larger tree leaves saved only 9 of 787 clock buffers at the tree stage, but
+about 0.19 mW of clock power on the workload, so they are kept as well.
+Scan hops inside one
 clock leaf are repaired to 20 ps instead of 25 ps, because the chip cannot
 skew one leaf against itself, which takes the tree stage from 3,126 to 1,417
 hold cells. Spares are placed into the final database as for release 1.4.

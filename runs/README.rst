@@ -99,3 +99,11 @@ Records
 - ``r16-signoff-01.rst``: whole sign-off of both metal revisions, beside their base layouts
 - ``ci-07.rst``: landing checks with release 1.6's patch check and lint, and their time
 - ``release-07.rst``: clean rebuild of all nine layouts, the byte comparison of the older DEFs, and release sign-off of both revisions
+- ``metal-power-01.rst``: power breakdown of the 900 MHz metal revision, which sets release 1.7's logic-power goal
+- ``r14-hold-trace-01.rst``: cause of release 1.4's hold chains on one-leaf scan hops and into memory inputs
+- ``d4096m-synth-02.rst``: the derivative revision's synthesis reference size traced to synthesis variation
+- ``r17-route-01.rst``: release 1.7's 900 MHz layout, its levers judged at the tree stage and by power, and its final figures
+- ``signoff-memory-01.rst``: memory and time of a sign-off on this machine, and the setting of ``make signoff``
+- ``ci-08.rst``: landing checks with release 1.7's bench and lint, and their time
+- ``r17-signoff-01.rst``: whole sign-off of release 1.7's layout with its own checks
+- ``release-08.rst``: clean rebuild of all ten layouts, the byte comparison, and the sign-off of every level

@@ -39,6 +39,14 @@ which the layout then meets.
 Levers, judged at the tree stage
 --------------------------------
 
+The level's first layout, with release 1.4's levers as they are, held 3,893
+hold-repair cells in its final database, over the 3,807 allowed, and 2,103 of
+its 3,556 chains fed a scan hop between two flops on one clock leaf. Its
+sign-off timing and power runs read setup +52.4 ps, hold +23.3 ps, 48.71 mW
+and 13.90 mW of logic. That census, with the trace of release 1.4's chains
+(r14-hold-trace-01), led to the one-leaf margin below.
+
+
 Every trial started from the same placement (``3_place.odb``, md5
 67df89ddff9c) and ran the tree stage with the level's lever file and one
 setting changed, on four threads. Hold cells and chains are the census of
@@ -58,7 +66,7 @@ worst slack at SS.
      - 1,917, 606, 320
      - 778, 426.6 to 455.1
      - +36.0
-   * - with one-leaf hops repaired to 20 ps
+   * - with one-leaf hops repaired to 20 ps (chosen)
      - 1,417
      - 136, 606, 346
      - 778, 426.6 to 455.1
@@ -73,7 +81,7 @@ worst slack at SS.
      - 70, 3,902, 338
      - 778
      - +35.0
-   * - the same with the tree builder's own leaves (chosen)
+   * - the same with the tree builder's own leaves
      - 1,355
      - 93, 606, 344
      - 787, 405.1 to 431.2
@@ -82,8 +90,15 @@ worst slack at SS.
 The delay cells save 609 hold cells and the reorder 3,238, so both stay. The
 reorder again more than doubles the scan wire (12.8 to 29.7 mm Manhattan) and
 adds two lockup latches. The larger leaves of release 1.4 saved only 9 of 787
-clock buffers here, and cost 93 um of tree wire, 21 ps of insertion and 62
-hold cells, so this level keeps the tree builder's own leaves.
+clock buffers at the tree stage, and cost 93 um of tree wire, 21 ps of
+insertion and 62 hold cells, so a final layout was first signed off with the
+tree builder's own leaves. Its sign-off (SIGNOFF PASS with ``--record``, 40 min at
+ten cores) drew 48.87 mW with 14.08 mW of logic, of which its 788 clock
+buffers took 3.20 mW. The same layout with the larger leaves, the one that was
+kept, draws 48.67 mW with 13.86 mW of logic, and its 779 clock buffers take
+3.01 mW (r17-signoff-01). The larger leaves therefore save about 0.19 mW on
+the workload, which the tree stage's figures did not show, and the level
+keeps them.
 
 The one-leaf hop margin follows the trace in r14-hold-trace-01. A hop between
 two flops on one clock leaf misses the flow's 25 ps margin by the flop's own
@@ -106,18 +121,18 @@ Final layout
    * - figure
      - value
    * - tree
-     - 787 clock buffers, insertion 405.1 to 431.2 ps, skew 26.2 ps, slew at a register 46.3 ps
+     - 778 clock buffers, insertion 426.6 to 455.1 ps, skew 28.5 ps, slew at a register 46.0 ps
    * - global route
-     - 0 overflow, 410,890 um, M6 the fullest layer at 14.1%
+     - 0 overflow, 406,273 um
    * - ECO stage (flow's timing, extracted)
-     - setup +44.2 ps, hold +20.1 ps, 0 router violations
+     - setup +42.4 ps, hold +20.1 ps, 0 router violations
    * - spares
-     - 46 groups of 460 cells, worst reach 29.943 um, 0 cells moved
+     - 48 groups of 480 cells, worst reach 29.916 um, 0 cells moved
    * - hold-repair cells (census, limit 3,807)
-     - 2,404 in 1,803 chains: 122 on one-leaf hops, 646 on two-leaf hops, 479 on memory inputs
+     - 2,393 in 1,767 chains: 150 on one-leaf hops, 655 on two-leaf hops, 451 on memory inputs
    * - final DEF, md5
-     - 65fe090e6328
+     - 9190ee0fb2aa
 
-The ECO stage reports 3,324 endpoints under its 25 ps margin after repair:
+The ECO stage reports 3,454 endpoints under its 25 ps margin after repair:
 they are the one-leaf hops between 20 and 25 ps, as intended. Release 1.0's and
 release 1.1's final DEFs rebuilt byte for byte with the changed repair.

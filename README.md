@@ -10,7 +10,7 @@ grades of one RTL: 800 MHz for a print bar of 250,000 lines per second and
 900 MHz for 281,250. A derivative for 4,096-column modules runs the same RTL
 with six error-line macros at 375,000 lines per second.
 
-![Final layout of release 1.4 (run r14-route-01): nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout_r14.png)
+![Final layout of release 1.7 (run r17-route-01): nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout_r17.png)
 
 ## Layouts for the chip
 
@@ -19,7 +19,7 @@ From release 1.7 on, the chip takes one of three layouts:
 | product | level | layout |
 |---|---|---|
 | 800 MHz, 6,144 columns | `corbina_ht_r14_metal` | release 1.6's metal revision of release 1.4's layout |
-| 900 MHz, 6,144 columns | `corbina_ht_900_r17` | release 1.7's new layout of release 1.6's RTL, now being built |
+| 900 MHz, 6,144 columns | `corbina_ht_900_r17` | release 1.7's new layout of release 1.6's RTL |
 | 800 MHz, 4,096 columns | `corbina_ht_4096_metal` | release 1.6's metal revision of release 1.5's derivative |
 
 `corbina_ht_900_r17` replaces the 900 MHz grade's metal revision for the
@@ -41,35 +41,38 @@ The 800 MHz figures are those of release 1.6's metal revision of release
 figures (r14-signoff-01 at commit fb68bbc) beside them where they differ.
 The derivative's figures are those of its metal revision (r16-signoff-01 at
 commit 368877f, in the clean rebuild of release-07), with release 1.5's
-(d4096-signoff-01 at commit 859a7c2) beside them where they differ. A single
-figure holds for every layout.
+(d4096-signoff-01 at commit 859a7c2) beside them where they differ. The
+900 MHz figures are those of release 1.7's layout (r17-signoff-01, whole
+sign-off with its record and own checks, figures recorded at commit
+1187397), with the metal revision's power (metal-power-01) beside them. A
+single figure holds for every layout.
 
 | target | required, 800 MHz / 900 MHz | `corbina_ht_r14_metal` (release 1.4) | `corbina_ht_4096_metal` (release 1.5) | `corbina_ht_900_r17` |
 | --- | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; the 800 MHz layout at least +25 ps | +74.0 ps | +47.4 ps | pending |
-| AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met | pending |
-| scan shift clock | 10,000 ps | met | met | pending |
-| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +21.9 ps (shift) at FF; +46.7 ps at SS (shift +22.9 ps at FF, +45.9 ps at SS) | +22.5 ps (both modes) at FF; +54.8 ps at SS | pending |
-| port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met | pending |
-| reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met | pending |
-| throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 | pending |
-| power at TT on the sustained workload | the 800 MHz layout at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW | 42.43 mW | pending |
-| logic power, less the macros | the 800 MHz layout not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW | 11.80 mW (not a target) | pending |
-| hold-repair cells | the 800 MHz layout at most half of release 1.1's 7,650, at the same margins | 3,373 | 2,840 (held to 3,825) | pending |
-| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells) | 42,440 with taps and memories (35,103 logic cells, 440 spare and tie cells; plan about 43,000) | pending |
-| SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 6.0% synthesized, 2.5% final | pending |
-| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | 279.18 x 199.26 um (1.401:1) of its own, held by the locked die-area goal; release 1.1's pin edges and order (frozen check); 53.97% at the floorplan | pending |
-| PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held | pending |
-| routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations | pending |
-| static IR drop | 3% per rail at 1.25 times the layout's peak power | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 1.36% VDD, 1.16% VSS (nominal); 1.39%, 1.19% (swapped) | pending |
-| memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | all 9 macros at once, passes; each OR-write model fails exactly its own macros; absent bank's FAIL bits 0 | pending |
-| scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 965 or 966 flops, reordered after the tree, shift simulation passes, chain table matches | pending |
-| clock-gate test enables | every macro clocked in shift, as the clocking description gives | every gate's test enable reaches `scan_en` through buffers, every macro clock follows `clk` in shift, lint clean (release 1.4: the tile gate's test enable is on a tie cell, listed in `signoff/pending`) | the same (release 1.5: the tile gate's fault, listed in `signoff/pending`) | pending |
-| DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 112 of 560 windows | pending |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses (release 1.5 now also 0, after the check's fix in d4096-views-01) | pending |
-| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_1010 (0x4854_0010) | 0x4834_1010 (0x4834_0010) | pending |
-| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um, five cells of groups 28 and 37 now used | 40 groups, worst reach 29.78 um, three cells of group 24 now used | pending |
-| metal revision | M1 to M4 and V1 to V3 only, no cell changed | 5 spares, 14 nets rerouted (ceiling 14), V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | 3 spares, 9 nets rerouted (ceiling 9), the same | pending |
+| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; the 800 MHz layout at least +25 ps | +74.0 ps | +47.4 ps | +53.0 ps at 1,111 ps |
+| AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met | met |
+| scan shift clock | 10,000 ps | met | met | met |
+| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +21.9 ps (shift) at FF; +46.7 ps at SS (shift +22.9 ps at FF, +45.9 ps at SS) | +22.5 ps (both modes) at FF; +54.8 ps at SS | +19.1 ps (both modes) at FF; +39.2 ps at SS |
+| port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met | met |
+| reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met | met |
+| throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 | 1.9988 |
+| power at TT on the sustained workload | the 800 MHz layout at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW | 42.43 mW | 48.67 mW (metal revision 68.23 mW) |
+| logic power, less the macros | the 800 MHz layout not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW | 11.80 mW (not a target) | 13.86 mW (at most the metal revision's 14.25 mW, goal 14.2 mW) |
+| hold-repair cells | the 800 MHz layout at most half of release 1.1's 7,650, at the same margins | 3,373 | 2,840 (held to 3,825) | 2,393 (at most half of the metal revision's 7,615) |
+| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells) | 42,440 with taps and memories (35,103 logic cells, 440 spare and tie cells; plan about 43,000) | 45,469 with taps and memories (35,779 logic cells, 528 spare and tie cells) |
+| SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 6.0% synthesized, 2.5% final | 7.6% synthesized, 7.2% final |
+| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | 279.18 x 199.26 um (1.401:1) of its own, held by the locked die-area goal; release 1.1's pin edges and order (frozen check); 53.97% at the floorplan | release 1.1's outline, pins and pin order (frozen check), 53.6% placed |
+| PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held | held |
+| routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations | held, 0 router violations |
+| static IR drop | 3% per rail at 1.25 times the layout's peak power | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 1.36% VDD, 1.16% VSS (nominal); 1.39%, 1.19% (swapped) | 1.45% VDD, 1.32% VSS (nominal bumps); 1.57%, 1.33% (swapped) |
+| memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | all 9 macros at once, passes; each OR-write model fails exactly its own macros; absent bank's FAIL bits 0 | all 12 macros at once through the macro clock gates, passes; each OR-write model fails exactly its own macros |
+| scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 965 or 966 flops, reordered after the tree, shift simulation passes, chain table matches | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches |
+| clock-gate test enables | every macro clocked in shift, as the clocking description gives | every gate's test enable reaches `scan_en` through buffers, every macro clock follows `clk` in shift, lint clean (release 1.4: the tile gate's test enable is on a tie cell, listed in `signoff/pending`) | the same (release 1.5: the tile gate's fault, listed in `signoff/pending`) | every gate's test enable reaches `scan_en`, every macro clock follows `clk` in shift and stays low while idle, lint clean |
+| DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 112 of 560 windows | pass, DRC on 159 of 792 windows |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses (release 1.5 now also 0, after the check's fix in d4096-views-01) | LEF and the SS, TT and FF models agree with the block, 0 misses |
+| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_1010 (0x4854_0010) | 0x4834_1010 (0x4834_0010) | 0x4854_2110 |
+| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um, five cells of groups 28 and 37 now used | 40 groups, worst reach 29.78 um, three cells of group 24 now used | 48 groups, worst reach 29.92 um |
+| metal revision | M1 to M4 and V1 to V3 only, no cell changed | 5 spares, 14 nets rerouted (ceiling 14), V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | 3 spares, 9 nets rerouted (ceiling 9), the same | not a revision (new layout) |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -107,20 +110,22 @@ project's own checks, are listed in the release notes in `doc/`.
 
 From a clean checkout, with `build/` empty or a link to an empty folder:
 
-    make -j 3 -k SIGNOFF_JOBS=4
-    signoff run signoff/corbina_ht_r14_metal.toml --release
-    signoff run signoff/corbina_ht_900_r17.toml --release
-    signoff run signoff/corbina_ht_4096_metal.toml --release
-    signoff run signoff/corbina_ht_900_metal.toml --release
+    make -j 2 -k
+    signoff run -j 14 signoff/corbina_ht_r14_metal.toml --release
+    signoff run -j 14 signoff/corbina_ht_900_r17.toml --release
+    signoff run -j 14 signoff/corbina_ht_4096_metal.toml --release
 
 `make` builds all ten layouts with their hand-off views and own checks, and
 signs off every level as `make signoff` does. The three test-enable checks
 fail on releases 1.4 and 1.5 at the tile gate, as `signoff/pending` lists, so
 `make` ends with an error there, and `-k` lets every other target finish. A
-sign-off holds about 8 GB, and three at once with four jobs each stay within
-the machine's 48 GB, though the DRC windows then take most of a run. The
-`signoff run` commands apply the release bars, under which no item may stay
-open. What the clean rebuild of release 1.6 ran is in release-07.
+sign-off holds 11 to 17 GiB here and its DRC windows set its length, so two
+levels side by side at seven cores each (`SIGNOFF_JOBS`, 7 by default) fit
+the machine's 47 GiB, and a third was seen to run it out of memory
+(signoff-memory-01). A call that a session's end stops can be made again on
+the same build folder: every level and check that passed keeps its stamp,
+and a layout rebuilt byte for byte is not signed off again. The `signoff run`
+commands apply the release bars, under which no item may stay open.
 
 ## Building
 
@@ -150,8 +155,8 @@ sign-off command `signoff`, which judges the block.
 | `make clean` | removes every build folder and the sign-off reports |
 
 `PRIMARIES=N` on the make command line overrides the top parameter for
-synthesis and the equivalence check. `LAYOUT_THREADS` and `SIGNOFF_JOBS` (8 by
-default) limit the cores of the layout stages and of sign-off. Build products
+synthesis and the equivalence check. `LAYOUT_THREADS` (8 by default, which the
+recorded layouts were built with) and `SIGNOFF_JOBS` (7 by default) limit the cores of the layout stages and of sign-off. Build products
 go to `build/`, which is never committed.
 
 ## Testing
@@ -162,7 +167,8 @@ the design and testbench checks of release 1.1's, release 1.4's and the
 derivative's configurations and of every level built from release 1.6's RTL,
 the benches that must fail on older RTL, the flow through placement with its
 own checks and equivalence, sign-off's early checks, and the lint of the
-revised RTL. Its time with release 1.6's checks is in ci-07.
+revised RTL with each level's defines. Its time with release 1.7's checks is in
+ci-08.
 
 ## Documents
 
