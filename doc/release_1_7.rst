@@ -87,3 +87,64 @@ synthesis reference, 30,787 cells against release 1.5's 28,940, was traced
 to synthesis variation in the error loops: both netlists rebuild byte for
 byte, the RTL and settings match, and other seeds give 28,629 to 30,256
 cells on release 1.5's own RTL (d4096m-synth-02).
+
+Results
+-------
+
+The level's whole sign-off with ``--record`` ended in ``SIGNOFF PASS`` with
+every goal met (r17-signoff-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - metal revision
+     - release 1.7
+   * - ``power_mw`` on the workload
+     - at most 51.0 mW
+     - 68.23 mW
+     - 48.67 mW
+   * - logic power
+     - at most 14.2 mW
+     - 14.25 mW
+     - 13.86 mW
+   * - setup at SS
+     - at least +25 ps
+     - 
+     - +53.0 ps
+   * - hold, every corner and mode
+     - at least +15 ps
+     - 
+     - +19.1 ps at FF
+   * - hold-repair cells
+     - at most 3,807
+     - 7,615
+     - 2,393
+   * - bump-fed IR at 1.25 times the layout's power, nominal and swapped
+     - 3% per rail
+     - 
+     - 1.45% and 1.57% on VDD, 1.32% and 1.33% on VSS
+   * - spares
+     - a whole group within 30 um of every logic cell
+     - 
+     - 48 groups, worst reach 29.916 um
+
+Every own check of the level passed, and the chip's insertion and port
+figures for the new layout stand beside the metal revision's in the
+integration notes.
+
+Open points
+-----------
+
+- Scan hops inside one clock leaf are repaired to 20 ps, and the worst hold
+  of the layout is such a hop at +19.1 ps at FF.
+- The memory gates' saving rests on the kit's typical-only memory views,
+  which charge clock energy on every edge.
+- The change of the memory clock gates one tree level up, which the hold
+  trace measured at the tree stage on release 1.4's layout (435 to 193
+  memory inputs with hold cells), was not carried, because the chains into
+  memory inputs are no rise in need and the change costs memory-output hold
+  and one macro's tree window.
+- Both proofs hold ``scan_en`` at 0 and take the RTL's three unknowns as
+  don't care, as for release 1.6.

@@ -92,16 +92,22 @@ the three mutants that survive. The run names refer to `runs/`.
 - Every proof holds `scan_en` at 0, so the proofs cover `ID` and the
   functional mode only, and they take the RTL's unknowns as don't care
   because three remain (r16-eq-01).
-- The memory clock gates save 17 mW on the kit's memory views, which charge
-  clock energy on both edges of every cycle. A compiled memory draws most of
-  its clock energy only when enabled, so in silicon the saving is smaller.
+- The memory clock gates save 17 mW at 800 MHz and 19 mW at 900 MHz on the
+  kit's memory views, which charge clock energy on both edges of every
+  cycle. A compiled memory draws most of its clock energy only when enabled,
+  so in silicon the saving is smaller.
 - Releases 1.4 and 1.5 keep the tile gate's test enable on a tie cell. Their
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
-- The clean rebuild of release 1.6 rebuilt every layout byte for byte and
-  signed off the derivative and both revisions, but the sign-offs of the six
-  older levels were stopped for time (release-07). Their last sign-off in a
-  clean rebuild is release-06's.
+- Release 1.7's clean rebuild (release-08) rebuilt all ten layouts, the
+  older ones byte for byte, but did not sign off every level within the
+  session. The levels without a stamp in that build folder are listed in
+  release-08, and `make -j 2 -k signoff` on the same folder continues them.
+- Scan hops inside one clock leaf of release 1.7's layout are repaired to
+  20 ps, not 25 ps, and its worst hold is such a hop at +19.1 ps at FF, 4 ps
+  above the block's reserve (r17-route-01).
+- Release 1.7's logic power is 13.86 mW against a goal of 14.2 mW. Nearly
+  all of the grade's saving is the gated memory views' (r17-signoff-01).
 
 The open points of each superseded layout, and the known limits of the
 project's own checks, are listed in the release notes in `doc/`.
