@@ -202,7 +202,7 @@ SIGNOFF_SHARED := signoff/corbina_ht_block.toml signoff/corbina_ht_bumps.toml si
   signoff/corbina_ht_modes_800.toml signoff/corbina_ht_modes_900.toml signoff/corbina_ht.limits.toml \
   signoff/corbina_ht_900.limits.toml signoff/corbina_ht_4096.limits.toml $(sort $(wildcard constraints/corbina_ht_*.sdc)) \
   $(sort $(wildcard model/*))
-CHECK_INPUTS := $(sort $(wildcard scripts/*.py scripts/*.tcl scripts/*.sv tools/*.sh tools/eqcheck/*.sh flow/views.tcl))
+CHECK_INPUTS := $(sort $(wildcard scripts/*.py scripts/*.tcl scripts/*.sv tools/*.sh tools/*/*.sh flow/views.tcl))
 SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 STAMP = python3 scripts/signoff_stamp.py
 

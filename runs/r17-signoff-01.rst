@@ -75,5 +75,19 @@ setup at SS and +100.1 ps hold at FF) with its failing run, and release
 with its bad inputs. ``make power-breakdown`` grouped the sign-off's power
 table (power document, section 900 MHz grade of release 1.7).
 
+Release bars
+------------
+
+In the clean rebuild (release-08) ``make signoff-r17`` with
+``SIGNOFF="signoff run -j 8 --release"`` rebuilt the layout at 1187397 (the
+same DEF, 9190ee0fb2aa) and signed it off under the release bars in 43 min::
+
+    PASS  goals        7 of 7 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS corbina_ht_900_r17: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the same figures as the recorded run. Its own checks, IR and power
+breakdown followed in the same call.
+
 The memory figures rest on the typical-only views and are estimates, and the
 DRC is judged on a sample of the die's windows.

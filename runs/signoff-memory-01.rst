@@ -24,19 +24,28 @@ machine's use (total less available memory). The machine has 15 cores and
      - 16.9 GiB
    * - ``corbina_ht``, 3
      - two at 6 or 3 cores, own checks
-     - over 83 min
+     - 103 min
      - 15.9 GiB
-   * - ``corbina_ht_900``, 3
-     - two at 3 cores, layouts, own checks
-     - over 44 min
-     - 15.0 GiB
-   * - ``corbina_ht_900_r17`` with ``--record``, 3
-     - two at 3 cores, layouts, own checks
-     - over 66 min
-     - 15.7 GiB
+   * - ``corbina_ht_r11``, 7
+     - one at 10 cores, own checks, the landing checks
+     - 46.6 min
+     - 15.8 GiB
+   * - ``corbina_ht_900``, 7
+     - one at 10 or 8 cores, own checks
+     - about 51 min
+     - 14.7 GiB
+   * - ``corbina_ht_900_r17`` with ``--record``, 10
+     - one at 7 cores, own checks
+     - 35.5 min
+     - 16.6 GiB
+   * - ``corbina_ht_900_r17`` with ``--release``, 8
+     - one or two at 7 cores, own checks
+     - 43.4 min
+     - 22.1 GiB
 
 Most of the memory is the command's own process, which held 7 to 10 GiB of
-its own at every core count, so three cores save little against six. The DRC
+its own at every core count, so three cores save little against six, and the
+release bars at eight cores took the most. The DRC
 check sets the length: its 159 windows run one a core, each 1 to 8 minutes
 under load, and took 56 and 64 minutes of the two runs at six cores. At
 three cores the same windows take about twice as long.

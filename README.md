@@ -100,9 +100,13 @@ the three mutants that survive. The run names refer to `runs/`.
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
 - Release 1.7's clean rebuild (release-08) rebuilt all ten layouts, the
-  older ones byte for byte, but did not sign off every level within the
-  session. The levels without a stamp in that build folder are listed in
-  release-08, and `make -j 2 -k signoff` on the same folder continues them.
+  older ones byte for byte, and signed off six levels within the session:
+  the three hand-off levels (`corbina_ht_900_r17` under the release bars),
+  `corbina_ht`, `corbina_ht_r11` and `corbina_ht_900`, each with its own
+  checks. The sign-offs of `corbina_ht_900_spares`, `corbina_ht_900_metal`,
+  `corbina_ht_r14` and `corbina_ht_4096` were not finished, and `make -j 2
+  -k signoff` on the same build folder continues them. Their last sign-off
+  in a clean rebuild is release-06's.
 - Scan hops inside one clock leaf of release 1.7's layout are repaired to
   20 ps, not 25 ps, and its worst hold is such a hop at +19.1 ps at FF, 4 ps
   above the block's reserve (r17-route-01).
