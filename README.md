@@ -129,10 +129,10 @@ From a clean checkout, with `build/` empty or a link to an empty folder:
 signs off every level as `make signoff` does. The three test-enable checks
 fail on releases 1.4 and 1.5 at the tile gate, as `signoff/pending` lists, so
 `make` ends with an error there, and `-k` lets every other target finish. A
-sign-off holds 11 to 17 GiB here and its DRC windows set its length, so two
-levels side by side at seven cores each (`SIGNOFF_JOBS`, 7 by default) fit
-the machine's 47 GiB, and a third was seen to run it out of memory
-(signoff-memory-01). A call that a session's end stops can be made again on
+sign-off holds 11 to 17 GiB here (22 GiB under the release bars) and its DRC
+windows set its length, so two levels side by side at seven cores each
+(`SIGNOFF_JOBS`, 7 by default) fit the machine's 47 GiB, while four beside
+other work ran it out of memory (signoff-memory-01). A call that a session's end stops can be made again on
 the same build folder: every level and check that passed keeps its stamp,
 and a layout rebuilt byte for byte is not signed off again. The `signoff run`
 commands apply the release bars, under which no item may stay open.
