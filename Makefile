@@ -146,7 +146,7 @@ R17_LAYOUT := LAYOUT=$(R17_SPARES) CHECKS=$(R17) VIEWS=$(R17_FLOW)/views CHAINS=
 PRIMARIES ?=
 
 # Cores for sign-off
-# A whole run held 11 to 17 GB here at three to six cores, most of it in the
+# A whole run held 11 to 19 GB here at three to seven cores, most of it in the
 # command's own process, and its DRC windows set its length. Run make signoff
 # with -j 2, two levels side by side at seven cores each (signoff-memory-01).
 SIGNOFF_JOBS ?= 7

@@ -80,7 +80,7 @@ Each level has a sign-off stamp and a checks stamp in ``build/signoff``, which
 list the content of every input, so that a stopped call resumes at the first
 level without one and a layout rebuilt byte for byte in a new checkout is
 not signed off again. ``make r17`` builds and signs off the new level alone.
-A sign-off here holds 11 to 17 GiB, most of it in the command's own process,
+A sign-off here holds 11 to 19 GiB, most of it in the command's own process,
 and its DRC windows set its length, so ``make -j 2 signoff`` with seven
 cores a level is the setting (signoff-memory-01). The derivative revision's
 synthesis reference, 30,787 cells against release 1.5's 28,940, was traced
@@ -139,8 +139,8 @@ Open points
 
 - The clean rebuild (release-08) built all ten layouts, the older ones byte
   for byte, and signed off the three hand-off levels, ``corbina_ht``,
-  ``corbina_ht_r11`` and ``corbina_ht_900``. The sign-offs of
-  ``corbina_ht_900_spares``, ``corbina_ht_900_metal``, ``corbina_ht_r14`` and
+  ``corbina_ht_r11``, ``corbina_ht_900`` and ``corbina_ht_900_spares``. The
+  sign-offs of ``corbina_ht_900_metal``, ``corbina_ht_r14`` and
   ``corbina_ht_4096`` were not finished within the session, and a later call
   on the same build folder continues them.
 - Scan hops inside one clock leaf are repaired to 20 ps, and the worst hold

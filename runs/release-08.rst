@@ -108,14 +108,15 @@ Sign-off calls
        then its own checks, IR and power breakdown passed (r17-signoff-01)
    * - 09:46, 1187397
      - ``make -k SIGNOFF_JOBS=7 signoff-spares``
-     - SPARES_STATUS
+     - ``SIGNOFF PASS`` in 47 min, then its own checks and IR passed
    * - 10:03, 1187397
      - ``make -k SIGNOFF_JOBS=7 signoff-metal``
-     - METAL_STATUS
+     - stopped at 10:24 in its DRC windows (14 of 159), because it could not
+       finish within the session; its cores went to the spare layout's run
 
-The calls of 09:46 and 10:03 ran with their kernel out-of-memory score raised,
-so that a shortage would end them rather than the release sign-off of
-``corbina_ht_900_r17``.
+The calls of 09:46 and 10:03, and ``make -k SIGNOFF_JOBS=8 signoff-d4096``
+at 10:24, ran with their kernel out-of-memory score raised, so that a
+shortage would end them rather than another level's sign-off.
 
 Status
 ------
@@ -145,8 +146,8 @@ Status
      - yes, 08:54 at 96c963e
      - yes, 09:41, with the make file of 1187397
    * - ``corbina_ht_900_spares``
-     - no, stopped in its DRC windows
-     - no
+     - yes, 09:46 at 1187397
+     - yes, 10:33 at 1187397
    * - ``corbina_ht_900_metal``
      - no, stopped in its DRC windows
      - no
@@ -154,7 +155,8 @@ Status
      - no, not started
      - no (its test-enable checks fail by design)
    * - ``corbina_ht_4096``
-     - no, not started
+     - no, started at 10:24 and stopped at 10:46 in its DRC windows (9 of
+       112), because it could not finish within the session
      - no (its test-enable checks fail by design)
 
 A later session continues on the same build folder with ``make -j 2 -k

@@ -42,6 +42,10 @@ machine's use (total less available memory). The machine has 15 cores and
      - one or two at 7 cores, own checks
      - 43.4 min
      - 22.1 GiB
+   * - ``corbina_ht_900_spares``, 7
+     - one at 8 or 7 cores, own checks
+     - 47.4 min
+     - 19.0 GiB
 
 Most of the memory is the command's own process, which held 7 to 10 GiB of
 its own at every core count, so three cores save little against six, and the
@@ -56,7 +60,7 @@ machine reached its 47 GiB and the kernel killed the sign-off of
 10.0 GiB resident). That run was started again.
 
 ``make signoff`` is therefore run with ``-j 2`` and ``SIGNOFF_JOBS=7``: two
-levels side by side at seven cores each take about 34 GiB at their peaks,
+levels side by side at seven cores each take 32 to 38 GiB at their peaks,
 which leaves room for the own checks and the layout stages of the next
 levels, and keeps every DRC window on a core of its own. A single level is
 signed off with ``SIGNOFF_JOBS=14``.

@@ -100,12 +100,13 @@ the three mutants that survive. The run names refer to `runs/`.
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
 - Release 1.7's clean rebuild (release-08) rebuilt all ten layouts, the
-  older ones byte for byte, and signed off six levels within the session:
+  older ones byte for byte, and signed off seven levels within the session:
   the three hand-off levels (`corbina_ht_900_r17` under the release bars),
-  `corbina_ht`, `corbina_ht_r11` and `corbina_ht_900`, each with its own
-  checks. The sign-offs of `corbina_ht_900_spares`, `corbina_ht_900_metal`,
-  `corbina_ht_r14` and `corbina_ht_4096` were not finished, and `make -j 2
-  -k signoff` on the same build folder continues them. Their last sign-off
+  `corbina_ht`, `corbina_ht_r11`, `corbina_ht_900` and
+  `corbina_ht_900_spares`, each with its own checks. The sign-offs of
+  `corbina_ht_900_metal`, `corbina_ht_r14` and `corbina_ht_4096` were not
+  finished, and `make -j 2 -k signoff` on the same build folder continues
+  them. Their last sign-off
   in a clean rebuild is release-06's.
 - Scan hops inside one clock leaf of release 1.7's layout are repaired to
   20 ps, not 25 ps, and its worst hold is such a hop at +19.1 ps at FF, 4 ps
@@ -129,7 +130,7 @@ From a clean checkout, with `build/` empty or a link to an empty folder:
 signs off every level as `make signoff` does. The three test-enable checks
 fail on releases 1.4 and 1.5 at the tile gate, as `signoff/pending` lists, so
 `make` ends with an error there, and `-k` lets every other target finish. A
-sign-off holds 11 to 17 GiB here (22 GiB under the release bars) and its DRC
+sign-off holds 11 to 19 GiB here (22 GiB under the release bars) and its DRC
 windows set its length, so two levels side by side at seven cores each
 (`SIGNOFF_JOBS`, 7 by default) fit the machine's 47 GiB, while four beside
 other work ran it out of memory (signoff-memory-01). A call that a session's end stops can be made again on
