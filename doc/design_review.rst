@@ -650,7 +650,8 @@ the grade's limits, for the memory views' own share, and was corrected.
        without one. The rebuild may continue in a later session on the same
        build folder with no input changed.
      - the release's clean rebuild, with ``SIGNOFF PASS`` at all ten levels
-       and a record of which call ran each level (``release-08``)
+       and a record of which call ran each level (``release-08``, seven of
+       the ten signed off so far, the rest continuing on its build folder)
    * - G3
      - The plan had the level run every own check of the 900 MHz metal
        revision. That takes in its mask comparison, which fails on every
