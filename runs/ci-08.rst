@@ -23,3 +23,7 @@ The seven sign-off runs of the bench held 1.7 to 3.5 GiB each
 (signoff-memory-01's sampler). The lock check is not applicable in a clone
 that has no locked files beside it, as in every earlier CI run. The run was
 not repeated on an idle machine.
+
+At the release's last code commit, a0c2d58, ``.ci/run`` passed again on a
+clean clone with an empty environment in 20 min 57 s, with no other run on
+the machine.
