@@ -142,6 +142,25 @@ R17_LAYOUT := LAYOUT=$(R17_SPARES) CHECKS=$(R17) VIEWS=$(R17_FLOW)/views CHAINS=
   LOGS=$(R17_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml PERIOD_NS=1.111 \
   ID_LEVEL=corbina_ht_900_r17
 
+# Release 1.8: the 800 MHz grade in a compact outline, from release 1.6's RTL
+# with GRADE 0 and REVISION 2, its own floorplan, grid, bumps and levers
+COMPACT := build/compact
+COMPACT_FLOW := $(COMPACT)/flow
+COMPACT_FINAL := $(COMPACT_FLOW)/7_eco
+COMPACT_SPARES := $(COMPACT_FLOW)/spares
+COMPACT_CONFIG := signoff/corbina_ht_compact.toml
+COMPACT_DEFINES := CORBINA_HT_GRADE=0 CORBINA_HT_REVISION=2
+COMPACT_LEVERS := flow/levers_compact.tcl
+COMPACT_PINS := flow/pins_r11.tsv
+COMPACT_BUMPS := signoff/corbina_ht_compact_bumps.toml
+COMPACT_SETTINGS := FLOW_DIR=$(COMPACT_FLOW) FLOW_SDC=constraints/corbina_ht_flow.sdc FLOW_PIN_TABLE=$(COMPACT_PINS) \
+  FLOW_LEVERS=$(COMPACT_LEVERS)
+COMPACT_LAYOUT := LAYOUT=$(COMPACT_SPARES) CHECKS=$(COMPACT) VIEWS=$(COMPACT_FLOW)/views \
+  CHAINS=$(COMPACT_FLOW)/reports/scan_chains.tsv CLOCK_REPORTS=$(COMPACT_FLOW)/reports DESIGN=$(COMPACT)/design.json \
+  SIGNOFF_OUT=build/signoff/corbina_ht_compact IR_MAPS=$(COMPACT)/ir LOGS=$(COMPACT_FLOW)/logs \
+  LIMITS=signoff/corbina_ht_compact.limits.toml BUMPS=$(COMPACT_BUMPS) ID_LEVEL=corbina_ht_compact \
+  ID_OTHER_LEVEL=corbina_ht_r14_metal
+
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
 
@@ -165,6 +184,8 @@ include $(wildcard tools/*.mk)
 .PHONY: gate-trace gate-trace-bad lint lint-bad
 .PHONY: r10-checks r11-checks g900-after spares-after metal-after r14-after d4096-after r14-metal-after d4096-metal-after
 .PHONY: r17 r17-src r17-gds r17-checks r17-after r17-reach r17-chains r17-hold power-metal signoff-r17 ci-signoff-r17
+.PHONY: compact compact-src compact-gds compact-checks compact-after compact-reach compact-chains compact-hold
+.PHONY: compact-floorplan compact-floorplan-bad compact-pins compact-bumps compact-early compact-trial compact-density signoff-compact ci-signoff-compact ci-compact
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
@@ -189,12 +210,12 @@ check: $(BUILD)/1_synth.v $(BUILD)/3_place.def
 early: $(BUILD)/3_place.def
 	$(SIGNOFF) $(CONFIG) --early $(BUILD)/3_place.def
 
-# Full sign-off of every level, the three layouts that the chip takes first
+# Full sign-off of every level, the four layouts that the chip takes first
 # Each level leaves a stamp on SIGNOFF PASS, and its own checks and IR another.
 # A stamp lists the content of every input, so that a stopped call resumes at
 # the first level without one, and a layout rebuilt byte for byte in a new
 # checkout is not signed off again.
-signoff: signoff-r14-metal signoff-r17 signoff-d4096-metal signoff-r10 signoff-r11 signoff-g900 signoff-spares \
+signoff: signoff-r14-metal signoff-r17 signoff-d4096-metal signoff-compact signoff-r10 signoff-r11 signoff-g900 signoff-spares \
   signoff-metal signoff-r14 signoff-d4096
 
 # Inputs that every level's sign-off or checks read
@@ -249,6 +270,9 @@ $(eval $(call signoff_level,corbina_ht_4096_metal,$(D4096M_CONFIG),$(D4096M_FINA
   $(D4096M_FLOW)/1_synth.v $(D4096M)/design.json $(D4096_SPARES).def,d4096-metal-after,$(D4096M_FINAL)))
 $(eval $(call signoff_level,corbina_ht_900_r17,$(R17_CONFIG),$(R17_SPARES).def $(R17_SPARES).gds $(R17_FLOW)/1_synth.v \
   $(R17)/design.json $(ECO_FLOW)/eco.def,r17-after,$(R17_SPARES)))
+$(eval $(call signoff_level,corbina_ht_compact,$(COMPACT_CONFIG),$(COMPACT_SPARES).def $(COMPACT_SPARES).gds \
+  $(COMPACT_FLOW)/1_synth.v $(COMPACT)/design.json $(ECO_FLOW)/eco.def signoff/corbina_ht_compact.limits.toml \
+  $(COMPACT_BUMPS),compact-after,$(COMPACT_SPARES)))
 
 signoff-r10: build/signoff/corbina_ht.checks
 signoff-r11: build/signoff/corbina_ht_r11.checks
@@ -260,6 +284,7 @@ signoff-d4096: build/signoff/corbina_ht_4096.checks
 signoff-r14-metal: build/signoff/corbina_ht_r14_metal.checks
 signoff-d4096-metal: build/signoff/corbina_ht_4096_metal.checks
 signoff-r17: build/signoff/corbina_ht_900_r17.checks
+signoff-compact: build/signoff/corbina_ht_compact.checks
 
 # Release 1.0's own checks and IR
 r10-checks: gds check scan-sim reset-xcheck bist-netlist clock-report views
@@ -771,6 +796,73 @@ R17_HOLD_MAX := 3807
 r17-hold: $(R17_SPARES).odb
 	$(MAKE) hold-buffers hold-census $(R17_LAYOUT) HOLD_MAX=$(R17_HOLD_MAX)
 
+# Release 1.8: the compact layout alone, its own checks and sign-off
+compact: signoff-compact
+
+compact-src: $(R16_SRC)/.patched $(COMPACT)/design.json
+
+$(COMPACT)/design.json: design.json scripts/eco_design.py $(R16_SRC)/.patched
+	mkdir -p $(COMPACT)
+	python3 scripts/eco_design.py design.json $(R16_SRC) $(addprefix --define ,$(COMPACT_DEFINES)) > $@
+
+compact-gds: compact-src $(COMPACT_SPARES).gds
+
+# Release 1.7's own checks with this level's outcomes, and the compact
+# outline's floorplan rules with their doctored inputs
+compact-checks: compact-gds eco-r11 compact-reach compact-chains compact-hold compact-floorplan compact-floorplan-bad compact-pins
+	python3 scripts/check_vt_share.py $(COMPACT_FLOW)/1_synth.v
+	python3 scripts/check_vt_share.py $(COMPACT_FLOW)/3_place.def
+	python3 scripts/check_vt_share.py $(COMPACT_SPARES).def
+	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views gating-report gating-report-bad $(COMPACT_LAYOUT)
+	$(MAKE) enable-checks enable-checks-bad $(COMPACT_LAYOUT) LINT_RTL=$(R16_SRC)/rtl MACRO_CLOCK_GATED=1
+
+compact-after: compact-gds
+	$(MAKE) ir-bumps power-breakdown $(COMPACT_LAYOUT) IR_LIMIT_PCT=$(COMPACT_IR_PCT)
+	$(MAKE) compact-checks
+
+# The slice's own drop, at most 2.0% per rail, so that the chip keeps 1.0% of the 3%
+COMPACT_IR_PCT := 2.0
+
+compact-floorplan: $(COMPACT_FLOW)/3_place.def $(COMPACT_SPARES).def
+	python3 scripts/check_floorplan.py --compact $(COMPACT_FLOW)/3_place.def
+	python3 scripts/check_floorplan.py --compact --final $(COMPACT_SPARES).def
+
+compact-floorplan-bad: $(COMPACT_FLOW)/2_floorplan.def
+	python3 scripts/floorplan_bad.py $(COMPACT_FLOW)/2_floorplan.def $(COMPACT)/floorplan_bad
+
+# The committed pin table equals release 1.1's final pins, and fails on a changed copy
+compact-pins: $(ECO_FLOW)/eco.def
+	python3 scripts/pin_table.py $(ECO_FLOW)/eco.def $(COMPACT_PINS) --check
+	mkdir -p $(COMPACT)
+	sed '0,/^clk\t/s/^clk\tM5\t[0-9.]*/clk\tM5\t1.000/' $(COMPACT_PINS) > $(COMPACT)/pins_changed.tsv
+	if python3 scripts/pin_table.py $(ECO_FLOW)/eco.def $(COMPACT)/pins_changed.tsv --check; then \
+	  echo "compact-pins: a changed table passed"; exit 1; \
+	fi
+
+# The bump file from the level's own floorplan
+compact-bumps: $(COMPACT_FLOW)/2_floorplan.def
+	python3 scripts/bump_sources.py $(COMPACT_FLOW)/2_floorplan.def -o $(COMPACT)/bumps.toml
+	diff $(COMPACT)/bumps.toml $(COMPACT_BUMPS)
+
+# Cell density of the placed compact layout
+compact-density: $(COMPACT_FLOW)/3_place.def flow/density_image.tcl
+	IMAGE_DEF=$(COMPACT_FLOW)/3_place.def IMAGE_STEM=$(COMPACT_FLOW)/reports/place QT_QPA_PLATFORM=offscreen \
+	  openroad -threads 4 -exit flow/density_image.tcl 2>&1 | tee $(COMPACT_FLOW)/logs/density_image.log
+
+# Spares within reach of every logic cell of the compact layout
+compact-reach: $(COMPACT_SPARES).def
+	$(MAKE) reach-check REACH_DEF=$(COMPACT_SPARES).def REACH_DIR=$(COMPACT)/reach
+
+# Chains traced in the final netlist against the chain table and a stale one
+compact-chains: $(COMPACT_SPARES).v
+	$(MAKE) chain-check LAYOUT=$(COMPACT_SPARES) CHECKS=$(COMPACT) CHAINS=$(COMPACT_FLOW)/reports/scan_chains.tsv \
+	  STALE_CHAINS=$(COMPACT_FLOW)/reports/scan_chains_place.tsv
+
+# Hold-repair cells, at most release 1.4's 3,373
+COMPACT_HOLD_MAX := 3373
+compact-hold: $(COMPACT_SPARES).odb
+	$(MAKE) hold-buffers hold-census $(COMPACT_LAYOUT) HOLD_MAX=$(COMPACT_HOLD_MAX)
+
 # Power of the metal revision from a power run of its own, grouped by role and unit
 METAL_POWER := build/signoff/corbina_ht_900_metal_power
 power-metal: metal-gds
@@ -874,6 +966,7 @@ ci:
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(R14M)/design.json CHECKS=$(R14M)
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(D4096M)/design.json CHECKS=$(D4096M)
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(R17)/design.json CHECKS=$(R17)
+	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(COMPACT)/design.json CHECKS=$(COMPACT)
 
 # Release 1.6: every patch applies, and the revised bench passes with each
 # revision's defines at both column counts
@@ -910,4 +1003,4 @@ d4096-early: d4096-src $(D4096_FLOW)/1_synth.v
 ci-flow: place check equivalence early
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) $(D4096) $(R16) $(R14M) $(D4096M) $(R17) build/signoff
+	rm -rf $(BUILD) $(ECO) $(G900) $(SPARES) $(METAL) $(R14) $(D4096) $(R16) $(R14M) $(D4096M) $(R17) $(COMPACT) build/signoff

@@ -107,62 +107,6 @@ source flow/pdn.tcl
 # where it does not, with pins kept two tracks apart on the M4 and M5 grids.
 set reference_pins [read_def_pins [flow_setting FLOW_PIN_ORDER build/eco/flow/eco.def]]
 set reference_die [list 323.460 231.120]
-set track_offset 0.012
-set track_pitch 0.048
-
-# Sort one edge of the reference pins along the edge
-proc edge_pins {pins edge width height} {
-    set found {}
-    foreach pin $pins {
-        lassign $pin name layer x y
-        set along [expr {$layer eq "M4" ? $y : $x}]
-        if {$layer eq "M4"} {
-            set side [expr {$x < $width / 2 ? "west" : "east"}]
-        } else {
-            set side [expr {$y < $height / 2 ? "south" : "north"}]
-        }
-        if {$side eq $edge} {
-            lappend found [list $along {*}$pin]
-        }
-    }
-    return [lsort -real -index 0 $found]
-}
-
-# Spread one edge's pins over a range, keeping their order
-proc place_edge {pins start end edge width height align} {
-    global track_offset track_pitch
-    set first [lindex $pins 0 0]
-    set span [expr {[lindex $pins end 0] - $first}]
-    set room [expr {$end - $start}]
-    set scale [expr {$span > $room ? ($room - 1.0) / $span : 1.0}]
-    set anchor $start
-    if {$align eq "centre"} {
-        set anchor [expr {$start + ($room - $span * $scale) / 2.0}]
-    }
-    set last -1e9
-    foreach pin $pins {
-        lassign $pin along name layer x y pin_width pin_height
-        set position [expr {$anchor + ($along - $first) * $scale}]
-        set position [expr {round(($position - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
-        if {$position < $last + 2 * $track_pitch - 1e-6} {
-            set position [expr {$last + 2 * $track_pitch}]
-        }
-        set last $position
-        switch $edge {
-            west { set location [list [expr {$pin_width / 2}] $position] }
-            east { set location [list [expr {$width - $pin_width / 2}] $position] }
-            south { set location [list $position [expr {$pin_height / 2}]] }
-            north { set location [list $position [expr {$height - $pin_height / 2}]] }
-        }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $pin_width $pin_height] -placed_status
-    }
-    if {$last > $end + 1e-6} {
-        error "floorplan: the $edge pins run past [format %.3f $end] um to [format %.3f $last] um"
-    }
-    puts [format "Pins: %d on the %s edge from %.3f to %.3f um (scale %.3f)" [llength $pins] $edge $anchor $last $scale]
-    return [llength $pins]
-}
-
 lassign $reference_die reference_width reference_height
 set placed 0
 incr placed [place_edge [edge_pins $reference_pins west $reference_width $reference_height] \

@@ -151,3 +151,71 @@ proc check_pin_count {placed source} {
         error "floorplan: $placed pins placed for $signal_pins signal ports"
     }
 }
+
+# Sort one edge of the reference pins along the edge
+proc edge_pins {pins edge width height} {
+    set found {}
+    foreach pin $pins {
+        lassign $pin name layer x y
+        set along [expr {$layer eq "M4" ? $y : $x}]
+        if {$layer eq "M4"} {
+            set side [expr {$x < $width / 2 ? "west" : "east"}]
+        } else {
+            set side [expr {$y < $height / 2 ? "south" : "north"}]
+        }
+        if {$side eq $edge} {
+            lappend found [list $along {*}$pin]
+        }
+    }
+    return [lsort -real -index 0 $found]
+}
+
+# Spread one edge's pins over a range, keeping their order
+# Pins lie on the M4 and M5 tracks, two tracks apart at least.
+proc place_edge {pins start end edge width height align} {
+    set track_offset 0.012
+    set track_pitch 0.048
+    set first [lindex $pins 0 0]
+    set span [expr {[lindex $pins end 0] - $first}]
+    set room [expr {$end - $start}]
+    set scale [expr {$span > $room ? ($room - 1.0) / $span : 1.0}]
+    set anchor $start
+    if {$align eq "centre"} {
+        set anchor [expr {$start + ($room - $span * $scale) / 2.0}]
+    }
+    set last -1e9
+    foreach pin $pins {
+        lassign $pin along name layer x y pin_width pin_height
+        set position [expr {$anchor + ($along - $first) * $scale}]
+        set position [expr {round(($position - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+        if {$position < $last + 2 * $track_pitch - 1e-6} {
+            set position [expr {$last + 2 * $track_pitch}]
+        }
+        set last $position
+        switch $edge {
+            west { set location [list [expr {$pin_width / 2}] $position] }
+            east { set location [list [expr {$width - $pin_width / 2}] $position] }
+            south { set location [list $position [expr {$pin_height / 2}]] }
+            north { set location [list $position [expr {$height - $pin_height / 2}]] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $pin_width $pin_height] -placed_status
+    }
+    if {$last > $end + 1e-6} {
+        error "floorplan: the $edge pins run past [format %.3f $end] um to [format %.3f $last] um"
+    }
+    puts [format "Pins: %d on the %s edge from %.3f to %.3f um (scale %.3f)" [llength $pins] $edge $anchor $last $scale]
+    return [llength $pins]
+}
+
+# Read a committed pin table
+# Each entry is name, layer, centre x and y, and shape width and height, in microns.
+proc read_pin_table {table} {
+    set stream [open $table]
+    set pins {}
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend pins [split $line "\t"]
+    }
+    close $stream
+    return $pins
+}

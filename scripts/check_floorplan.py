@@ -9,6 +9,9 @@ import sys
 from collections import defaultdict
 
 KEEPOUT_UM = 50.0
+COMPACT_WIDTH_UM = 300.0
+FIRST_CHANNEL_UM = 15.929
+PAIR_CHANNEL_UM = 8.313
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 1.5
 ASPECT = 1.4
@@ -218,12 +221,15 @@ def read_def(path, masters, vias, layers, sites):
 
 # Check the outline
 
-def check_outline(units, die):
+def check_outline(units, die, compact):
     width = (die[2] - die[0]) / units
     height = (die[3] - die[1]) / units
     ratio = width / height
     report("outline", width > height and abs(ratio - ASPECT) <= ASPECT_TOLERANCE,
            f"{width:.3f} x {height:.3f} um, {ratio:.3f}:1, long side east-west (target {ASPECT}:1 +/- {ASPECT_TOLERANCE})")
+    if compact:
+        report("compact width", width <= COMPACT_WIDTH_UM,
+               f"{width:.3f} um wide, {width * height:.1f} um2 (at most {COMPACT_WIDTH_UM} um)")
     return width, height
 
 
@@ -265,7 +271,7 @@ def check_keepout(units, components, masters, pins, blockages, special, wires):
            "no M1 to M7 shape in the corner" if not shapes else f"{len(shapes)} shapes, first {shapes[0][0]} on {shapes[0][1]}")
 
 
-def check_utilization(units, core, components, masters, final):
+def check_utilization(units, core, components, masters, final, compact):
     cells = macros = 0.0
     for component in components.values():
         master = masters.get(component["master"])
@@ -280,6 +286,10 @@ def check_utilization(units, core, components, masters, final):
     corner = (min(KEEPOUT_UM * units, core[2]) - core[0]) * (min(KEEPOUT_UM * units, core[3]) - core[1])
     free = ((core[2] - core[0]) * (core[3] - core[1]) - max(0, corner)) / units ** 2
     percent = 100.0 * (cells + macros) / free
+    if compact:
+        note("utilization", f"{percent:.2f}% (cells and taps {cells:.1f} um2, macros {macros:.1f} um2); "
+             f"the compact outline is solved from its channels, not from utilization")
+        return
     # Repair, hold buffers and spares add cells after placement, where the target holds
     if final:
         note("utilization", f"{percent:.2f}% on the final layout (cells and taps {cells:.1f} um2, macros {macros:.1f} um2); "
@@ -321,7 +331,7 @@ def check_pins(units, die, pins, components, masters):
     report("pin layers", not high, "signal pins on M1 to M7" if not high else f"{len(high)} above M7, first {high[0]}")
 
 
-def check_macros(units, core, components, masters, columns):
+def check_macros(units, core, components, masters, columns, compact):
     boxes = {}
     for name, component in components.items():
         master = masters.get(component["master"])
@@ -351,12 +361,15 @@ def check_macros(units, core, components, masters, columns):
             facing = [other for other in boxes.values() if other != box and other[0] < box[2] + 10 * units and other[2] > box[2] and other[1] < box[3] and other[3] > box[1]]
         if facing:
             problems.append(f"{name} has its pins against another macro")
-    # The derivative's row stands against the east edge of the core
-    if columns == 4096 and lines and abs(max(boxes[name][2] for _, name in lines) - core[2]) > units:
+    # The derivative's and the compact outline's rows stand against the east edge of the core
+    if (columns == 4096 or compact) and lines and abs(max(boxes[name][2] for _, name in lines) - core[2]) > units:
         problems.append("the row does not reach the east edge of the core")
     report("error-line macros", bool(lines) and not problems,
            f"{len(lines)} in one row along the south edge of the core, mirrored about x, pins facing open channels" if not problems else "; ".join(problems[:3]))
-    if columns == 4096:
+    if compact:
+        check_row_order(units, components, boxes, lines)
+        check_channels(units, boxes, lines, limit)
+    if columns == 4096 or compact:
         check_table_column(units, core, components, boxes, tables, tiles, limit)
         return
 
@@ -372,6 +385,73 @@ def check_macros(units, core, components, masters, columns):
             problems.append(f"{name} is not beside the table column")
     report("table and tile", bool(tables) and not problems,
            "table copies in the west column above the keep-out, pins east, tile beside them" if not problems else "; ".join(problems[:3]))
+
+
+def check_row_order(units, components, boxes, lines):
+    names = [name for _, name in lines]
+    order = sorted(names, key=lambda name: [int(number) for number in re.findall(r"\d+", name)])
+    orients = [components[name]["orient"] for name in names]
+    expected = ["FS" if index % 2 == 0 else "S" for index in range(len(names))]
+    gaps = [(boxes[names[index + 1]][0] - boxes[names[index]][2]) / units for index in range(0, len(names) - 1, 2)]
+    problems = []
+    if names != order:
+        banks = [re.sub(r".*?(g_bank.*?)\.u_sram.*", r"\1", name) for name in names[:3]]
+        problems.append(f"bank order west to east starts {', '.join(banks)}")
+    if orients != expected:
+        problems.append(f"orientations west to east are {' '.join(orients)}")
+    if any(gap > 1.5 for gap in gaps):
+        problems.append(f"pairs stand {max(gaps):.3f} um apart, not back to back")
+    report("error-line pairing", not problems,
+           f"bank 0 at the west end, orientations {' '.join(orients)}, pairs back to back ({min(gaps):.3f} um)"
+           if not problems else "; ".join(problems))
+
+
+def check_channels(units, boxes, lines, limit):
+    names = [name for _, name in lines]
+    first = (boxes[names[0]][0] - limit) / units
+    pairs = [(boxes[names[index + 1]][0] - boxes[names[index]][2]) / units for index in range(1, len(names) - 1, 2)]
+    narrow = [f"{width:.3f}" for width in pairs if width < PAIR_CHANNEL_UM]
+    report("channel widths", first >= FIRST_CHANNEL_UM and pairs and not narrow,
+           f"first {first:.3f} um (at least {FIRST_CHANNEL_UM}), between pairs {', '.join(f'{width:.3f}' for width in pairs)} um "
+           f"(at least {PAIR_CHANNEL_UM})")
+
+
+def check_pin_order(units, die, pins, table_path):
+    reference = {}
+    width, height = None, None
+    for line in open(table_path):
+        if line.startswith("# die"):
+            width, height = (float(value) for value in line.split()[2:4])
+        if line.startswith("#") or not line.strip():
+            continue
+        name, layer, x, y = line.split("\t")[:4]
+        reference[name] = (layer, float(x), float(y))
+
+    def side(layer, x, y, die_width, die_height):
+        if layer == "M4":
+            return ("west" if x < die_width / 2 else "east"), y
+        return ("south" if y < die_height / 2 else "north"), x
+
+    expected, found = defaultdict(list), defaultdict(list)
+    for name, (layer, x, y) in reference.items():
+        edge, along = side(layer, x, y, width, height)
+        expected[edge].append((along, name))
+    die_width, die_height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    for name, pin in pins.items():
+        if pin["special"] or pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        layer, box = pin["shapes"][0]
+        edge, along = side(layer, (box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units, die_width, die_height)
+        found[edge].append((along, name.replace("\\", "")))
+    problems = []
+    for edge in ("west", "east", "north", "south"):
+        wanted = [name for _, name in sorted(expected[edge])]
+        placed = [name for _, name in sorted(found[edge])]
+        if wanted != placed:
+            first = next((index for index, (a, b) in enumerate(zip(wanted, placed)) if a != b), min(len(wanted), len(placed)))
+            problems.append(f"{edge} edge differs from release 1.1's order at pin {first + 1}")
+    report("pin order", not problems,
+           f"{sum(len(names) for names in found.values())} pins in release 1.1's order on each edge" if not problems else "; ".join(problems))
 
 
 def check_table_column(units, core, components, boxes, tables, tiles, limit):
@@ -413,18 +493,21 @@ def check_layers(special, wires, flow_dir):
            f"{len(settings)} settings, none above M7" if not above else f"above M7: {', '.join(above)}")
 
 
-def check_settings(flow_dir, columns):
-    path = os.path.join(flow_dir, "2_floorplan.tcl" if columns == 6144 else f"2_floorplan_{columns}.tcl")
+def check_settings(flow_dir, columns, compact):
+    name = "2_floorplan_compact.tcl" if compact else "2_floorplan.tcl" if columns == 6144 else f"2_floorplan_{columns}.tcl"
+    path = os.path.join(flow_dir, name)
     if not os.path.exists(path):
         report("floorplan settings", False, f"no {path}")
         return
     text = open(path).read()
     wanted = {"utilization": UTILIZATION_PCT / 100, "aspect": ASPECT, "keepout": KEEPOUT_UM}
+    if compact:
+        del wanted["utilization"]
     found = {name: re.search(rf"^set {name} ([\d.]+)\s*$", text, re.M) for name in wanted}
     wrong = [f"{name} is {match.group(1) if match else 'not set'}" for name, match in found.items()
              if not match or abs(float(match.group(1)) - wanted[name]) > 1e-9]
     report("floorplan settings", not wrong,
-           f"utilization {wanted['utilization']}, aspect {wanted['aspect']}, keep-out {wanted['keepout']} um" if not wrong else "; ".join(wrong))
+           ", ".join(f"{name} {value}" for name, value in wanted.items()) if not wrong else "; ".join(wrong))
 
 
 # Trace the scan chains
@@ -550,6 +633,8 @@ def main():
     parser.add_argument("--final", action="store_true", help="a final layout, whose utilization is only reported")
     parser.add_argument("--columns", type=int, choices=(4096, 6144), default=6144,
                         help="column count, which sets the error-line macros and the floorplan script")
+    parser.add_argument("--compact", action="store_true", help="the compact outline's rules")
+    parser.add_argument("--pin-table", default="flow/pins_r11.tsv", help="release 1.1's pins, for the compact pin order")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -567,13 +652,15 @@ def main():
     print(f"check_floorplan: {len(components)} instances, {len(pins)} pins, {len(nets)} nets, "
           f"{'placed' if placed else 'not placed'}", flush=True)
 
-    check_outline(units, die)
-    check_utilization(units, core, components, masters, args.final)
+    check_outline(units, die, args.compact)
+    check_utilization(units, core, components, masters, args.final, args.compact)
     check_keepout(units, components, masters, pins, blockages, special, wires)
     check_pins(units, die, pins, components, masters)
-    check_macros(units, core, components, masters, args.columns)
+    check_macros(units, core, components, masters, args.columns, args.compact)
+    if args.compact:
+        check_pin_order(units, die, pins, args.pin_table)
     check_layers(special, wires, args.flow)
-    check_settings(args.flow, args.columns)
+    check_settings(args.flow, args.columns, args.compact)
     check_scan(components, masters, nets, placed)
 
     if failures:

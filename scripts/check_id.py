@@ -17,6 +17,7 @@ EXPECTED = {
     "corbina_ht_r14_metal": 0x4854_1010,
     "corbina_ht_4096_metal": 0x4834_1010,
     "corbina_ht_900_r17": 0x4854_2110,
+    "corbina_ht_compact": 0x4854_2010,
 }
 
 

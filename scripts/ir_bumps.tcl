@@ -72,6 +72,12 @@ if {$missing > 0} {
 # The typical corner's supply, at which the workload's power is measured
 set supply 0.70
 set limit_pct 3.0
+
+# Take a level's own share of the drop
+# A compact slice holds its own drop to 2.0% so that the chip keeps 1.0%.
+if {[info exists ::env(IR_LIMIT_PCT)] && $::env(IR_LIMIT_PCT) ne ""} {
+    set limit_pct $::env(IR_LIMIT_PCT)
+}
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
