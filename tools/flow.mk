@@ -273,3 +273,21 @@ $(R17_SPARES).odb $(R17_SPARES).def $(R17_SPARES).v $(R17_SPARES).spef $(R17_SPA
   $(R17_FINAL).odb flow/spares.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_900_flow.sdc
 	SPARES_DB=$(R17_FINAL).odb SPARES_SDC=constraints/corbina_ht_900_flow.sdc SPARES_DIR=$(R17_FLOW) \
 	  $(LAYPNR) flow/spares.tcl 2>&1 | tee $(R17_FLOW)/logs/spares.log
+
+# Release 1.8: synthesis of the revised RTL at 800 MHz with GRADE 0 and
+# REVISION 2, the compact layout, and spare cells in its final database
+$(COMPACT_FLOW)/1_synth.v: $(R16_SRC)/.patched constraints/corbina_ht_func.sdc tools/synth.tcl
+	mkdir -p $(COMPACT_FLOW)/logs
+	SYNTH_DEFINES="$(COMPACT_DEFINES)" $(SYNTH) tools/synth.tcl $(COMPACT_FLOW) "$(PRIMARIES)" \
+	  $(addprefix $(R16_SRC)/,$(RTL)) 2>&1 | tee $(COMPACT_FLOW)/logs/1_synth.log
+
+$(eval $(call layout_stages,$(COMPACT_FLOW),constraints/corbina_ht_flow.sdc,$(COMPACT_SETTINGS),$(COMPACT_PINS) $(COMPACT_LEVERS) flow/levers_r14.tcl flow/scan_reorder.tcl flow/scan_procs.tcl,flow/2_floorplan_compact.tcl))
+
+$(COMPACT_SPARES).odb $(COMPACT_SPARES).def $(COMPACT_SPARES).v $(COMPACT_SPARES).spef $(COMPACT_SPARES).gds &: \
+  $(COMPACT_FINAL).odb flow/spares.tcl flow/platform.tcl flow/merge_gds.py constraints/corbina_ht_flow.sdc
+	SPARES_DB=$(COMPACT_FINAL).odb SPARES_SDC=constraints/corbina_ht_flow.sdc SPARES_DIR=$(COMPACT_FLOW) \
+	  $(LAYPNR) flow/spares.tcl 2>&1 | tee $(COMPACT_FLOW)/logs/spares.log
+
+# Placed timing and global route of the compact layout, to judge its outline
+compact-trial: $(COMPACT_FLOW)/3_place.odb flow/route_trial.tcl
+	$(COMPACT_SETTINGS) $(LAYPNR) flow/route_trial.tcl 2>&1 | tee $(COMPACT_FLOW)/logs/route_trial.log
