@@ -230,15 +230,16 @@ STAMP = python3 scripts/signoff_stamp.py
 # Stamps of one level
 # $(1) is the output folder's name, $(2) the configuration, $(3) the layout and
 # sources that it reads, $(4) the target of its checks after sign-off and $(5)
-# the final layout that the checks read.
+# the final layout that the checks read. The sign-off and its stamp run in a
+# session of their own whose shell waits out a stop signal, so that a
+# sign-off that ends after its make was stopped still leaves its stamp.
 define signoff_level
 build/signoff/$(1).pass: $(2) $(SIGNOFF_SHARED) $(3)
 	if $$(STAMP) check $$@ --config $(2) --tool "$$(SIGNOFF_VERSION)" $(3); then \
 	  touch $$@; \
 	else \
 	  $$(STAMP) show $$@ --config $(2) --tool "$$(SIGNOFF_VERSION)" $(3) > $$@.inputs; \
-	  $$(SIGNOFF) $(2); \
-	  mv $$@.inputs $$@; \
+	  setsid --wait bash -c 'trap : INT TERM HUP; $$(SIGNOFF) $(2) && mv $$@.inputs $$@'; \
 	fi
 
 # The checks run in a line of their own, because make runs every line that
@@ -953,8 +954,9 @@ ci:
 	$(MAKE) d4096-src
 	$(MAKE) r16-src
 	$(MAKE) r17-src
-	$(MAKE) -j 7 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal \
-	  ci-signoff-d4096-metal ci-signoff-r17
+	$(MAKE) compact-src
+	$(MAKE) -j 8 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal \
+	  ci-signoff-d4096-metal ci-signoff-r17 ci-signoff-compact
 	$(MAKE) eco-bench
 	$(MAKE) metal-src
 	$(MAKE) metal-bench
@@ -967,6 +969,7 @@ ci:
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(D4096M)/design.json CHECKS=$(D4096M)
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(R17)/design.json CHECKS=$(R17)
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(COMPACT)/design.json CHECKS=$(COMPACT)
+	$(MAKE) ci-compact
 
 # Release 1.6: every patch applies, and the revised bench passes with each
 # revision's defines at both column counts
@@ -979,6 +982,22 @@ ci-signoff-d4096-metal: r16-src
 # Release 1.7: the revised bench at the 900 MHz grade's clock with GRADE 1 and REVISION 2
 ci-signoff-r17: r17-src
 	$(SIGNOFF) $(R17_CONFIG) --only design,bench --out build/signoff/corbina_ht_900_r17_ci
+
+# Release 1.8: the revised bench at 800 MHz with GRADE 0 and REVISION 2
+ci-signoff-compact: compact-src
+	$(SIGNOFF) $(COMPACT_CONFIG) --only design,bench --out build/signoff/corbina_ht_compact_ci
+
+# Release 1.8: the compact floorplan and global placement
+# The placement stage stops on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply. The committed
+# pin table stands in for release 1.1's build.
+ci-compact: compact-src $(COMPACT_FLOW)/3_place.def
+	python3 scripts/check_floorplan.py --compact $(COMPACT_FLOW)/3_place.def
+	$(MAKE) compact-floorplan-bad
+	$(MAKE) compact-early
+
+compact-early: compact-src $(COMPACT_FLOW)/3_place.def
+	$(SIGNOFF) $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/3_place.def --out build/signoff/corbina_ht_compact_early
 
 ci-signoff:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants

@@ -15,10 +15,12 @@ start = "build/eco/flow/eco.def"
 keep = ["pin_order"]
 reason = "The compact slice places every pin on release 1.1's edge and in release 1.1's order along it, so the chip routes it like the 800 MHz block."
 
-# Die area: at most 300 x 214.3 um, a 300 x 250 um slot on the bump grid
+# Outline fixed at 299.70 x 213.84 um (64,087.8 um2), inside the release's
+# bound of 64,300 um2 (300 x 214.3 um, a 300 x 250 um slot on the bump grid)
 [[goal]]
 figure = "die_area_um2"
-max = 64300
+min = 64080
+max = 64096
 
 # Power at TT on the workload, not above the 800 MHz hand-off's 42.95 mW
 [[goal]]
