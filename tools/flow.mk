@@ -276,9 +276,11 @@ $(R17_SPARES).odb $(R17_SPARES).def $(R17_SPARES).v $(R17_SPARES).spef $(R17_SPA
 
 # Release 1.8: synthesis of the revised RTL at 800 MHz with GRADE 0 and
 # REVISION 2, the compact layout, and spare cells in its final database
+# Synthesis keeps the best of four draws, because the first draw's error
+# loops came out 1,700 cells larger than release 1.4's (compact-route-01).
 $(COMPACT_FLOW)/1_synth.v: $(R16_SRC)/.patched constraints/corbina_ht_func.sdc tools/synth.tcl
 	mkdir -p $(COMPACT_FLOW)/logs
-	SYNTH_DEFINES="$(COMPACT_DEFINES)" $(SYNTH) tools/synth.tcl $(COMPACT_FLOW) "$(PRIMARIES)" \
+	SYNTH_TRIES=4 SYNTH_DEFINES="$(COMPACT_DEFINES)" $(SYNTH) tools/synth.tcl $(COMPACT_FLOW) "$(PRIMARIES)" \
 	  $(addprefix $(R16_SRC)/,$(RTL)) 2>&1 | tee $(COMPACT_FLOW)/logs/1_synth.log
 
 $(eval $(call layout_stages,$(COMPACT_FLOW),constraints/corbina_ht_flow.sdc,$(COMPACT_SETTINGS),$(COMPACT_PINS) $(COMPACT_LEVERS) flow/levers_r14.tcl flow/scan_reorder.tcl flow/scan_procs.tcl,flow/2_floorplan_compact.tcl))

@@ -77,7 +77,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_timing_derate -late 1.10
 
 # Build
-synthesize -stages $out_dir/1_synth_stages
+# SYNTH_TRIES asks for several draws, of which the best by the estimate stands.
+set build_options {}
+if {[info exists env(SYNTH_TRIES)]} {
+    lappend build_options -tries $env(SYNTH_TRIES)
+}
+synthesize -stages $out_dir/1_synth_stages {*}$build_options
 
 # Write the netlist and reports
 write_netlist $out_dir/1_synth.v
