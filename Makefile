@@ -946,8 +946,8 @@ eco-views: eco-r11
 	$(MAKE) views $(ECO_LAYOUT)
 
 # Landing checks
-# The seven sign-off runs go side by side, because the mutants of the first
-# take twice as long as the benches of the other six.
+# The eight sign-off runs and the compact level's flow go side by side,
+# because the mutants of the first take twice as long as the rest.
 ci:
 	$(MAKE) eco-src
 	$(MAKE) r14-src
@@ -955,8 +955,8 @@ ci:
 	$(MAKE) r16-src
 	$(MAKE) r17-src
 	$(MAKE) compact-src
-	$(MAKE) -j 8 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal \
-	  ci-signoff-d4096-metal ci-signoff-r17 ci-signoff-compact
+	$(MAKE) -j 9 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal \
+	  ci-signoff-d4096-metal ci-signoff-r17 ci-signoff-compact ci-compact
 	$(MAKE) eco-bench
 	$(MAKE) metal-src
 	$(MAKE) metal-bench
@@ -969,7 +969,6 @@ ci:
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(D4096M)/design.json CHECKS=$(D4096M)
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(R17)/design.json CHECKS=$(R17)
 	$(MAKE) lint LINT_RTL=$(R16_SRC)/rtl DESIGN=$(COMPACT)/design.json CHECKS=$(COMPACT)
-	$(MAKE) ci-compact
 
 # Release 1.6: every patch applies, and the revised bench passes with each
 # revision's defines at both column counts

@@ -40,11 +40,12 @@ set tile_height [ord::dbu_to_microns [[$tile getMaster] getHeight]]
 
 # Size the channels
 # A channel's signals leave it north on M3, M5 and M7. Clear of the grid's
-# straps and after the router's 25% derating, those layers give about 46
+# straps and via pads (at most 4.7%, 9.3% and 9.7% of their tracks in a
+# channel) and after the router's 25% derating, those layers give 44.6
 # tracks per um. Rows stop 2 um short of each macro. The hold cells of the
 # memory inputs that open into a channel stand in its rows: up to five delay
 # cells an input, at half density, along the macro's height.
-set tracks_per_um 46.6
+set tracks_per_um 44.6
 set hold_cells_per_input 5
 set hold_density 0.5
 set hold_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]

@@ -23,6 +23,13 @@ report_worst_slack -min -digits 1
 # Repair on global routes
 global_route -start_incremental
 repair_design
+
+# Recover power where setup allows
+# A level that sets flow_recover_power sizes down and raises the threshold of
+# cells on paths with slack above its margin, before the wires are drawn.
+if {$flow_recover_power ne ""} {
+  repair_timing -recover_power $flow_recover_power -setup_margin $flow_recover_margin
+}
 repair_timing -setup -setup_margin 5
 repair_hold 25
 detailed_placement

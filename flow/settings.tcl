@@ -23,6 +23,8 @@ set flow_hold_dont_use $flow_dont_use
 set flow_cts_args {}
 set flow_scan_reorder 0
 set flow_leaf_hold_margin ""
+set flow_recover_power ""
+set flow_recover_margin 0
 set flow_levers [flow_setting FLOW_LEVERS ""]
 if {$flow_levers ne ""} {
   source $flow_levers
