@@ -77,13 +77,18 @@ lassign [macro_pins $tile] tile_signals tile_inputs
 set clock_trunk 16
 
 # Arrange the table column
-# east: both copies face east, as in the 4,096-column derivative, and the east
-# copy and the tile open into the first channel with the first error-line
-# macro and the clock trunk.
+# top: both copies face east at the top of the column, with their read data
+# nearest the band, and the tile faces east on the keep-out below them. The
+# east copy and the tile open into the first channel with the first
+# error-line macro and the clock trunk.
+# east: the same facing, as in the 4,096-column derivative, with the copies
+# on the keep-out and the tile above them. Lane 1's error loop then spread
+# down the first channel beside its table.
 # facing: the copies face each other across a channel of their own and the
 # tile faces the band, so the first channel takes only the first error-line
-# macro and the trunk. Its first placement missed timing (compact-place-01).
-set arrangement [flow_setting COMPACT_TABLES east]
+# macro and the trunk. Its first placement missed timing.
+# compact-place-01 gives each arrangement's placement and global route.
+set arrangement [flow_setting COMPACT_TABLES top]
 if {$arrangement eq "facing"} {
     set first_signals [expr {$line_signals + $clock_trunk}]
     set first_inputs $line_inputs
@@ -129,11 +134,21 @@ foreach inst $error_line {
 set row_east [expr {$x - $gap}]
 puts [format "Error-line row: %d macros from x %.3f to %.3f um" [llength $error_line] $row_west $row_east]
 
-# Stand the table copies side by side above the keep-out
-set table_y [expr {$keepout + $halo}]
+# Stand the table copies side by side in the west column
+# top: as in the block, the copies stand at the top of the column with their
+# read data nearest the band, and the tile stands on the keep-out below them.
+# Placement moves a macro up by as much as one M4 track to put its pins on
+# tracks, so the copies start one track low.
 set west_table [lindex $tables 0]
 set east_table [lindex $tables 1]
 set east_table_x [expr {floor(($keepout - $table_width) / $site_width) * $site_width}]
+if {$arrangement eq "top"} {
+    set table_y [expr {$core_top - 0.048 - $table_height}]
+    set tile_y [expr {$keepout + $halo}]
+} else {
+    set table_y [expr {$keepout + $halo}]
+    set tile_y [expr {$table_y + $table_height + $halo}]
+}
 put_macro $west_table $margin $table_y R180
 if {$arrangement eq "facing"} {
     put_macro $east_table $east_table_x $table_y MX
@@ -143,21 +158,30 @@ if {$arrangement eq "facing"} {
 puts [format "Table column: %s, channel between the copies %.3f um" $arrangement \
     [expr {$east_table_x - $margin - $table_width}]]
 
-# Put the tile above the table copies
-# Facing east, its pins open into the west end of the band in the facing
-# arrangement and into the first channel's mouth in the other.
-set tile_y [expr {$table_y + $table_height + $halo}]
+# Put the tile in the column with its pins east
+# Its pins open into the west end of the band in the facing arrangement and
+# into the first channel in the others.
 if {$arrangement eq "facing"} {
     put_macro $tile $margin $tile_y R180
 } else {
     put_macro $tile $east_table_x $tile_y R180
 }
-set column_top [expr {$tile_y + $tile_height}]
+
+# Find the west edge's free span for the pixel pins
+# It lies between the tile and the tables in the top arrangement, and above
+# the tile in the others.
+if {$arrangement eq "top"} {
+    set west_pins_bottom [expr {$keepout + $halo}]
+    set west_pins_top [expr {$table_y - $halo}]
+} else {
+    set west_pins_bottom [expr {$tile_y + $tile_height + $halo}]
+    set west_pins_top [expr {$core_top - $halo}]
+}
 
 # Report the regions
 set band_bottom [expr {$margin + $line_height + $halo}]
 puts [format "Band above the row: y %.3f to %.3f um (%.3f um tall)" $band_bottom $core_top [expr {$core_top - $band_bottom}]]
-puts [format "West column above the tile: y %.3f to %.3f um" $column_top $core_top]
+puts [format "Pixel pins: y %.3f to %.3f um" $west_pins_bottom $west_pins_top]
 
 # Make rows and taps
 make_rows_and_taps $halo
@@ -167,7 +191,7 @@ report_utilization $margin $keepout $core_right $core_top $macro_area
 source flow/pdn.tcl
 
 # Place the pins in release 1.1's order on each edge
-# Pixel ports enter west above the tile, primary ports leave east beside the
+# Pixel ports enter west beside the tile, primary ports leave east beside the
 # band, AXI4-Lite and scan take the north edge, and clock and reset enter
 # south in the first channel.
 set reference_pins [read_pin_table [flow_setting FLOW_PIN_TABLE flow/pins_r11.tsv]]
@@ -175,7 +199,7 @@ set reference_width 323.460
 set reference_height 231.120
 set placed 0
 incr placed [place_edge [edge_pins $reference_pins west $reference_width $reference_height] \
-    [expr {$column_top + $halo}] [expr {$core_top - $halo}] west $width $height centre]
+    $west_pins_bottom $west_pins_top west $width $height centre]
 incr placed [place_edge [edge_pins $reference_pins east $reference_width $reference_height] \
     [expr {$band_bottom + $halo}] [expr {$core_top - $halo}] east $width $height centre]
 incr placed [place_edge [edge_pins $reference_pins north $reference_width $reference_height] \

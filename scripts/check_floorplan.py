@@ -369,7 +369,10 @@ def check_macros(units, core, components, masters, columns, compact):
     if compact:
         check_row_order(units, components, boxes, lines)
         check_channels(units, boxes, lines, limit)
-    if columns == 4096 or compact:
+    if compact:
+        check_compact_column(units, core, components, boxes, tables, tiles, limit)
+        return
+    if columns == 4096:
         check_table_column(units, core, components, boxes, tables, tiles, limit)
         return
 
@@ -452,6 +455,27 @@ def check_pin_order(units, die, pins, table_path):
             problems.append(f"{edge} edge differs from release 1.1's order at pin {first + 1}")
     report("pin order", not problems,
            f"{sum(len(names) for names in found.values())} pins in release 1.1's order on each edge" if not problems else "; ".join(problems))
+
+
+def check_compact_column(units, core, components, boxes, tables, tiles, limit):
+    problems = []
+    for name in tables:
+        box = boxes[name]
+        if components[name]["orient"] not in ("S", "FN"):
+            problems.append(f"{name} is {components[name]['orient']}, pins not facing east")
+        if box[2] > limit or core[3] - box[3] > units:
+            problems.append(f"{name} is not at the top of the west column")
+    if len({boxes[name][1] for name in tables}) > 1:
+        problems.append("the table copies do not stand side by side")
+    for name in tiles:
+        box = boxes[name]
+        if components[name]["orient"] not in ("S", "FN"):
+            problems.append(f"{name} is {components[name]['orient']}, pins not facing east")
+        if box[1] < limit or box[2] > limit or (tables and box[3] > min(boxes[table][1] for table in tables)):
+            problems.append(f"{name} is not on the keep-out below the table copies")
+    report("table and tile", bool(tables) and not problems,
+           "table copies side by side at the top of the west column, pins east, tile on the keep-out below them"
+           if not problems else "; ".join(problems[:3]))
 
 
 def check_table_column(units, core, components, boxes, tables, tiles, limit):

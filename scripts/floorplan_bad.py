@@ -37,7 +37,7 @@ def swap_pins(text, first, second):
 
 def move_tile(text):
     match = re.search(r"(u_core\.u_tile\.u_tile\.u_macro fakeram7_128x64 \+ FIXED \( -?\d+ )(-?\d+)( \))", text)
-    return text.replace(match.group(0), f"{match.group(1)}52008{match.group(3)}")
+    return text.replace(match.group(0), f"{match.group(1)}190000{match.group(3)}")
 
 
 def main():
