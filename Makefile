@@ -235,6 +235,7 @@ STAMP = python3 scripts/signoff_stamp.py
 # sign-off that ends after its make was stopped still leaves its stamp.
 define signoff_level
 build/signoff/$(1).pass: $(2) $(SIGNOFF_SHARED) $(3)
+	mkdir -p $$(@D)
 	if $$(STAMP) check $$@ --config $(2) --tool "$$(SIGNOFF_VERSION)" $(3); then \
 	  touch $$@; \
 	else \
