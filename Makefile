@@ -185,7 +185,7 @@ include $(wildcard tools/*.mk)
 .PHONY: r10-checks r11-checks g900-after spares-after metal-after r14-after d4096-after r14-metal-after d4096-metal-after
 .PHONY: r17 r17-src r17-gds r17-checks r17-after r17-reach r17-chains r17-hold power-metal signoff-r17 ci-signoff-r17
 .PHONY: compact compact-src compact-gds compact-checks compact-after compact-reach compact-chains compact-hold
-.PHONY: compact-floorplan compact-floorplan-bad compact-pins compact-bumps compact-early compact-trial compact-density signoff-compact ci-signoff-compact ci-compact
+.PHONY: compact-floorplan compact-floorplan-bad compact-pins compact-bumps compact-early compact-trial compact-density compact-image signoff-compact ci-signoff-compact ci-compact
 .PHONY: spare-map metal-src spares spares-gds spares-checks spares-reach signoff-spares metal metal-gds metal-checks metal-bench metal-masks signoff-metal
 
 all: gds views signoff
@@ -850,6 +850,11 @@ compact-bumps: $(COMPACT_FLOW)/2_floorplan.def
 compact-density: $(COMPACT_FLOW)/3_place.def flow/density_image.tcl
 	IMAGE_DEF=$(COMPACT_FLOW)/3_place.def IMAGE_STEM=$(COMPACT_FLOW)/reports/place QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 4 -exit flow/density_image.tcl 2>&1 | tee $(COMPACT_FLOW)/logs/density_image.log
+
+# Layout picture of the compact level's final DEF, written to doc/layout_compact.png
+compact-image: $(COMPACT_SPARES).def flow/layout_image.tcl
+	IMAGE_DEF=$(COMPACT_SPARES).def IMAGE_FILE=doc/layout_compact.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/layout_image.tcl 2>&1 | tee $(COMPACT_FLOW)/logs/layout_image.log
 
 # Spares within reach of every logic cell of the compact layout
 compact-reach: $(COMPACT_SPARES).def

@@ -188,6 +188,11 @@ make_rows_and_taps $halo
 report_utilization $margin $keepout $core_right $core_top $macro_area
 
 # Build the power grid
+# The table copies, the hungriest macros for IR, stand in the corner farthest
+# from the bumps, so M8 and M9 repeat every 5 um instead of the block's 10 um.
+# Straps of 1.8 um would need 1.0 um between the nets, so they narrow to 1.5 um.
+set grid_top_pitch 5.0
+set grid_top_width 1.5
 source flow/pdn.tcl
 
 # Place the pins in release 1.1's order on each edge
