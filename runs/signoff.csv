@@ -119,6 +119,24 @@ corbina_ht_900_spares,setup_slack_ns,0.048264
 corbina_ht_900_spares,synth_cells,29964
 corbina_ht_900_spares,timed_endpoints,33580
 corbina_ht_900_spares,wire_length_um,321930
+corbina_ht_compact,bench_cycles,49182
+corbina_ht_compact,bench_pixels_per_cycle,1.9988
+corbina_ht_compact,bench_stream_end_ns,79407.8
+corbina_ht_compact,bench_stream_start_ns,17930.3
+corbina_ht_compact,cell_area_um2,5667.54
+corbina_ht_compact,core_area_um2,62983.3
+corbina_ht_compact,die_area_um2,64087.8
+corbina_ht_compact,excepted_endpoints,8
+corbina_ht_compact,exceptions,8
+corbina_ht_compact,hold_slack_ns,0.019533
+corbina_ht_compact,logic_power_mw,11.8099
+corbina_ht_compact,max_delays_ns,1.25
+corbina_ht_compact,period_ns,1.25
+corbina_ht_compact,power_mw,42.8548
+corbina_ht_compact,setup_slack_ns,0.053479
+corbina_ht_compact,synth_cells,29472
+corbina_ht_compact,timed_endpoints,33606
+corbina_ht_compact,wire_length_um,322921
 corbina_ht_r11,bench_cycles,49182
 corbina_ht_r11,bench_pixels_per_cycle,1.9988
 corbina_ht_r11,bench_stream_end_ns,79407.8
