@@ -650,8 +650,8 @@ the grade's limits, for the memory views' own share, and was corrected.
        without one. The rebuild may continue in a later session on the same
        build folder with no input changed.
      - the release's clean rebuild, with ``SIGNOFF PASS`` at all ten levels
-       and a record of which call ran each level (``release-08``, seven of
-       the ten signed off so far, the rest continuing on its build folder)
+       and a record of which call ran each level (``release-08``, all ten
+       signed off, the last three in the next session on its build folder)
    * - G3
      - The plan had the level run every own check of the 900 MHz metal
        revision. That takes in its mask comparison, which fails on every
@@ -661,3 +661,75 @@ the grade's limits, for the memory views' own share, and was corrected.
        1.111 ns, the three test-enable checks and the ``ID`` read-back.
      - ``make r17-checks``, the level's own check target
        (``r17-signoff-01``)
+
+Review of the compact outline of the 800 MHz grade
+--------------------------------------------------
+
+The plan for release 1.8 was read against the requirements, the whole plan
+and the implementation as released in 1.7, looking for faults of the compact
+derivative against its budgets and at its limits: the outline and floorplan,
+channels and tracks, bumps and IR, timing, hold, power, mode changes and the
+chip's placement of the slice. The read found sound the block's figures
+that the plan quotes (33,653 um2 of macros, 4,562 um2 of synthesized cells,
+71,172 um2 of core less the keep-out, the 61 um band), the macro sizes and
+pin sides, about 184 signals in a channel between two error-line macros, 24
+whole bumps on the compact die, the power, logic-power and hold-cell targets,
+release 1.7's levers and ``ID`` 0x4854_2010. It found four serious faults,
+and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the table copies side by side above the keep-out, lane 1's copy
+       (267 signal pins) and the tile (138) open into the first channel with
+       the first error-line macro and the clock trunk, about 500 signals in
+       a channel planned at about 10 um for 180. The 4,096-column
+       derivative's global route already ran one track over at lane 1's pin
+       edge.
+     - serious
+     - Each channel is sized from the pins and memory inputs that open into
+       it. The first channel counts the east table copy, the tile, the first
+       macro and the trunk (513 signals, 263 inputs, 16.42 um needed, 18.63
+       um given), or the floorplan moves the tile or turns the macros and
+       says why.
+     - the first placement and global route of each outline, with the
+       overflow and the first channel's crossings in compact-place-01 (no
+       overflow, 28% of the first channel's derated tracks)
+   * - C2
+     - At 1.4:1 the height follows from the width, so an outline held with
+       10 um channels and a 2 um east margin comes to about 305 x 218 um once
+       the first channel is sized, and an outline that grows by what the
+       congestion map names breaks the area goal at once.
+     - serious
+     - The width is solved first from the channels and the height from the
+       aspect ratio. A width target that three well-founded attempts miss
+       stays listed with its best figure and cause.
+     - the floorplan description's derivation, and the five outlines placed
+       and routed in compact-place-01, all 299.70 x 213.84 um
+   * - C3
+     - The integration notes share the 3% between the block's own drop and
+       the chip's bumps, package and grid. A compact slice allowed up to
+       2.5% would leave the chip 0.5%.
+     - serious
+     - The compact slice's own drop at 1.25 times its peak power is at most
+       2.0% per rail for both assignments, and the integration notes give
+       the chip's remainder.
+     - bump-fed IR for both assignments on the final layout
+       (``make compact-after``, compact-signoff-01)
+   * - C4
+     - The chip places each slice's origin on the 50 um bump grid, so slices
+       take slots in 50 um steps, and an area goal that measures the die
+       rejected a 300 x 214 um outline that costs the chip nothing more.
+     - serious
+     - The target is a width of at most 300 um at 1.4:1 (a 300 x 250 um
+       slot) with a die area of at most 64,300 um2.
+     - the project's floorplan check (width and aspect) and sign-off's
+       die-area goal, recorded as a band of 64,080 to 64,096 um2
+       (compact-signoff-01)

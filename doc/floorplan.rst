@@ -599,3 +599,208 @@ copies side by side:
    python3 scripts/check_floorplan.py --columns 4096 build/d4096/flow/3_place.def
 
 On d4096-place-01 every check passes, with chains of 965 and 966 registers.
+
+
+Compact outline of the 800 MHz grade
+------------------------------------
+
+The compact level (``corbina_ht_compact``) runs release 1.6's RTL at 6,144
+columns in an outline at most 300 um wide, so that the chip can give each
+slice a 300 x 250 um slot on its 50 um bump grid instead of 350 x 250 um.
+The block's outline was solved for 54% utilization, which its macros and
+logic do not need. The compact outline is solved instead from the macro row
+and the channels between the macros, and the height follows from the 1.4:1
+aspect ratio. It is built by ``flow/2_floorplan_compact.tcl``, which uses the
+block's outline, keep-out, row, tap and pin procedures and finds every macro
+by its master name. Its log, ``build/compact/flow/logs/2_floorplan.log``,
+prints the channel widths that it derives and the widths that it gives.
+
+Width of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From west to east, the width is the 50 um keep-out, the first channel, the
+nine error-line macros back to back in pairs 1 um apart (186.97 um), the
+four channels between pairs and the 1.08 um core inset. The row stands
+flush against the east edge of the core, so there is no east margin. The
+macros block only M1 to M4, so a channel must give the macros' pins room on
+M4, cell rows for the hold cells of the memory inputs that open into it, and
+tracks north on M3, M5 and M7 until the signals can climb over the macros.
+
+A channel's width W follows from the S signals and I memory inputs that open
+into it:
+
+.. math::
+
+   W = 2 \times 2\,\mathrm{um} + \frac{S}{44.6\ \mathrm{um}^{-1}}
+       + \frac{5\,I \times 0.0583\ \mathrm{um^2}}{0.5 \times 166.6\ \mathrm{um}}
+
+The first term is the 2 um halo on each side, where rows stop short of the
+macros. The second is the wiring. M3, M5 and M7 give 27.8, 20.8 and 15.6
+tracks per um, of which the grid's via pads and straps take at most 4.7%,
+9.3% and 9.7% in a channel (see the power grid description), and the
+router keeps 25% of every layer in reserve, which leaves 44.6 tracks per um.
+The third is the
+hold cells. Every memory input needs about 50 ps of hold at every corner,
+up to five HB1xp67 cells of 0.0583 um2 each, placed at half density along
+the macro's 166.6 um height. The clock trunk is counted as 16 signals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - opens to
+     - signals
+     - memory inputs
+     - needed
+     - given
+   * - first
+     - error-line macro 0, the east table copy, the tile, the clock trunk
+     - 513
+     - 263
+     - 16.42 um
+     - 18.63 um
+   * - each of four between pairs
+     - two error-line macros
+     - 184
+     - 104
+     - 8.49 um
+     - 10.69 um
+
+At 299.70 um the channels have 61.65 um beside the keep-out and the row.
+They need 50.38 um, and the script shares the remaining 11.27 um evenly
+among the five. The project's floorplan check holds each channel to its
+needed width. On the global route of the placed design, the first channel
+carries 231 net crossings on M3, M5 and M7 across a cut at y = 100 um, 28%
+of its derated tracks, and the channels between pairs 67 to 73 (14 to 15%),
+because many signals climb to M5 and M7 over the macros (compact-place-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 299.700 x 213.840 um (1.402:1), 64,087.8 um2
+   * - core
+     - 297.540 x 211.680 um, inset 1.08 um
+   * - core less keep-out
+     - 60,590.1 um2
+   * - band above the macro row
+     - y 169.680 to 212.760 um (43.08 um tall)
+   * - taps and end caps
+     - 963 and 7,396 cells
+   * - utilization at the floorplan
+     - 63.48%
+   * - utilization after placement
+     - 64.75%
+   * - slot on the chip's bump grid
+     - 300 x 250 um (the block's: 350 x 250 um)
+
+The height, 213.84 um, is 396 double rows, the nearest to 299.70 / 1.4. The
+sign-off configuration records the outline as a die-area band of 64,080 to
+64,096 um2, inside the release's bound of 64,300 um2.
+
+Macros of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error-line row keeps the block's pairing and orientations with bank 0 at
+the west end: even macros MX (pins west), odd macros R180 (pins east), both
+mirrored about x so that the read data lies at the top, nearest the band.
+The first macro faces the first channel alone, and the last one stands with
+its back to the east edge of the core.
+
+At 213.84 um the west column above the keep-out is about 161 um tall and
+can't hold the two 84 um table copies one above the other. They stand side
+by side at the top of the column, both turned R180 (pins east) with their
+read data at the top, next to the band, as in the block. The west copy's
+pins open into the 15.46 um channel between the copies, and the east copy's
+into the first channel, which is why the first channel is sized for them.
+The tile stands on the keep-out below the east copy, with its pins east into
+the first channel, and the pixel pins enter between the tile and the copies.
+
+Three arrangements were placed and routed globally from one netlist
+(compact-place-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - placed setup
+     - why
+   * - copies facing each other on the keep-out (east copy MX), tile above
+       them facing the band
+     - -23.3 ps
+     - the first channel needs only about 10 um, but lane 1's error loop
+       spreads between the crowded west column and the band
+   * - both copies on the keep-out facing east, tile above them, as in the
+       4,096-column derivative
+     - +41.3, +35.7 and -75.4 ps for channels 0.65 um apart
+     - lane 1's loop follows its table's pins down the first channel, and its
+       longest wire changes with every small move of the row
+   * - both copies at the top of the column facing east, tile on the
+       keep-out (adopted)
+     - +47.3 ps
+     - lane 1's loop sits at the band's lower edge, and the global route needs
+       4% less wire
+
+The adopted arrangement meets setup at placement with more than release
+1.4's layout had (+35.6 ps), and no route overflowed. It puts the table
+copies, which draw 3 mW each for IR, in the corner farthest from the bumps,
+which is why the grid's M8 and M9 straps are heavier than the block's (see
+the power grid description).
+
+Pins of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep release 1.1's edges and release 1.1's order along each edge,
+so that the chip routes the compact slice like the 800 MHz block. The order
+comes from ``flow/pins_r11.tsv``, a table of release 1.1's final pins that
+``scripts/pin_table.py`` generates from release 1.1's final DEF (``make
+compact-pins`` compares the two). The layout therefore builds without
+release 1.1's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - pin centres (um)
+   * - ``s_px_*`` (pixel input)
+     - 36
+     - west
+     - M4
+     - y 87.676 to 91.020, between the tile and the table copies
+   * - ``m_pr_*`` (primary output)
+     - 20
+     - east
+     - M4
+     - y 186.228 to 196.188, in the band above the row
+   * - ``s_axil_*``, ``scan_*``
+     - 128
+     - north
+     - M5
+     - x 3.580 to 296.124 (release 1.1's spacing scaled by 0.966)
+   * - ``rst_n``, ``clk``
+     - 2
+     - south
+     - M5
+     - x 52.000 and 62.076, in the first channel
+
+You check the compact layout with the option ``--compact``:
+
+.. code-block:: text
+
+   python3 scripts/check_floorplan.py --compact build/compact/flow/3_place.def
+
+It holds the width to at most 300 um and the aspect ratio to 1.4:1 within
+0.02, checks the keep-out, the macro row with bank 0 at the west end and the
+alternating orientations, the pairs back to back, each channel's needed
+width, the table copies side by side at the top of the west column with the
+tile on the keep-out below them, the pin edges,
+layers and release 1.1's order along each edge, and the chains. Utilization
+is only reported. ``make compact-floorplan-bad`` runs the check on seven
+doctored copies of the floorplan, one for each new rule, and fails unless
+each copy fails its rule.
+

@@ -301,6 +301,8 @@ Software tells the builds apart by ``ID``:
      - 0x4834_1010
    * - release 1.7 layout, 900 MHz (handed off)
      - 0x4854_2110
+   * - release 1.8 compact outline, 800 MHz (handed off)
+     - 0x4854_2010
    * - release 1.3 metal revision, 900 MHz
      - 0x4854_1110
    * - release 1.4 recovered layout, or release 1.0 or 1.1, 800 MHz
@@ -794,6 +796,149 @@ chains keep their ports but not their order, which is in
 ``build/r17/flow/reports/scan_chains.tsv``, and chains 6 and 7 cross to the
 AXI4-Lite branch through one lockup latch each. Boot code reads ``GRADE`` 1
 and programs the module PLL for 900 MHz as before.
+
+Compact slice of release 1.8
+----------------------------
+
+Release 1.8 offers a compact slice of the 800 MHz grade, level
+``corbina_ht_compact``, for a chip floorplan that gives each slice a
+300 x 250 um slot on the 50 um bump grid instead of the block's
+350 x 250 um. It is ``corbina_ht_r14_metal``'s function from release 1.6's
+RTL, with the same registers, ports, resets, modes, port budgets, scan
+chains and BIST, and reads ``ID`` 0x4854_2010, so software tells it from
+``corbina_ht_r14_metal`` (0x4854_1010) by ``REVISION``. The current chip
+floorplan keeps ``corbina_ht_r14_metal``.
+
+The die is 299.70 x 213.84 um (1.402:1), with the 50 x 50 um PLL keep-out at
+its southwest corner. The chip places it with its origin on a bump-grid
+point, so that it sees bumps at (25 + 50i, 25 + 50j) um: six columns and
+four rows on the die, 12 of each net in either assignment. The slot's bump
+row at y = 225 um lies beyond the die's north edge. The pins are on the
+block's edges and in release 1.1's order on each edge, at the slice's own
+positions (``build/compact/flow/views/corbina_ht.lef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span along the edge
+   * - west
+     - 36 pixel input pins, between the tile and the table copies
+     - y 87.676 to 91.020 um
+   * - east
+     - 20 primary output pins, above the error-line row
+     - y 186.228 to 196.188 um
+   * - north
+     - 128 AXI4-Lite and scan pins
+     - x 3.580 to 296.124 um
+   * - south
+     - ``rst_n``, ``clk``, just east of the keep-out
+     - x 52.000 and 62.076 um
+
+The slice's own static drop at 1.25 times its peak power is held to 2.0%
+per rail for both assignments, and measured 1.39% (VDD, nominal bumps) at
+worst (compact-signoff-01). Of the specification's 3%, the chip's bumps,
+package and grid therefore keep at least 1.0%, and 1.61% with the measured
+drop.
+
+The figures below come from ``make clock-report`` and the views of
+``corbina_ht_r14_metal`` (r16-signoff-01) and of the compact slice
+(compact-signoff-01). The compact slice's tree is deeper and its insertion
+about 50 ps longer at SS, so the chip's tree must launch its clock earlier
+into this slot.
+
+.. list-table:: Clock insertion from the ``clk`` pin, late, with 5% derate
+   :header-rows: 1
+
+   * - corner
+     - layout
+     - registers on ``clk``, least / mean / greatest
+     - SRAM clock pins, least / mean / greatest
+     - AXI4-Lite registers, mean
+     - ``s_axil_aclk`` port
+   * - SS
+     - ``corbina_ht_r14_metal``
+     - 361.5 / 381.2 / 397.9 ps
+     - 354.8 / 372.7 / 398.1 ps
+     - 385.5 ps
+     - 377.9 ps
+   * - SS
+     - compact
+     - 410.1 / 431.3 / 448.9 ps
+     - 414.4 / 426.0 / 440.8 ps
+     - 433.9 ps
+     - 433.0 ps
+   * - TT
+     - ``corbina_ht_r14_metal``
+     - 258.3 / 270.7 / 281.9 ps
+     - 253.5 / 266.3 / 280.7 ps
+     - 273.5 ps
+     - 268.3 ps
+   * - TT
+     - compact
+     - 291.5 / 307.5 / 321.3 ps
+     - 296.3 / 304.6 / 315.8 ps
+     - 311.5 ps
+     - 311.2 ps
+   * - FF
+     - ``corbina_ht_r14_metal``
+     - 198.8 / 208.3 / 219.0 ps
+     - 196.4 / 206.3 / 214.5 ps
+     - 209.8 ps
+     - 205.8 ps
+   * - FF
+     - compact
+     - 224.1 / 237.8 / 250.0 ps
+     - 229.4 / 235.9 / 244.7 ps
+     - 242.7 ps
+     - 242.6 ps
+
+The core port registers' mean arrival, from which the pixel and primary
+budgets count, is 435.4 ps at SS, 310.9 ps at TT and 240.6 ps at FF
+(``corbina_ht_r14_metal``: 373.8, 266.1 and 205.1 ps).
+
+.. list-table:: Arcs at the ``clk`` pin, at the first point of each table (0 ps slews, the smallest load)
+   :header-rows: 1
+
+   * - arc
+     - ``corbina_ht_r14_metal``, SS
+     - compact, SS
+     - ``corbina_ht_r14_metal``, FF
+     - compact, FF
+   * - ``s_px_*`` setup / hold
+     - -147 to -73 / 166 to 256 ps
+     - -180 to -4 / 183 to 270 ps
+     - -91 to -57 / 107 to 139 ps
+     - -111 to -34 / 119 to 163 ps
+   * - ``m_pr_tready`` setup / hold
+     - -43 to 11 / 175 to 176 ps
+     - -116 to -88 / 247 to 252 ps
+     - -44 to -28 / 112 to 120 ps
+     - -82 to -72 / 148 to 158 ps
+   * - ``m_pr_*`` clock to output, early to late
+     - 536 to 685 ps
+     - 579 to 681 ps
+     - 282 to 347 ps
+     - 308 to 351 ps
+   * - ``s_px_tready`` clock to output, early to late
+     - 599 to 638 ps
+     - 543 to 581 ps
+     - 314 to 331 ps
+     - 288 to 303 ps
+   * - AXI4-Lite outputs, clock to output, early to late
+     - 471 to 601 ps
+     - 520 to 641 ps
+     - 249 to 305 ps
+     - 282 to 331 ps
+
+The compact slice meets every port budget of the specification against its
+own port registers, and its views agree with the block (0 misses at SS, TT
+and FF). Its hold arcs at the inputs are up to 76 ps longer at SS than
+``corbina_ht_r14_metal``'s, because of the longer insertion, which the chip's
+flat timing takes from the views. Scan has the block's eight chains (996 or
+997 flops, one lockup latch in each of chains 5 to 7), and the BIST runs all
+twelve macros at once. The spare cells add nothing that the chip sees.
 
 Bring-up
 --------

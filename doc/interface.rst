@@ -398,13 +398,19 @@ Each layout reads the following value.
      - ``corbina_ht_900_r17``
      - 0x4854_2110
      - yes
+   * - release 1.8, compact outline of the 800 MHz grade
+     - ``corbina_ht_compact``
+     - 0x4854_2010
+     - yes, offered beside ``corbina_ht_r14_metal``
 
 ``REVISION`` counts every layout handed off for one part number and grade,
 so each reads its own ``ID``. ``corbina_ht_r14_metal`` and
 ``corbina_ht_4096_metal`` are the first of their part numbers at 800 MHz and
 read 1. At 900 MHz the metal revision reads 1 and ``corbina_ht_900_r17``, the
 layout that follows it, reads 2. A first metal revision of
-``corbina_ht_900_r17`` would read 3.
+``corbina_ht_900_r17`` would read 3. The compact slice is the second 800 MHz
+layout of part number 0x4854 and reads 2, so the chip tells it from
+``corbina_ht_r14_metal`` (1) in either slot.
 
 Release 1.2's grade and the spare layout read ``GRADE`` 0 although they are
 900 MHz layouts, because they were built before the field existed. Neither is

@@ -1169,3 +1169,62 @@ spare groups with a worst reach of 29.916 um. The memory gates add one cell
 level to each macro clock. Their enable paths are clock-gating checks at
 1.111 ns, with at least +229.3 ps of setup and +100.1 ps of hold over the
 three corners (``make gating-report``).
+
+Compact layout of release 1.8
+-----------------------------
+
+Release 1.8 lays the 800 MHz grade out in a compact outline of its own,
+299.70 x 213.84 um, described in the floorplan and power grid descriptions.
+The level, ``corbina_ht_compact``, builds in ``build/compact``. Synthesis
+reads ``build/r16/src`` with ``CORBINA_HT_GRADE=0`` and
+``CORBINA_HT_REVISION=2`` and the 800 MHz constraints, and keeps the best of
+four draws. The stages run with ``FLOW_DIR=build/compact/flow``, the 800 MHz
+layout constraints, ``FLOW_PIN_TABLE=flow/pins_r11.tsv`` and
+``FLOW_LEVERS=flow/levers_compact.tcl``, and the floorplan is
+``flow/2_floorplan_compact.tcl``. Spares are placed into the final database
+as for release 1.4. You build, check and sign off the level with
+``make compact``; ``make compact-gds`` stops at the layout with its spares.
+
+``flow/levers_compact.tcl`` starts from release 1.7's levers and adds power
+recovery on global routes. The levers were judged by sign-off's power on the
+workload, the figure that the level's goals use (run compact-route-01):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - lever
+     - release 1.8
+     - effect
+   * - delay cells for hold repair, chains reordered by clock leaf after the
+       tree, one-leaf scan hops repaired to 20 ps
+     - kept from release 1.7
+     - 1,939 hold-repair cells in the final layout (release 1.4: 3,373)
+   * - larger tree leaves (``flow_cts_args``)
+     - kept
+     - 43.24 mW against 43.70 mW with the tree builder's own leaves
+   * - best of four synthesis draws (``SYNTH_TRIES``)
+     - new
+     - 29,484 cells against 31,197 for the first draw, 43.12 against
+       43.24 mW
+   * - power recovery on global routes (``flow_recover_power``,
+       ``flow_recover_margin``)
+     - new
+     - paths with more than 20 ps of setup are sized down or raised in
+       threshold before detailed routing, 43.17 against 43.24 mW
+   * - table copies at the top of the west column
+     - new (floorplan)
+     - 42.91 mW with the two levers above, against 43.32 mW with the copies
+       on the keep-out
+
+``flow_recover_power`` and ``flow_recover_margin`` are read by the route
+stage. With the first empty, as on every other level, the stage runs as
+before, and release 1.4's layout rebuilds byte for byte with it.
+
+The final layout has 649 clock buffers with 437.8 to 464.7 ps of insertion
+and 26.9 ps of skew at the tree stage, no global-route overflow, 0 router
+violations, 1,939 hold-repair cells and 46 spare groups with a worst reach of
+29.916 um. The tree's size depends on the placement more than on its
+settings here: over the trials it ranged from 592 to 951 buffers with the
+same leaf bounds, because the tree builder takes smaller leaves where the
+rows beside the registers are full.

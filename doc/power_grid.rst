@@ -484,3 +484,316 @@ memory power, so they are estimates.
      - 1.25 times (53.04 mW)
      - 9.72 mV, 1.39% (limit 3%), at the same cell
      - 8.33 mV, 1.19% (limit 3%), on lane 0's table copy
+
+Compact outline of the 800 MHz grade
+------------------------------------
+
+The compact level (``corbina_ht_compact``) keeps the block's grid design.
+Bumps sit at 50 um pitch with VDD and VSS alternating, in either assignment,
+and the chip places the slice's origin on its bump grid. M8 and M9 carry
+interleaved straps under every pad, M5 to M7 straps take the current down to
+the rails, and M5 straps cross the macros' supply pins.
+``flow/2_floorplan_compact.tcl`` builds the grid with ``flow/pdn.tcl``, with
+the block's M1 to M7 straps and M8 and M9 straps of 1.5 um every 5 um in
+place of the block's 1.8 um every 10 um. Each width and pitch was derived
+again for the compact outline, because its die takes the grade's power
+through fewer bumps and its band above the macro row holds the cells at about
+twice the block's density. The derivation below kept every strap, and the
+first sign-off of the layout showed that the top straps must be heavier,
+because the table copies stand in the corner farthest from the bumps.
+
+The specification allows 3% per rail at 1.25 times the power of the peak
+workload, and the drops of the levels add. The compact slice's static drop at
+that load must be at most 2.0% per rail (14.0 mV of 0.70 V) for both
+assignments, which leaves the chip's bumps, package and grid at least 1.0%.
+The level's power goal, at most 42.95 mW at TT on the workload, is taken as
+the peak workload's power. At 1.25 times that is 53.69 mW, or 76.7 mA per
+rail. The compact die holds 12 whole bumps of each net against 15 on the
+block. A bump therefore carries 6.39 mA, a quarter more than the 5.11 mA of a
+block bump at the same power.
+
+The 4,096-column derivative has the same grid and also 24 bumps, and it read
+1.36% and 1.39% on VDD at 53.04 mW, 1.25 times its 42.43 mW
+(d4096-route-01). Static drop is linear in the current, so the compact
+level's estimate scales the derivative's figures by 42.95 / 42.43.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assignment
+     - rail
+     - derivative at 53.04 mW (d4096-route-01)
+     - compact outline at 53.69 mW (estimate)
+   * - nominal
+     - VDD
+     - 9.49 mV (1.36%)
+     - 9.61 mV (1.37%)
+   * - nominal
+     - VSS
+     - 8.13 mV (1.16%)
+     - 8.23 mV (1.18%)
+   * - swapped
+     - VDD
+     - 9.72 mV (1.39%)
+     - 9.84 mV (1.41%)
+   * - swapped
+     - VSS
+     - 8.33 mV (1.19%)
+     - 8.43 mV (1.20%)
+
+The scaling holds because no part of the path carries more current than in
+the derivative:
+
+- The M8 and M9 mesh carries the bump current. A VDD bump takes 6.39 mA
+  against the derivative's 6.31 mA. A VSS bump takes 6.39 mA against
+  6.89 mA, because all pads of the compact die lie wholly on it, while the
+  derivative's two half-fed VSS bumps left it the equivalent of 11 whole
+  ones.
+- The rails to V7 carry the local density of the logic. The level's logic
+  power goal of 11.88 mW draws 21.2 mA at 1.25 times. Shared by cell area
+  over the placed cells (5,694.1 um2 with taps), which cover at most 55% of
+  a 20 um square, that is about 2.1 uA/um2 in the densest square. The
+  derivative's 11.80 mW over 5,415.8 um2 at 57% gives 2.2 uA/um2. The band's
+  cells are denser on average than the block's, but its densest square is
+  not denser than the derivative's, and both figures are a quarter of the
+  8.5 uA/um2 for which these layers are sized.
+- An error-line macro counts 1.5 mW for IR, as in the block, against 2.25 mW
+  in the derivative. The table copies and the tile count the same.
+
+The worst estimate, 9.84 mV (1.41%) on VDD with the swapped bumps, leaves
+4.2 mV (0.59 percentage points) of the 14.0 mV. Release 1.4's layout drew the
+same 42.95 mW from 15 bumps a rail and read 1.23% and 1.39% on VDD
+(r14-signoff-01), against the derivative's 1.36% and 1.39% from 12, so the
+worst drop changes little with the bump count. The figures rest on the
+macros' typical-only views and the stated memory power, and they are
+estimates.
+
+The derivation kept each strap:
+
+- The M1 and M2 rails are those of the cells.
+- M5 (0.12 um every 5.376 um) and M7 (0.288 um every 10.752 um) carry no more
+  current than in the derivative. They take about 9% of their tracks in the
+  band and in the channels. Lighter straps would free tracks that the routing
+  does not need, since on the global route of the placed design the channels
+  used at most 40% of their derated tracks on M3, M5 and M7
+  (compact-place-01).
+- M6 (0.16 um every 5.376 um) stays narrow, because the east-west buses run
+  on it through the 43.08 um band.
+- M8 and M9 (1.8 um every 10 um) carry nearly the derivative's bump current.
+  The 10 um repeat keeps two whole straps of each net under every pad in
+  either assignment.
+
+The estimate rests on the derivative, whose table copies stand on the
+keep-out between four bumps. In the compact layout the copies stand at the
+top of the west column, where the die's top edge cuts the bump row at
+y = 225 um, and each draws 3 mW for IR. The first sign-off's bump-fed IR read
+16.28 mV (2.33%) on VDD with the nominal bumps at the west copy, over the
+2.0% limit, and 13.96 mV (1.99%) on VSS with the swapped bumps
+(compact-signoff-01). The cells beside the copies read up to 12.75 mV, so
+most of the drop lies in the mesh that brings the current to that corner, not
+in the macros' own pins. M8 and M9 therefore repeat every 5 um. The
+technology asks for 1.0 um between straps wider than 1 um, so each strap
+narrows to 1.5 um, and each net gets 3.0 um of copper in every 10 um instead
+of 1.8 um, 1.67 times the block's. Under a 25 um pad each net now has five
+M9 and five M8 straps. On a trial layout with this grid, fed with the first
+layout's power, the worst drop fell to 9.70 mV (1.39%).
+
+As in the block, the M5 to M7 straps lie on routing tracks, and a track
+counts as taken where a minimum-width wire on it would break the spacing to a
+grid shape. The technology LEF sets the track pitch at 0.036 um on M2 and M3,
+0.048 um on M4 and M5 and 0.064 um on M6 and M7. Its spacing table asks for
+0.072 um beside a strap, as beside any wire wider than the minimum. M3 and
+M4 carry no straps, but each rail joins the M5 strap of its net through a V2
+to V4 stack, whose landing pads lie under the strap. An M3 pad 0.09 um wide
+sits every 0.54 um along each M5 strap wherever there are rows, and with the
+0.018 um spacing of M3 it takes four M3 tracks. The M4 pads (0.104 x 0.024 um)
+lie on the rails. With the 0.024 um spacing of M4 they break a third of the
+M4 tracks once every 5.376 um but take no track whole, and those tracks still
+serve short connections. The band above the macro row is y 169.68 to
+212.76 um, x 50 to 298.6 um. The channels run the height of the macro row.
+The first is x 50.0 to 68.63 um (18.63 um wide), and the four between pairs
+are 10.69 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - grid shapes, width and pitch of one net (um)
+     - tracks taken per pitch
+     - share in the band
+     - share in the channels
+   * - M2
+     - horizontal
+     - rails, 0.018 every 0.54
+     - 1 of 7 in each 0.27 um row
+     - 14.3%
+     - 14.3%
+   * - M3
+     - vertical
+     - stack pads, 0.09 under each M5 strap (5.376)
+     - 8 of 149.3 (4 under each M5 strap)
+     - 5.4%
+     - 2.7% to 4.7%
+   * - M4
+     - horizontal
+     - stack pads, 0.104 x 0.024 on the rails
+     - none whole (15 of 45 in each 2.16 um broken every 5.376 um)
+     - none whole (33.3% broken)
+     - none whole (33.4% broken)
+   * - M5
+     - vertical
+     - straps, 0.12 every 5.376
+     - 10 of 112 (5 a strap)
+     - 9.0%
+     - 8.9% to 9.3%
+   * - M6
+     - horizontal
+     - straps, 0.16 every 5.376
+     - 10 of 84 (5 a strap)
+     - 11.9%
+     - 11.9%
+   * - M7
+     - vertical
+     - straps, 0.288 every 10.752
+     - 14 of 168 (7 a strap)
+     - 8.5%
+     - 8.3% to 9.7%
+   * - M8
+     - horizontal
+     - straps, 1.5 every 5.0
+     - supply only
+     - supply only
+     - supply only
+   * - M9
+     - vertical
+     - straps, 1.5 every 5.0
+     - supply only
+     - supply only
+     - supply only
+
+The shares were counted from the grid's shapes in the floorplan's DEF. They
+differ from channel to channel with the channel's position against the strap
+pattern, and the first channel has the highest M7 share. In the channels the
+pads take fewer M3 tracks than in the band, because the rows stop 2 um short
+of the macros. The floorplan and the final layout carry the same grid, with
+111 M5, 79 M6, 56 M7, 85 M8 and 119 M9 straps for the two nets.
+
+The die holds bump centres in six columns (x = 25 to 275 um) and four rows
+(y = 25 to 175 um), 12 VDD and 12 VSS bumps. The column at x = 325 um lies
+beyond the east edge. The row at y = 225 um lies inside the 300 x 250 um slot
+but beyond the north edge at 213.84 um. Its pads reach only 1.34 um onto the
+die and are not counted. Each counted pad lies wholly on the die and
+covers five whole M9 and five whole M8 straps of its net in either
+assignment. A bump therefore feeds its net at 25 points. The table shows the nominal
+assignment, and the swapped one exchanges every entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - x = 25 um
+     - x = 75 um
+     - x = 125 um
+     - x = 175 um
+     - x = 225 um
+     - x = 275 um
+   * - y = 175 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - y = 125 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - y = 75 um
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - y = 25 um
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+.. list-table::
+   :header-rows: 1
+
+   * - assignment
+     - VDD bumps
+     - VSS bumps
+     - VDD feed points
+     - VSS feed points
+     - file
+   * - nominal
+     - 12
+     - 12
+     - 300
+     - 300
+     - ``signoff/corbina_ht_compact_bumps.toml``
+   * - swapped
+     - 12
+     - 12
+     - 300
+     - 300
+     - ``build/compact/ir/corbina_ht_bumps_swapped.toml``
+
+The sign-off configuration includes the nominal file. You regenerate it from
+the level's floorplan whenever the outline changes, and
+``make compact-bumps`` writes it again and compares it with the committed
+file:
+
+.. code-block:: text
+
+   python3 scripts/bump_sources.py build/compact/flow/2_floorplan.def -o signoff/corbina_ht_compact_bumps.toml
+
+``make compact-after`` writes the swapped file for the project's IR run.
+
+Measured drop. The drop is measured by ``make compact-after``, which solves
+the bump-fed IR for both assignments from the sign-off power at 1.25 times the
+workload (53.57 mW) against the slice's own limit of 2.0%. On the recorded
+layout (compact-signoff-01) every rail passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assignment
+     - rail
+     - first layout, M8 and M9 1.8 um every 10 um
+     - recorded layout, 1.5 um every 5 um
+     - worst point
+   * - nominal
+     - VDD
+     - 16.28 mV (2.33%), over the limit
+     - 9.70 mV (1.39%)
+     - west table copy
+   * - nominal
+     - VSS
+     - 7.93 mV (1.13%)
+     - 5.49 mV (0.78%)
+     - a clock leaf buffer in the band
+   * - swapped
+     - VDD
+     - 9.47 mV (1.35%)
+     - 5.51 mV (0.79%)
+     - east table copy
+   * - swapped
+     - VSS
+     - 13.96 mV (1.99%)
+     - 8.16 mV (1.17%)
+     - west table copy
+
+The worst drop leaves 0.61 points of the slice's 2.0% and 1.61 points of the
+3% to the chip. The figures rest on the macros' typical-only views and the
+stated memory power, and they are estimates.

@@ -139,10 +139,10 @@ Open points
 
 - The clean rebuild (release-08) built all ten layouts, the older ones byte
   for byte, and signed off the three hand-off levels, ``corbina_ht``,
-  ``corbina_ht_r11``, ``corbina_ht_900`` and ``corbina_ht_900_spares``. The
-  sign-offs of ``corbina_ht_900_metal``, ``corbina_ht_r14`` and
-  ``corbina_ht_4096`` were not finished within the session, and a later call
-  on the same build folder continues them.
+  ``corbina_ht_r11``, ``corbina_ht_900`` and ``corbina_ht_900_spares`` within
+  the session. The sign-offs of ``corbina_ht_900_metal``, ``corbina_ht_r14``
+  and ``corbina_ht_4096`` were finished in the next session on the same build
+  folder, all with ``SIGNOFF PASS``.
 - Scan hops inside one clock leaf are repaired to 20 ps, and the worst hold
   of the layout is such a hop at +19.1 ps at FF.
 - The memory gates' saving rests on the kit's typical-only memory views,

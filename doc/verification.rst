@@ -1160,3 +1160,55 @@ the frozen start) with the sign-off command's version, and a level is
 signed off again only when that list changes. The GDS is represented by its
 DEF, because its header carries its write time. The checks' stamp adds the
 check scripts, so a changed check runs again on every level.
+
+Release 1.8 checks
+------------------
+
+The compact layout of release 1.8 (``corbina_ht_compact``) runs the
+testbench of release 1.6 with ``CORBINA_HT_GRADE=0`` and
+``CORBINA_HT_REVISION=2`` at 1.25 ns, every case as the 800 MHz layouts run
+them, and the sustained workload gives its power. ``make ci`` runs that bench
+with the level's defines (``ci-signoff-compact``), lints its sources, and
+takes the level through its floorplan and global placement
+(``ci-compact``): the placement stage stops on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply,
+and the compact floorplan rules, their doctored inputs and sign-off's early
+check follow.
+
+``make compact-checks`` runs release 1.7's own checks with this level's
+expected outcomes: the spare reach check and its copy without the group
+that covers the most cells, the chain check with the placement's stale
+table, the hold census against 3,373 cells and its failing limit of 100, the
+SLVT check on the synthesized, placed and final netlists, scan shift through
+every chain, the four-state reset check on RTL and netlist, the BIST on all
+twelve macros at once clean and with each OR-write model, ``ID`` read back
+from the final netlist (0x4854_2010) with the same log failing as
+``corbina_ht_r14_metal``'s value, the clock report at three corners in both
+modes, the gate report at three corners with its failing run on release
+1.1's layout, the views and the views check, and release 1.6's gate trace,
+lint and macro-clock simulation with the idle clause, with their bad inputs.
+After sign-off, ``make compact-after`` adds the power breakdown and the
+bump-fed IR for both assignments against the slice's own limit of 2.0% per
+rail (``IR_LIMIT_PCT``). On the recorded layout every one of these checks
+passes with its expected outcome (compact-signoff-01). On the first layout
+the IR check failed at 2.33%, which led to the heavier M8 and M9 straps.
+
+The floorplan check runs with ``--compact`` on the placed and final layouts
+(``make compact-floorplan``): width at most 300 um, 1.4:1 within 0.02, the
+keep-out, the macro row with bank 0 at the west end, alternating
+orientations and pairs back to back, each channel at least as wide as the
+floorplan description derives (16.42 um first, 8.49 um between pairs), the
+table copies side by side at the top of the west column with the tile on the
+keep-out, pin edges and layers, release 1.1's pin order on each edge, the
+layers and the chains. ``make compact-floorplan-bad`` runs the check on seven
+doctored copies of the floorplan, one for each new rule, and fails unless each
+copy fails its rule. ``make compact-pins`` holds the committed pin table to
+release 1.1's final DEF and sees a changed copy fail, and ``make
+compact-bumps`` writes the bump file again from the floorplan and compares it
+with the committed one.
+
+The final netlist is proven equal to the RTL at the level's defines by
+sign-off's ``equiv`` and ``rtl`` checks. Both hold ``scan_en`` and
+``scan_mode`` at 0, so the proofs cover the functional mode and ``ID``, not
+shift. The metal revisions' mask comparison and their bench of release 1.3's
+sources don't apply to a new layout and are not run.

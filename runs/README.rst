@@ -107,3 +107,7 @@ Records
 - ``ci-08.rst``: landing checks with release 1.7's bench and lint, and their time
 - ``r17-signoff-01.rst``: whole sign-off of release 1.7's layout with its own checks
 - ``release-08.rst``: clean rebuild of all ten layouts, the byte comparison, and the sign-off of every level
+- ``compact-place-01.rst``: the compact outline's derivation and the five outlines placed and routed globally
+- ``compact-route-01.rst``: the compact layout, its power levers judged by sign-off's power, and its final figures
+- ``compact-signoff-01.rst``: whole sign-off of the compact level with its own checks, and the grid change that its first run asked for
+- ``release-09.rst``: clean rebuild of all eleven layouts, the byte comparison, and the sign-off of every level

@@ -149,19 +149,52 @@ Status
      - yes, 09:46 at 1187397
      - yes, 10:33 at 1187397
    * - ``corbina_ht_900_metal``
-     - no, stopped in its DRC windows
-     - no
+     - stopped in its DRC windows; yes in the next session, 12:53 at ca428ee
+     - yes, 12:58 at ca428ee
    * - ``corbina_ht_r14``
-     - no, not started
+     - not started; yes in the next session, 12:52 at ca428ee
      - no (its test-enable checks fail by design)
    * - ``corbina_ht_4096``
-     - no, started at 10:24 and stopped at 10:46 in its DRC windows (9 of
-       112), because it could not finish within the session
+     - started at 10:24 and stopped at 10:46 in its DRC windows (9 of 112);
+       yes in the next session, 13:52 at ca428ee
      - no (its test-enable checks fail by design)
 
-A later session continues on the same build folder with ``make -j 2 -k
-signoff`` at the same commit or one whose inputs for these levels are
-unchanged: every level with both stamps is skipped, and the others are
-built, signed off and checked. Releases 1.4 and 1.5 keep failing their three
+The next session continued on the same build folder with ``make -j 2 -k
+signoff`` at a commit whose inputs for these levels are unchanged (below):
+every level with both stamps was skipped, and the others were signed off
+and checked. Releases 1.4 and 1.5 keep failing their three
 test-enable checks, as ``signoff/pending`` lists, so their checks stamps stay
 absent by design and their sign-off stamps are the ones to look for.
+
+Finishing the rebuild
+---------------------
+
+The build folder was kept between sessions with every input unchanged. A
+new clone of ca428ee, the rebuild's last commit with only records after
+it, took the folder back, and its files were given new times in their old
+order so that make saw the layouts as current. The locked limits of release
+1.8's compact level were copied into the clone unchanged, since the lock
+check counts every locked file. A first call at 11:45 had reached the lock
+check of two levels without it, and was stopped and made again. No layout
+was rebuilt, and the stamps of the seven finished levels held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time, commit
+     - call
+     - outcome
+   * - 11:46, ca428ee
+     - ``make -j 2 -k SIGNOFF_JOBS=5 signoff``
+     - ``corbina_ht_900_metal``: ``SIGNOFF PASS`` in 66.5 min, then its own
+       checks and IR passed. ``corbina_ht_r14``: ``SIGNOFF PASS`` in 65 min,
+       then its own checks, IR and power breakdown passed and the three
+       test-enable checks failed at the tile gate, as ``signoff/pending``
+       lists. ``corbina_ht_4096`` (from 12:52): ``SIGNOFF PASS`` in 60 min,
+       with the same outcome of its checks. The call ended after 2 h 6 min
+       with make's error for those three listed failures.
+
+Every one of the ten levels now has a sign-off stamp from this build
+folder, and every level but releases 1.4 and 1.5 a checks stamp. The two
+releases keep the listed failures of their tile gate, so their checks
+stamps are not written.

@@ -69,4 +69,8 @@ r17-route-01,route,0.0,0.0,20.1,0,0,,45469,16,release 1.7's 900 MHz layout: leve
 ci-08,ci,,,,,,,,16,landing checks with release 1.7's bench (GRADE 1, REVISION 2 at 1.111 ns) and lint through .ci/run on a clean clone of 2c970eb with no HOME beside a sign-off and the rebuild's checks: pass in 23 min 22 s
 r17-signoff-01,signoff,0.0,0.0,19.1,0,0,,45469,16,whole sign-off of corbina_ht_900_r17 with --record on the working build: SIGNOFF PASS in 35 min 29 s at ten cores; setup +53.0 ps; hold +19.1 ps at FF; 48.67 mW; logic 13.86 mW; 2393 hold cells; IR 1.45/1.32% nominal and 1.57/1.33% swapped; own checks pass
 signoff-memory-01,signoff,,,,,,,,16,memory and time of whole sign-offs: 11 to 19 GiB each at three to seven cores (22 GiB under the release bars); 35 to 65 min at six to ten cores; a fourth run beside three was killed for memory; make signoff set to -j 2 at seven cores
-release-08,signoff,0.0,0.0,19.1,0,0,,,16,clean clone of 145a65b (later commits pulled as recorded) with an empty build: all ten layouts built; older final DEFs equal release-07's; corbina_ht_900_r17 equal to the working build's; SIGNOFF PASS with own checks for corbina_ht_r14_metal; corbina_ht_900_r17 (--release); corbina_ht_4096_metal; corbina_ht; corbina_ht_r11; corbina_ht_900; corbina_ht_900_spares; sign-offs of the 900 MHz metal revision and releases 1.4 and 1.5 not finished in the session
+release-08,signoff,0.0,0.0,19.1,0,0,,,16,clean clone of 145a65b (later commits pulled as recorded) with an empty build: all ten layouts built; older final DEFs equal release-07's; corbina_ht_900_r17 equal to the working build's; SIGNOFF PASS at all ten levels (corbina_ht_900_r17 under --release); own checks pass except the listed tile-gate failures of releases 1.4 and 1.5; the last three levels finished in the next session on the same build folder
+compact-place-01,place,47.3,0.0,,0,,,,16,compact outline 299.70 x 213.84 um from channels sized by pins and memory inputs; five outlines placed from the first synthesis and routed globally without a tree: facing -23.3 ps; east +41.3/+35.7/-75.4 ps (lane 1's loop down the first channel); top +47.3 ps placed and +52.8 ps on global routes; no overflow in any; release 1.4 +35.6 ps
+compact-route-01,eco,39.6,0.0,20.4,0,0,,43463,16,compact layout at 152ad56 and ae4034f (heavier M8 and M9): first layout 43.24 mW over the 42.95 mW goal; levers judged by sign-off's power: own leaves 43.70; recovery 43.17; best of four draws 43.12; top arrangement with draws and recovery 42.91 mW (adopted); 649 tree buffers; 46 spare groups with worst reach 29.916 um; final DEF 1f21a1c0542d
+compact-signoff-01,signoff,0.0,0.0,19.5,0,0,,43463,16,whole sign-off of corbina_ht_compact with --record: first layout (152ad56) SIGNOFF PASS but bump-fed IR 2.33% over the slice's 2.0% at the west table copy; M8/M9 1.5 um every 5 um at ae4034f: SIGNOFF PASS in 37 min; setup +53.5 ps; hold +19.5 ps at FF; 42.85 mW; logic 11.81 mW; IR 1.39%/0.78% nominal and 0.79%/1.17% swapped; 1939 hold cells; own checks pass
+release-09,signoff,,,,,,,,16,clean clone of 152ad56 (8571481 and 895e973 pulled as recorded) with an empty build: all eleven layouts built in 39 min; ten older final DEFs equal release-08's; compact equal to the working build's; sign-offs two at a time on disjoint lists: corbina_ht_r14_metal; corbina_ht_900 and corbina_ht_900_spares SIGNOFF PASS so far; the rest continuing on its build folder

@@ -8,22 +8,25 @@ pixels per cycle. An AXI4-Lite port loads the tables and the tile and sets the
 mode. The block is built flat in ASAP7 with twelve SRAM macros, in two speed
 grades of one RTL: 800 MHz for a print bar of 250,000 lines per second and
 900 MHz for 281,250. A derivative for 4,096-column modules runs the same RTL
-with six error-line macros at 375,000 lines per second.
+with six error-line macros at 375,000 lines per second, and a compact slice
+of the 800 MHz grade fits a 300 x 250 um slot of the chip's bump grid.
 
-![Final layout of release 1.7 (run r17-route-01): nine error-line macros along the south edge, table copies and tile in the west column, logic in the north band](doc/layout_r17.png)
+![Final layout of the compact slice of release 1.8 (run compact-route-01): 299.70 x 213.84 um, nine error-line macros along the south edge, table copies at the top of the west column with the tile on the PLL keep-out, logic in the north band](doc/layout_compact.png)
 
 ## Layouts for the chip
 
-From release 1.7 on, the chip takes one of three layouts:
+From release 1.8 on, the chip takes one of four layouts:
 
 | product | level | layout |
 |---|---|---|
 | 800 MHz, 6,144 columns | `corbina_ht_r14_metal` | release 1.6's metal revision of release 1.4's layout |
+| 800 MHz, 6,144 columns, 300 x 250 um slot | `corbina_ht_compact` | release 1.8's compact layout of release 1.6's RTL, offered beside `corbina_ht_r14_metal` |
 | 900 MHz, 6,144 columns | `corbina_ht_900_r17` | release 1.7's new layout of release 1.6's RTL |
 | 800 MHz, 4,096 columns | `corbina_ht_4096_metal` | release 1.6's metal revision of release 1.5's derivative |
 
 `corbina_ht_900_r17` replaces the 900 MHz grade's metal revision for the
-chip. The seven other levels (`corbina_ht`, `corbina_ht_r11`,
+chip. The compact slice is for a chip floorplan with 300 x 250 um slots; the
+current one keeps `corbina_ht_r14_metal`. The seven other levels (`corbina_ht`, `corbina_ht_r11`,
 `corbina_ht_900`, `corbina_ht_900_spares`, `corbina_ht_900_metal`,
 `corbina_ht_r14` and `corbina_ht_4096`) are superseded. They stay buildable
 and signed off, because the hand-off layouts start from them and a released
@@ -44,35 +47,37 @@ commit 368877f, in the clean rebuild of release-07), with release 1.5's
 (d4096-signoff-01 at commit 859a7c2) beside them where they differ. The
 900 MHz figures are those of release 1.7's layout (r17-signoff-01, whole
 sign-off with its record and own checks, figures recorded at commit
-1187397), with the metal revision's power (metal-power-01) beside them. A
-single figure holds for every layout.
+1187397), with the metal revision's power (metal-power-01) beside them. The
+compact slice's figures are those of its whole sign-off with its record at
+commit ae4034f and its own checks (compact-signoff-01). A single figure holds
+for every layout.
 
-| target | required, 800 MHz / 900 MHz | `corbina_ht_r14_metal` (release 1.4) | `corbina_ht_4096_metal` (release 1.5) | `corbina_ht_900_r17` |
-| --- | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; the 800 MHz layout at least +25 ps | +74.0 ps | +47.4 ps | +53.0 ps at 1,111 ps |
-| AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met | met |
-| scan shift clock | 10,000 ps | met | met | met |
-| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +21.9 ps (shift) at FF; +46.7 ps at SS (shift +22.9 ps at FF, +45.9 ps at SS) | +22.5 ps (both modes) at FF; +54.8 ps at SS | +19.1 ps (both modes) at FF; +39.2 ps at SS |
-| port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met | met |
-| reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met | met |
-| throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 | 1.9988 |
-| power at TT on the sustained workload | the 800 MHz layout at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW | 42.43 mW | 48.67 mW (metal revision 68.23 mW) |
-| logic power, less the macros | the 800 MHz layout not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW | 11.80 mW (not a target) | 13.86 mW (at most the metal revision's 14.25 mW, goal 14.2 mW) |
-| hold-repair cells | the 800 MHz layout at most half of release 1.1's 7,650, at the same margins | 3,373 | 2,840 (held to 3,825) | 2,393 (at most half of the metal revision's 7,615) |
-| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells) | 42,440 with taps and memories (35,103 logic cells, 440 spare and tie cells; plan about 43,000) | 45,469 with taps and memories (35,779 logic cells, 528 spare and tie cells) |
-| SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 6.0% synthesized, 2.5% final | 7.6% synthesized, 7.2% final |
-| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | 279.18 x 199.26 um (1.401:1) of its own, held by the locked die-area goal; release 1.1's pin edges and order (frozen check); 53.97% at the floorplan | release 1.1's outline, pins and pin order (frozen check), 53.6% placed |
-| PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held | held |
-| routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations | held, 0 router violations |
-| static IR drop | 3% per rail at 1.25 times the layout's peak power | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 1.36% VDD, 1.16% VSS (nominal); 1.39%, 1.19% (swapped) | 1.45% VDD, 1.32% VSS (nominal bumps); 1.57%, 1.33% (swapped) |
-| memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | all 9 macros at once, passes; each OR-write model fails exactly its own macros; absent bank's FAIL bits 0 | all 12 macros at once through the macro clock gates, passes; each OR-write model fails exactly its own macros |
-| scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 965 or 966 flops, reordered after the tree, shift simulation passes, chain table matches | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches |
-| clock-gate test enables | every macro clocked in shift, as the clocking description gives | every gate's test enable reaches `scan_en` through buffers, every macro clock follows `clk` in shift, lint clean (release 1.4: the tile gate's test enable is on a tie cell, listed in `signoff/pending`) | the same (release 1.5: the tile gate's fault, listed in `signoff/pending`) | every gate's test enable reaches `scan_en`, every macro clock follows `clk` in shift and stays low while idle, lint clean |
-| DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 112 of 560 windows | pass, DRC on 159 of 792 windows |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses (release 1.5 now also 0, after the check's fix in d4096-views-01) | LEF and the SS, TT and FF models agree with the block, 0 misses |
-| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_1010 (0x4854_0010) | 0x4834_1010 (0x4834_0010) | 0x4854_2110 |
-| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um, five cells of groups 28 and 37 now used | 40 groups, worst reach 29.78 um, three cells of group 24 now used | 48 groups, worst reach 29.92 um |
-| metal revision | M1 to M4 and V1 to V3 only, no cell changed | 5 spares, 14 nets rerouted (ceiling 14), V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | 3 spares, 9 nets rerouted (ceiling 9), the same | not a revision (new layout) |
+| target | required, 800 MHz / 900 MHz | `corbina_ht_r14_metal` (release 1.4) | `corbina_ht_compact` | `corbina_ht_4096_metal` (release 1.5) | `corbina_ht_900_r17` |
+| --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; the 800 MHz layout at least +25 ps | +74.0 ps | +53.5 ps | +47.4 ps | +53.0 ps at 1,111 ps |
+| AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met | met | met |
+| scan shift clock | 10,000 ps | met | met | met | met |
+| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +21.9 ps (shift) at FF; +46.7 ps at SS (shift +22.9 ps at FF, +45.9 ps at SS) | +19.5 ps (both modes) at FF; +48.0 ps at SS | +22.5 ps (both modes) at FF; +54.8 ps at SS | +19.1 ps (both modes) at FF; +39.2 ps at SS |
+| port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met | met | met |
+| reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met | met | met |
+| throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 | 1.9988 | 1.9988 |
+| power at TT on the sustained workload | the 800 MHz layout at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW | 42.85 mW (goal at most release 1.4's 42.95 mW) | 42.43 mW | 48.67 mW (metal revision 68.23 mW) |
+| logic power, less the macros | the 800 MHz layout not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW | 11.81 mW (goal at most release 1.4's 11.88 mW) | 11.80 mW (not a target) | 13.86 mW (at most the metal revision's 14.25 mW, goal 14.2 mW) |
+| hold-repair cells | the 800 MHz layout at most half of release 1.1's 7,650, at the same margins | 3,373 | 1,939 (at most release 1.4's 3,373) | 2,840 (held to 3,825) | 2,393 (at most half of the metal revision's 7,615) |
+| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells) | 43,463 with taps and memories (35,092 logic cells, 506 spare and tie cells) | 42,440 with taps and memories (35,103 logic cells, 440 spare and tie cells; plan about 43,000) | 45,469 with taps and memories (35,779 logic cells, 528 spare and tie cells) |
+| SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 5.4% synthesized, 2.4% final | 6.0% synthesized, 2.5% final | 7.6% synthesized, 7.2% final |
+| outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins; the compact slice at most 300 um wide and 64,300 um2 | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | 299.70 x 213.84 um (1.402:1, 64,087.8 um2) of its own, a 300 x 250 um slot, held by a die-area goal; release 1.1's pin edges and order (frozen check); 64.75% placed | 279.18 x 199.26 um (1.401:1) of its own, held by the locked die-area goal; release 1.1's pin edges and order (frozen check); 53.97% at the floorplan | release 1.1's outline, pins and pin order (frozen check), 53.6% placed |
+| PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held | held | held |
+| routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations | held, 0 router violations | held, 0 router violations |
+| static IR drop | 3% per rail at 1.25 times the layout's peak power; the compact slice's own drop at most 2.0% | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 1.39% VDD, 0.78% VSS (nominal bumps); 0.79%, 1.17% (swapped); the slice's own limit is 2.0% | 1.36% VDD, 1.16% VSS (nominal); 1.39%, 1.19% (swapped) | 1.45% VDD, 1.32% VSS (nominal bumps); 1.57%, 1.33% (swapped) |
+| memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | all 12 macros at once through the macro clock gates, passes; each OR-write model fails exactly its own macros | all 9 macros at once, passes; each OR-write model fails exactly its own macros; absent bank's FAIL bits 0 | all 12 macros at once through the macro clock gates, passes; each OR-write model fails exactly its own macros |
+| scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches | 8 chains of 965 or 966 flops, reordered after the tree, shift simulation passes, chain table matches | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches |
+| clock-gate test enables | every macro clocked in shift, as the clocking description gives | every gate's test enable reaches `scan_en` through buffers, every macro clock follows `clk` in shift, lint clean (release 1.4: the tile gate's test enable is on a tie cell, listed in `signoff/pending`) | every gate's test enable reaches `scan_en`, every macro clock follows `clk` in shift and stays low while idle, lint clean | the same (release 1.5: the tile gate's fault, listed in `signoff/pending`) | every gate's test enable reaches `scan_en`, every macro clock follows `clk` in shift and stays low while idle, lint clean |
+| DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 132 of 660 windows | pass, DRC on 112 of 560 windows | pass, DRC on 159 of 792 windows |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses (release 1.5 now also 0, after the check's fix in d4096-views-01) | LEF and the SS, TT and FF models agree with the block, 0 misses |
+| `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_1010 (0x4854_0010) | 0x4854_2010 | 0x4834_1010 (0x4834_0010) | 0x4854_2110 |
+| spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um, five cells of groups 28 and 37 now used | 46 groups, worst reach 29.92 um | 40 groups, worst reach 29.78 um, three cells of group 24 now used | 48 groups, worst reach 29.92 um |
+| metal revision | M1 to M4 and V1 to V3 only, no cell changed | 5 spares, 14 nets rerouted (ceiling 14), V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | not a revision (new layout) | 3 spares, 9 nets rerouted (ceiling 9), the same | not a revision (new layout) |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -99,15 +104,22 @@ the three mutants that survive. The run names refer to `runs/`.
 - Releases 1.4 and 1.5 keep the tile gate's test enable on a tie cell. Their
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
-- Release 1.7's clean rebuild (release-08) rebuilt all ten layouts, the
-  older ones byte for byte, and signed off seven levels within the session:
-  the three hand-off levels (`corbina_ht_900_r17` under the release bars),
-  `corbina_ht`, `corbina_ht_r11`, `corbina_ht_900` and
-  `corbina_ht_900_spares`, each with its own checks. The sign-offs of
-  `corbina_ht_900_metal`, `corbina_ht_r14` and `corbina_ht_4096` were not
-  finished, and `make -j 2 -k signoff` on the same build folder continues
-  them. Their last sign-off
-  in a clean rebuild is release-06's.
+- Release 1.8's clean rebuild (release-09) built all eleven layouts, the ten
+  older ones equal to release-08's byte for byte, and is signing off the
+  levels two at a time on its build folder. The compact slice's sign-off
+  under the release bars is part of it. Until it ends, the compact slice is
+  signed off by its recorded run on the working build (compact-signoff-01)
+  and not yet under the release bars. Release 1.7's rebuild (release-08)
+  signed off all ten of its levels.
+- The compact slice meets its power goals by small margins: 42.85 mW against
+  42.95 mW and 11.81 mW of logic against 11.88 mW. Its clock tree's size
+  varied from 592 to 951 buffers with the placement at the same settings
+  (compact-route-01), so a change of its netlist or floorplan can cost more
+  than the margin.
+- The compact slice's clock insertion is about 50 ps longer than
+  `corbina_ht_r14_metal`'s at SS, and its input hold arcs up to 76 ps
+  longer, which a chip floorplan with compact slots must balance
+  (integration notes).
 - Scan hops inside one clock leaf of release 1.7's layout are repaired to
   20 ps, not 25 ps, and its worst hold is such a hop at +19.1 ps at FF, 4 ps
   above the block's reserve (r17-route-01).
@@ -123,10 +135,11 @@ From a clean checkout, with `build/` empty or a link to an empty folder:
 
     make -j 2 -k
     signoff run -j 14 signoff/corbina_ht_r14_metal.toml --release
+    signoff run -j 14 signoff/corbina_ht_compact.toml --release
     signoff run -j 14 signoff/corbina_ht_900_r17.toml --release
     signoff run -j 14 signoff/corbina_ht_4096_metal.toml --release
 
-`make` builds all ten layouts with their hand-off views and own checks, and
+`make` builds all eleven layouts with their hand-off views and own checks, and
 signs off every level as `make signoff` does. The three test-enable checks
 fail on releases 1.4 and 1.5 at the tile gate, as `signoff/pending` lists, so
 `make` ends with an error there, and `-k` lets every other target finish. A
@@ -135,7 +148,8 @@ windows set its length, so two levels side by side at seven cores each
 (`SIGNOFF_JOBS`, 7 by default) fit the machine's 47 GiB, while four beside
 other work ran it out of memory (signoff-memory-01). A call that a session's end stops can be made again on
 the same build folder: every level and check that passed keeps its stamp,
-and a layout rebuilt byte for byte is not signed off again. The `signoff run`
+a sign-off that ends after its make was stopped still writes its stamp, and
+a layout rebuilt byte for byte is not signed off again. The `signoff run`
 commands apply the release bars, under which no item may stay open.
 
 ## Building
@@ -148,7 +162,9 @@ sign-off command `signoff`, which judges the block.
 | command | result |
 |---|---|
 | `make` | every layout to GDS, the hand-off views and the full sign-off |
-| `make signoff` | the whole sign-off and own checks of all ten levels, the three hand-off levels first (`signoff-r14-metal`, `signoff-r17`, `signoff-d4096-metal`, then `signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`, `signoff-r14`, `signoff-d4096`). Each level leaves a stamp in `build/signoff/`, so a stopped call resumes at the first level without one. |
+| `make signoff` | the whole sign-off and own checks of all eleven levels, the four hand-off levels first (`signoff-r14-metal`, `signoff-r17`, `signoff-d4096-metal`, `signoff-compact`, then `signoff-r10`, `signoff-r11`, `signoff-g900`, `signoff-spares`, `signoff-metal`, `signoff-r14`, `signoff-d4096`). Each level leaves a stamp in `build/signoff/`, so a stopped call resumes at the first level without one. |
+| `make compact` | the compact slice in `build/compact/`, built and signed off with its own checks |
+| `make compact-gds`, `compact-checks`, `compact-trial`, `compact-floorplan-bad`, `compact-image` | the compact layout alone, its own checks, its placed timing and global route, the floorplan check's doctored inputs, and its picture |
 | `make r17` | the new 900 MHz layout in `build/r17/`, built and signed off with its own checks |
 | `make r14-metal`, `d4096-metal` | each release 1.6 revision, built and signed off with its own checks |
 | `make r14-metal-gds`, `d4096-metal-gds`, `r14-metal-checks`, `d4096-metal-checks` | each revision's final layout, and its own checks alone |
@@ -178,8 +194,9 @@ the design and testbench checks of release 1.1's, release 1.4's and the
 derivative's configurations and of every level built from release 1.6's RTL,
 the benches that must fail on older RTL, the flow through placement with its
 own checks and equivalence, sign-off's early checks, and the lint of the
-revised RTL with each level's defines. Its time with release 1.7's checks is in
-ci-08.
+revised RTL with each level's defines, and takes the compact slice through
+its floorplan and global placement with the placement stage's checks and the
+compact floorplan rules. Its time with release 1.7's checks is in ci-08.
 
 ## Documents
 
