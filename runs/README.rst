@@ -111,3 +111,4 @@ Records
 - ``compact-route-01.rst``: the compact layout, its power levers judged by sign-off's power, and its final figures
 - ``compact-signoff-01.rst``: whole sign-off of the compact level with its own checks, and the grid change that its first run asked for
 - ``release-09.rst``: clean rebuild of all eleven layouts, the byte comparison, and the sign-off of every level
+- ``ci-09.rst``: landing checks with the compact level's bench, lint, floorplan and placement, and their time

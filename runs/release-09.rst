@@ -85,10 +85,25 @@ bars (A's second call) therefore runs on the layout of ae4034f.
      - ``SIGNOFF PASS``, B, 14:50 to 15:27 at 8571481
      - running at the time of writing
    * - ``corbina_ht_900_r17``
-     - running (A) at the time of writing
+     - ``SIGNOFF PASS``, A, 15:01 to 15:41 at 8571481
+     - passed
+   * - ``corbina_ht_900_metal``
+     - running (B) since 15:31 at the time of writing
      -
-   * - the seven others
+   * - ``corbina_ht_compact``
+     - running under the release bars (A2) since 15:48 at the time of
+       writing, on the layout of ae4034f
+     -
+   * - ``corbina_ht_4096_metal``, ``corbina_ht``, ``corbina_ht_r11``,
+       ``corbina_ht_r14``, ``corbina_ht_4096``
      - not started at the time of writing; A and B continue on this build
        folder, and a later session resumes them where a stop ends them
      -
+
+To bring the compact level's run under the release bars forward, A's first
+make was stopped at 15:48, when ``corbina_ht_4096_metal`` had just begun,
+and its run was ended without a stamp. A then continued with
+``make -k SIGNOFF="signoff run -j 7 --release" signoff-compact`` and after it
+``make -k signoff-d4096-metal signoff-r10 signoff-r11``. The compact layout
+rebuilt by that call equals the working build's (1f21a1c0542d).
 
