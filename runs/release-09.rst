@@ -85,7 +85,7 @@ bars (A's second call) therefore runs on the layout of ae4034f.
      - ``SIGNOFF PASS``, B, 14:50 to 15:27 at 8571481
      - running at the time of writing
    * - ``corbina_ht_900_r17``
-     - ``SIGNOFF PASS``, A, 15:01 to 15:41 at 8571481
+     - ``SIGNOFF PASS``, A, 15:01 to 15:44 at 8571481
      - passed
    * - ``corbina_ht_900_metal``
      - running (B) since 15:31 at the time of writing
