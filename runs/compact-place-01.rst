@@ -178,9 +178,10 @@ room.
 
 The level's final netlist is the best of four synthesis draws
 (compact-route-01). On outline 5 it places at +17.3 ps, less than release
-1.4's margin, on lane 1's error loop again, and +39.6 ps on global routes
-with no overflow. The tree and route stages repair that path, and the final
-layout has +49.4 ps in the flow.
+1.4's margin, on lane 1's error loop again, and +39.7 ps on global routes
+with no overflow (``make compact-trial`` on the final build, tightest area
+94% at (13.7, 210.9) um). The tree and route stages repair that path, and the
+final layout has +39.6 ps in the flow and +53.5 ps at sign-off.
 
 The cell density picture of outline 5's placement is
 ``doc/compact_place_density.png`` (``make compact-density``). The floorplan
