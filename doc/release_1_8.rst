@@ -100,8 +100,9 @@ rules.
 Release 1.7's rebuild (release-08) was finished on its build folder: all
 ten of its levels have ``SIGNOFF PASS``. Release 1.8's clean rebuild
 (release-09) started from a clean checkout, built all eleven layouts with the
-ten older ones equal to release-08's byte for byte, and is signing off the
-levels two at a time on its build folder.
+ten older ones equal to release-08's byte for byte, and signs off the levels
+two at a time on its build folder. The compact slice passed there under the
+release bars.
 
 Results
 -------
@@ -155,9 +156,9 @@ ae4034f and its own checks (compact-signoff-01).
 Open points
 -----------
 
-- The compact slice's sign-off under the release bars runs in release-09,
-  which had not finished when the release was written. Its recorded
-  sign-off on the working build passed.
+- Release-09 signed off six of its eleven levels within the session, the
+  compact slice under the release bars among them (30 passed, record 20 of
+  20). The other five continue on its build folder.
 - The power margins are small (0.10 mW of power, 0.07 mW of logic), and the
   clock tree's size varied from 592 to 951 buffers with the placement at the
   same settings (compact-route-01).

@@ -6,7 +6,9 @@ sign-off of ``signoff/corbina_ht_compact.toml`` on the working build, then
 the level's own checks (``make compact-after``). A call with ``--release``
 and ``--record`` together was refused by the command ("CI and releases
 compare figures with the record; write it in a run of your own"), so the
-release bars are applied in the clean rebuild (release-09).
+release bars were applied in the clean rebuild, where the same layout
+ended in ``SIGNOFF PASS`` with 30 passed and the record's 20 figures equal
+(release-09).
 
 First layout (152ad56)
 ----------------------

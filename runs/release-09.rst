@@ -88,14 +88,19 @@ bars (A's second call) therefore runs on the layout of ae4034f.
      - ``SIGNOFF PASS``, A, 15:01 to 15:44 at 8571481
      - passed
    * - ``corbina_ht_900_metal``
-     - running (B) since 15:31 at the time of writing
-     -
+     - ``SIGNOFF PASS``, B, 15:31 to 16:04 at 8571481
+     - passed
    * - ``corbina_ht_compact``
-     - running under the release bars (A2) since 15:48 at the time of
-       writing, on the layout of ae4034f
+     - ``SIGNOFF PASS`` under the release bars, A, 15:48 to 16:20 at 895e973
+       (layout rebuilt first): 30 passed, record 20 of 20, goals 7 of 7
+     - passed
+   * - ``corbina_ht_r14``
+     - running (B) since 16:06 at the time of writing
      -
-   * - ``corbina_ht_4096_metal``, ``corbina_ht``, ``corbina_ht_r11``,
-       ``corbina_ht_r14``, ``corbina_ht_4096``
+   * - ``corbina_ht_4096_metal``
+     - running (A) since 16:23 at the time of writing
+     -
+   * - ``corbina_ht``, ``corbina_ht_r11``, ``corbina_ht_4096``
      - not started at the time of writing; A and B continue on this build
        folder, and a later session resumes them where a stop ends them
      -
@@ -105,5 +110,13 @@ make was stopped at 15:48, when ``corbina_ht_4096_metal`` had just begun,
 and its run was ended without a stamp. A then continued with
 ``make -k SIGNOFF="signoff run -j 7 --release" signoff-compact`` and after it
 ``make -k signoff-d4096-metal signoff-r10 signoff-r11``. The compact layout
-rebuilt by that call equals the working build's (1f21a1c0542d).
+rebuilt by that call equals the working build's (1f21a1c0542d). Its
+sign-off under the release bars ended::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS corbina_ht_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and its own checks, IR and power breakdown passed with the working build's
+figures (setup +53.5 ps, hold +19.5 ps, 42.855 mW).
 

@@ -105,11 +105,12 @@ the three mutants that survive. The run names refer to `runs/`.
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
 - Release 1.8's clean rebuild (release-09) built all eleven layouts, the ten
-  older ones equal to release-08's byte for byte, and is signing off the
-  levels two at a time on its build folder. The compact slice's sign-off
-  under the release bars is part of it. Until it ends, the compact slice is
-  signed off by its recorded run on the working build (compact-signoff-01)
-  and not yet under the release bars. Release 1.7's rebuild (release-08)
+  older ones equal to release-08's byte for byte, and signed off six levels
+  with their own checks within the session: `corbina_ht_r14_metal`,
+  `corbina_ht_compact` (under the release bars), `corbina_ht_900_r17`,
+  `corbina_ht_900`, `corbina_ht_900_spares` and `corbina_ht_900_metal`. The
+  other five continue on its build folder with `make -k signoff`, whose
+  stamps skip the finished levels. Release 1.7's rebuild (release-08)
   signed off all ten of its levels.
 - The compact slice meets its power goals by small margins: 42.85 mW against
   42.95 mW and 11.81 mW of logic against 11.88 mW. Its clock tree's size
