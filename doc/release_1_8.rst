@@ -156,9 +156,10 @@ ae4034f and its own checks (compact-signoff-01).
 Open points
 -----------
 
-- Release-09 signed off six of its eleven levels within the session, the
-  compact slice under the release bars among them (30 passed, record 20 of
-  20). The other five continue on its build folder.
+- Release-09 signed off eight of its eleven levels within the session, the
+  four hand-off levels among them and the compact slice under the release
+  bars (30 passed, record 20 of 20). ``corbina_ht``, ``corbina_ht_r11`` and
+  ``corbina_ht_4096`` continue on its build folder.
 - The power margins are small (0.10 mW of power, 0.07 mW of logic), and the
   clock tree's size varied from 592 to 951 buffers with the placement at the
   same settings (compact-route-01).

@@ -95,15 +95,30 @@ bars (A's second call) therefore runs on the layout of ae4034f.
        (layout rebuilt first): 30 passed, record 20 of 20, goals 7 of 7
      - passed
    * - ``corbina_ht_r14``
-     - running (B) since 16:06 at the time of writing
-     -
+     - ``SIGNOFF PASS``, B, 16:06 to 16:37 at 8571481
+     - passed, but for its three test-enable checks, which fail at the tile
+       gate as ``signoff/pending`` lists (no checks stamp, by design)
    * - ``corbina_ht_4096_metal``
-     - running (A) since 16:23 at the time of writing
+     - ``SIGNOFF PASS``, A, 16:23 to 16:52 at 895e973
+     - passed
+   * - ``corbina_ht_4096``
+     - running (B) since 16:40 at the time of writing
      -
-   * - ``corbina_ht``, ``corbina_ht_r11``, ``corbina_ht_4096``
-     - not started at the time of writing; A and B continue on this build
-       folder, and a later session resumes them where a stop ends them
+   * - ``corbina_ht``
+     - running (A) since 16:55 at the time of writing
      -
+   * - ``corbina_ht_r11``
+     - not started at the time of writing
+     -
+
+Eight of the eleven levels were signed off within the session, the four
+hand-off levels among them. ``corbina_ht``, ``corbina_ht_r11`` and
+``corbina_ht_4096`` were still to finish when the session ended. A later
+session resumes them on this build folder, with no input changed, by
+``make -k signoff-r10 signoff-r11`` and ``make -k signoff-d4096`` side by
+side; the stamps skip every finished level. Releases 1.4 and 1.5 keep
+failing their three test-enable checks, as ``signoff/pending`` lists, so
+their checks stamps stay absent by design.
 
 To bring the compact level's run under the release bars forward, A's first
 make was stopped at 15:48, when ``corbina_ht_4096_metal`` had just begun,

@@ -73,5 +73,5 @@ release-08,signoff,0.0,0.0,19.1,0,0,,,16,clean clone of 145a65b (later commits p
 compact-place-01,place,47.3,0.0,,0,,,,16,compact outline 299.70 x 213.84 um from channels sized by pins and memory inputs; five outlines placed from the first synthesis and routed globally without a tree: facing -23.3 ps; east +41.3/+35.7/-75.4 ps (lane 1's loop down the first channel); top +47.3 ps placed and +52.8 ps on global routes; no overflow in any; release 1.4 +35.6 ps
 compact-route-01,eco,39.6,0.0,20.4,0,0,,43463,16,compact layout at 152ad56 and ae4034f (heavier M8 and M9): first layout 43.24 mW over the 42.95 mW goal; levers judged by sign-off's power: own leaves 43.70; recovery 43.17; best of four draws 43.12; top arrangement with draws and recovery 42.91 mW (adopted); 649 tree buffers; 46 spare groups with worst reach 29.916 um; final DEF 1f21a1c0542d
 compact-signoff-01,signoff,0.0,0.0,19.5,0,0,,43463,16,whole sign-off of corbina_ht_compact with --record: first layout (152ad56) SIGNOFF PASS but bump-fed IR 2.33% over the slice's 2.0% at the west table copy; M8/M9 1.5 um every 5 um at ae4034f: SIGNOFF PASS in 37 min; setup +53.5 ps; hold +19.5 ps at FF; 42.85 mW; logic 11.81 mW; IR 1.39%/0.78% nominal and 0.79%/1.17% swapped; 1939 hold cells; own checks pass
-release-09,signoff,0.0,0.0,19.5,0,0,,,16,clean clone of 152ad56 (8571481 and 895e973 pulled as recorded) with an empty build: all eleven layouts built in 39 min; ten older final DEFs equal release-08's; compact equal to the working build's; sign-offs two at a time on disjoint lists; SIGNOFF PASS with own checks for corbina_ht_r14_metal; corbina_ht_compact (--release: record 20 of 20; goals 7 of 7); corbina_ht_900_r17; corbina_ht_900; corbina_ht_900_spares; corbina_ht_900_metal within the session; five levels continuing on its build folder
+release-09,signoff,0.0,0.0,19.5,0,0,,,16,clean clone of 152ad56 (8571481 and 895e973 pulled as recorded) with an empty build: all eleven layouts built in 39 min; ten older final DEFs equal release-08's; compact equal to the working build's; sign-offs two at a time on disjoint lists; SIGNOFF PASS with own checks for corbina_ht_r14_metal; corbina_ht_compact (--release: record 20 of 20; goals 7 of 7); corbina_ht_900_r17; corbina_ht_4096_metal; corbina_ht_900; corbina_ht_900_spares; corbina_ht_900_metal; corbina_ht_r14 (its listed tile-gate failures aside) within the session; corbina_ht; corbina_ht_r11 and corbina_ht_4096 continuing on its build folder
 ci-09,ci,,,,,,,,16,landing checks with the compact level (bench with GRADE 0 and REVISION 2; lint; synthesis floorplan and global placement with the placement checks; compact floorplan rules and their doctored inputs; early sign-off) through .ci/run on a clean clone of e5dc5d7 with no HOME beside two rebuild sign-offs: pass in 20 min 38 s

@@ -105,12 +105,12 @@ the three mutants that survive. The run names refer to `runs/`.
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
 - Release 1.8's clean rebuild (release-09) built all eleven layouts, the ten
-  older ones equal to release-08's byte for byte, and signed off six levels
-  with their own checks within the session: `corbina_ht_r14_metal`,
-  `corbina_ht_compact` (under the release bars), `corbina_ht_900_r17`,
-  `corbina_ht_900`, `corbina_ht_900_spares` and `corbina_ht_900_metal`. The
-  other five continue on its build folder with `make -k signoff`, whose
-  stamps skip the finished levels. Release 1.7's rebuild (release-08)
+  older ones equal to release-08's byte for byte, and signed off eight
+  levels with their own checks within the session: the four hand-off levels
+  (`corbina_ht_compact` under the release bars), `corbina_ht_900`,
+  `corbina_ht_900_spares`, `corbina_ht_900_metal` and `corbina_ht_r14`.
+  `corbina_ht`, `corbina_ht_r11` and `corbina_ht_4096` continue on its build
+  folder with `make -k signoff`, whose stamps skip the finished levels. Release 1.7's rebuild (release-08)
   signed off all ten of its levels.
 - The compact slice meets its power goals by small margins: 42.85 mW against
   42.95 mW and 11.81 mW of logic against 11.88 mW. Its clock tree's size
