@@ -49,14 +49,16 @@ instance is ``u_clock_divider.u_gate.u_icg`` in the flat netlist.
 
 The divider keeps running while either reset is asserted alone, so the master
 never sees a clock faster than 400 MHz. When both resets are asserted
-together it runs for two more ``clk`` cycles and then holds the toggle at 0,
-which stops ``s_axil_aclk`` low. Those two cycles always contain one divided
-edge on which the AXI4-Lite logic already sees its reset, so every ready and
-valid output is low before the clock stops. The divider starts again on the
-``clk`` edge after either synchronized reset is released. Because the toggle
-is cleared, the first pulse after a restart comes at least two ``clk``
-periods after the last one before the stop, and the 2.5 ns spacing holds
-across every reset sequence.
+together it runs until two ``clk`` cycles after both synchronized resets are
+high, so its last pulse is on the fourth or fifth ``clk`` edge, counting the
+first edge that samples both resets low as the first. It then holds the
+toggle at 0, which stops ``s_axil_aclk`` low. Those two cycles always
+contain one divided edge on which the AXI4-Lite logic already sees its
+reset, so every ready and valid output is low before the clock stops. The
+divider starts again on the ``clk`` edge after either synchronized reset is
+released. Because the toggle is cleared, the first pulse after a restart
+comes at least two ``clk`` periods after the last one before the stop, and
+the 2.5 ns spacing holds across every reset sequence.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +77,7 @@ across every reset sequence.
      - runs, AXI4-Lite logic held in reset
    * - asserted
      - asserted
-     - stopped low after two ``clk`` cycles
+     - stopped low
 
 Note that the divider's flops have no value of their own at power-up. In a
 four-state simulation that starts with both resets asserted, the toggle
@@ -294,12 +296,12 @@ order on every macro. Each macro has its own compare and its own fail flag.
      - 2,048
 
 The words are all zeros or all ones. A read is compared in the cycle after
-it, while the macro holds the data. The sequence takes 20,480 cycles, and
-``BIST_STATUS.DONE`` rises 20,483 ``clk`` cycles (25.6 us) after the start
-pulse, once the last compare has reached the fail flags. ``STATUS.BIST_RUN``
-stays high until then. The ``FAIL`` bits follow the interface description:
-bit 16 is table copy 0, bit 17 table copy 1, bit 18 the tile and bits 19 to
-27 the error-line macros 0 to 8.
+it, while the macro holds the data. The sequence takes 20,480 cycles.
+``BIST_STATUS.DONE`` rises once the last compare has reached the fail flags,
+at the time that the interface description gives (section BIST), and
+``STATUS.BIST_RUN`` stays high until then. The ``FAIL`` bits follow the
+interface description: bit 16 is table copy 0, bit 17 table copy 1, bit 18
+the tile and bits 19 to 27 the error-line macros 0 to 8.
 
 The BIST passes on the project's memory models, in which a write replaces
 the word. On the kit's models, which OR a write into the old word, the first
@@ -419,7 +421,5 @@ Rules the interface description leaves open
        than eight cycles
      - It waits for the eighth cycle, then proceeds. It is refused only if
        ``ENABLE`` or ``BUSY`` is set or a BIST runs.
-   * - Window write in progress when ``s_axil_aresetn`` asserts
-     - No response is given. The entry holds either its old or its new value.
    * - ``BIST_CTRL.START`` written with bit 0 clear
      - OKAY, nothing starts.

@@ -225,10 +225,10 @@ The block accepts beats only while it is enabled, or while a band that has
 started has columns left, as described under ``CTRL``. The port sees the
 enable as the core holds it, one ``clk`` edge after ``CTRL.ENABLE`` changes
 and cleared by ``s_axil_aresetn`` as the Resets table gives. Column 0 of a
-band is accepted on a ``clk`` edge only if that enable was 1 in the cycle
-before the edge, and a page takes the ``MODE`` that the core held in that
-same cycle. The last edge on which a page start can still be accepted is the
-following.
+band, and a beat dropped while ``SYNC_WAIT`` is high, is accepted on a
+``clk`` edge only if that enable was 1 in the cycle before the edge, and a
+page takes the ``MODE`` that the core held in that same cycle. The last edge
+on which a page start can still be accepted is the following.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,8 @@ serves one transaction at a time. When a read address and a complete write
 first. ``s_axil_awready`` and ``s_axil_wready`` rise together, in the cycle
 after both ``s_axil_awvalid`` and ``s_axil_wvalid`` are high. An address
 outside the map, or one that is not word-aligned, returns SLVERR, reads 0 and
-changes nothing.
+changes nothing. Bits that the map does not name read 0, and writes to them
+are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -426,8 +427,10 @@ of release 1.6 define ``CORBINA_HT_REVISION=1``, and the derivative's also
 has its values written into its own RTL.
 
 ``STATUS`` reads ``BUSY`` high while any accepted column has not been
-processed by all four rows, or ``px_in`` holds a beat. ``BIST_RUN`` is high
-from an accepted ``BIST_CTRL.START`` until ``BIST_STATUS.DONE``.
+processed by all four rows, or ``px_in`` holds a beat. Output beats held by
+``m_pr_tready`` do not keep ``BUSY`` high, and a window access or a BIST
+leaves them unchanged. ``BIST_RUN`` is high from an accepted
+``BIST_CTRL.START`` until ``BIST_STATUS.DONE``.
 ``CORE_RESET`` is high while the core is held in reset by ``rst_n``.
 ``SYNC_WAIT`` is high while the block drops beats waiting for ``s_px_tuser``;
 it is high after every core reset. A malformed beat sets ``TLAST_ERR`` or
@@ -471,7 +474,7 @@ Requests that meet
 
    * - case
      - outcome
-   * - Window access while the core is enabled, busy or draining
+   * - Window access while the core is enabled or busy
      - SLVERR, as above.
    * - Window access while the synchronized core reset is asserted, or in
        progress on the edge that asserts it
@@ -500,8 +503,11 @@ Requests that meet
    * - An access that starts within two ``clk`` cycles after ``rst_n`` is
        released
      - OKAY or SLVERR.
-   * - A window write in progress when ``s_axil_aresetn`` asserts
-     - No response. The entry holds either its old or its new value.
+   * - A write whose ``s_axil_awvalid`` and ``s_axil_wvalid`` the slave has
+       seen when ``s_axil_aresetn`` asserts, handshaken or not
+     - No response. The write may still take effect. A register then returns
+       to its reset value, a window entry holds its old or its new value, and
+       a ``BIST_CTRL.START`` may start the BIST.
    * - A read and a write of the same address waiting together
      - The read is served first and returns the old value.
    * - A write of ``CTRL`` and a window read waiting together
@@ -511,10 +517,12 @@ BIST
 ----
 
 Writing 1 to ``BIST_CTRL.START`` runs March C- on all twelve macros at once.
-``BIST_STATUS.DONE`` rises when every macro is finished. ``PASS`` is high when
-no macro failed. ``FAIL`` bit 16 is table copy 0, bit 17 table copy 1, bit 18
-the tile, and bits 19 to 27 the error-line macros 0 to 8, where macro 3b + s
-is slice s of bank b. The 4,096-column derivative has nine macros, which its
+``BIST_STATUS.DONE`` rises when every macro is finished, 20,481 or 20,482
+``clk`` edges (25.6 us at 800 MHz) after the edge on which ``s_axil_bvalid``
+rises for the ``START`` write. ``PASS`` is high when no macro failed.
+``FAIL`` bit 16 is table copy 0, bit 17 table copy 1, bit 18 the tile, and
+bits 19 to 27 the error-line macros 0 to 8, where macro 3b + s is slice s of
+bank b. The 4,096-column derivative has nine macros, which its
 BIST runs at once. Its ``FAIL`` keeps the same positions, with bits 19 to 24
 for the six error-line macros of banks 0 and 1, and bits 25 to 27 read 0. A
 new start clears ``DONE``, ``PASS`` and ``FAIL``. The BIST overwrites every
@@ -546,7 +554,10 @@ assertion and release both act on ``clk`` edges.
      - 8 ``clk`` cycles (10 ns, four ``s_axil_aclk`` periods)
      - ``CTRL``, ``MODE``, ``STATUS`` error bits, staging and read-back
        registers, the AXI4-Lite channels; the ready and valid outputs are low
-       from the third ``s_axil_aclk`` edge after ``s_axil_aresetn`` falls
+       from the third ``s_axil_aclk`` edge after ``s_axil_aresetn`` falls.
+       A malformed beat whose flag would be set up to the fifth or sixth
+       ``clk`` edge after the release, counting the first edge that samples
+       ``s_axil_aresetn`` high as the first, sets none.
      - the core, which finishes its current band (``ENABLE`` is now 0) and
        stops. A page start can still be accepted up to the fourth ``clk``
        edge after ``s_axil_aresetn`` falls.

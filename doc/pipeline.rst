@@ -131,6 +131,9 @@ is accepted.
    * - ``s_px_tready`` high again from that credit
      - 33
 
+The table is for a beat accepted while ``phase`` is 0. A beat accepted while
+``phase`` is 1 fires in cycle 3, and every later event comes one cycle later.
+
 Each row runs 7 cycles, or 3.5 columns, behind the row above. When row r
 fires column x in cycle f, row r + 1 fires column x - 1 in cycle f + 5, which
 is its slot because 5 is odd.
@@ -184,8 +187,9 @@ spare place each.
      - 14
      - 8 bits
 
-The page-start flag and the mode travel with row 0's index, so the mode of a
-page is the value of ``mode`` in the cycle after its first beat is accepted.
+The entry register takes ``mode`` with the beat, and row 0's queue carries it
+with the page-start flag. The mode of a page is therefore the core's ``mode``
+in the cycle before the edge that accepts its first beat.
 Row 0 takes it at column 0, and every other row copies the band and mode of
 the row above when it fires its own column 0. The row above has started that
 band by then, because the row below needs its column 1.
@@ -378,8 +382,6 @@ Decisions beyond the specification
 The following points are not fixed by the interface description or the
 specification and are decided here.
 
-* The mode of a page is sampled one cycle after its first beat is accepted,
-  when the beat leaves the entry register.
 * Beats dropped while waiting for ``s_px_tuser`` raise no error flag. The
   beat that ends the wait is column 0, so its ``s_px_tlast`` is checked
   against column 0.
