@@ -48,7 +48,7 @@ views: $(LAYOUT).odb $(LAYOUT).gds
 	cp $(LAYOUT).gds $(VIEWS)/corbina_ht.gds
 	cp $(LAYOUT).v $(VIEWS)/corbina_ht.v
 	cp $(LAYOUT).spef $(VIEWS)/corbina_ht.spef
-	cp $(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_shift.sdc $(VIEWS)/
+	cp $(SDC_PREFIX)_func.sdc $(SDC_PREFIX)_shift.sdc $(VIEW_SDC_EXTRA) $(VIEWS)/
 	ls -l $(VIEWS)
 	$(MAKE) views-check
 
@@ -293,3 +293,23 @@ $(COMPACT_SPARES).odb $(COMPACT_SPARES).def $(COMPACT_SPARES).v $(COMPACT_SPARES
 # Placed timing and global route of the compact layout, to judge its outline
 compact-trial: $(COMPACT_FLOW)/3_place.odb flow/route_trial.tcl
 	$(COMPACT_SETTINGS) $(LAYPNR) flow/route_trial.tcl 2>&1 | tee $(COMPACT_FLOW)/logs/route_trial.log
+
+# Release 1.9: synthesis of the reset change with each level's defines, the
+# equivalence reference, and the ECO on the level's final layout
+# $(1) is the level's reset folder, $(2) its final layout before the change,
+# $(3) the level's defines, $(4) its functional and $(5) its layout constraints.
+define reset_eco
+$(1)/1_synth.v: $(R19_SRC)/.patched $(4) tools/synth.tcl
+	mkdir -p $(1)/logs
+	SYNTH_SDC=$(4) SYNTH_DEFINES="$(3)" $(SYNTH) tools/synth.tcl $(1) "$(PRIMARIES)" $(addprefix $(R19_SRC)/,$(RTL)) \
+	  2>&1 | tee $(1)/logs/1_synth.log
+
+$(1)/reset.odb $(1)/reset.def $(1)/reset.v $(1)/reset.spef $(1)/reset.gds &: $(2).odb $(1)/eco_edits.tcl flow/eco_reset.tcl \
+  flow/platform.tcl flow/merge_gds.py $(5) $(R19_SDC)
+	ECO_DB=$(2).odb ECO_SDC=$(5) ECO_DIR=$(1) $$(LAYPNR) flow/eco_reset.tcl 2>&1 | tee $(1)/logs/reset_eco.log
+endef
+
+$(eval $(call reset_eco,$(R14M_ECO_DIR),$(R14M_FINAL),$(R14M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc))
+$(eval $(call reset_eco,$(D4096M_ECO_DIR),$(D4096M_FINAL),$(D4096M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc))
+$(eval $(call reset_eco,$(R17_ECO_DIR),$(R17_SPARES),$(R17_DEFINES),constraints/corbina_ht_900_func.sdc,constraints/corbina_ht_900_flow.sdc))
+$(eval $(call reset_eco,$(COMPACT_ECO_DIR),$(COMPACT_SPARES),$(COMPACT_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc))
