@@ -384,6 +384,10 @@ def main():
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco11")
+    parser.add_argument("--outputs", action="store_true",
+                        help="patch output ports whose value changes, at the input of their port buffers")
+    parser.add_argument("--buffered-inputs", action="store_true",
+                        help="take an input port's value from its port buffer rather than from the port")
     arguments = parser.parse_args()
 
     # Load the kit's views
@@ -414,7 +418,12 @@ def main():
     # Nets of the clock tree, the scan path and fill are left out, and a net
     # driven by logic is preferred over one behind a hold buffer.
     by_value = {}
+    patched_ports = set(routed.outputs) if arguments.outputs else set()
     for net, (instance, pin) in routed_values.driver.items():
+        # A new cone that took an output's old value from the port's own net
+        # would close a loop through the port buffer that it feeds.
+        if net in patched_ports:
+            continue
         if instance != "<port>":
             master = routed.cells[instance][0]
             if master.startswith(("ICG", "DLL", "DHL")) or instance.startswith(("clkbuf", "scan_en_buf")):
@@ -423,6 +432,8 @@ def main():
         if spread(vector) < MIN_SPREAD:
             continue
         rank = 0 if instance == "<port>" or not instance.startswith(("hold", "rebuffer")) else 1
+        if instance == "<port>" and arguments.buffered_inputs:
+            rank = 2
         by_value.setdefault(vector, []).append((rank, net))
     for candidates in by_value.values():
         candidates.sort()
@@ -449,16 +460,24 @@ def main():
                 if new_value != old_value:
                     changed.append((instance, pin))
     # Scan outputs are tied low before the chains are stitched
+    # A changed output takes its new cone at the input of its port buffer, so
+    # that the port keeps its buffer.
+    outputs = []
     for port in synth.outputs:
         if port.startswith("scan_out"):
             continue
         if synth_values.get(port) != routed_values.get(port):
-            sys.exit(f"eco_cones: output {port} changes, which this script does not patch")
+            if not arguments.outputs:
+                sys.exit(f"eco_cones: output {port} changes, which this script does not patch")
+            instance, pin = routed_values.driver.get(port, (None, None))
+            if instance is None or instance == "<port>" or not routed.cells[instance][0].startswith("BUF"):
+                sys.exit(f"eco_cones: output {port} changes and has no port buffer to take the new value")
+            outputs.append((instance, port))
     removed = [instance for instance, (master, _) in routed.cells.items()
                if master.startswith("SDF") and instance not in synth.cells]
     if removed:
         sys.exit(f"eco_cones: {len(removed)} registers are gone in the new netlist, such as {removed[0]}")
-    log(f"{len(changed)} changed register inputs, {len(added)} new registers")
+    log(f"{len(changed)} changed register inputs, {len(outputs)} changed outputs, {len(added)} new registers")
 
     # Name the clock source of each new flop, a port or a clock gate
     clocks = {}
@@ -512,6 +531,7 @@ def main():
             return output
 
         rewires = [(instance, pin, build(synth.cells[instance][1][pin])) for instance, pin in changed]
+        rewires += [(instance, "A", build(port)) for instance, port in outputs]
         flops = []
         for instance in added:
             master, pins = synth.cells[instance]
@@ -560,7 +580,12 @@ def main():
                 sys.exit(f"eco_cones: the patched {instance}/{pin} differs from the new netlist on check draw {draw}")
             if draw == 0 and patched_check.support(patched_net) != checks[draw][1].support(synth_net):
                 sys.exit(f"eco_cones: the patched {instance}/{pin} depends on other registers or ports than in the new netlist")
-    log(f"patched register inputs have the new netlist's support and values on {CHECK_DRAWS} independent draws of {PATTERNS} patterns")
+        for instance, port in outputs:
+            if patched_check.get(port) != checks[draw][1].get(port):
+                sys.exit(f"eco_cones: the patched output {port} differs from the new netlist on check draw {draw}")
+            if draw == 0 and patched_check.support(port) != checks[draw][1].support(port):
+                sys.exit(f"eco_cones: the patched output {port} depends on other registers or ports than in the new netlist")
+    log(f"patched register inputs and outputs have the new netlist's support and values on {CHECK_DRAWS} independent draws of {PATTERNS} patterns")
 
     # Write the database edits
     with open(arguments.tcl, "w") as tcl:
@@ -579,12 +604,15 @@ def main():
     with open(arguments.report, "w") as report:
         report.write(f"new registers\t{len(added)}\n")
         report.write(f"changed register inputs\t{len(changed)}\n")
+        report.write(f"changed outputs\t{len(outputs)}\n")
         report.write(f"new cells\t{len(new_cells) + len(flops)}\n")
         report.write(f"new nets\t{len(new_nets)}\n")
         report.write(f"routed nets reused\t{len(set(reused.values()))}\n")
         report.write(f"reused nets rejected by the check draws\t{len(rejected)}\n")
         for instance in added:
             report.write(f"register added\t{instance}\n")
+        for instance, port in outputs:
+            report.write(f"output patched\t{port}\tat {instance}/A\n")
         for instance, pin, net in rewires:
             report.write(f"input rewired\t{instance}/{pin}\t{net}\n")
         for cell, master, connections, origin in new_cells:

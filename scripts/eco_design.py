@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--sdc", nargs="+", help="functional constraints of a speed grade")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
                         help="macro that the RTL and the testbench read, such as the column count")
+    parser.add_argument("--test", action="append", default=[], metavar="PLUSARGS",
+                        help="bench run that the patched testbench adds, such as +test=reset_ports")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -39,6 +41,12 @@ def main():
     # Set the macros of a derivative
     if arguments.define:
         design["defines"] = dict(entry.split("=", 1) for entry in arguments.define)
+
+    # Add the runs of the patched testbench
+    for run in arguments.test:
+        if run in design["bench"]["plusargs"]:
+            raise SystemExit(f"eco_design: {run} is already a bench run")
+        design["bench"]["plusargs"].append(run)
     print(json.dumps(design, indent=2))
 
 

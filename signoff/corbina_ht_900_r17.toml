@@ -1,13 +1,14 @@
 # Release 1.7: the 900 MHz grade laid out anew for power
 # Release 1.6's RTL with GRADE 1 and REVISION 2, its memory clock gates and
-# release 1.4's levers, in release 1.1's outline, pins and grid, with spare cells.
-include = ["signoff/corbina_ht_900.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_900.toml"]
+# release 1.4's levers, in release 1.1's outline, pins and grid, with spare cells,
+# and release 1.9's reset change by an ECO on that layout.
+include = ["signoff/corbina_ht_900.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_900_r19.toml"]
 design = "build/r17/design.json"
 
 [files]
-synth = "build/r17/flow/1_synth.v"
-def = "build/r17/flow/spares.def"
-gds = "build/r17/flow/spares.gds"
+synth = "build/r17/flow/reset/1_synth.v"
+def = "build/r17/flow/reset/reset.def"
+gds = "build/r17/flow/reset/reset.gds"
 
 # Release 1.1's outline and pins stay, so the chip can place either grade's layout
 [frozen]

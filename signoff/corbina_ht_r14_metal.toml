@@ -1,33 +1,31 @@
 # Release 1.6: the metal revision of release 1.4's layout
 # The tile gate's test enable joined to the scan enable, and REVISION 1 in ID,
-# on release 1.4's final layout with its spares.
-include = ["signoff/corbina_ht.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_800.toml"]
+# on release 1.4's final layout with its spares. Release 1.9's reset change
+# follows as an ECO on the revision's layout.
+include = ["signoff/corbina_ht.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_800_r19.toml"]
 design = "build/r14_metal/design.json"
 
 [files]
-synth = "build/r14_metal/flow/1_synth.v"
-def = "build/r14_metal/flow/metal.def"
-gds = "build/r14_metal/flow/metal.gds"
+synth = "build/r14_metal/flow/reset/1_synth.v"
+def = "build/r14_metal/flow/reset/reset.def"
+gds = "build/r14_metal/flow/reset/reset.gds"
 
-# The base layers and every mask from V4 up stay as release 1.4 has them
+# Every cell of the metal revision keeps its place, with the clock tree, pins
+# and outline. The masks that the metal revision held are checked on its own
+# layout (make r14-metal-checks).
 [frozen]
-start = "build/r14/flow/spares.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V4", "V5", "V6", "V7", "V8", "V9", "M5", "M6", "M7", "M8", "M9", "Pad"]
+start = "build/r14_metal/flow/metal.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["FILLER*"]
+reason = "The reset ECO takes out the fill, places its new cells and fills the rows again."
 
-# Size of the revision
-# The change reroutes fourteen nets: the gate's old tie net and the scan
-# enable net that it joins, and for the REVISION bit the five new nets, the
-# four decode nets and the released data net that feed the spares, and the
-# tie nets of the two groups. The reroute copies every other net unchanged,
-# so no allowance is added.
-[[goal]]
-figure = "nets_rerouted"
-max = 14
-
+# Size of the reset ECO
+# The cone script adds the seven output gates and the window request's cone
+# into the memory window's state, and repair adds the buffers counted in the
+# ECO's summary. No cell of the revision moves, changes size or goes.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 30
 
 [[goal]]
 figure = "cells_moved"
