@@ -109,7 +109,7 @@ D4096_LAYOUT := LAYOUT=$(D4096_SPARES) CHECKS=$(D4096) VIEWS=$(D4096_FLOW)/views
 R19 := build/r19
 R19_SRC := $(R19)/src
 R19_PATCHES := eco/reset_rtl.patch eco/reset_tb.patch
-R19_TESTS := +test=reset_ports +test=window_reset
+R19_TESTS := core_reset:reset_ports axil_reset:window_reset
 R19_SDC := constraints/corbina_ht_reset_gates.sdc
 
 # Release 1.6: metal revisions of release 1.4's layout and of the derivative,
@@ -745,11 +745,11 @@ $(R19_SRC)/.patched: $(R16_SRC)/.patched $(R19_PATCHES)
 
 $(R14M)/design.json: design.json scripts/eco_design.py $(R19_SRC)/.patched
 	mkdir -p $(R14M)
-	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(R14M_DEFINES)) $(addprefix --test ,$(R19_TESTS)) > $@
+	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(R14M_DEFINES)) $(addprefix --then ,$(R19_TESTS)) > $@
 
 $(D4096M)/design.json: design.json scripts/eco_design.py $(R19_SRC)/.patched
 	mkdir -p $(D4096M)
-	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(D4096M_DEFINES)) $(addprefix --test ,$(R19_TESTS)) > $@
+	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(D4096M_DEFINES)) $(addprefix --then ,$(R19_TESTS)) > $@
 
 # The reset tests fail on release 1.6's RTL and pass on release 1.9's, at both column counts
 reset-bench: $(R19_SRC)/.patched $(R16_SRC)/.patched
@@ -819,7 +819,7 @@ r17-src: $(R16_SRC)/.patched $(R19_SRC)/.patched $(R17)/design.json
 $(R17)/design.json: design.json scripts/eco_design.py $(R19_SRC)/.patched
 	mkdir -p $(R17)
 	python3 scripts/eco_design.py design.json $(R19_SRC) --period 1.111 --sdc constraints/corbina_ht_900_func.sdc \
-	  $(addprefix --define ,$(R17_DEFINES)) $(addprefix --test ,$(R19_TESTS)) > $@
+	  $(addprefix --define ,$(R17_DEFINES)) $(addprefix --then ,$(R19_TESTS)) > $@
 
 r17-gds: eco-r11 r17-src $(R17_ECO).gds
 
@@ -858,7 +858,7 @@ compact-src: $(R16_SRC)/.patched $(R19_SRC)/.patched $(COMPACT)/design.json
 
 $(COMPACT)/design.json: design.json scripts/eco_design.py $(R19_SRC)/.patched
 	mkdir -p $(COMPACT)
-	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(COMPACT_DEFINES)) $(addprefix --test ,$(R19_TESTS)) > $@
+	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(COMPACT_DEFINES)) $(addprefix --then ,$(R19_TESTS)) > $@
 
 compact-gds: compact-src $(COMPACT_ECO).gds
 

@@ -1,6 +1,15 @@
 --- a/tb/corbina_ht_tb.sv
 +++ b/tb/corbina_ht_tb.sv
-@@ -254,6 +254,23 @@
+@@ -106,6 +106,8 @@
+ 
+   // Run selection
+   string test_name = "workload";
++  string then_name = "";
++  bit chained = 0;
+   int unsigned seed = 1;
+   real period_ns = 1.25;
+ 
+@@ -254,6 +256,23 @@
    logic [31:0] staging [4];
    bit staging_known = 0;
  
@@ -24,7 +33,23 @@
    // Reporting
    function automatic void fail(string message);
      $display("ERROR test=%s seed=%0d time=%0t cycle=%0d: %s", test_name, seed, $time, cycle, message);
-@@ -457,6 +474,115 @@
+@@ -276,11 +295,14 @@
+   end
+ 
+   // Watchdog
++  // A second test in the same run gets the limit again from its own start.
++  longint watchdog_base = 0;
++
+   initial begin
+     longint limit;
+     limit = 700000;
+     void'($value$plusargs("watchdog_cycles=%d", limit));
+-    wait (cycle >= limit);
++    wait (cycle >= watchdog_base + limit);
+     fail($sformatf("watchdog: run still going after %0d cycles", limit));
+   end
+ 
+@@ -457,6 +479,115 @@
        fail(no_write_response_case);
    end
  
@@ -140,7 +165,7 @@
    // Wait for a number of core cycles, ending at a falling edge
    task automatic wait_cycles(int count);
      repeat (count)
-@@ -2459,6 +2585,304 @@
+@@ -2459,6 +2590,308 @@
      page_start_sweep(0);
    endtask
  
@@ -250,7 +275,8 @@
 +    length = 4 + number % 7;
 +    base = accepted_beats;
 +    queue_band(1);
-+    wait (accepted_beats >= base + 32 + main_random.range(0, 200));
++    base += 32 + main_random.range(0, 200);
++    wait (accepted_beats >= base);
 +    wait_cycles(number % 2);
 +    #(period_ns * 0.3);
 +    ready_before = s_px_tready;
@@ -269,13 +295,16 @@
 +  task automatic run_reset_ports();
 +    localparam int StreamResets = 16;
 +
-+    note("both resets low from time 0, with m_pr_tready high and a beat offered on s_px");
++    // Start from time 0 unless the run began with another test
 +    reset_port_checks = 1;
 +    m_pr_tready = 1'b1;
 +    s_px_tvalid = 1'b1;
-+    #0.001;
-+    check_core_outputs("1 ps after time 0", 0, 1);
-+    check_axil_outputs("1 ps after time 0");
++    if (!chained) begin
++      note("both resets low from time 0, with m_pr_tready high and a beat offered on s_px");
++      #0.001;
++      check_core_outputs("1 ps after time 0", 0, 1);
++      check_axil_outputs("1 ps after time 0");
++    end
 +    power_up();
 +
 +    // Withdraw the beat offered since time 0, which ENABLE at 0 keeps out
@@ -445,7 +474,7 @@
  
    initial begin
      $timeformat(-9, 1, " ns", 0);
-@@ -2486,6 +2910,8 @@
+@@ -2486,9 +2919,26 @@
        "malformed":    run_malformed();
        "disable":      run_disable();
        "long_page":    run_long_page();
@@ -453,4 +482,22 @@
 +      "window_reset": run_window_reset();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
+ 
++    // Run a second test after the first
++    // +then lets a run of the design description carry one of the reset
++    // tests behind an existing test, so the number of runs stays the same.
++    if ($value$plusargs("then=%s", then_name)) begin
++      note($sformatf("%s done, %s follows in the same run", test_name, then_name));
++      chained = 1;
++      watchdog_base = cycle;
++      test_name = then_name;
++      case (then_name)
++        "reset_ports":  run_reset_ports();
++        "window_reset": run_window_reset();
++        default:        fail($sformatf("unknown test %s after another", then_name));
++      endcase
++    end
++
+     finish_run();
+   end
  

@@ -14,8 +14,9 @@ def main():
     parser.add_argument("--sdc", nargs="+", help="functional constraints of a speed grade")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
                         help="macro that the RTL and the testbench read, such as the column count")
-    parser.add_argument("--test", action="append", default=[], metavar="PLUSARGS",
-                        help="bench run that the patched testbench adds, such as +test=reset_ports")
+    parser.add_argument("--then", action="append", default=[], metavar="TEST:NEXT",
+                        help="test of the patched testbench that follows an existing one in the same run, "
+                             "such as core_reset:reset_ports")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -42,11 +43,14 @@ def main():
     if arguments.define:
         design["defines"] = dict(entry.split("=", 1) for entry in arguments.define)
 
-    # Add the runs of the patched testbench
-    for run in arguments.test:
-        if run in design["bench"]["plusargs"]:
-            raise SystemExit(f"eco_design: {run} is already a bench run")
-        design["bench"]["plusargs"].append(run)
+    # Let a test of the patched testbench follow an existing run
+    # Sign-off takes at most twelve runs, and the design has twelve.
+    for pair in arguments.then:
+        first, second = pair.split(":", 1)
+        runs = [index for index, run in enumerate(design["bench"]["plusargs"]) if run.split()[0] == f"+test={first}"]
+        if len(runs) != 1:
+            raise SystemExit(f"eco_design: {len(runs)} bench runs of {first}, expected one")
+        design["bench"]["plusargs"][runs[0]] += f" +then={second}"
     print(json.dumps(design, indent=2))
 
 
