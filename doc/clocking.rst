@@ -83,10 +83,9 @@ Note that the divider's flops have no value of their own at power-up. In a
 four-state simulation that starts with both resets asserted, the toggle
 becomes known (0) on the fifth ``clk`` edge, but the AXI4-Lite flops see no
 clean edge until a reset is released, so their outputs stay unknown until
-then. From a random start they hold arbitrary values for that time. No
-transfer can take place while ``s_axil_aclk`` is stopped, and the outputs are
-low from the first ``s_axil_aclk`` edge after either reset is released,
-because ``axil_reset`` is still high on that edge. You should start every
+then. From a random start they hold arbitrary values for that time. The
+ready and valid outputs of both ports are the exception, because the reset
+inputs hold them low, so no transfer can take place. You should start every
 simulation with both resets asserted.
 
 Resets
@@ -121,22 +120,25 @@ edges after the divider runs, and they leave reset on a divided edge. This
 also covers power-up, where the divider can stop before the AXI4-Lite flops
 have seen any edge.
 
-The stream and AXI4-Lite outputs go low as follows, counting edges after the
-reset input falls.
+The registers behind the ports see a reset two or more edges after its input
+falls, so each ready and valid output passes through a gate in
+``corbina_ht`` that the raw reset input holds low. The gates act at once
+when the input falls, as AXI4 and AXI4-Stream allow for the assertion. At
+the release the registers behind them are still cleared, so the outputs
+stay low and the release remains synchronous. ``s_px_tready`` is also gated
+by ``core_reset``, so it is low on every edge that clears the core. No
+other logic sees a raw reset input.
 
 .. list-table::
    :header-rows: 1
 
-   * - reset
-     - outputs
-     - low from
+   * - reset input
+     - gated outputs
    * - ``rst_n``
-     - ``s_px_tready``, ``m_pr_tvalid``
-     - the third ``clk`` edge, or the fourth when the first synchronizer
-       stage goes metastable
+     - ``s_px_tready`` (with ``core_reset``), ``m_pr_tvalid``
    * - ``s_axil_aresetn``
-     - every AXI4-Lite ready and valid output
-     - the third ``s_axil_aclk`` edge, metastability included
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -158,9 +160,8 @@ core pipeline, counter and sequencer clears on a single edge of
 ``s_axil_aclk`` periods). The AXI4-Lite flops are cleared by any pulse that
 the synchronizer catches, because ``axil_reset`` is stretched to two divided
 edges after the release. The length comes from the master, which shares this
-reset. The slave's ready and valid outputs are low only from the third
-divided edge, so the reset must span a fourth divided period for those
-outputs to be low before ``s_axil_aresetn`` rises. The master then never
+reset. It also spans at least two divided edges with ``axil_reset`` high, so
+the slave's registers are cleared before the release and the master never
 sees a response from before the reset.
 
 Crossings between the clocks
@@ -247,11 +248,16 @@ across either reset alone.
   every ``core_reset`` seen since the transaction was first seen, and a
   window access or BIST start with the flag set is answered SLVERR without
   a request.
-- When ``s_axil_aresetn`` asserts alone, ``axil_regs`` drops the request
-  and forgets the transaction. ``mem_load`` finishes an access that it has
-  already started, raises and lowers its acknowledge, and returns to idle.
-  The next request waits for ``window_active`` to fall, so a late
-  acknowledge is never taken as the answer to a new request.
+- When ``s_axil_aresetn`` asserts alone, ``axil_regs`` drops the request,
+  clears the staged data and forgets the transaction, all on the first
+  divided edge that sees ``axil_reset``. ``mem_load`` takes the request
+  only while ``axil_reset`` is low, so it starts no access on that edge or
+  later. An access that it started before writes the staged value, because
+  the macro takes the data on the next ``clk`` edge, before any divided edge
+  with ``axil_reset`` high has acted. ``mem_load`` finishes the access,
+  raises and lowers its acknowledge, and returns to idle. The next request
+  waits for ``window_active`` to fall, so a late acknowledge is never taken
+  as the answer to a new request.
 
 BIST
 ----

@@ -126,7 +126,8 @@ uncertainty: 1,250 - 560 - 35 = 655 ps for the pixel inputs, and
 buffer, the wire to the register near the pin and the register's setup time,
 or the clock-to-output time and the wire out. Every input and output is
 registered near its pin, so each of these paths is a buffer and a wire at
-most.
+most. The ready and valid outputs add the one gate that holds them low in
+reset (clocking description, section Resets).
 
 The AXI4-Lite names are written out because ``s_axil_ar*`` would also catch
 ``s_axil_aresetn``, which is an asynchronous reset and takes no budget.
@@ -151,6 +152,17 @@ Exceptions
    * - ``set_false_path -hold -from {rst_n s_axil_aresetn}``
      - all
      - Hold has no meaning for an input that has no phase to any clock.
+   * - ``set_false_path -from {rst_n s_axil_aresetn}`` to the seven gated
+       ready and valid outputs, in ``corbina_ht_reset_gates.sdc``
+     - all, in the layouts with the reset gates
+     - Only the reset's assertion passes these gates, at any time, while the
+       sink or master is held in the same reset. At the release the
+       registers behind the gates are still cleared, so no edge reaches the
+       port. A one-period bound from the pin can't hold here, because the
+       outputs' own budgets take 560 ps to 1,250 ps of it in functional mode
+       and 4 ns in shift mode. The testbench's ``reset_ports`` run checks the
+       outputs low while each reset input is low and on the edges after its
+       release. The synchronizer inputs keep their bound.
    * - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode``
      - func
      - Scan is off in functional mode. This also ties the scan data ports,
@@ -165,8 +177,8 @@ Exceptions
      - layout only
      - The two clocks are the same pin in two modes and never run together.
 
-No path is cut as false as a whole, and no clock group removes a path between
-``clk`` and ``axil_clk``.
+Apart from the reset gates' paths, no path is cut as false as a whole, and no
+clock group removes a path between ``clk`` and ``axil_clk``.
 
 In shift mode the tester drives and strobes the functional ports at the shift
 rate as well, so they take the 4 ns scan budget. ``scan_mode`` holds the

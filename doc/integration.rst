@@ -215,6 +215,14 @@ both together at power-up, each for at least its minimum length.
 Either reset alone leaves the other side working, as the interface
 description states.
 
+In the four layouts that the chip takes, each reset input also pulls its
+port's ready and valid outputs low at once, through one gate each (release
+1.9). Your timing then sees paths from ``rst_n`` to ``s_px_tready`` and
+``m_pr_tvalid``, and from ``s_axil_aresetn`` to the five AXI4-Lite readies
+and valids. Only the reset's assertion travels them, so the hand-off views
+carry ``corbina_ht_reset_gates.sdc``, which removes them beside the mode's
+own constraints.
+
 To run the memory BIST, clear ``CTRL.ENABLE``, wait for ``STATUS.BUSY`` to
 fall, write 1 to ``BIST_CTRL`` and poll ``BIST_STATUS`` until ``DONE`` is
 set. March C- runs on all twelve macros at once and takes about 20,500

@@ -535,7 +535,9 @@ Resets
 
 Both resets are asynchronous inputs. Each passes through a two-stage
 synchronizer on ``clk`` whose flops take the reset on their data input, so
-assertion and release both act on ``clk`` edges.
+assertion and release both act on ``clk`` edges. The ready and valid outputs
+of each port are the exception: they are low at once while the port's reset
+input is low, and stay low until the logic behind them has left reset.
 
 .. list-table::
    :header-rows: 1
@@ -547,14 +549,17 @@ assertion and release both act on ``clk`` edges.
    * - ``rst_n``
      - 4 ``clk`` cycles (5 ns)
      - pixel input, lanes, skew buffers, output buffer, counters, window and
-       BIST sequencers, ``BIST_STATUS``; ``s_px_tready`` and ``m_pr_tvalid``
-       are low from the third ``clk`` edge after ``rst_n`` falls
+       BIST sequencers, ``BIST_STATUS``. ``s_px_tready`` and ``m_pr_tvalid``
+       are low while ``rst_n`` is low and up to the second ``clk`` edge that
+       samples it high, so ``s_px`` takes no beat on an edge that clears the
+       core.
      - registers on the AXI4-Lite side, the contents of every macro
    * - ``s_axil_aresetn``
      - 8 ``clk`` cycles (10 ns, four ``s_axil_aclk`` periods)
      - ``CTRL``, ``MODE``, ``STATUS`` error bits, staging and read-back
-       registers, the AXI4-Lite channels; the ready and valid outputs are low
-       from the third ``s_axil_aclk`` edge after ``s_axil_aresetn`` falls.
+       registers, the AXI4-Lite channels. Every ready and valid output is low
+       while ``s_axil_aresetn`` is low, and on the first ``clk`` edge after it
+       rises.
        A malformed beat whose flag would be set up to the fifth or sixth
        ``clk`` edge after the release, counting the first edge that samples
        ``s_axil_aresetn`` high as the first, sets none.

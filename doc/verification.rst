@@ -121,10 +121,11 @@ Checks made in every run
      - two input beats, or two output beats, in consecutive cycles
    * - core reset
      - ``s_px_tready`` or ``m_pr_tvalid`` high after the third ``clk`` edge of
-       ``rst_n``
+       ``rst_n`` (the ``reset_ports`` run below holds them to the reset
+       input itself)
    * - AXI4-Lite reset
      - a ready or valid output high after the third ``s_axil_aclk`` edge of
-       ``s_axil_aresetn``
+       ``s_axil_aresetn`` (likewise)
    * - divided clock
      - two rising edges of ``s_axil_aclk`` closer than two ``clk`` periods
    * - AXI4-Lite responses
@@ -301,6 +302,50 @@ the edge that takes the last output beat, both counted. The specification's
 goal is at least 1.99. The run also prints ``FIGURE cycles`` and the start and
 end of the stream in ns (``stream_start_ns``, ``stream_end_ns``), which bound
 the window for the power workload.
+
+Reset runs
+----------
+
+Release 1.9's bench (``eco/reset_tb.patch``) adds two tests. Sign-off takes
+at most twelve runs, so the layouts with the reset gates run them behind
+``core_reset`` and ``axil_reset`` in the same run (``+then=reset_ports`` and
+``+then=window_reset``), and the watchdog counts again from the second test's
+start. ``make reset-bench`` runs each test alone on release 1.6's RTL, where
+it must fail with its own checks named, and on release 1.9's, where it must
+pass, at 6,144 and 4,096 columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks
+   * - ``+test=reset_ports``
+     - both resets low from time 0 with ``m_pr_tready`` high and a beat
+       offered; a read of ``ID`` and a write of ``WDATA0`` held by their ready
+       low, and an address offered, each with ``s_axil_aresetn`` 0 to 3 cycles
+       later; a primary beat held by ``m_pr_tready`` low into ``rst_n``; 16
+       ``rst_n`` pulses of 4 to 10 cycles in the low phase of ``clk`` against
+       a full-rate page, at both accept phases; one page after
+     - sampled before every ``clk`` edge and 1 ps after each reset falls:
+       ``s_px_tready`` and ``m_pr_tvalid`` low from the fall of ``rst_n`` to
+       the second edge that samples it high, so no ``s_px`` beat is taken
+       while the core is cleared; every AXI4-Lite ready and valid output low
+       while ``s_axil_aresetn`` is low and on the first edge after it rises;
+       all of them 0 at power-up; the page after
+   * - ``+test=window_reset``
+     - 50 window writes to ``TABLE0``, ``TABLE1`` or ``TILE`` with the new
+       value staged while a band runs out after ``ENABLE`` is cleared,
+       started 26 to 34 cycles after the band's last column, cut by
+       ``s_axil_aresetn`` (8 cycles) 3 to 11 cycles after the start, after a
+       core reset released on either ``clk`` phase
+     - no write response; the entry read back over AXI4-Lite equal to its old
+       or its new value, and both outcomes seen
+
+On release 1.6's RTL ``reset_ports`` fails ten checks, among them ``s_px``
+beats taken on the third edge of 8 of the 16 pulses (11 at 4,096 columns),
+and ``window_reset`` reads back an all-zero entry in four of the 50 writes
+(reset-eco-01).
 
 Results
 -------
