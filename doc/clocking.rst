@@ -398,34 +398,3 @@ stitched by the flow, so in the RTL ``scan_out`` is tied to 0 and
      - 1
      - 1
      - open
-
-Rules the interface description leaves open
--------------------------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - outcome
-   * - ``WSTRB`` on ``STATUS``, ``BIST_CTRL`` and window writes
-     - Ignored. Only ``CTRL``, ``MODE`` and ``WDATA0`` to ``WDATA3`` honour
-       byte enables.
-   * - Write to ``BIST_STATUS``, ``ID`` or ``RDATA0`` to ``RDATA3``
-     - OKAY, with no effect.
-   * - Tile window read
-     - ``RDATA2`` and ``RDATA3`` read 0.
-   * - Window access in progress when ``rst_n`` asserts
-     - An access is in progress from the divided edge on which the slave
-       first sees its VALID until its response is raised. If ``core_reset``
-       is seen on any divided edge in that time, the response is SLVERR,
-       even if the reset has already ended or the memory access had
-       finished. ``core_reset`` reaches the AXI4-Lite side two ``clk`` edges
-       after ``rst_n`` falls and leaves it two edges after ``rst_n`` rises,
-       so an access that starts in those two cycles after the reset can
-       still get SLVERR.
-   * - Window access or BIST start while the core has been idle for fewer
-       than eight cycles
-     - It waits for the eighth cycle, then proceeds. It is refused only if
-       ``ENABLE`` or ``BUSY`` is set or a BIST runs.
-   * - ``BIST_CTRL.START`` written with bit 0 clear
-     - OKAY, nothing starts.

@@ -243,9 +243,7 @@ on which a page start can still be accepted is the following.
        ``s_axil_aresetn`` low as the first
 
 A page started on one of these edges runs in the mode set before the write
-or the reset, and the block takes the rest of its first band. Release 1.0
-accepted a page start one edge later in both cases and could run it in mode 0
-(see the release 1.1 note, section Erratum of release 1.0).
+or the reset, and the block takes the rest of its first band.
 
 ``m_pr_tready`` may be held low for any time. Output backpressure never
 changes the result, and the block stops taking input when its output buffer
@@ -459,10 +457,12 @@ changes nothing. A tile read sets ``RDATA2`` and ``RDATA3`` to 0.
 A window access is served only while the core is out of reset,
 ``CTRL.ENABLE`` is 0, ``STATUS.BUSY`` is 0 and no BIST runs. Otherwise it gets
 SLVERR, a write changes nothing and a read returns 0 and leaves ``RDATA0`` to
-``RDATA3`` unchanged. A window access that is still in progress on the
-second ``clk`` edge after ``rst_n`` falls, when the synchronized core reset
-asserts, completes with SLVERR. The first edge that samples ``rst_n`` low
-counts as the first. An access or BIST start that arrives within
+``RDATA3`` unchanged. A window access is in progress from the divided edge on
+which the slave first sees its VALID until its response is raised. One that
+is still in progress on the second ``clk`` edge after ``rst_n`` falls, when
+the synchronized core reset asserts, completes with SLVERR, even if the reset
+has ended or the memory access has finished by then. The first edge that
+samples ``rst_n`` low counts as the first. An access or BIST start that arrives within
 eight ``clk`` cycles of the core becoming idle waits for the eighth cycle and
 then proceeds.
 
@@ -519,7 +519,8 @@ BIST
 Writing 1 to ``BIST_CTRL.START`` runs March C- on all twelve macros at once.
 ``BIST_STATUS.DONE`` rises when every macro is finished, 20,481 or 20,482
 ``clk`` edges (25.6 us at 800 MHz) after the edge on which ``s_axil_bvalid``
-rises for the ``START`` write. ``PASS`` is high when no macro failed.
+rises for the ``START`` write. A write with ``START`` clear returns OKAY
+and starts nothing. ``PASS`` is high when no macro failed.
 ``FAIL`` bit 16 is table copy 0, bit 17 table copy 1, bit 18 the tile, and
 bits 19 to 27 the error-line macros 0 to 8, where macro 3b + s is slice s of
 bank b. The 4,096-column derivative has nine macros, which its

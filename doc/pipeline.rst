@@ -158,10 +158,11 @@ Row queues
 ~~~~~~~~~~
 
 ``px_in`` pushes every data beat into four index queues, one per row, and
-each row pops its own at S0. Row r pops a column 7r + 2 cycles after the
-accept, and ``s_px_tready`` is decided two cycles before the beat is pushed,
-so row r needs at least ceil((7r + 2) / 2) + 1 places. The queues have one
-spare place each.
+each row pops its own at S0. Row r pops a column 7r + 2 cycles after an
+accept in phase 0 and 7r + 3 cycles after one in phase 1, and
+``s_px_tready`` is decided two cycles before the beat is pushed, so row r
+needs at least ceil((7r + 3) / 2) + 1 places for the full rate. Rows 1 and 3
+have one place to spare.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +172,7 @@ spare place each.
      - built
      - width
    * - row 0
-     - 2
+     - 3
      - 3
      - 8 bits, page-start flag, mode
    * - row 1
@@ -179,7 +180,7 @@ spare place each.
      - 7
      - 8 bits
    * - row 2
-     - 9
+     - 10
      - 10
      - 8 bits
    * - row 3
@@ -362,8 +363,10 @@ Reset
 
 ``rst`` is synchronous. One cycle clears every valid bit, counter, pointer,
 the phase, the row states, the 7/16 registers, the tile prefetch state, the
-bank requests and the output valid. ``s_px_tready`` and ``m_pr_tvalid`` are
-low from the first clock edge with ``rst`` high. Wide data registers (table
+bank requests and the output valid. The core's ``s_px_tready`` and
+``m_pr_tvalid`` flops are low from the first clock edge with ``rst`` high,
+and the top holds both ports low earlier, as the clocking description gives
+under Resets. Wide data registers (table
 words, errors, tile words, buffer entries) have no reset and are used only
 behind a valid bit. After reset every row is at column 0 and the block waits
 for a beat with ``s_px_tuser``.
@@ -382,11 +385,8 @@ Decisions beyond the specification
 The following points are not fixed by the interface description or the
 specification and are decided here.
 
-* Beats dropped while waiting for ``s_px_tuser`` raise no error flag. The
-  beat that ends the wait is column 0, so its ``s_px_tlast`` is checked
-  against column 0.
-* ``s_px_tready`` may stay high while no beat is offered, and falls only in
-  the cycle after an accept.
+* ``s_px_tready`` may stay high while no beat is offered. Outside reset it
+  falls only in the cycle after an accept.
 * ``s_px_tvalid`` reaches the entry valid flop and the ready flop through
   a few gates, and ``m_pr_tready`` reaches the output valid flop and the
   credit flop through one gate each. A stream handshake can't be taken
@@ -395,7 +395,5 @@ specification and are decided here.
 * The tile and error-line prefetch go on reading while the block is idle.
   Raising a test select stops them at once, because the wrappers switch
   their macros to the test port in the same cycle.
-* A BIST overwrites the error line. After a BIST, the next band must start a
-  page, or row 0 takes whatever the error line holds.
 * With fewer than 16 primaries, the unused primaries carry 0 in every
   residual and error term, and their error-line bits are written 0.
