@@ -16,8 +16,7 @@ gds = "build/d4096_metal/flow/reset/reset.gds"
 [frozen]
 start = "build/d4096_metal/flow/metal.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "The reset ECO takes out the fill, places its new cells and fills the rows again."
+reason = "The reset ECO places its new cells in the fill's room and moves, resizes or removes no cell of the revision, its clock tree, pins or outline."
 
 # Size of the reset ECO
 # The cone script adds the seven output gates and the window request's cone
