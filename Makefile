@@ -760,11 +760,15 @@ reset-bench: $(R19_SRC)/.patched $(R16_SRC)/.patched
 # $(1) is the level's reset folder and $(2) its final layout before the change.
 # The cone script reuses the layout's nets where their values agree and
 # copies the rest of the new netlist's cones, including every changed output.
+# A register input whose support changed is taken as changed unless ABC proves
+# it equal, since the window request's change shows only under a condition
+# that no random pattern meets; each patched cone is then proved too.
 define reset_change
 $(1)/eco_edits.tcl: $(1)/1_synth.v $(2).v scripts/eco_cones.py
 	mkdir -p $(1)/logs
+	rm -rf $(1)/cones
 	python3 scripts/eco_cones.py --routed $(2).v --synth $(1)/1_synth.v --tcl $$@ --report $(1)/eco_cones.txt \
-	  --prefix eco19 --outputs --buffered-inputs 2>&1 | tee $(1)/logs/eco_cones.log
+	  --prefix eco19 --outputs --buffered-inputs --prove-support $(1)/cones 2>&1 | tee $(1)/logs/eco_cones.log
 endef
 
 $(eval $(call reset_change,$(R14M_ECO_DIR),$(R14M_FINAL)))

@@ -7,6 +7,7 @@ import gzip
 import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -372,6 +373,81 @@ class Signatures:
         return self.value[net]
 
 
+# Prove two cones equal with ABC's combinational equivalence check
+# Each cone is written as BLIF over the same leaves (ports, register states
+# and other sources), and yosys-abc's cec decides it. A register output on QN
+# is the complement of the register's state, as in the simulation.
+def write_cone_blif(values, net, leaves, path):
+    names = {}
+    lines = []
+
+    def name(current):
+        if current not in names:
+            names[current] = f"n{len(names)}"
+            define(current)
+        return names[current]
+
+    def define(current):
+        out = names[current]
+        if current not in values.driver:
+            lines.append(f".names {out}")
+            return
+        instance, pin = values.driver[current]
+        if instance == "<port>":
+            lines.append(f".names {leaves['port:' + pin]} {out}\n1 1")
+            return
+        master, pins = values.netlist.cells[instance]
+        if master.startswith(("DFF", "SDF")):
+            leaf = leaves["register:" + instance]
+            lines.append(f".names {leaf} {out}\n{'0' if pin == 'QN' else '1'} 1")
+            return
+        if SEQUENTIAL.match(master) or MACRO.match(master) or master not in values.compiled:
+            lines.append(f".names {leaves[f'source:{instance}/{pin}']} {out}\n1 1")
+            return
+        inputs = [pin_name for pin_name, direction in values.directions[master].items()
+                  if direction == "input" and pin_name in pins]
+        width = 1 << len(inputs)
+        table = {}
+        for position, pin_name in enumerate(inputs):
+            vector = 0
+            for row in range(width):
+                if row >> position & 1:
+                    vector |= 1 << row
+            table[pin_name] = vector
+        for pin_name, direction in values.directions[master].items():
+            if direction == "input" and pin_name not in pins:
+                table[pin_name] = 0
+        result = values.compiled[master][pin](table) & ((1 << width) - 1)
+        operands = [name(pins[pin_name]) for pin_name in inputs]
+        rows = ["".join("1" if row >> position & 1 else "0" for position in range(len(inputs))) + " 1"
+                for row in range(width) if result >> row & 1]
+        lines.append(" ".join([".names"] + operands + [out]) + "".join("\n" + row for row in rows))
+
+    root = name(net)
+    with open(path, "w") as blif:
+        blif.write(".model cone\n.inputs " + " ".join(leaves[leaf] for leaf in sorted(leaves)) + "\n")
+        blif.write(".outputs y\n")
+        blif.write("\n".join(lines) + "\n")
+        blif.write(f".names {root} y\n1 1\n.end\n")
+
+
+def cones_equal(synth_values, synth_net, routed_values, routed_net, folder):
+    support = synth_values.support(synth_net) | routed_values.support(routed_net)
+    leaves = {leaf: f"x{number}" for number, leaf in enumerate(sorted(support))}
+    os.makedirs(folder, exist_ok=True)
+    new_path = os.path.join(folder, "new.blif")
+    old_path = os.path.join(folder, "old.blif")
+    write_cone_blif(synth_values, synth_net, leaves, new_path)
+    write_cone_blif(routed_values, routed_net, leaves, old_path)
+    result = subprocess.run(["yosys-abc", "-c", f"cec {old_path} {new_path}"],
+                            capture_output=True, text=True, timeout=600)
+    if "Networks are equivalent" in result.stdout:
+        return True
+    if "Networks are NOT EQUIVALENT" in result.stdout:
+        return False
+    sys.exit(f"eco_cones: cec gave no answer for {synth_net}:\n{result.stdout}{result.stderr}")
+
+
 def spread(vector):
     ones = bin(vector).count("1")
     return min(ones, PATTERNS - ones)
@@ -388,6 +464,8 @@ def main():
                         help="patch output ports whose value changes, at the input of their port buffers")
     parser.add_argument("--buffered-inputs", action="store_true",
                         help="take an input port's value from its port buffer rather than from the port")
+    parser.add_argument("--prove-support", metavar="FOLDER",
+                        help="prove each register input and output whose support changed but whose values agree, with cones written to FOLDER")
     arguments = parser.parse_args()
 
     # Load the kit's views
@@ -442,6 +520,7 @@ def main():
     # Compare every sink of the two netlists
     changed = []
     added = []
+    proved_equal = 0
     for instance, (master, pins) in sorted(synth.cells.items()):
         if SEQUENTIAL.match(master) or MACRO.match(master):
             if instance not in routed.cells:
@@ -459,6 +538,20 @@ def main():
                 old_value = routed_values.get(routed_pins.get(pin, ""))
                 if new_value != old_value:
                     changed.append((instance, pin))
+                elif arguments.prove_support and \
+                        synth_values.support(net) != routed_values.support(routed_pins.get(pin, "")):
+                    # A change under a wide condition can escape every pattern
+                    # (a window write in one state, with one operation, after
+                    # eight quiet cycles and at the AXI4-Lite reset), but it
+                    # changes the register's support. Synthesis also changes
+                    # supports without a change of function, so each such
+                    # input is decided by a proof.
+                    if cones_equal(synth_values, net, routed_values, routed_pins.get(pin, ""),
+                                   arguments.prove_support):
+                        proved_equal += 1
+                    else:
+                        log(f"{instance}/{pin} equals the new netlist on every pattern, and a proof tells them apart")
+                        changed.append((instance, pin))
     # Scan outputs are tied low before the chains are stitched
     # A changed output takes its new cone at the input of its port buffer, so
     # that the port keeps its buffer.
@@ -466,7 +559,9 @@ def main():
     for port in synth.outputs:
         if port.startswith("scan_out"):
             continue
-        if synth_values.get(port) != routed_values.get(port):
+        if synth_values.get(port) != routed_values.get(port) or \
+                (arguments.prove_support and synth_values.support(port) != routed_values.support(port)
+                 and not cones_equal(synth_values, port, routed_values, port, arguments.prove_support)):
             if not arguments.outputs:
                 sys.exit(f"eco_cones: output {port} changes, which this script does not patch")
             instance, pin = routed_values.driver.get(port, (None, None))
@@ -477,6 +572,8 @@ def main():
                if master.startswith("SDF") and instance not in synth.cells]
     if removed:
         sys.exit(f"eco_cones: {len(removed)} registers are gone in the new netlist, such as {removed[0]}")
+    if arguments.prove_support:
+        log(f"{proved_equal} register inputs with a changed support proved equal to the new netlist")
     log(f"{len(changed)} changed register inputs, {len(outputs)} changed outputs, {len(added)} new registers")
 
     # Name the clock source of each new flop, a port or a clock gate
@@ -586,6 +683,17 @@ def main():
             if draw == 0 and patched_check.support(port) != checks[draw][1].support(port):
                 sys.exit(f"eco_cones: the patched output {port} depends on other registers or ports than in the new netlist")
     log(f"patched register inputs and outputs have the new netlist's support and values on {CHECK_DRAWS} independent draws of {PATTERNS} patterns")
+    if arguments.prove_support:
+        patched_proof = Signatures(patched, functions, directions, compiled)
+        synth_proof = Signatures(synth, functions, directions, compiled)
+        for instance, pin in changed + [(instance, "D") for instance in added]:
+            if not cones_equal(synth_proof, synth.cells[instance][1][pin], patched_proof,
+                               patched.cells[instance][1][pin], arguments.prove_support):
+                sys.exit(f"eco_cones: a proof tells the patched {instance}/{pin} from the new netlist")
+        for instance, port in outputs:
+            if not cones_equal(synth_proof, port, patched_proof, port, arguments.prove_support):
+                sys.exit(f"eco_cones: a proof tells the patched output {port} from the new netlist")
+        log(f"each patched register input and output proved equal to the new netlist")
 
     # Write the database edits
     with open(arguments.tcl, "w") as tcl:

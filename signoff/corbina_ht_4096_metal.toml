@@ -20,11 +20,12 @@ reason = "The reset ECO places its new cells in the fill's room and moves, resiz
 
 # Size of the reset ECO
 # The cone script adds the seven output gates and the window request's cone
-# into the memory window's state, and repair adds the buffers counted in the
-# ECO's summary. No cell of the revision moves, changes size or goes.
+# into the memory window's state (its state, response and the five access
+# strobes), and repair adds the buffers counted in the ECO's summary. No cell
+# of the revision moves, changes size or goes.
 [[goal]]
 figure = "cells_added"
-max = 27
+max = 34
 
 [[goal]]
 figure = "cells_moved"
