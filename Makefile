@@ -166,6 +166,8 @@ COMPACT_SPARES := $(COMPACT_FLOW)/spares
 COMPACT_ECO_DIR := $(COMPACT_FLOW)/reset
 COMPACT_ECO := $(COMPACT_ECO_DIR)/reset
 COMPACT_CONFIG := signoff/corbina_ht_compact.toml
+# Release 1.8's compact layout before the reset change, for its early check
+COMPACT_PLACED_CONFIG := signoff/corbina_ht_compact_placed.toml
 COMPACT_DEFINES := CORBINA_HT_GRADE=0 CORBINA_HT_REVISION=2
 COMPACT_LEVERS := flow/levers_compact.tcl
 COMPACT_PINS := flow/pins_r11.tsv
@@ -1061,7 +1063,7 @@ ci-compact: compact-src $(COMPACT_FLOW)/3_place.def
 	$(MAKE) compact-early
 
 compact-early: compact-src $(COMPACT_FLOW)/3_place.def
-	$(SIGNOFF) $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/3_place.def --out build/signoff/corbina_ht_compact_early
+	$(SIGNOFF) $(COMPACT_PLACED_CONFIG) --early $(COMPACT_FLOW)/3_place.def --out build/signoff/corbina_ht_compact_early
 
 ci-signoff:
 	$(SIGNOFF) $(CONFIG) --only lock,design,bench,coverage,mutants
