@@ -1,6 +1,7 @@
 # Release 1.9 reset ECO
 
 source flow/platform.tcl
+source flow/supply_check.tcl
 set eco_database $::env(ECO_DB)
 set eco_sdc $::env(ECO_SDC)
 set out_dir $::env(ECO_DIR)
@@ -179,6 +180,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+supply_rules $block
 global_connect
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -260,6 +262,7 @@ foreach vt {R L SL} {
 }
 filler_placement -prefix FILLER_RESET_ $fillers
 global_connect
+check_supply_pins $block
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
