@@ -13,14 +13,22 @@ file mkdir $view_dir
 # Drop the boundary drivers from the constraints
 # A timing model written with the driving cells counts the clock port's
 # driver into every arc, which hides hold at the level above.
-set sdc_in [open $sdc_file]
-set sdc_out [open $view_dir/corbina_ht_func_nodrive.sdc w]
-foreach line [split [read $sdc_in] "\n"] {
-    if {![string match "set_driving_cell*" [string trim $line]]} {
-        puts $sdc_out $line
-    }
+# The layout's further constraint files (VIEW_SDC_EXTRA) follow the mode's,
+# so that the views carry their exceptions too.
+set sdc_files [list $sdc_file]
+if {[info exists ::env(VIEW_SDC_EXTRA)]} {
+    lappend sdc_files {*}$::env(VIEW_SDC_EXTRA)
 }
-close $sdc_in
+set sdc_out [open $view_dir/corbina_ht_func_nodrive.sdc w]
+foreach file $sdc_files {
+    set sdc_in [open $file]
+    foreach line [split [read $sdc_in] "\n"] {
+        if {![string match "set_driving_cell*" [string trim $line]]} {
+            puts $sdc_out $line
+        }
+    }
+    close $sdc_in
+}
 close $sdc_out
 
 # Time the routed block at this corner

@@ -483,7 +483,7 @@ def interpolate(axes, values, point):
 
 def read_block(path):
     block = {"corner": None, "complete": False, "inputs": {}, "outputs": {}, "untimed": set(), "through": [],
-             "clock_inputs": set()}
+             "clock_inputs": set(), "unclocked": set()}
     with open(path) as source:
         for number_, line in enumerate(source, 1):
             words = line.split()
@@ -498,6 +498,8 @@ def read_block(path):
                 block["complete"] = True
             elif words[0] in ("input", "output") and len(words) == 3 and words[2] == "untimed":
                 block["untimed"].add(words[1])
+            elif words[0] == "unclocked" and len(words) == 2:
+                block["unclocked"].add(words[1])
             elif words[0] == "clock_input" and len(words) == 2:
                 block["clock_inputs"].add(words[1])
             elif words[0] == "through" and len(words) == 3:
@@ -616,6 +618,17 @@ def check_timing(lib_path, block_path):
         print(f"note {corner} {port}: clock input, its own arcs not compared ({', '.join(kinds)})")
     for source, target in block["through"]:
         report(False, f"{source} to {target}: input-to-output path, not compared")
+    # An output that an unclocked input also reaches (a reset through its port
+    # gate, whose paths the constraints remove) keeps its clocked arcs above;
+    # the model's arcs from the unclocked input are not compared.
+    for port in sorted(block["unclocked"]):
+        clocked = any(key[0] == port for key in block["outputs"])
+        unclocked_arcs = sorted({related for related, kind, _, _ in arcs.get(port, [])
+                                 if related != clock and kind == "combinational"})
+        if not clocked:
+            report(False, f"{port}: only an unclocked arrival in the block")
+        print(f"note {corner} {port}: an unclocked input also reaches it; the model's arcs from "
+              f"{', '.join(unclocked_arcs) or 'no input'} are not compared")
 
     print(f"timing {corner}: {count} items, {misses} misses")
     return misses

@@ -71,6 +71,12 @@ proc arrivals {pin} {
         if {[string trim $line] eq ""} {
             continue
         }
+        # An arrival with no clock comes from an unclocked input, such as a
+        # reset through its port gate; it is returned with an empty clock.
+        if {[regexp {^r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> rise_min rise_max fall_min fall_max]} {
+            lappend found [list "" "" $rise_min $rise_max $fall_min $fall_max]
+            continue
+        }
         if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge rise_min rise_max fall_min fall_max]} {
             error "views_timing: unparsed arrival line at [get_full_name $pin]: $line"
         }
@@ -250,6 +256,10 @@ foreach port [by_name [all_outputs]] {
     }
     foreach entry $entries {
         lassign $entry clock edge rise_min rise_max fall_min fall_max
+        if {$clock eq ""} {
+            puts $report "unclocked $name"
+            continue
+        }
         set offset [edge_time $clock $edge]
         foreach {rf low high} [list rise $rise_min $rise_max fall $fall_min $fall_max] {
             foreach {side value} [list min $low max $high] {
