@@ -43,7 +43,7 @@ $(eval $(call layout_stages,$(BUILD),constraints/corbina_ht_flow.sdc,,))
 views: $(LAYOUT).odb $(LAYOUT).gds
 	for corner in ss tt ff; do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(LAYOUT).odb VIEW_SPEF=$(LAYOUT).spef VIEW_DIR=$(VIEWS) VIEW_SDC_IN=$(SDC_PREFIX)_func.sdc \
-	    $(LAYPNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	  VIEW_SDC_EXTRA="$(VIEW_SDC_EXTRA)" $(LAYPNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
 	cp $(LAYOUT).gds $(VIEWS)/corbina_ht.gds
 	cp $(LAYOUT).v $(VIEWS)/corbina_ht.v
