@@ -88,20 +88,20 @@ corbina_ht_900_r17,bench_cycles,49182
 corbina_ht_900_r17,bench_pixels_per_cycle,1.9988
 corbina_ht_900_r17,bench_stream_end_ns,70641.2
 corbina_ht_900_r17,bench_stream_start_ns,15950.8
-corbina_ht_900_r17,cell_area_um2,5738.09
+corbina_ht_900_r17,cell_area_um2,5741.2
 corbina_ht_900_r17,core_area_um2,73564.8
 corbina_ht_900_r17,die_area_um2,74758.1
-corbina_ht_900_r17,excepted_endpoints,8
-corbina_ht_900_r17,exceptions,8
-corbina_ht_900_r17,hold_slack_ns,0.019077
-corbina_ht_900_r17,logic_power_mw,13.8644
+corbina_ht_900_r17,excepted_endpoints,50
+corbina_ht_900_r17,exceptions,9
+corbina_ht_900_r17,hold_slack_ns,0.01908
+corbina_ht_900_r17,logic_power_mw,13.8756
 corbina_ht_900_r17,max_delays_ns,1.111
 corbina_ht_900_r17,period_ns,1.111
-corbina_ht_900_r17,power_mw,48.6724
-corbina_ht_900_r17,setup_slack_ns,0.052965
-corbina_ht_900_r17,synth_cells,29860
+corbina_ht_900_r17,power_mw,48.6839
+corbina_ht_900_r17,setup_slack_ns,0.052963
+corbina_ht_900_r17,synth_cells,30038
 corbina_ht_900_r17,timed_endpoints,33604
-corbina_ht_900_r17,wire_length_um,333283
+corbina_ht_900_r17,wire_length_um,334562
 corbina_ht_900_spares,bench_cycles,49182
 corbina_ht_900_spares,bench_pixels_per_cycle,1.9988
 corbina_ht_900_spares,bench_stream_end_ns,70641.2
@@ -123,20 +123,20 @@ corbina_ht_compact,bench_cycles,49182
 corbina_ht_compact,bench_pixels_per_cycle,1.9988
 corbina_ht_compact,bench_stream_end_ns,79407.8
 corbina_ht_compact,bench_stream_start_ns,17930.3
-corbina_ht_compact,cell_area_um2,5667.54
+corbina_ht_compact,cell_area_um2,5670.83
 corbina_ht_compact,core_area_um2,62983.3
 corbina_ht_compact,die_area_um2,64087.8
-corbina_ht_compact,excepted_endpoints,8
-corbina_ht_compact,exceptions,8
+corbina_ht_compact,excepted_endpoints,50
+corbina_ht_compact,exceptions,9
 corbina_ht_compact,hold_slack_ns,0.019533
-corbina_ht_compact,logic_power_mw,11.8099
+corbina_ht_compact,logic_power_mw,11.8187
 corbina_ht_compact,max_delays_ns,1.25
 corbina_ht_compact,period_ns,1.25
-corbina_ht_compact,power_mw,42.8548
+corbina_ht_compact,power_mw,42.8636
 corbina_ht_compact,setup_slack_ns,0.053479
-corbina_ht_compact,synth_cells,29472
+corbina_ht_compact,synth_cells,29176
 corbina_ht_compact,timed_endpoints,33606
-corbina_ht_compact,wire_length_um,322921
+corbina_ht_compact,wire_length_um,324100
 corbina_ht_r11,bench_cycles,49182
 corbina_ht_r11,bench_pixels_per_cycle,1.9988
 corbina_ht_r11,bench_stream_end_ns,79407.8
