@@ -174,6 +174,29 @@ foreach inst [$block getInsts] {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 
+# Keep every new cell within reach of a whole spare group
+# Repair buffers a long new net where it must, and beside the PLL keep-out
+# that can be out of every group's reach. Such a cell moves towards its
+# nearest group before legalization; the cells of the layout stay locked.
+proc reach_move {name dx dy} {
+  set inst [$::block findInst $name]
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
+}
+set movable [open $out_dir/reach_movable.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    puts $movable [$inst getName]
+  }
+}
+close $movable
+write_def $out_dir/reach_check.def
+puts [exec python3 scripts/check_spare_reach.py mend $out_dir/reach_check.def \
+  $out_dir/reach_movable.txt $out_dir/reach_moves.tcl]
+source $out_dir/reach_moves.tcl
+file delete $out_dir/reach_check.def
+
 # Legalize the new cells around the locked ones
 detailed_placement
 foreach inst $locked {
