@@ -305,7 +305,7 @@ $(1)/1_synth.v: $(R19_SRC)/.patched $(4) tools/synth.tcl
 	  2>&1 | tee $(1)/logs/1_synth.log
 
 $(1)/reset.odb $(1)/reset.def $(1)/reset.v $(1)/reset.spef $(1)/reset.gds &: $(2).odb $(1)/eco_edits.tcl flow/eco_reset.tcl \
-  flow/supply_check.tcl flow/platform.tcl flow/merge_gds.py $(5) $(R19_SDC)
+  flow/supply_check.tcl scripts/check_spare_reach.py flow/platform.tcl flow/merge_gds.py $(5) $(R19_SDC)
 	ECO_DB=$(2).odb ECO_SDC=$(5) ECO_DIR=$(1) $$(LAYPNR) flow/eco_reset.tcl 2>&1 | tee $(1)/logs/reset_eco.log
 endef
 
