@@ -221,7 +221,9 @@ port's ready and valid outputs low at once, through one gate each (release
 ``m_pr_tvalid``, and from ``s_axil_aresetn`` to the five AXI4-Lite readies
 and valids. Only the reset's assertion travels them, so the hand-off views
 carry ``corbina_ht_reset_gates.sdc``, which removes them beside the mode's
-own constraints.
+own constraints. The outputs then fall one gate and the port buffer after
+the reset input, with no bound in the constraints, so a chip that needs one
+times these paths from the layout's parasitics.
 
 To run the memory BIST, clear ``CTRL.ENABLE``, wait for ``STATUS.BUSY`` to
 fall, write 1 to ``BIST_CTRL`` and poll ``BIST_STATUS`` until ``DONE`` is

@@ -1228,3 +1228,36 @@ violations, 1,939 hold-repair cells and 46 spare groups with a worst reach of
 settings here: over the trials it ranged from 592 to 951 buffers with the
 same leaf bounds, because the tree builder takes smaller leaves where the
 rows beside the registers are full.
+
+Reset ECO of release 1.9
+------------------------
+
+Release 1.9's RTL change (``eco/reset_rtl.patch``) reaches each of the four
+hand-off layouts as an ECO on its released layout, in ``reset/`` under the
+level's flow folder. The level's synthesis of release 1.9's RTL with its own
+defines and constraints is the reference. ``scripts/eco_cones.py`` finds the
+register inputs and outputs whose function changed, copies their cones from
+the reference with the layout's nets reused where their values agree, and
+proves with ABC every register input and output whose support changed, and
+every patched cone, equal to the reference. ``flow/eco_reset.tcl`` then:
+
+1. takes out the fill and applies the edits;
+2. puts each new cell at the middle of its pins, locks every cell of the
+   layout and repairs slew, capacitance and setup on the new nets only,
+   with a setup margin of 5 ps (hold is timed, not repaired, because the
+   layout's own paths sit below a repair margin of 25 ps by design);
+3. moves any new cell that repair left out of every whole spare group's
+   reach towards its nearest group (``scripts/check_spare_reach.py mend``),
+   and legalizes the new cells;
+4. stops if a cell of the layout moved, changed or went;
+5. routes the touched nets incrementally, and reroutes in full any net with a
+   router violation;
+6. fills the rows again, ties the new cells and the fill to the supplies
+   (adding the global connection rules where the database has none) and
+   stops on any supply pin on no net;
+7. extracts each corner, times the paths through the new cells and stops if
+   their hold is below the block's 15 ps reserve.
+
+On the four levels it adds 33 to 37 cells and reroutes 81 to 85 nets, with
+the stage's setup and hold at each level's figures before the change within
+0.1 ps (reset-eco-01).

@@ -347,6 +347,21 @@ beats taken on the third edge of 8 of the 16 pulses (11 at 4,096 columns),
 and ``window_reset`` reads back an all-zero entry in four of the 50 writes
 (reset-eco-01).
 
+The ECO on each hand-off layout checks its own change. ``scripts/eco_cones.py``
+with ``--prove-support`` proves with ABC's ``cec`` that every patched cone
+equals the synthesis of release 1.9's RTL, and decides by the same proof
+every register input and output whose support changed. A register input
+whose support stayed the same is compared on simulated values only, so a
+change that keeps the support and escapes every pattern would reach
+sign-off's equivalence check unseen. ``flow/supply_check.tcl`` stops the
+stage on any supply pin that is on no net. ``scripts/check_spare_reach.py
+mend`` moves a new cell that repair put out of every whole spare group's
+reach back into it, and stops the stage on a cell that may not move. The
+proof told apart the five window strobes of each layout before the change,
+the supply check stopped on the first ECO of ``corbina_ht_r14_metal``, and
+``mend`` stopped on that ECO's DEF with no cell allowed to move
+(reset-eco-01).
+
 Results
 -------
 
@@ -626,7 +641,10 @@ simulate. Each prints its progress and ends with a PASS or FAIL line.
        tables (run views-01).
      - PASS at SS, TT and FF on the release layout, 676 items each, and the
        abstract's 193. It failed on the layout before, where the forwarded
-       clock port sat on the AXI4-Lite registers' leaf net.
+       clock port sat on the AXI4-Lite registers' leaf net. On the layouts
+       with the reset gates, the model's combinational arcs from ``rst_n``
+       and ``s_axil_aresetn`` to the seven gated outputs are noted and not
+       compared, since the block report has no clock to time them from.
    * - scan shift simulation, ``make scan-sim``
      - Shifts a pattern through every chain of the final netlist in shift
        mode and compares every bit that comes out.
