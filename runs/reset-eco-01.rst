@@ -178,7 +178,10 @@ on the failed DEF with no cell allowed to move, it stopped::
 On the remade revision ``load_slew1`` moved by (2.09, -4.98) um, the worst
 reach is the revision's own 29.862 um, and the stage's setup moved from
 +55.4 to +55.3 ps (final DEF 7dfa559d6a03). The new cells of the other three
-levels were all in reach (worst 29.916, 29.916 and 29.781 um).
+levels were all in reach (worst 29.916, 29.916 and 29.781 um). The compact
+level's ECO, run again with the final stage script into a folder of its own
+at eight threads, gave its DEF byte for byte (d1734ffd16c9); the 900 MHz and
+derivative levels were not run again.
 
 The figures are the stage's own timing, before sign-off. The router left no
 violation on any level, and no cell of a layout moved, changed or went. The
