@@ -37,19 +37,19 @@ corbina_ht_4096_metal,bench_cycles,49182
 corbina_ht_4096_metal,bench_pixels_per_cycle,1.9988
 corbina_ht_4096_metal,bench_stream_end_ns,79407.8
 corbina_ht_4096_metal,bench_stream_start_ns,17930.3
-corbina_ht_4096_metal,cell_area_um2,5591.93
+corbina_ht_4096_metal,cell_area_um2,5595.07
 corbina_ht_4096_metal,core_area_um2,54600.6
 corbina_ht_4096_metal,die_area_um2,55629.4
-corbina_ht_4096_metal,excepted_endpoints,8
-corbina_ht_4096_metal,exceptions,8
+corbina_ht_4096_metal,excepted_endpoints,50
+corbina_ht_4096_metal,exceptions,9
 corbina_ht_4096_metal,hold_slack_ns,0.022479
 corbina_ht_4096_metal,max_delays_ns,1.25
 corbina_ht_4096_metal,period_ns,1.25
-corbina_ht_4096_metal,power_mw,42.4295
+corbina_ht_4096_metal,power_mw,42.4369
 corbina_ht_4096_metal,setup_slack_ns,0.047448
-corbina_ht_4096_metal,synth_cells,30778
+corbina_ht_4096_metal,synth_cells,28539
 corbina_ht_4096_metal,timed_endpoints,32286
-corbina_ht_4096_metal,wire_length_um,281230
+corbina_ht_4096_metal,wire_length_um,282113
 corbina_ht_900,bench_cycles,49182
 corbina_ht_900,bench_pixels_per_cycle,1.9988
 corbina_ht_900,bench_stream_end_ns,70641
