@@ -112,3 +112,6 @@ Records
 - ``compact-signoff-01.rst``: whole sign-off of the compact level with its own checks, and the grid change that its first run asked for
 - ``release-09.rst``: clean rebuild of all eleven layouts, the byte comparison, and the sign-off of every level
 - ``ci-09.rst``: landing checks with the compact level's bench, lint, floorplan and placement, and their time
+- ``reset-eco-01.rst``: the reset faults of release 1.6's RTL, the ECO of the change on the four hand-off layouts, and the faults that the first ECO runs showed
+- ``ci-10.rst``: landing checks with release 1.9's reset bench and lint, and their time
+- ``r19-signoff-01.rst``: whole sign-off of the four hand-off levels with the reset change, and their own checks

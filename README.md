@@ -15,7 +15,10 @@ of the 800 MHz grade fits a 300 x 250 um slot of the chip's bump grid.
 
 ## Layouts for the chip
 
-From release 1.8 on, the chip takes one of four layouts:
+The chip takes one of four layouts. Each carries release 1.9's reset change,
+an ECO on the layout named here that holds every ready and valid output low
+while its reset input is low and drops a window request at the AXI4-Lite
+reset (release notes 1.9).
 
 | product | level | layout |
 |---|---|---|
@@ -38,46 +41,43 @@ release changed, hands over and leaves open is in its release notes,
 
 ## Targets and results
 
-The 800 MHz figures are those of release 1.6's metal revision of release
-1.4's layout (r16-signoff-01, whole sign-off with its record at commit
-78e5c82, own checks in r16-checks-01 and r16-metal-01), with release 1.4's
-figures (r14-signoff-01 at commit fb68bbc) beside them where they differ.
-The derivative's figures are those of its metal revision (r16-signoff-01 at
-commit 368877f, in the clean rebuild of release-07), with release 1.5's
-(d4096-signoff-01 at commit 859a7c2) beside them where they differ. The
-900 MHz figures are those of release 1.7's layout (r17-signoff-01, whole
-sign-off with its record and own checks, figures recorded at commit
-1187397), with the metal revision's power (metal-power-01) beside them. The
-compact slice's figures are those of its whole sign-off with its record at
-commit ae4034f and its own checks (compact-signoff-01). A single figure holds
-for every layout.
+Every column gives the level's layout with release 1.9's reset ECO, from its
+whole sign-off with the record and its own checks (r19-signoff-01:
+`corbina_ht_compact` and `corbina_ht_900_r17` at commit 28bf7f8,
+`corbina_ht_4096_metal` at 88624ef and `corbina_ht_r14_metal` at 88624ef,
+see the open points). Where the ECO changed a figure, release 1.8's stands beside it.
+Under `corbina_ht_r14_metal` and `corbina_ht_4096_metal`, figures in brackets
+are those of release 1.4's and release 1.5's layouts, which the revisions
+start from (r14-signoff-01 at commit fb68bbc, d4096-signoff-01 at commit
+859a7c2). A single figure holds for every layout.
 
 | target | required, 800 MHz / 900 MHz | `corbina_ht_r14_metal` (release 1.4) | `corbina_ht_compact` | `corbina_ht_4096_metal` (release 1.5) | `corbina_ht_900_r17` |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; the 800 MHz layout at least +25 ps | +74.0 ps | +53.5 ps | +47.4 ps | +53.0 ps at 1,111 ps |
+| core clock, setup at SS 0.63 V 100 C | 1,250 / 1,111 ps, 35 ps uncertainty, 5% OCV; the 800 MHz layout at least +25 ps | +73.9 ps (release 1.8: +74.0 ps) | +53.5 ps | +47.4 ps | +53.0 ps at 1,111 ps |
 | AXI4-Lite clock | 2,500 / 2,222 ps, divided from the core clock and forwarded | met | met | met | met |
 | scan shift clock | 10,000 ps | met | met | met | met |
-| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.1 ps (func), +21.9 ps (shift) at FF; +46.7 ps at SS (shift +22.9 ps at FF, +45.9 ps at SS) | +19.5 ps (both modes) at FF; +48.0 ps at SS | +22.5 ps (both modes) at FF; +54.8 ps at SS | +19.1 ps (both modes) at FF; +39.2 ps at SS |
+| hold at SS and FF, both modes | no violation, 8 ps uncertainty; the block keeps 15 ps for the chip's flat timing | +22.6 ps (func), +22.9 ps (shift) at FF; +46.9 ps at SS (release 1.8: +22.1, +21.9 and +46.7 ps; release 1.4: shift +22.9 ps at FF, +45.9 ps at SS) | +19.5 ps (both modes) at FF; +48.0 ps at SS | +22.5 ps (both modes) at FF; +54.8 ps at SS | +19.1 ps (both modes) at FF; +39.2 ps at SS |
 | port budgets | pixel 560 / 500 ps, primary 500 / 445 ps, AXI4-Lite 1.25 / 1.111 ns, scan 4 ns | met | met | met | met |
 | reset inputs into their synchronizers | 1.25 / 1.111 ns | met | met | met | met |
 | throughput | at least 1.99 pixels per cycle | 1.9988 | 1.9988 | 1.9988 | 1.9988 |
-| power at TT on the sustained workload | the 800 MHz layout at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.95 mW | 42.85 mW (goal at most release 1.4's 42.95 mW) | 42.43 mW | 48.67 mW (metal revision 68.23 mW) |
-| logic power, less the macros | the 800 MHz layout not above release 1.1's 12.5 mW, gates and spares included | 11.88 mW | 11.81 mW (goal at most release 1.4's 11.88 mW) | 11.80 mW (not a target) | 13.86 mW (at most the metal revision's 14.25 mW, goal 14.2 mW) |
+| power at TT on the sustained workload | the 800 MHz layout at least 15% below release 1.1's 60.67 mW (51.6 mW) | 42.96 mW (release 1.8: 42.95 mW) | 42.86 mW (release 1.8: 42.85 mW; goal at most release 1.4's 42.95 mW) | 42.44 mW (release 1.8: 42.43 mW) | 48.68 mW (release 1.8: 48.67 mW; metal revision 68.23 mW) |
+| logic power, less the macros | the 800 MHz layout not above release 1.1's 12.5 mW, gates and spares included | 11.89 mW (release 1.8: 11.88 mW) | 11.82 mW (release 1.8: 11.81 mW; goal at most release 1.4's 11.88 mW) | 11.81 mW (release 1.8: 11.80 mW; not a target) | 13.88 mW (release 1.8: 13.86 mW; at most the metal revision's 14.25 mW, goal 14.2 mW) |
 | hold-repair cells | the 800 MHz layout at most half of release 1.1's 7,650, at the same margins | 3,373 | 1,939 (at most release 1.4's 3,373) | 2,840 (held to 3,825) | 2,393 (at most half of the metal revision's 7,615) |
-| size | about 48,000 placed cells | 46,059 with taps and memories (36,369 logic cells, 517 of them spare and tie cells) | 43,463 with taps and memories (35,092 logic cells, 506 spare and tie cells) | 42,440 with taps and memories (35,103 logic cells, 440 spare and tie cells; plan about 43,000) | 45,469 with taps and memories (35,779 logic cells, 528 spare and tie cells) |
+| size | about 48,000 placed cells | 46,096 with taps and memories (36,406 logic cells, 517 of them spare and tie cells) | 43,499 with taps and memories (35,128 logic cells, 506 spare and tie cells) | 42,474 with taps and memories (35,137 logic cells, 440 spare and tie cells; plan about 43,000) | 45,502 with taps and memories (35,812 logic cells, 528 spare and tie cells) |
 | SLVT share | at most 32% of cells | 7.1% synthesized, 3.9% final | 5.4% synthesized, 2.4% final | 6.0% synthesized, 2.5% final | 7.6% synthesized, 7.2% final |
 | outline and pins | about 1.4:1, long side east-west, 54% utilization; later layouts in release 1.1's outline and pins; the compact slice at most 300 um wide and 64,300 um2 | 323.46 x 231.12 um (1.400:1), release 1.1's pins and pin order (frozen check), 53.93% placed | 299.70 x 213.84 um (1.402:1, 64,087.8 um2) of its own, a 300 x 250 um slot, held by a die-area goal; release 1.1's pin edges and order (frozen check); 64.75% placed | 279.18 x 199.26 um (1.401:1) of its own, held by the locked die-area goal; release 1.1's pin edges and order (frozen check); 53.97% at the floorplan | release 1.1's outline, pins and pin order (frozen check), 53.6% placed |
 | PLL keep-out | 50 x 50 um at the southwest corner, cells and M1 to M7 | held | held | held | held |
 | routing layers | signals on M1 to M7, M8 and M9 supply only | held, 0 router violations | held, 0 router violations | held, 0 router violations | held, 0 router violations |
-| static IR drop | 3% per rail at 1.25 times the layout's peak power; the compact slice's own drop at most 2.0% | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 1.39% VDD, 0.78% VSS (nominal bumps); 0.79%, 1.17% (swapped); the slice's own limit is 2.0% | 1.36% VDD, 1.16% VSS (nominal); 1.39%, 1.19% (swapped) | 1.45% VDD, 1.32% VSS (nominal bumps); 1.57%, 1.33% (swapped) |
+| static IR drop | 3% per rail at 1.25 times the layout's peak power; the compact slice's own drop at most 2.0% | 1.23% VDD, 1.18% VSS (nominal bumps); 1.39%, 1.18% (swapped) | 1.39% VDD, 0.79% VSS (nominal bumps); 0.79%, 1.17% (swapped); the slice's own limit is 2.0% | 1.36% VDD, 1.16% VSS (nominal); 1.39%, 1.19% (swapped) | 1.45% VDD, 1.32% VSS (nominal bumps); 1.57%, 1.33% (swapped) |
 | memory BIST | all 12 macros at once, final netlist | passes through the macro clock gates; each OR-write memory model fails exactly its own macros | all 12 macros at once through the macro clock gates, passes; each OR-write model fails exactly its own macros | all 9 macros at once, passes; each OR-write model fails exactly its own macros; absent bank's FAIL bits 0 | all 12 macros at once through the macro clock gates, passes; each OR-write model fails exactly its own macros |
 | scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches | 8 chains of 965 or 966 flops, reordered after the tree, shift simulation passes, chain table matches | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches |
 | clock-gate test enables | every macro clocked in shift, as the clocking description gives | every gate's test enable reaches `scan_en` through buffers, every macro clock follows `clk` in shift, lint clean (release 1.4: the tile gate's test enable is on a tie cell, listed in `signoff/pending`) | every gate's test enable reaches `scan_en`, every macro clock follows `clk` in shift and stays low while idle, lint clean | the same (release 1.5: the tile gate's fault, listed in `signoff/pending`) | every gate's test enable reaches `scan_en`, every macro clock follows `clk` in shift and stays low while idle, lint clean |
 | DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 132 of 660 windows | pass, DRC on 112 of 560 windows | pass, DRC on 159 of 792 windows |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | LEF and the SS, TT and FF models agree with the block, 0 misses | LEF and the SS, TT and FF models agree with the block, 0 misses | the same, 0 misses (release 1.5 now also 0, after the check's fix in d4096-views-01) | LEF and the SS, TT and FF models agree with the block, 0 misses |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | own checks of the final layout not recorded yet (open points) | LEF and the SS, TT and FF models agree with the block, 0 misses; the models' arcs from the reset inputs to the seven gated outputs are noted, not compared | own checks not recorded yet (open points) | the same as `corbina_ht_compact` |
 | `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_1010 (0x4854_0010) | 0x4854_2010 | 0x4834_1010 (0x4834_0010) | 0x4854_2110 |
 | spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um, five cells of groups 28 and 37 now used | 46 groups, worst reach 29.92 um | 40 groups, worst reach 29.78 um, three cells of group 24 now used | 48 groups, worst reach 29.92 um |
 | metal revision | M1 to M4 and V1 to V3 only, no cell changed | 5 spares, 14 nets rerouted (ceiling 14), V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | not a revision (new layout) | 3 spares, 9 nets rerouted (ceiling 9), the same | not a revision (new layout) |
+| reset change (release 1.9) | every ready and valid output low while its reset input is low, the window request dropped at the AXI4-Lite reset, by ECO on the released layout | 37 cells added (goal at most 37), 0 moved, resized or removed, 91 nets rerouted; the revision's placement, clock tree, pins, pin order and outline kept (frozen check) | 36 cells added, 82 nets rerouted (ECO summary); release 1.1's pin edges and order (frozen check) | 34 cells added (goal at most 34), 0 moved, resized or removed, 83 nets rerouted; the revision's placement, clock tree, pins, pin order and outline kept (frozen check) | 33 cells added, 81 nets rerouted (ECO summary); release 1.1's outline, pins and pin order (frozen check) |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -104,14 +104,40 @@ the three mutants that survive. The run names refer to `runs/`.
 - Releases 1.4 and 1.5 keep the tile gate's test enable on a tie cell. Their
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
-- Release 1.8's clean rebuild (release-09) built all eleven layouts, the ten
-  older ones equal to release-08's byte for byte, and signed off eight
-  levels with their own checks within the session: the four hand-off levels
-  (`corbina_ht_compact` under the release bars), `corbina_ht_900`,
-  `corbina_ht_900_spares`, `corbina_ht_900_metal` and `corbina_ht_r14`.
-  `corbina_ht`, `corbina_ht_r11` and `corbina_ht_4096` continue on its build
-  folder with `make -k signoff`, whose stamps skip the finished levels. Release 1.7's rebuild (release-08)
-  signed off all ten of its levels.
+- `corbina_ht_r14_metal`'s figures are those of its layout at 88624ef,
+  which passed sign-off and then failed its own spare-reach check on one
+  repair buffer (reset-eco-01). The final layout of 63b2be0 moves that
+  buffer by 5 um into reach; its whole sign-off and own checks, and the own
+  checks of `corbina_ht_4096_metal`, were still running and are not recorded
+  here.
+- Release 1.9 rebuilt the four hand-off layouts and the layouts they start
+  from on an empty build folder, with the layouts before the reset change
+  equal to release-08's byte for byte, and signed off the four hand-off
+  levels with their own checks (r19-signoff-01). The seven superseded levels
+  were not signed off again. Their layouts are unchanged since release 1.8's
+  rebuild (release-09), which signed off four of them and left `corbina_ht`,
+  `corbina_ht_r11` and `corbina_ht_4096` unfinished.
+- The reset inputs reach seven output ports through a gate, and
+  `constraints/corbina_ht_reset_gates.sdc` takes those port-to-port paths
+  out of timing, because only the reset's assertion passes the gate. The
+  delay from a reset input's fall to its outputs therefore has no bound in
+  the constraints (integration notes), and the views check notes the timing
+  models' arcs from the reset inputs to those outputs without comparing
+  them.
+- The reset change keeps `ID` on every level, so software can't tell a
+  layout with the change from one without it. The layouts without it were
+  never handed to a chip (release notes 1.9).
+- The reset ECO proves every cone that it patches, and every register input
+  whose support changed. A register input whose support stayed the same is
+  compared on simulated values only, and rests on sign-off's equivalence
+  check (verification plan, section Reset runs).
+- `reset_ports` sees release 1.6's power-up fault as unknown outputs in the
+  four-state simulator, not as a random 1. `window_reset` reaches the
+  fault's edge by sweeping the write's start and the reset's offset over 50
+  writes, and hit it in 4 of them on release 1.6's RTL, so how often it hits
+  depends on the phase between the row slots and the divider. The
+  `!core_reset` term of `s_px_tready` matters only after an `rst_n` pulse
+  shorter than the interface allows, so no legal test can see it.
 - The compact slice meets its power goals by small margins: 42.85 mW against
   42.95 mW and 11.81 mW of logic against 11.88 mW. Its clock tree's size
   varied from 592 to 951 buffers with the placement at the same settings
@@ -170,6 +196,7 @@ sign-off command `signoff`, which judges the block.
 | `make r14-metal`, `d4096-metal` | each release 1.6 revision, built and signed off with its own checks |
 | `make r14-metal-gds`, `d4096-metal-gds`, `r14-metal-checks`, `d4096-metal-checks` | each revision's final layout, and its own checks alone |
 | `make r16-src`, `r16-equivalence` | release 1.6's patched sources, and their proof against release 1.5's RTL at both column counts |
+| `make r19-src`, `reset-bench` | release 1.9's patched sources with each hand-off level's design description, and the two reset tests on release 1.6's RTL (each must fail) and on release 1.9's (each must pass) at both column counts |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, `gds`, `views` | release 1.0's stages, GDS and hand-off views in `build/flow/` |
 | `make eco-src`, `eco-r11`, `eco-checks`, `eco-bench` | release 1.1's patched sources, ECO, own checks and sweeps in `build/eco/` |
 | `make g900`, `g900-gds`, `g900-checks`, `g900-early` | release 1.2's 900 MHz grade in `build/g900/` |
@@ -197,7 +224,7 @@ the benches that must fail on older RTL, the flow through placement with its
 own checks and equivalence, sign-off's early checks, and the lint of the
 revised RTL with each level's defines, and takes the compact slice through
 its floorplan and global placement with the placement stage's checks and the
-compact floorplan rules. Its time with release 1.7's checks is in ci-08.
+compact floorplan rules. Its time with release 1.9's checks is in ci-10.
 
 ## Documents
 
