@@ -109,6 +109,10 @@ the three mutants that survive. The run names refer to `runs/`.
   repair buffer (reset-eco-01). The final layout of 63b2be0 moves that
   buffer by 5 um into reach; its whole sign-off and own checks are not
   recorded here.
+- The release bars (`signoff run ... --release`, as under Checking the
+  release) were not applied to release 1.9's layouts: each level's sign-off
+  ran with `--record`, which the command does not take together with
+  `--release`.
 - Release 1.9 rebuilt the four hand-off layouts and the layouts they start
   from on an empty build folder, with the layouts before the reset change
   equal to release-08's byte for byte, and signed off the four hand-off
