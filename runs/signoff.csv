@@ -176,17 +176,17 @@ corbina_ht_r14_metal,bench_cycles,49182
 corbina_ht_r14_metal,bench_pixels_per_cycle,1.9988
 corbina_ht_r14_metal,bench_stream_end_ns,79407.8
 corbina_ht_r14_metal,bench_stream_start_ns,17930.3
-corbina_ht_r14_metal,cell_area_um2,5736.97
+corbina_ht_r14_metal,cell_area_um2,5740.32
 corbina_ht_r14_metal,core_area_um2,73564.8
 corbina_ht_r14_metal,die_area_um2,74758.1
-corbina_ht_r14_metal,excepted_endpoints,8
-corbina_ht_r14_metal,exceptions,8
-corbina_ht_r14_metal,hold_slack_ns,0.021913
-corbina_ht_r14_metal,logic_power_mw,11.8768
+corbina_ht_r14_metal,excepted_endpoints,50
+corbina_ht_r14_metal,exceptions,9
+corbina_ht_r14_metal,hold_slack_ns,0.02259
+corbina_ht_r14_metal,logic_power_mw,11.8868
 corbina_ht_r14_metal,max_delays_ns,1.25
 corbina_ht_r14_metal,period_ns,1.25
-corbina_ht_r14_metal,power_mw,42.9466
-corbina_ht_r14_metal,setup_slack_ns,0.074036
-corbina_ht_r14_metal,synth_cells,29618
+corbina_ht_r14_metal,power_mw,42.9571
+corbina_ht_r14_metal,setup_slack_ns,0.07385
+corbina_ht_r14_metal,synth_cells,29076
 corbina_ht_r14_metal,timed_endpoints,33604
-corbina_ht_r14_metal,wire_length_um,332775
+corbina_ht_r14_metal,wire_length_um,334359
