@@ -100,7 +100,7 @@ empty build folder and equal release-08's.
      - ``corbina_ht_900_r17``
      - ``corbina_ht_4096_metal``
    * - verdict
-     - ``SIGNOFF PASS`` at 88624ef; the final layout's sign-off is not recorded (r19-signoff-01)
+     - ``SIGNOFF PASS``, own checks pass
      - ``SIGNOFF PASS``, own checks pass
      - ``SIGNOFF PASS``, own checks pass
      - ``SIGNOFF PASS``, own checks pass

@@ -32,3 +32,8 @@ and ``corbina_ht_compact`` at seven cores each::
 Every one of the eight reset-bench runs ended as expected. The lock check
 is not applicable in a clone that has no locked files beside it, as in every
 earlier CI run. The run was not repeated on an idle machine.
+
+At 332edd2, with the ECO's supply, reach and views changes and the
+derivative's own checks recorded, ``.ci/run`` passed again on a clean clone
+with no ``HOME`` in 29 min 51 s, beside the sign-off of
+``corbina_ht_r14_metal``'s final layout.

@@ -34,8 +34,8 @@ only.
      - 03:27 to 05:04, seven cores, beside two sign-offs
      - ``SIGNOFF PASS corbina_ht_900_r17: 29 passed``
    * - ``corbina_ht_r14_metal``
-     - 88624ef (88581b2f2059)
-     - 03:42 to 05:11, seven cores, beside two sign-offs
+     - 63b2be0 (7dfa559d6a03)
+     - 05:20 to 06:37, seven cores, beside another sign-off and a CI run
      - ``SIGNOFF PASS corbina_ht_r14_metal: 29 passed``
    * - ``corbina_ht_4096_metal``
      - 88624ef (dd04c13127fc)
@@ -43,9 +43,14 @@ only.
      - ``SIGNOFF PASS corbina_ht_4096_metal: 29 passed``
 
 Each verdict line goes on "not applicable: antenna, rebuilt, levels, faults,
-record". The sign-off of the compact layout ran at the layout of 28bf7f8,
-before the supply check was added; its database had its connection rules
-and the check passes on it (reset-eco-01).
+record". The sign-offs of the compact and 900 MHz layouts ran at the layout
+of 28bf7f8, before the supply check and the reach move were added; their
+databases had their connection rules, their new cells were in reach, and
+the compact ECO run again with the final stage script gave its DEF byte for
+byte (reset-eco-01). ``corbina_ht_r14_metal``'s layout of 88624ef had also
+passed sign-off (03:42 to 05:11, the same figures within 0.1 ps and 91
+rerouted nets) before its own checks failed spare reach; 63b2be0 moves that
+one buffer into reach.
 
 Figures
 -------
@@ -92,7 +97,7 @@ where it differs.
      - 35,812 (35,779)
      - 35,137 (35,103)
    * - frozen goals: cells added, moved, resized, removed; nets rerouted
-     - 37 (at most 37), 0, 0, 0; 91
+     - 37 (at most 37), 0, 0, 0; 90
      - not a revision
      - not a revision
      - 34 (at most 34), 0, 0, 0; 83
@@ -102,7 +107,7 @@ where it differs.
      - 0 on 159 of 792
      - 0 on 112 of 560
 
-The sign-off counts 91 rerouted nets on ``corbina_ht_r14_metal`` where the
+The sign-off counts 90 rerouted nets on ``corbina_ht_r14_metal`` where the
 ECO's own summary counts 85, since the ECO counts only the nets whose wires
 it destroyed. The worst hold at FF of ``corbina_ht_r14_metal`` moved from
 +22.1 to +22.6 ps in the functional mode and from +21.9 to +22.9 ps in the
@@ -119,12 +124,11 @@ passed from every start state.
 Own checks
 ----------
 
-``corbina_ht_compact`` and ``corbina_ht_900_r17`` passed every own check.
-The own checks of ``corbina_ht_r14_metal`` at 88624ef passed the bump-fed
-IR (1.23%, 1.18%, 1.39%, 1.18%) and the power breakdown, then failed spare
-reach on one repair buffer, which 63b2be0 moves into reach (reset-eco-01).
-The sign-off and own checks of that final layout are not recorded here.
-``corbina_ht_4096_metal`` passed every own check.
+Every level passed every own check on its final layout.
+``corbina_ht_r14_metal``'s checks also ran release 1.6's proof of its RTL
+against release 1.5's at both column counts, the gate trace, the macro-clock
+check and the lint, which pass. At 88624ef its checks had failed spare reach
+on one repair buffer, which 63b2be0 moves into reach (reset-eco-01).
 The views check first stopped on the compact layout, because the timing
 model was written without the reset gates' exception and the block report
 could not read the unclocked arrival of the reset at the gated outputs
@@ -139,42 +143,39 @@ could not read the unclocked arrival of the reset at the gated outputs
      - ``corbina_ht_900_r17``
      - ``corbina_ht_4096_metal``
    * - bump-fed IR at 1.25 times, nominal VDD and VSS, swapped VDD and VSS
-     - not recorded
+     - 1.23%, 1.18%, 1.39%, 1.18%
      - 1.39%, 0.79%, 0.79%, 1.17%
      - 1.45%, 1.32%, 1.57%, 1.33%
      - 1.36%, 1.16%, 1.39%, 1.19%
    * - spare reach, worst
-     - not recorded
+     - 29.862 um, 35,889 cells
      - 29.916 um, 34,622 cells
      - 29.916 um, 35,284 cells
      - 29.781 um, 34,697 cells
    * - hold-repair cells (limit)
-     - not recorded
+     - 3,373 (3,825)
      - 1,939 (3,373)
      - 2,393 (3,807)
      - 2,840 (3,825)
    * - SLVT share, final
-     - not recorded
+     - 3.9%
      - 2.4%
      - 7.2%
      - 2.5%
    * - scan chains and shift simulation
-     - not recorded
+     - 8 chains match, shift passes
      - 8 chains match, shift passes
      - 8 chains match, shift passes
      - 8 chains match, shift passes
    * - BIST on the final netlist, clean and OR-write models
-     - not recorded
+     - passes; 0x003, 0x004, 0xff8
      - passes; 0x003, 0x004, 0xff8
      - passes; 0x003, 0x004, 0xff8
      - passes on 9 macros; 0x003, 0x004, 0x1f8
    * - views: abstract items, timing items at each corner, misses
-     - not recorded
+     - 193; 676; 0
      - 193; 676; 0
      - 193; 676; 0
      - 193; 676; 0
 
-Each check's bad input failed as it must on each level (the reach check's
-copy without a group, the chain table of the placement, the hold census at a
-limit of 100, the reset check's run without reset, the other level's ``ID``,
-the doctored gating and gate-trace inputs).
+Each check that has a bad input failed on it as it must, on each level.

@@ -76,4 +76,5 @@ compact-signoff-01,signoff,0.0,0.0,19.5,0,0,,43463,16,whole sign-off of corbina_
 release-09,signoff,0.0,0.0,19.5,0,0,,,16,clean clone of 152ad56 (8571481 and 895e973 pulled as recorded) with an empty build: all eleven layouts built in 39 min; ten older final DEFs equal release-08's; compact equal to the working build's; sign-offs two at a time on disjoint lists; SIGNOFF PASS with own checks for corbina_ht_r14_metal; corbina_ht_compact (--release: record 20 of 20; goals 7 of 7); corbina_ht_900_r17; corbina_ht_4096_metal; corbina_ht_900; corbina_ht_900_spares; corbina_ht_900_metal; corbina_ht_r14 (its listed tile-gate failures aside) within the session; corbina_ht; corbina_ht_r11 and corbina_ht_4096 continuing on its build folder
 ci-09,ci,,,,,,,,16,landing checks with the compact level (bench with GRADE 0 and REVISION 2; lint; synthesis floorplan and global placement with the placement checks; compact floorplan rules and their doctored inputs; early sign-off) through .ci/run on a clean clone of e5dc5d7 with no HOME beside two rebuild sign-offs: pass in 20 min 38 s
 reset-eco-01,eco,32.8,0.0,20.1,0,0,,,16,reset change by ECO on the four hand-off layouts (worst of the four at the stage): reset_ports and window_reset fail on release 1.6's RTL and pass on release 1.9's at both column counts; first ECO missed five window strobes (sign-off equiv) and the cone script now proves changed supports with ABC; the revisions' new cells and fill were on no supply net; one repair buffer of corbina_ht_r14_metal was out of spare reach; final 33 to 37 cells added and 81 to 85 nets rerouted; no cell moved or resized
-ci-10,ci,,,,,,,,16,landing checks with release 1.9's reset bench and lint through .ci/run on clean clones with no HOME: 687b83b failed at the compact placement's early check (reset gates' false path on release 1.8's placement); f798121 passed in 32 min 56 s beside two sign-offs
+ci-10,ci,,,,,,,,16,landing checks with release 1.9's reset bench and lint through .ci/run on clean clones with no HOME: 687b83b failed at the compact placement's early check (reset gates' false path on release 1.8's placement); f798121 passed in 32 min 56 s beside two sign-offs; 332edd2 passed in 29 min 51 s beside one
+r19-signoff-01,signoff,47.4,0.0,19.1,0,0,,,16,whole sign-off with --record and own checks of the four hand-off levels with the reset ECO (worst of the four): SIGNOFF PASS for corbina_ht_compact (+53.5 ps; 42.86 mW) and corbina_ht_900_r17 (+53.0 ps at 1.111 ns; 48.68 mW) at 28bf7f8; corbina_ht_4096_metal (+47.4 ps; 42.44 mW) at 88624ef; corbina_ht_r14_metal (+73.9 ps; 42.96 mW) at 63b2be0 after its 88624ef layout failed own spare reach; own checks pass on all four; same mutant survivors as before

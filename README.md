@@ -44,8 +44,8 @@ release changed, hands over and leaves open is in its release notes,
 Every column gives the level's layout with release 1.9's reset ECO, from its
 whole sign-off with the record and its own checks (r19-signoff-01:
 `corbina_ht_compact` and `corbina_ht_900_r17` at commit 28bf7f8,
-`corbina_ht_4096_metal` at 88624ef and `corbina_ht_r14_metal` at 88624ef,
-see the open points). Where the ECO changed a figure, release 1.8's stands beside it.
+`corbina_ht_4096_metal` at 88624ef and `corbina_ht_r14_metal` at
+63b2be0). Where the ECO changed a figure, release 1.8's stands beside it.
 Under `corbina_ht_r14_metal` and `corbina_ht_4096_metal`, figures in brackets
 are those of release 1.4's and release 1.5's layouts, which the revisions
 start from (r14-signoff-01 at commit fb68bbc, d4096-signoff-01 at commit
@@ -73,11 +73,11 @@ start from (r14-signoff-01 at commit fb68bbc, d4096-signoff-01 at commit
 | scan | full scan | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches the netlist | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches | 8 chains of 965 or 966 flops, reordered after the tree, shift simulation passes, chain table matches | 8 chains of 996 or 997 flops, reordered by clock leaf after the tree, shift simulation passes, chain table matches |
 | clock-gate test enables | every macro clocked in shift, as the clocking description gives | every gate's test enable reaches `scan_en` through buffers, every macro clock follows `clk` in shift, lint clean (release 1.4: the tile gate's test enable is on a tie cell, listed in `signoff/pending`) | every gate's test enable reaches `scan_en`, every macro clock follows `clk` in shift and stays low while idle, lint clean | the same (release 1.5: the tile gate's fault, listed in `signoff/pending`) | every gate's test enable reaches `scan_en`, every macro clock follows `clk` in shift and stays low while idle, lint clean |
 | DRC and LVS | no error beyond a stock block's | pass, DRC on 159 of 792 windows | pass, DRC on 132 of 660 windows | pass, DRC on 112 of 560 windows | pass, DRC on 159 of 792 windows |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | own checks of the final layout not recorded yet (open points) | LEF and the SS, TT and FF models agree with the block, 0 misses; the models' arcs from the reset inputs to the seven gated outputs are noted, not compared | the same as `corbina_ht_compact` | the same as `corbina_ht_compact` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | the same as `corbina_ht_compact` | LEF and the SS, TT and FF models agree with the block, 0 misses; the models' arcs from the reset inputs to the seven gated outputs are noted, not compared | the same as `corbina_ht_compact` | the same as `corbina_ht_compact` |
 | `ID` | grade and revision in bits 11:8 and 15:12 | 0x4854_1010 (0x4854_0010) | 0x4854_2010 | 0x4834_1010 (0x4834_0010) | 0x4854_2110 |
 | spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um, five cells of groups 28 and 37 now used | 46 groups, worst reach 29.92 um | 40 groups, worst reach 29.78 um, three cells of group 24 now used | 48 groups, worst reach 29.92 um |
 | metal revision | M1 to M4 and V1 to V3 only, no cell changed | 5 spares, 14 nets rerouted (ceiling 14), V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | not a revision (new layout) | 3 spares, 9 nets rerouted (ceiling 9), the same | not a revision (new layout) |
-| reset change (release 1.9) | every ready and valid output low while its reset input is low, the window request dropped at the AXI4-Lite reset, by ECO on the released layout | 37 cells added (goal at most 37), 0 moved, resized or removed, 91 nets rerouted; the revision's placement, clock tree, pins, pin order and outline kept (frozen check) | 36 cells added, 82 nets rerouted (ECO summary); release 1.1's pin edges and order (frozen check) | 34 cells added (goal at most 34), 0 moved, resized or removed, 83 nets rerouted; the revision's placement, clock tree, pins, pin order and outline kept (frozen check) | 33 cells added, 81 nets rerouted (ECO summary); release 1.1's outline, pins and pin order (frozen check) |
+| reset change (release 1.9) | every ready and valid output low while its reset input is low, the window request dropped at the AXI4-Lite reset, by ECO on the released layout | 37 cells added (goal at most 37), 0 moved, resized or removed, 90 nets rerouted; the revision's placement, clock tree, pins, pin order and outline kept (frozen check) | 36 cells added, 82 nets rerouted (ECO summary); release 1.1's pin edges and order (frozen check) | 34 cells added (goal at most 34), 0 moved, resized or removed, 83 nets rerouted; the revision's placement, clock tree, pins, pin order and outline kept (frozen check) | 33 cells added, 81 nets rerouted (ECO summary); release 1.1's outline, pins and pin order (frozen check) |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -104,11 +104,6 @@ the three mutants that survive. The run names refer to `runs/`.
 - Releases 1.4 and 1.5 keep the tile gate's test enable on a tie cell. Their
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
-- `corbina_ht_r14_metal`'s figures are those of its layout at 88624ef,
-  which passed sign-off and then failed its own spare-reach check on one
-  repair buffer (reset-eco-01). The final layout of 63b2be0 moves that
-  buffer by 5 um into reach; its whole sign-off and own checks are not
-  recorded here.
 - The release bars (`signoff run ... --release`, as under Checking the
   release) were not applied to release 1.9's layouts: each level's sign-off
   ran with `--record`, which the command does not take together with
