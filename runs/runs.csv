@@ -65,8 +65,8 @@ release-07,signoff,0.0,0.0,21.9,0,0,,,16,clean clone of 78e5c82 (368877f and bde
 metal-power-01,signoff,,,,,,,,16,power run alone on the 900 MHz metal revision: 68.23 mW; macros 53.98 mW; logic 14.25 mW (release 1.7's logic goal 14.2 mW); by role and unit
 r14-hold-trace-01,analysis,,,,,,,,16,release 1.4's hold chains traced: one-leaf scan hops miss the 25 ps margin by clock-to-output against SI hold (20.5 ps median without the chain); memory-input chains move to the macro pin with the delay cells and need no fix
 d4096m-synth-02,synth,,,,,,,,16,derivative revision's synthesis reference 30787 against 28940 cells: both reproduced byte for byte; the difference is synthesis variation in the error loops (seeds give 28629 to 30256 on release 1.5's RTL); area within 0.5%
-r17-route-01,route,0.0,0.0,20.1,0,0,,45469,16,release 1.7's 900 MHz layout: levers judged at the tree stage and by power (delay cells, reorder and larger leaves kept; one-leaf scan hops repaired to 20 ps); flow setup +42.4 ps; hold +20.1 ps; 2393 hold cells; 48 spare groups; worst reach 29.916 um
-ci-08,ci,,,,,,,,16,landing checks with release 1.7's bench (GRADE 1, REVISION 2 at 1.111 ns) and lint through .ci/run on a clean clone of 2c970eb with no HOME beside a sign-off and the rebuild's checks: pass in 23 min 22 s
+r17-route-01,route,0.0,0.0,20.1,0,0,,45469,16,"release 1.7's 900 MHz layout: levers judged at the tree stage and by power (delay cells, reorder and larger leaves kept; one-leaf scan hops repaired to 20 ps); flow setup +42.4 ps; hold +20.1 ps; 2393 hold cells; 48 spare groups; worst reach 29.916 um"
+ci-08,ci,,,,,,,,16,"landing checks with release 1.7's bench (GRADE 1, REVISION 2 at 1.111 ns) and lint through .ci/run on a clean clone of 2c970eb with no HOME beside a sign-off and the rebuild's checks: pass in 23 min 22 s"
 r17-signoff-01,signoff,0.0,0.0,19.1,0,0,,45469,16,whole sign-off of corbina_ht_900_r17 with --record on the working build: SIGNOFF PASS in 35 min 29 s at ten cores; setup +53.0 ps; hold +19.1 ps at FF; 48.67 mW; logic 13.86 mW; 2393 hold cells; IR 1.45/1.32% nominal and 1.57/1.33% swapped; own checks pass
 signoff-memory-01,signoff,,,,,,,,16,memory and time of whole sign-offs: 11 to 19 GiB each at three to seven cores (22 GiB under the release bars); 35 to 65 min at six to ten cores; a fourth run beside three was killed for memory; make signoff set to -j 2 at seven cores
 release-08,signoff,0.0,0.0,19.1,0,0,,,16,clean clone of 145a65b (later commits pulled as recorded) with an empty build: all ten layouts built; older final DEFs equal release-07's; corbina_ht_900_r17 equal to the working build's; SIGNOFF PASS at all ten levels (corbina_ht_900_r17 under --release); own checks pass except the listed tile-gate failures of releases 1.4 and 1.5; the last three levels finished in the next session on the same build folder
