@@ -1,10 +1,18 @@
-# Release 1.9 reset ECO
+# Functional ECO of a routed layout
 
 source flow/platform.tcl
 source flow/supply_check.tcl
 set eco_database $::env(ECO_DB)
 set eco_sdc $::env(ECO_SDC)
 set out_dir $::env(ECO_DIR)
+
+# Name the stage's views, new cells and fill
+# Release 1.9's reset change is the default. A later change on its layout
+# takes a name, a cell prefix and constraint files of its own.
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "reset"}]
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco19"}]
+set eco_extra_sdc [expr {[info exists ::env(ECO_EXTRA_SDC)] ? $::env(ECO_EXTRA_SDC) : "constraints/corbina_ht_reset_gates.sdc"}]
+set filler_prefix FILLER_[string toupper $eco_name]_
 set edits $out_dir/eco_edits.tcl
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -13,7 +21,9 @@ read_db $eco_database
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $eco_sdc
-read_sdc constraints/corbina_ht_reset_gates.sdc
+foreach file $eco_extra_sdc {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -115,7 +125,7 @@ proc eco_rewire {inst_name pin net_name} {
 }
 
 # Time the layout before the change
-extract_corners $out_dir/reset_before.spef
+extract_corners $out_dir/${eco_name}_before.spef
 set before [report_state before]
 set cells_before [cell_state]
 
@@ -246,12 +256,12 @@ foreach net [dict values $touched_nets] {
 }
 puts "reset_eco: $added cells added, [dict size $touched_nets] nets to reroute"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/reset_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
 
 # Reroute the nets next to faults in full
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
-  set stream [open $report_dir/reset_drc.rpt]
+  set stream [open $report_dir/${eco_name}_drc.rpt]
   set faulty [dict create]
   foreach {-> name} [regexp -all -inline {net:(\S+)} [read $stream]] {
     set net [$block findNet $name]
@@ -270,12 +280,12 @@ if {$violations > 0} {
     touch_net $net
   }
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/reset_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
+  detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64
   set violations [drt::detailed_route_num_drvs]
 }
 puts "reset_eco: $violations router violations left"
 if {$violations > 0} {
-  error "reset_eco: $violations router violations, listed in $report_dir/reset_drc.rpt"
+  error "reset_eco: $violations router violations, listed in $report_dir/${eco_name}_drc.rpt"
 }
 
 # Fill the rows again
@@ -283,7 +293,7 @@ set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement -prefix FILLER_RESET_ $fillers
+filler_placement -prefix $filler_prefix $fillers
 global_connect
 check_supply_pins $block
 check_placement -verbose
@@ -291,13 +301,13 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Time the changed design
-extract_corners $out_dir/reset.spef
+extract_corners $out_dir/$eco_name.spef
 set after [report_state after]
-report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/reset_setup.rpt
-report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/reset_hold.rpt
-set eco_pins [get_pins -of_objects [get_cells eco19_*]]
-report_checks -corner ss -path_delay max -through $eco_pins -group_path_count 5 > $report_dir/reset_new_setup.rpt
-report_checks -corner ff -path_delay min -through $eco_pins -group_path_count 5 > $report_dir/reset_new_hold.rpt
+report_checks -corner ss -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/${eco_name}_setup.rpt
+report_checks -corner ff -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/${eco_name}_hold.rpt
+set eco_pins [get_pins -of_objects [get_cells ${eco_prefix}_*]]
+report_checks -corner ss -path_delay max -through $eco_pins -group_path_count 5 > $report_dir/${eco_name}_new_setup.rpt
+report_checks -corner ff -path_delay min -through $eco_pins -group_path_count 5 > $report_dir/${eco_name}_new_hold.rpt
 
 # Hold the new paths to the margins
 set new_hold 1e30
@@ -312,7 +322,7 @@ if {$new_hold < $hold_margin - 10} {
 }
 
 # Write the summary
-set stream [open $report_dir/reset_summary.txt w]
+set stream [open $report_dir/${eco_name}_summary.txt w]
 puts $stream "figure\tbefore\tafter"
 foreach label {setup_ss_ps hold_ss_ps hold_ff_ps slew_violations capacitance_violations fanout_violations} old $before new $after {
   puts $stream [format "%s\t%s\t%s" $label $old $new]
@@ -325,9 +335,9 @@ puts $stream "router_violations\t\t$violations"
 close $stream
 
 # Write the changed views
-write_db $out_dir/reset.odb
-write_def $out_dir/reset.def
-write_verilog -remove_cells [concat $fillers {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}] $out_dir/reset.v
+write_db $out_dir/$eco_name.odb
+write_def $out_dir/$eco_name.def
+write_verilog -remove_cells [concat $fillers {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL}] $out_dir/$eco_name.v
 
 # Merge the GDS
-exec python3 flow/merge_gds.py --def $out_dir/reset.def --out $out_dir/reset.gds >@ stdout 2>@ stderr
+exec python3 flow/merge_gds.py --def $out_dir/$eco_name.def --out $out_dir/$eco_name.gds >@ stdout 2>@ stderr
