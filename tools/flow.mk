@@ -296,20 +296,29 @@ compact-trial: $(COMPACT_FLOW)/3_place.odb flow/route_trial.tcl
 
 # Release 1.9: synthesis of the reset change with each level's defines, the
 # equivalence reference, and the ECO on the level's final layout
-# $(1) is the level's reset folder, $(2) its final layout before the change,
-# $(3) the level's defines, $(4) its functional and $(5) its layout constraints.
+# $(1) is the level's change folder, $(2) its final layout before the change,
+# $(3) the level's defines, $(4) its functional and $(5) its layout
+# constraints, $(6) the patched sources, $(7) the stage's name and view
+# prefix, $(8) the prefix of its new cells and $(9) its own constraint files.
 define reset_eco
-$(1)/1_synth.v: $(R19_SRC)/.patched $(4) tools/synth.tcl
+$(1)/1_synth.v: $(6)/.patched $(4) tools/synth.tcl
 	mkdir -p $(1)/logs
-	SYNTH_SDC=$(4) SYNTH_DEFINES="$(3)" $(SYNTH) tools/synth.tcl $(1) "$(PRIMARIES)" $(addprefix $(R19_SRC)/,$(RTL)) \
+	SYNTH_SDC=$(4) SYNTH_DEFINES="$(3)" $(SYNTH) tools/synth.tcl $(1) "$(PRIMARIES)" $(addprefix $(6)/,$(RTL)) \
 	  2>&1 | tee $(1)/logs/1_synth.log
 
-$(1)/reset.odb $(1)/reset.def $(1)/reset.v $(1)/reset.spef $(1)/reset.gds &: $(2).odb $(1)/eco_edits.tcl flow/eco_reset.tcl \
-  flow/supply_check.tcl scripts/check_spare_reach.py flow/platform.tcl flow/merge_gds.py $(5) $(R19_SDC)
-	ECO_DB=$(2).odb ECO_SDC=$(5) ECO_DIR=$(1) $$(LAYPNR) flow/eco_reset.tcl 2>&1 | tee $(1)/logs/reset_eco.log
+$(1)/$(7).odb $(1)/$(7).def $(1)/$(7).v $(1)/$(7).spef $(1)/$(7).gds &: $(2).odb $(1)/eco_edits.tcl flow/eco_reset.tcl \
+  flow/supply_check.tcl scripts/check_spare_reach.py flow/platform.tcl flow/merge_gds.py $(5) $(9)
+	ECO_DB=$(2).odb ECO_SDC=$(5) ECO_DIR=$(1) ECO_NAME=$(7) ECO_PREFIX=$(8) ECO_EXTRA_SDC="$(9)" \
+	  $$(LAYPNR) flow/eco_reset.tcl 2>&1 | tee $(1)/logs/$(7)_eco.log
 endef
 
-$(eval $(call reset_eco,$(R14M_ECO_DIR),$(R14M_FINAL),$(R14M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc))
-$(eval $(call reset_eco,$(D4096M_ECO_DIR),$(D4096M_FINAL),$(D4096M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc))
-$(eval $(call reset_eco,$(R17_ECO_DIR),$(R17_SPARES),$(R17_DEFINES),constraints/corbina_ht_900_func.sdc,constraints/corbina_ht_900_flow.sdc))
-$(eval $(call reset_eco,$(COMPACT_ECO_DIR),$(COMPACT_SPARES),$(COMPACT_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc))
+$(eval $(call reset_eco,$(R14M_ECO_DIR),$(R14M_FINAL),$(R14M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R19_SRC),reset,eco19,$(R19_SDC)))
+$(eval $(call reset_eco,$(D4096M_ECO_DIR),$(D4096M_FINAL),$(D4096M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R19_SRC),reset,eco19,$(R19_SDC)))
+$(eval $(call reset_eco,$(R17_ECO_DIR),$(R17_SPARES),$(R17_DEFINES),constraints/corbina_ht_900_func.sdc,constraints/corbina_ht_900_flow.sdc,$(R19_SRC),reset,eco19,$(R19_SDC)))
+$(eval $(call reset_eco,$(COMPACT_ECO_DIR),$(COMPACT_SPARES),$(COMPACT_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R19_SRC),reset,eco19,$(R19_SDC)))
+
+# Release 1.10: the power-up change on each layout of release 1.9
+$(eval $(call reset_eco,$(R14M_PU_DIR),$(R14M_ECO),$(R14M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC)))
+$(eval $(call reset_eco,$(D4096M_PU_DIR),$(D4096M_ECO),$(D4096M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC)))
+$(eval $(call reset_eco,$(R17_PU_DIR),$(R17_ECO),$(R17_DEFINES),constraints/corbina_ht_900_func.sdc,constraints/corbina_ht_900_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC)))
+$(eval $(call reset_eco,$(COMPACT_PU_DIR),$(COMPACT_ECO),$(COMPACT_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC)))
