@@ -13,6 +13,7 @@ set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "reset"}]
 set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco19"}]
 set eco_extra_sdc [expr {[info exists ::env(ECO_EXTRA_SDC)] ? $::env(ECO_EXTRA_SDC) : "constraints/corbina_ht_reset_gates.sdc"}]
 set filler_prefix FILLER_[string toupper $eco_name]_
+set replaces [expr {[info exists ::env(ECO_REPLACES)] ? $::env(ECO_REPLACES) : ""}]
 set edits $out_dir/eco_edits.tcl
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -136,6 +137,57 @@ global_route -start_incremental
 source $edits
 puts "reset_eco: [llength $new_cells] cells added by the patch"
 
+# Take out the earlier change's cells that the new cones replace
+# The edits move each changed output onto its new gate, so the earlier
+# change's gate for it drives nothing. Only cells with that change's prefix
+# (ECO_REPLACES) may go, once no pin or port reads them, and a cell that only
+# fed such a gate follows it.
+proc unloaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [$other isInputSignal]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set replaced {}
+if {$replaces ne ""} {
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match "${replaces}_*" [$inst getName]] || ![unloaded $inst]} continue
+      set name [$inst getName]
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        touch_net $net
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+          lappend outputs $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          dict unset touched_nets [$net getName]
+          odb::dbNet_destroy $net
+        }
+      }
+      lappend replaced $name
+      puts "reset_eco: $name of the earlier change removed, since nothing reads it"
+      set found 1
+    }
+  }
+}
+
 # Put each new cell at the middle of its placed pins
 # A second and third pass pull a chain of new cells towards the old cells at
 # its ends.
@@ -238,7 +290,7 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {name state} $cells_before {
-  if {![dict exists $cells_after $name]} {
+  if {![dict exists $cells_after $name] && [lsearch -exact $replaced $name] < 0} {
     incr removed
     puts "reset_eco: cell $name removed"
   }
@@ -330,6 +382,7 @@ foreach label {setup_ss_ps hold_ss_ps hold_ff_ps slew_violations capacitance_vio
 puts $stream "cells_added\t\t$added"
 puts $stream "cells_from_patch\t\t[llength $new_cells]"
 puts $stream "cells_changed\t\t$changed"
+puts $stream "cells_replaced\t\t[llength $replaced]"
 puts $stream "nets_rerouted\t\t[dict size $touched_nets]"
 puts $stream "router_violations\t\t$violations"
 close $stream
