@@ -299,7 +299,8 @@ compact-trial: $(COMPACT_FLOW)/3_place.odb flow/route_trial.tcl
 # $(1) is the level's change folder, $(2) its final layout before the change,
 # $(3) the level's defines, $(4) its functional and $(5) its layout
 # constraints, $(6) the patched sources, $(7) the stage's name and view
-# prefix, $(8) the prefix of its new cells and $(9) its own constraint files.
+# prefix, $(8) the prefix of its new cells, $(9) its own constraint files and
+# $(10) the prefix of an earlier change's cells that it may replace.
 define reset_eco
 $(1)/1_synth.v: $(6)/.patched $(4) tools/synth.tcl
 	mkdir -p $(1)/logs
@@ -308,7 +309,7 @@ $(1)/1_synth.v: $(6)/.patched $(4) tools/synth.tcl
 
 $(1)/$(7).odb $(1)/$(7).def $(1)/$(7).v $(1)/$(7).spef $(1)/$(7).gds &: $(2).odb $(1)/eco_edits.tcl flow/eco_reset.tcl \
   flow/supply_check.tcl scripts/check_spare_reach.py flow/platform.tcl flow/merge_gds.py $(5) $(9)
-	ECO_DB=$(2).odb ECO_SDC=$(5) ECO_DIR=$(1) ECO_NAME=$(7) ECO_PREFIX=$(8) ECO_EXTRA_SDC="$(9)" \
+	ECO_DB=$(2).odb ECO_SDC=$(5) ECO_DIR=$(1) ECO_NAME=$(7) ECO_PREFIX=$(8) ECO_EXTRA_SDC="$(9)" ECO_REPLACES=$(10) \
 	  $$(LAYPNR) flow/eco_reset.tcl 2>&1 | tee $(1)/logs/$(7)_eco.log
 endef
 
@@ -318,7 +319,7 @@ $(eval $(call reset_eco,$(R17_ECO_DIR),$(R17_SPARES),$(R17_DEFINES),constraints/
 $(eval $(call reset_eco,$(COMPACT_ECO_DIR),$(COMPACT_SPARES),$(COMPACT_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R19_SRC),reset,eco19,$(R19_SDC)))
 
 # Release 1.10: the power-up change on each layout of release 1.9
-$(eval $(call reset_eco,$(R14M_PU_DIR),$(R14M_ECO),$(R14M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC)))
-$(eval $(call reset_eco,$(D4096M_PU_DIR),$(D4096M_ECO),$(D4096M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC)))
-$(eval $(call reset_eco,$(R17_PU_DIR),$(R17_ECO),$(R17_DEFINES),constraints/corbina_ht_900_func.sdc,constraints/corbina_ht_900_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC)))
-$(eval $(call reset_eco,$(COMPACT_PU_DIR),$(COMPACT_ECO),$(COMPACT_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC)))
+$(eval $(call reset_eco,$(R14M_PU_DIR),$(R14M_ECO),$(R14M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC),eco19))
+$(eval $(call reset_eco,$(D4096M_PU_DIR),$(D4096M_ECO),$(D4096M_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC),eco19))
+$(eval $(call reset_eco,$(R17_PU_DIR),$(R17_ECO),$(R17_DEFINES),constraints/corbina_ht_900_func.sdc,constraints/corbina_ht_900_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC),eco19))
+$(eval $(call reset_eco,$(COMPACT_PU_DIR),$(COMPACT_ECO),$(COMPACT_DEFINES),constraints/corbina_ht_func.sdc,constraints/corbina_ht_flow.sdc,$(R110_SRC),powerup,eco110,$(R110_SDC),eco19))
