@@ -7,11 +7,9 @@ if {[llength $axil_reset_cell] != 1} {
 }
 set axil_gated_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
 
-# Give axil_reset two clk cycles to the AXI4-Lite handshake outputs
-# axil_reset holds these outputs low until a divided edge has cleared the AXI4-Lite
-# registers. It falls only on a divided edge, and the next s_axil_aclk edge comes at
-# least two clk cycles later. It rises only while s_axil_aresetn already holds the same
-# outputs low. Both facts are proved on the RTL (make axil-reset-proof).
-set_multicycle_path -setup 2 -start -from $axil_reset_cell -to $axil_gated_outputs
-# Keep hold on the divided edge that launches the fall
-set_multicycle_path -hold 1 -start -from $axil_reset_cell -to $axil_gated_outputs
+# Drop the paths from axil_reset to the AXI4-Lite handshake outputs
+# axil_reset rises only while s_axil_aresetn already holds these outputs low. It falls
+# on the second divided edge after the synchronized release, and the AXI4-Lite
+# handshake registers are 0 in the clk cycles before and after that edge. No change of
+# axil_reset reaches the ports, as make axil-reset-proof proves on the RTL.
+set_false_path -from $axil_reset_cell -to $axil_gated_outputs
