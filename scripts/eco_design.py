@@ -17,6 +17,9 @@ def main():
     parser.add_argument("--then", action="append", default=[], metavar="TEST:NEXT",
                         help="test of the patched testbench that follows an existing one in the same run, "
                              "such as core_reset:reset_ports")
+    parser.add_argument("--first", action="append", default=[], metavar="TEST:FIRST",
+                        help="test of the patched testbench that starts an existing run from time 0, with the run's "
+                             "own test following it, such as backpressure:axil_powerup")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -51,6 +54,20 @@ def main():
         if len(runs) != 1:
             raise SystemExit(f"eco_design: {len(runs)} bench runs of {first}, expected one")
         design["bench"]["plusargs"][runs[0]] += f" +then={second}"
+
+    # Put a power-up test ahead of an existing run
+    # A test of the start state must be the first of its run, so the run's own
+    # test follows it with its seed.
+    for pair in arguments.first:
+        existing, first = pair.split(":", 1)
+        plusargs = design["bench"]["plusargs"]
+        runs = [index for index, run in enumerate(plusargs) if run.split()[0] == f"+test={existing}"]
+        if len(runs) != 1:
+            raise SystemExit(f"eco_design: {len(runs)} bench runs of {existing}, expected one")
+        words = plusargs[runs[0]].split()
+        if any(word.startswith("+then=") for word in words):
+            raise SystemExit(f"eco_design: the run of {existing} already carries a second test")
+        plusargs[runs[0]] = " ".join([f"+test={first}"] + words[1:] + [f"+then={existing}"])
     print(json.dumps(design, indent=2))
 
 
