@@ -112,6 +112,17 @@ R19_PATCHES := eco/reset_rtl.patch eco/reset_tb.patch
 R19_TESTS := core_reset:reset_ports axil_reset:window_reset
 R19_SDC := constraints/corbina_ht_reset_gates.sdc
 
+# Release 1.10: the AXI4-Lite handshake outputs also held low while axil_reset
+# is high, so that no output passes a start value that no reset edge has
+# cleared, as an ECO on each hand-off layout of release 1.9
+R110 := build/r110
+R110_SRC := $(R110)/src
+R110_PATCHES := eco/powerup_rtl.patch eco/powerup_tb.patch
+R110_TESTS := $(addprefix --then ,$(R19_TESTS)) --first backpressure:axil_powerup --first registers:axil_powerup \
+  --first long_page:axil_powerup
+R110_SDC := $(R19_SDC) constraints/corbina_ht_axil_reset_gate.sdc
+R110_VIEW_SDC := $(R110_SDC) constraints/corbina_ht_axil_reset_model.sdc
+
 # Release 1.6: metal revisions of release 1.4's layout and of the derivative,
 # on one RTL that drives the tile gate's test enable and reports the revision
 R16 := build/r16
@@ -122,6 +133,8 @@ R14M_FLOW := $(R14M)/flow
 R14M_FINAL := $(R14M_FLOW)/metal
 R14M_ECO_DIR := $(R14M_FLOW)/reset
 R14M_ECO := $(R14M_ECO_DIR)/reset
+R14M_PU_DIR := $(R14M_FLOW)/powerup
+R14M_PU := $(R14M_PU_DIR)/powerup
 R14M_CONFIG := signoff/corbina_ht_r14_metal.toml
 R14M_DEFINES := CORBINA_HT_REVISION=1
 D4096M := build/d4096_metal
@@ -129,15 +142,17 @@ D4096M_FLOW := $(D4096M)/flow
 D4096M_FINAL := $(D4096M_FLOW)/metal
 D4096M_ECO_DIR := $(D4096M_FLOW)/reset
 D4096M_ECO := $(D4096M_ECO_DIR)/reset
+D4096M_PU_DIR := $(D4096M_FLOW)/powerup
+D4096M_PU := $(D4096M_PU_DIR)/powerup
 D4096M_CONFIG := signoff/corbina_ht_4096_metal.toml
 D4096M_DEFINES := CORBINA_HT_COLUMNS=4096 CORBINA_HT_REVISION=1
-R14M_LAYOUT := LAYOUT=$(R14M_ECO) CHECKS=$(R14M) VIEWS=$(R14M_FLOW)/views CHAINS=$(R14_FLOW)/reports/scan_chains.tsv \
+R14M_LAYOUT := LAYOUT=$(R14M_PU) CHECKS=$(R14M) VIEWS=$(R14M_FLOW)/views CHAINS=$(R14_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(R14M_FLOW)/reports DESIGN=$(R14M)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_r14_metal IR_MAPS=$(R14M)/ir \
-  LOGS=$(R14M_FLOW)/logs ID_LEVEL=corbina_ht_r14_metal VIEW_SDC_EXTRA=$(R19_SDC)
-D4096M_LAYOUT := LAYOUT=$(D4096M_ECO) CHECKS=$(D4096M) VIEWS=$(D4096M_FLOW)/views CHAINS=$(D4096_FLOW)/reports/scan_chains.tsv \
+  LOGS=$(R14M_FLOW)/logs ID_LEVEL=corbina_ht_r14_metal VIEW_SDC_EXTRA="$(R110_VIEW_SDC)"
+D4096M_LAYOUT := LAYOUT=$(D4096M_PU) CHECKS=$(D4096M) VIEWS=$(D4096M_FLOW)/views CHAINS=$(D4096_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(D4096M_FLOW)/reports DESIGN=$(D4096M)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_4096_metal IR_MAPS=$(D4096M)/ir \
   LOGS=$(D4096M_FLOW)/logs LIMITS=signoff/corbina_ht_4096.limits.toml MACROS=9 BUMPS=signoff/corbina_ht_4096_bumps.toml \
-  ID_LEVEL=corbina_ht_4096_metal VIEW_SDC_EXTRA=$(R19_SDC)
+  ID_LEVEL=corbina_ht_4096_metal VIEW_SDC_EXTRA="$(R110_VIEW_SDC)"
 
 # Release 1.7: the 900 MHz grade laid out anew from release 1.6's RTL with
 # release 1.4's levers, in release 1.1's outline, pins and grid
@@ -147,15 +162,17 @@ R17_FINAL := $(R17_FLOW)/7_eco
 R17_SPARES := $(R17_FLOW)/spares
 R17_ECO_DIR := $(R17_FLOW)/reset
 R17_ECO := $(R17_ECO_DIR)/reset
+R17_PU_DIR := $(R17_FLOW)/powerup
+R17_PU := $(R17_PU_DIR)/powerup
 R17_CONFIG := signoff/corbina_ht_900_r17.toml
 R17_DEFINES := CORBINA_HT_GRADE=1 CORBINA_HT_REVISION=2
 R17_LEVERS := flow/levers_r17.tcl
 R17_SETTINGS := FLOW_DIR=$(R17_FLOW) FLOW_SDC=constraints/corbina_ht_900_flow.sdc FLOW_PINS=$(ECO_FLOW)/eco.def \
   FLOW_LEVERS=$(R17_LEVERS)
-R17_LAYOUT := LAYOUT=$(R17_ECO) CHECKS=$(R17) VIEWS=$(R17_FLOW)/views CHAINS=$(R17_FLOW)/reports/scan_chains.tsv \
+R17_LAYOUT := LAYOUT=$(R17_PU) CHECKS=$(R17) VIEWS=$(R17_FLOW)/views CHAINS=$(R17_FLOW)/reports/scan_chains.tsv \
   CLOCK_REPORTS=$(R17_FLOW)/reports DESIGN=$(R17)/design.json SIGNOFF_OUT=build/signoff/corbina_ht_900_r17 IR_MAPS=$(R17)/ir \
   LOGS=$(R17_FLOW)/logs SDC_PREFIX=constraints/corbina_ht_900 LIMITS=signoff/corbina_ht_900.limits.toml PERIOD_NS=1.111 \
-  ID_LEVEL=corbina_ht_900_r17 VIEW_SDC_EXTRA=$(R19_SDC)
+  ID_LEVEL=corbina_ht_900_r17 VIEW_SDC_EXTRA="$(R110_VIEW_SDC)"
 
 # Release 1.8: the 800 MHz grade in a compact outline, from release 1.6's RTL
 # with GRADE 0 and REVISION 2, its own floorplan, grid, bumps and levers
@@ -165,6 +182,8 @@ COMPACT_FINAL := $(COMPACT_FLOW)/7_eco
 COMPACT_SPARES := $(COMPACT_FLOW)/spares
 COMPACT_ECO_DIR := $(COMPACT_FLOW)/reset
 COMPACT_ECO := $(COMPACT_ECO_DIR)/reset
+COMPACT_PU_DIR := $(COMPACT_FLOW)/powerup
+COMPACT_PU := $(COMPACT_PU_DIR)/powerup
 COMPACT_CONFIG := signoff/corbina_ht_compact.toml
 # Release 1.8's compact layout before the reset change, for its early check
 COMPACT_PLACED_CONFIG := signoff/corbina_ht_compact_placed.toml
@@ -174,11 +193,11 @@ COMPACT_PINS := flow/pins_r11.tsv
 COMPACT_BUMPS := signoff/corbina_ht_compact_bumps.toml
 COMPACT_SETTINGS := FLOW_DIR=$(COMPACT_FLOW) FLOW_SDC=constraints/corbina_ht_flow.sdc FLOW_PIN_TABLE=$(COMPACT_PINS) \
   FLOW_LEVERS=$(COMPACT_LEVERS)
-COMPACT_LAYOUT := LAYOUT=$(COMPACT_ECO) CHECKS=$(COMPACT) VIEWS=$(COMPACT_FLOW)/views \
+COMPACT_LAYOUT := LAYOUT=$(COMPACT_PU) CHECKS=$(COMPACT) VIEWS=$(COMPACT_FLOW)/views \
   CHAINS=$(COMPACT_FLOW)/reports/scan_chains.tsv CLOCK_REPORTS=$(COMPACT_FLOW)/reports DESIGN=$(COMPACT)/design.json \
   SIGNOFF_OUT=build/signoff/corbina_ht_compact IR_MAPS=$(COMPACT)/ir LOGS=$(COMPACT_FLOW)/logs \
   LIMITS=signoff/corbina_ht_compact.limits.toml BUMPS=$(COMPACT_BUMPS) ID_LEVEL=corbina_ht_compact \
-  ID_OTHER_LEVEL=corbina_ht_r14_metal VIEW_SDC_EXTRA=$(R19_SDC)
+  ID_OTHER_LEVEL=corbina_ht_r14_metal VIEW_SDC_EXTRA="$(R110_VIEW_SDC)"
 
 # Leave empty to take the default of the RTL
 PRIMARIES ?=
@@ -198,7 +217,7 @@ include $(wildcard tools/*.mk)
 .PHONY: g900 g900-gds g900-checks signoff-g900 g900-early hold-buffers
 .PHONY: d4096 d4096-src d4096-gds d4096-checks signoff-d4096 d4096-reach d4096-chains d4096-hold d4096-bank-paths d4096-equivalence d4096-elab d4096-bench
 .PHONY: r14-src r14 r14-gds r14-checks signoff-r14 r14-reach r14-chains r14-hold reach-check hold-census chain-check gating-report gating-report-bad power-breakdown power-breakdown-bad power-r11
-.PHONY: r19-src reset-bench r16-src r16-equivalence r14-metal d4096-metal r14-metal-gds d4096-metal-gds r14-metal-checks d4096-metal-checks
+.PHONY: r19-src r110-src reset-bench powerup-bench axil-reset-proof r16-src r16-equivalence r14-metal d4096-metal r14-metal-gds d4096-metal-gds r14-metal-checks d4096-metal-checks
 .PHONY: signoff-r14-metal signoff-d4096-metal id-check enable-checks enable-checks-bad macro-clock macro-clock-selftest
 .PHONY: gate-trace gate-trace-bad lint lint-bad
 .PHONY: r10-checks r11-checks g900-after spares-after metal-after r14-after d4096-after r14-metal-after d4096-metal-after
@@ -285,17 +304,17 @@ $(eval $(call signoff_level,corbina_ht_r14,$(R14_CONFIG),$(R14_SPARES).def $(R14
   $(R14)/design.json $(ECO_FLOW)/eco.def,r14-after,$(R14_SPARES)))
 $(eval $(call signoff_level,corbina_ht_4096,$(D4096_CONFIG),$(D4096_SPARES).def $(D4096_SPARES).gds \
   $(D4096_FLOW)/1_synth.v $(D4096)/design.json $(ECO_FLOW)/eco.def,d4096-after,$(D4096_SPARES)))
-$(eval $(call signoff_level,corbina_ht_r14_metal,$(R14M_CONFIG),$(R14M_ECO).def $(R14M_ECO).gds \
-  $(R14M_ECO_DIR)/1_synth.v $(R14M)/design.json $(R14M_FINAL).def $(R19_SDC) signoff/corbina_ht_modes_800_r19.toml \
-  $(R19_SRC)/.patched,r14-metal-after,$(R14M_ECO)))
-$(eval $(call signoff_level,corbina_ht_4096_metal,$(D4096M_CONFIG),$(D4096M_ECO).def $(D4096M_ECO).gds \
-  $(D4096M_ECO_DIR)/1_synth.v $(D4096M)/design.json $(D4096M_FINAL).def $(R19_SDC) signoff/corbina_ht_modes_800_r19.toml \
-  $(R19_SRC)/.patched,d4096-metal-after,$(D4096M_ECO)))
-$(eval $(call signoff_level,corbina_ht_900_r17,$(R17_CONFIG),$(R17_ECO).def $(R17_ECO).gds $(R17_ECO_DIR)/1_synth.v \
-  $(R17)/design.json $(ECO_FLOW)/eco.def $(R19_SDC) signoff/corbina_ht_modes_900_r19.toml $(R19_SRC)/.patched,r17-after,$(R17_ECO)))
-$(eval $(call signoff_level,corbina_ht_compact,$(COMPACT_CONFIG),$(COMPACT_ECO).def $(COMPACT_ECO).gds \
-  $(COMPACT_ECO_DIR)/1_synth.v $(COMPACT)/design.json $(ECO_FLOW)/eco.def signoff/corbina_ht_compact.limits.toml \
-  $(COMPACT_BUMPS) $(R19_SDC) signoff/corbina_ht_modes_800_r19.toml $(R19_SRC)/.patched,compact-after,$(COMPACT_ECO)))
+$(eval $(call signoff_level,corbina_ht_r14_metal,$(R14M_CONFIG),$(R14M_PU).def $(R14M_PU).gds \
+  $(R14M_PU_DIR)/1_synth.v $(R14M)/design.json $(R14M_FINAL).def $(R110_SDC) signoff/corbina_ht_modes_800_r110.toml \
+  $(R110_SRC)/.patched,r14-metal-after,$(R14M_PU)))
+$(eval $(call signoff_level,corbina_ht_4096_metal,$(D4096M_CONFIG),$(D4096M_PU).def $(D4096M_PU).gds \
+  $(D4096M_PU_DIR)/1_synth.v $(D4096M)/design.json $(D4096M_FINAL).def $(R110_SDC) signoff/corbina_ht_modes_800_r110.toml \
+  $(R110_SRC)/.patched,d4096-metal-after,$(D4096M_PU)))
+$(eval $(call signoff_level,corbina_ht_900_r17,$(R17_CONFIG),$(R17_PU).def $(R17_PU).gds $(R17_PU_DIR)/1_synth.v \
+  $(R17)/design.json $(ECO_FLOW)/eco.def $(R110_SDC) signoff/corbina_ht_modes_900_r110.toml $(R110_SRC)/.patched,r17-after,$(R17_PU)))
+$(eval $(call signoff_level,corbina_ht_compact,$(COMPACT_CONFIG),$(COMPACT_PU).def $(COMPACT_PU).gds \
+  $(COMPACT_PU_DIR)/1_synth.v $(COMPACT)/design.json $(ECO_FLOW)/eco.def signoff/corbina_ht_compact.limits.toml \
+  $(COMPACT_BUMPS) $(R110_SDC) signoff/corbina_ht_modes_800_r110.toml $(R110_SRC)/.patched,compact-after,$(COMPACT_PU)))
 
 signoff-r10: build/signoff/corbina_ht.checks
 signoff-r11: build/signoff/corbina_ht_r11.checks
@@ -733,7 +752,7 @@ $(R16_SRC)/.patched: $(D4096_SRC)/.patched $(R16_PATCHES)
 	touch $@
 
 # Release 1.9: release 1.6's sources with the reset patches on top
-r19-src: $(R19_SRC)/.patched $(R14M)/design.json $(D4096M)/design.json $(R17)/design.json $(COMPACT)/design.json
+r19-src: $(R19_SRC)/.patched
 
 $(R19_SRC)/.patched: $(R16_SRC)/.patched $(R19_PATCHES)
 	rm -rf $(R19_SRC)
@@ -745,18 +764,40 @@ $(R19_SRC)/.patched: $(R16_SRC)/.patched $(R19_PATCHES)
 	done
 	touch $@
 
-$(R14M)/design.json: design.json scripts/eco_design.py $(R19_SRC)/.patched
-	mkdir -p $(R14M)
-	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(R14M_DEFINES)) $(addprefix --then ,$(R19_TESTS)) > $@
+# Release 1.10: release 1.9's sources with the power-up patches on top
+r110-src: $(R110_SRC)/.patched $(R14M)/design.json $(D4096M)/design.json $(R17)/design.json $(COMPACT)/design.json
 
-$(D4096M)/design.json: design.json scripts/eco_design.py $(R19_SRC)/.patched
+$(R110_SRC)/.patched: $(R19_SRC)/.patched $(R110_PATCHES)
+	rm -rf $(R110_SRC)
+	mkdir -p $(R110_SRC)
+	cp -r $(R19_SRC)/rtl $(R19_SRC)/tb $(R110_SRC)/
+	for patch in $(R110_PATCHES); do \
+	  echo "r110: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -d $(R110_SRC) < $$patch; \
+	done
+	touch $@
+
+$(R14M)/design.json: design.json scripts/eco_design.py $(R110_SRC)/.patched
+	mkdir -p $(R14M)
+	python3 scripts/eco_design.py design.json $(R110_SRC) $(addprefix --define ,$(R14M_DEFINES)) $(R110_TESTS) > $@
+
+$(D4096M)/design.json: design.json scripts/eco_design.py $(R110_SRC)/.patched
 	mkdir -p $(D4096M)
-	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(D4096M_DEFINES)) $(addprefix --then ,$(R19_TESTS)) > $@
+	python3 scripts/eco_design.py design.json $(R110_SRC) $(addprefix --define ,$(D4096M_DEFINES)) $(R110_TESTS) > $@
 
 # The reset tests fail on release 1.6's RTL and pass on release 1.9's, at both column counts
 reset-bench: $(R19_SRC)/.patched $(R16_SRC)/.patched
 	mkdir -p $(R19)
 	tools/reset_bench.sh $(R19_SRC) $(R16_SRC) 2>&1 | tee $(R19)/reset_bench.log
+
+# The power-up test fails on release 1.9's RTL and passes on release 1.10's, at both column counts
+powerup-bench: $(R110_SRC)/.patched $(R19_SRC)/.patched
+	mkdir -p $(R110)
+	tools/powerup_bench.sh $(R110_SRC) $(R19_SRC) 2>&1 | tee $(R110)/powerup_bench.log
+
+# No change of axil_reset reaches the AXI4-Lite ports on release 1.10's RTL, and the proof fails on dividers that break it
+axil-reset-proof: $(R110_SRC)/.patched
+	scripts/prove_axil_reset.sh $(R110_SRC) $(R110)/axil_reset_proof 2>&1 | tee $(R110)/axil_reset_proof.log
 
 # Release 1.9: the reset change on each hand-off layout
 # $(1) is the level's reset folder and $(2) its final layout before the change.
@@ -765,49 +806,57 @@ reset-bench: $(R19_SRC)/.patched $(R16_SRC)/.patched
 # A register input whose support changed is taken as changed unless ABC proves
 # it equal, since the window request's change shows only under a condition
 # that no random pattern meets; each patched cone is then proved too.
+# $(3) is the prefix of the change's new cells and nets.
 define reset_change
 $(1)/eco_edits.tcl: $(1)/1_synth.v $(2).v scripts/eco_cones.py
 	mkdir -p $(1)/logs
 	rm -rf $(1)/cones
 	python3 scripts/eco_cones.py --routed $(2).v --synth $(1)/1_synth.v --tcl $$@ --report $(1)/eco_cones.txt \
-	  --prefix eco19 --outputs --buffered-inputs --prove-support $(1)/cones 2>&1 | tee $(1)/logs/eco_cones.log
+	  --prefix $(3) --outputs --buffered-inputs --prove-support $(1)/cones 2>&1 | tee $(1)/logs/eco_cones.log
 endef
 
-$(eval $(call reset_change,$(R14M_ECO_DIR),$(R14M_FINAL)))
-$(eval $(call reset_change,$(D4096M_ECO_DIR),$(D4096M_FINAL)))
-$(eval $(call reset_change,$(R17_ECO_DIR),$(R17_SPARES)))
-$(eval $(call reset_change,$(COMPACT_ECO_DIR),$(COMPACT_SPARES)))
+$(eval $(call reset_change,$(R14M_ECO_DIR),$(R14M_FINAL),eco19))
+$(eval $(call reset_change,$(D4096M_ECO_DIR),$(D4096M_FINAL),eco19))
+$(eval $(call reset_change,$(R17_ECO_DIR),$(R17_SPARES),eco19))
+$(eval $(call reset_change,$(COMPACT_ECO_DIR),$(COMPACT_SPARES),eco19))
+
+# Release 1.10: the power-up change on each layout of release 1.9, by the same
+# cone script and stage
+$(eval $(call reset_change,$(R14M_PU_DIR),$(R14M_ECO),eco110))
+$(eval $(call reset_change,$(D4096M_PU_DIR),$(D4096M_ECO),eco110))
+$(eval $(call reset_change,$(R17_PU_DIR),$(R17_ECO),eco110))
+$(eval $(call reset_change,$(COMPACT_PU_DIR),$(COMPACT_ECO),eco110))
 
 # Release 1.6: the metal revisions alone, their own checks and sign-off
 r14-metal: signoff-r14-metal
 d4096-metal: signoff-d4096-metal
 
-r14-metal-gds: r14-gds r16-src r19-src $(R14M_ECO).gds
-d4096-metal-gds: d4096-gds r16-src r19-src $(D4096M_ECO).gds
+r14-metal-gds: r14-gds r16-src r19-src r110-src $(R14M_PU).gds
+d4096-metal-gds: d4096-gds r16-src r19-src r110-src $(D4096M_PU).gds
 
 # Every check of the released layout, the held masks, ID and the three
 # checks of the tile gate with their bad inputs
 r14-metal-checks: r14-metal-gds r16-equivalence
 	python3 scripts/compare_masks.py $(R14_SPARES).def $(R14M_FINAL).def --held $(HELD_LAYERS) \
 	  2>&1 | tee $(R14M_FLOW)/reports/metal_masks.txt
-	$(MAKE) reach-check REACH_DEF=$(R14M_ECO).def REACH_DIR=$(R14M)/reach
+	$(MAKE) reach-check REACH_DEF=$(R14M_PU).def REACH_DIR=$(R14M)/reach
 	$(MAKE) chain-check $(R14M_LAYOUT) STALE_CHAINS=$(R14_FLOW)/reports/scan_chains_place.tsv
 	$(MAKE) hold-buffers hold-census $(R14M_LAYOUT) HOLD_MAX=$(R14_HOLD_MAX)
-	python3 scripts/check_vt_share.py $(R14M_ECO).def
-	python3 scripts/check_floorplan.py --final $(R14M_ECO).def
+	python3 scripts/check_vt_share.py $(R14M_PU).def
+	python3 scripts/check_floorplan.py --final $(R14M_PU).def
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views gating-report gating-report-bad $(R14M_LAYOUT)
-	$(MAKE) enable-checks enable-checks-bad $(R14M_LAYOUT) LINT_RTL=$(R19_SRC)/rtl MACRO_CLOCK_GATED=1
+	$(MAKE) enable-checks enable-checks-bad $(R14M_LAYOUT) LINT_RTL=$(R110_SRC)/rtl MACRO_CLOCK_GATED=1
 
 d4096-metal-checks: d4096-metal-gds r16-equivalence
 	python3 scripts/compare_masks.py $(D4096_SPARES).def $(D4096M_FINAL).def --held $(HELD_LAYERS) \
 	  2>&1 | tee $(D4096M_FLOW)/reports/metal_masks.txt
-	$(MAKE) reach-check REACH_DEF=$(D4096M_ECO).def REACH_DIR=$(D4096M)/reach
+	$(MAKE) reach-check REACH_DEF=$(D4096M_PU).def REACH_DIR=$(D4096M)/reach
 	$(MAKE) chain-check $(D4096M_LAYOUT) STALE_CHAINS=$(D4096_FLOW)/reports/scan_chains_place.tsv
 	$(MAKE) hold-buffers hold-census $(D4096M_LAYOUT) HOLD_MAX=$(R14_HOLD_MAX)
-	python3 scripts/check_vt_share.py $(D4096M_ECO).def
-	python3 scripts/check_floorplan.py --columns 4096 --final $(D4096M_ECO).def
+	python3 scripts/check_vt_share.py $(D4096M_PU).def
+	python3 scripts/check_floorplan.py --columns 4096 --final $(D4096M_PU).def
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report gating-report gating-report-bad views $(D4096M_LAYOUT)
-	$(MAKE) enable-checks enable-checks-bad $(D4096M_LAYOUT) LINT_RTL=$(R19_SRC)/rtl MACRO_CLOCK_GATED=1
+	$(MAKE) enable-checks enable-checks-bad $(D4096M_LAYOUT) LINT_RTL=$(R110_SRC)/rtl MACRO_CLOCK_GATED=1
 
 r14-metal-after: r14-metal-gds
 	$(MAKE) ir-bumps power-breakdown $(R14M_LAYOUT)
@@ -820,62 +869,62 @@ d4096-metal-after: d4096-metal-gds
 # Release 1.7: the 900 MHz layout alone, its own checks and sign-off
 r17: signoff-r17
 
-r17-src: $(R16_SRC)/.patched $(R19_SRC)/.patched $(R17)/design.json
+r17-src: $(R16_SRC)/.patched $(R19_SRC)/.patched $(R110_SRC)/.patched $(R17)/design.json
 
-$(R17)/design.json: design.json scripts/eco_design.py $(R19_SRC)/.patched
+$(R17)/design.json: design.json scripts/eco_design.py $(R110_SRC)/.patched
 	mkdir -p $(R17)
-	python3 scripts/eco_design.py design.json $(R19_SRC) --period 1.111 --sdc constraints/corbina_ht_900_func.sdc \
-	  $(addprefix --define ,$(R17_DEFINES)) $(addprefix --then ,$(R19_TESTS)) > $@
+	python3 scripts/eco_design.py design.json $(R110_SRC) --period 1.111 --sdc constraints/corbina_ht_900_func.sdc \
+	  $(addprefix --define ,$(R17_DEFINES)) $(R110_TESTS) > $@
 
-r17-gds: eco-r11 r17-src $(R17_ECO).gds
+r17-gds: eco-r11 r17-src $(R17_PU).gds
 
 # Release 1.4's own checks, ID and the tile gate's three checks, which pass here
 r17-checks: r17-gds r17-reach r17-chains r17-hold
 	python3 scripts/check_vt_share.py $(R17_FLOW)/1_synth.v
 	python3 scripts/check_vt_share.py $(R17_FLOW)/3_place.def
-	python3 scripts/check_vt_share.py $(R17_ECO).def
+	python3 scripts/check_vt_share.py $(R17_PU).def
 	python3 scripts/check_floorplan.py $(R17_FLOW)/3_place.def
-	python3 scripts/check_floorplan.py --final $(R17_ECO).def
+	python3 scripts/check_floorplan.py --final $(R17_PU).def
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views gating-report gating-report-bad $(R17_LAYOUT)
-	$(MAKE) enable-checks enable-checks-bad $(R17_LAYOUT) LINT_RTL=$(R19_SRC)/rtl MACRO_CLOCK_GATED=1
+	$(MAKE) enable-checks enable-checks-bad $(R17_LAYOUT) LINT_RTL=$(R110_SRC)/rtl MACRO_CLOCK_GATED=1
 
 r17-after: r17-gds
 	$(MAKE) ir-bumps power-breakdown $(R17_LAYOUT)
 	$(MAKE) r17-checks
 
 # Spares within reach of every logic cell of the 900 MHz layout
-r17-reach: $(R17_ECO).def
-	$(MAKE) reach-check REACH_DEF=$(R17_ECO).def REACH_DIR=$(R17)/reach
+r17-reach: $(R17_PU).def
+	$(MAKE) reach-check REACH_DEF=$(R17_PU).def REACH_DIR=$(R17)/reach
 
 # Chains traced in the final netlist against the chain table and a stale one
-r17-chains: $(R17_ECO).v
-	$(MAKE) chain-check LAYOUT=$(R17_ECO) CHECKS=$(R17) CHAINS=$(R17_FLOW)/reports/scan_chains.tsv \
+r17-chains: $(R17_PU).v
+	$(MAKE) chain-check LAYOUT=$(R17_PU) CHECKS=$(R17) CHAINS=$(R17_FLOW)/reports/scan_chains.tsv \
 	  STALE_CHAINS=$(R17_FLOW)/reports/scan_chains_place.tsv
 
 # Hold-repair cells, at most half of the metal revision's 7,615
 R17_HOLD_MAX := 3807
-r17-hold: $(R17_ECO).odb
+r17-hold: $(R17_PU).odb
 	$(MAKE) hold-buffers hold-census $(R17_LAYOUT) HOLD_MAX=$(R17_HOLD_MAX)
 
 # Release 1.8: the compact layout alone, its own checks and sign-off
 compact: signoff-compact
 
-compact-src: $(R16_SRC)/.patched $(R19_SRC)/.patched $(COMPACT)/design.json
+compact-src: $(R16_SRC)/.patched $(R19_SRC)/.patched $(R110_SRC)/.patched $(COMPACT)/design.json
 
-$(COMPACT)/design.json: design.json scripts/eco_design.py $(R19_SRC)/.patched
+$(COMPACT)/design.json: design.json scripts/eco_design.py $(R110_SRC)/.patched
 	mkdir -p $(COMPACT)
-	python3 scripts/eco_design.py design.json $(R19_SRC) $(addprefix --define ,$(COMPACT_DEFINES)) $(addprefix --then ,$(R19_TESTS)) > $@
+	python3 scripts/eco_design.py design.json $(R110_SRC) $(addprefix --define ,$(COMPACT_DEFINES)) $(R110_TESTS) > $@
 
-compact-gds: compact-src $(COMPACT_ECO).gds
+compact-gds: compact-src $(COMPACT_PU).gds
 
 # Release 1.7's own checks with this level's outcomes, and the compact
 # outline's floorplan rules with their doctored inputs
 compact-checks: compact-gds eco-r11 compact-reach compact-chains compact-hold compact-floorplan compact-floorplan-bad compact-pins
 	python3 scripts/check_vt_share.py $(COMPACT_FLOW)/1_synth.v
 	python3 scripts/check_vt_share.py $(COMPACT_FLOW)/3_place.def
-	python3 scripts/check_vt_share.py $(COMPACT_ECO).def
+	python3 scripts/check_vt_share.py $(COMPACT_PU).def
 	$(MAKE) scan-sim reset-xcheck bist-netlist id-check clock-report views gating-report gating-report-bad $(COMPACT_LAYOUT)
-	$(MAKE) enable-checks enable-checks-bad $(COMPACT_LAYOUT) LINT_RTL=$(R19_SRC)/rtl MACRO_CLOCK_GATED=1
+	$(MAKE) enable-checks enable-checks-bad $(COMPACT_LAYOUT) LINT_RTL=$(R110_SRC)/rtl MACRO_CLOCK_GATED=1
 
 compact-after: compact-gds
 	$(MAKE) ir-bumps power-breakdown $(COMPACT_LAYOUT) IR_LIMIT_PCT=$(COMPACT_IR_PCT)
@@ -884,9 +933,9 @@ compact-after: compact-gds
 # The slice's own drop, at most 2.0% per rail, so that the chip keeps 1.0% of the 3%
 COMPACT_IR_PCT := 2.0
 
-compact-floorplan: $(COMPACT_FLOW)/3_place.def $(COMPACT_ECO).def
+compact-floorplan: $(COMPACT_FLOW)/3_place.def $(COMPACT_PU).def
 	python3 scripts/check_floorplan.py --compact $(COMPACT_FLOW)/3_place.def
-	python3 scripts/check_floorplan.py --compact --final $(COMPACT_ECO).def
+	python3 scripts/check_floorplan.py --compact --final $(COMPACT_PU).def
 
 compact-floorplan-bad: $(COMPACT_FLOW)/2_floorplan.def
 	python3 scripts/floorplan_bad.py $(COMPACT_FLOW)/2_floorplan.def $(COMPACT)/floorplan_bad
@@ -911,22 +960,22 @@ compact-density: $(COMPACT_FLOW)/3_place.def flow/density_image.tcl
 	  openroad -threads 4 -exit flow/density_image.tcl 2>&1 | tee $(COMPACT_FLOW)/logs/density_image.log
 
 # Layout picture of the compact level's final DEF, written to doc/layout_compact.png
-compact-image: $(COMPACT_ECO).def flow/layout_image.tcl
-	IMAGE_DEF=$(COMPACT_ECO).def IMAGE_FILE=doc/layout_compact.png QT_QPA_PLATFORM=offscreen \
+compact-image: $(COMPACT_PU).def flow/layout_image.tcl
+	IMAGE_DEF=$(COMPACT_PU).def IMAGE_FILE=doc/layout_compact.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/layout_image.tcl 2>&1 | tee $(COMPACT_FLOW)/logs/layout_image.log
 
 # Spares within reach of every logic cell of the compact layout
-compact-reach: $(COMPACT_ECO).def
-	$(MAKE) reach-check REACH_DEF=$(COMPACT_ECO).def REACH_DIR=$(COMPACT)/reach
+compact-reach: $(COMPACT_PU).def
+	$(MAKE) reach-check REACH_DEF=$(COMPACT_PU).def REACH_DIR=$(COMPACT)/reach
 
 # Chains traced in the final netlist against the chain table and a stale one
-compact-chains: $(COMPACT_ECO).v
-	$(MAKE) chain-check LAYOUT=$(COMPACT_ECO) CHECKS=$(COMPACT) CHAINS=$(COMPACT_FLOW)/reports/scan_chains.tsv \
+compact-chains: $(COMPACT_PU).v
+	$(MAKE) chain-check LAYOUT=$(COMPACT_PU) CHECKS=$(COMPACT) CHAINS=$(COMPACT_FLOW)/reports/scan_chains.tsv \
 	  STALE_CHAINS=$(COMPACT_FLOW)/reports/scan_chains_place.tsv
 
 # Hold-repair cells, at most release 1.4's 3,373
 COMPACT_HOLD_MAX := 3373
-compact-hold: $(COMPACT_ECO).odb
+compact-hold: $(COMPACT_PU).odb
 	$(MAKE) hold-buffers hold-census $(COMPACT_LAYOUT) HOLD_MAX=$(COMPACT_HOLD_MAX)
 
 # Power of the metal revision from a power run of its own, grouped by role and unit
@@ -1019,6 +1068,7 @@ ci:
 	$(MAKE) d4096-src
 	$(MAKE) r16-src
 	$(MAKE) r19-src
+	$(MAKE) r110-src
 	$(MAKE) r17-src
 	$(MAKE) compact-src
 	$(MAKE) -j 9 --output-sync=target ci-signoff ci-signoff-r11 ci-signoff-r14 ci-signoff-d4096 ci-signoff-r14-metal \
@@ -1032,17 +1082,19 @@ ci:
 	$(MAKE) d4096-bench
 	$(MAKE) d4096-early
 	$(MAKE) reset-bench
-	$(MAKE) lint LINT_RTL=$(R19_SRC)/rtl DESIGN=$(R14M)/design.json CHECKS=$(R14M)
-	$(MAKE) lint LINT_RTL=$(R19_SRC)/rtl DESIGN=$(D4096M)/design.json CHECKS=$(D4096M)
-	$(MAKE) lint LINT_RTL=$(R19_SRC)/rtl DESIGN=$(R17)/design.json CHECKS=$(R17)
-	$(MAKE) lint LINT_RTL=$(R19_SRC)/rtl DESIGN=$(COMPACT)/design.json CHECKS=$(COMPACT)
+	$(MAKE) powerup-bench
+	$(MAKE) axil-reset-proof
+	$(MAKE) lint LINT_RTL=$(R110_SRC)/rtl DESIGN=$(R14M)/design.json CHECKS=$(R14M)
+	$(MAKE) lint LINT_RTL=$(R110_SRC)/rtl DESIGN=$(D4096M)/design.json CHECKS=$(D4096M)
+	$(MAKE) lint LINT_RTL=$(R110_SRC)/rtl DESIGN=$(R17)/design.json CHECKS=$(R17)
+	$(MAKE) lint LINT_RTL=$(R110_SRC)/rtl DESIGN=$(COMPACT)/design.json CHECKS=$(COMPACT)
 
 # Release 1.6: every patch applies, and the revised bench passes with each
 # revision's defines at both column counts
-ci-signoff-r14-metal: r19-src
+ci-signoff-r14-metal: r110-src
 	$(SIGNOFF) $(R14M_CONFIG) --only design,bench --out build/signoff/corbina_ht_r14_metal_ci
 
-ci-signoff-d4096-metal: r19-src
+ci-signoff-d4096-metal: r110-src
 	$(SIGNOFF) $(D4096M_CONFIG) --only design,bench --out build/signoff/corbina_ht_4096_metal_ci
 
 # Release 1.7: the revised bench at the 900 MHz grade's clock with GRADE 1 and REVISION 2

@@ -1,14 +1,14 @@
 # Release 1.6: the metal revision of the 4,096-column derivative
 # The tile gate's test enable joined to the scan enable, and REVISION 1 in ID,
 # on the derivative's final layout with its spares. Release 1.9's reset change
-# follows as an ECO on the revision's layout.
-include = ["signoff/corbina_ht_4096.limits.toml", "signoff/corbina_ht_4096_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_800_r19.toml"]
+# and release 1.10's power-up change follow as ECOs on the revision's layout.
+include = ["signoff/corbina_ht_4096.limits.toml", "signoff/corbina_ht_4096_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_800_r110.toml"]
 design = "build/d4096_metal/design.json"
 
 [files]
-synth = "build/d4096_metal/flow/reset/1_synth.v"
-def = "build/d4096_metal/flow/reset/reset.def"
-gds = "build/d4096_metal/flow/reset/reset.gds"
+synth = "build/d4096_metal/flow/powerup/1_synth.v"
+def = "build/d4096_metal/flow/powerup/powerup.def"
+gds = "build/d4096_metal/flow/powerup/powerup.gds"
 
 # Every cell of the metal revision keeps its place, with the clock tree, pins
 # and outline. The masks that the metal revision held are checked on its own
@@ -16,13 +16,14 @@ gds = "build/d4096_metal/flow/reset/reset.gds"
 [frozen]
 start = "build/d4096_metal/flow/metal.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "The reset ECO places its new cells in the fill's room and moves, resizes or removes no cell of the revision, its clock tree, pins or outline."
+reason = "The reset and power-up ECOs place their new cells in the fill's room and move, resize or remove no cell of the revision, its clock tree, pins or outline."
 
-# Size of the reset ECO
-# The cone script adds the seven output gates and the window request's cone
-# into the memory window's state (its state, response and the five access
-# strobes), and repair adds the buffers counted in the ECO's summary. No cell
-# of the revision moves, changes size or goes.
+# Size of the reset and power-up ECOs
+# The reset ECO's cone script adds the seven output gates and the window
+# request's cone into the memory window's state (its state, response and the
+# five access strobes), and repair adds the buffers counted in its summary.
+# The power-up ECO adds one gate to each of the five AXI4-Lite outputs. No
+# cell of the revision moves, changes size or goes.
 [[goal]]
 figure = "cells_added"
 max = 34

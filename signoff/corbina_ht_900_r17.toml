@@ -1,14 +1,14 @@
 # Release 1.7: the 900 MHz grade laid out anew for power
 # Release 1.6's RTL with GRADE 1 and REVISION 2, its memory clock gates and
 # release 1.4's levers, in release 1.1's outline, pins and grid, with spare cells,
-# and release 1.9's reset change by an ECO on that layout.
-include = ["signoff/corbina_ht_900.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_900_r19.toml"]
+# and releases 1.9's and 1.10's reset changes by ECOs on that layout.
+include = ["signoff/corbina_ht_900.limits.toml", "signoff/corbina_ht_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_900_r110.toml"]
 design = "build/r17/design.json"
 
 [files]
-synth = "build/r17/flow/reset/1_synth.v"
-def = "build/r17/flow/reset/reset.def"
-gds = "build/r17/flow/reset/reset.gds"
+synth = "build/r17/flow/powerup/1_synth.v"
+def = "build/r17/flow/powerup/powerup.def"
+gds = "build/r17/flow/powerup/powerup.gds"
 
 # Release 1.1's outline and pins stay, so the chip can place either grade's layout
 [frozen]

@@ -1,14 +1,14 @@
 # Release 1.8: the 800 MHz grade in a compact outline
 # Release 1.6's RTL with GRADE 0 and REVISION 2 and release 1.7's levers, in
 # an outline at most 300 um wide with its own floorplan, grid, bumps and pins,
-# and release 1.9's reset change by an ECO on that layout.
-include = ["signoff/corbina_ht_compact.limits.toml", "signoff/corbina_ht_compact_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_800_r19.toml"]
+# and releases 1.9's and 1.10's reset changes by ECOs on that layout.
+include = ["signoff/corbina_ht_compact.limits.toml", "signoff/corbina_ht_compact_bumps.toml", "signoff/corbina_ht_block.toml", "signoff/corbina_ht_modes_800_r110.toml"]
 design = "build/compact/design.json"
 
 [files]
-synth = "build/compact/flow/reset/1_synth.v"
-def = "build/compact/flow/reset/reset.def"
-gds = "build/compact/flow/reset/reset.gds"
+synth = "build/compact/flow/powerup/1_synth.v"
+def = "build/compact/flow/powerup/powerup.def"
+gds = "build/compact/flow/powerup/powerup.gds"
 
 # Release 1.1's pin order on each edge, at the compact outline's own positions
 [frozen]

@@ -1,8 +1,8 @@
-# Corbina-HT modes at 800 MHz, for the layouts of release 1.9 with the reset gates
+# Corbina-HT modes at 800 MHz, for the layouts of release 1.10 with the reset gates
 
 [[mode]]
 name = "func"
-sdc = ["constraints/corbina_ht_func.sdc", "constraints/corbina_ht_reset_gates.sdc"]
+sdc = ["constraints/corbina_ht_func.sdc", "constraints/corbina_ht_reset_gates.sdc", "constraints/corbina_ht_axil_reset_gate.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,8 +1,8 @@
-# Corbina-HT modes of the 900 MHz grade, for the layout of release 1.9 with the reset gates
+# Corbina-HT modes of the 900 MHz grade, for the layout of release 1.10 with the reset gates
 
 [[mode]]
 name = "func"
-sdc = ["constraints/corbina_ht_900_func.sdc", "constraints/corbina_ht_reset_gates.sdc"]
+sdc = ["constraints/corbina_ht_900_func.sdc", "constraints/corbina_ht_reset_gates.sdc", "constraints/corbina_ht_axil_reset_gate.sdc"]
 
 [[mode]]
 name = "shift"
