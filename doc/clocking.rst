@@ -84,9 +84,11 @@ four-state simulation that starts with both resets asserted, the toggle
 becomes known (0) on the fifth ``clk`` edge, but the AXI4-Lite flops see no
 clean edge until a reset is released, so their outputs stay unknown until
 then. From a random start they hold arbitrary values for that time. The
-ready and valid outputs of both ports are the exception, because the reset
-inputs hold them low, so no transfer can take place. You should start every
-simulation with both resets asserted.
+ready and valid outputs of both ports are the exception. The reset inputs
+hold them low, and the five AXI4-Lite outputs stay low after
+``s_axil_aresetn`` rises until ``axil_reset`` falls, by which time a divided
+edge has cleared their registers (section Resets), so no transfer can take
+place. You should start every simulation with both resets asserted.
 
 Resets
 ------
@@ -123,11 +125,24 @@ have seen any edge.
 The registers behind the ports see a reset two or more edges after its input
 falls, so each ready and valid output passes through a gate in
 ``corbina_ht`` that the raw reset input holds low. The gates act at once
-when the input falls, as AXI4 and AXI4-Stream allow for the assertion. At
-the release the registers behind them are still cleared, so the outputs
-stay low and the release remains synchronous. ``s_px_tready`` is also gated
-by ``core_reset``, so it is low on every edge that clears the core. No
-other logic sees a raw reset input.
+when the input falls, as AXI4 and AXI4-Stream allow for the assertion.
+``s_px_tready`` is also gated by ``core_reset``, so it is low on every edge
+that clears the core. The five AXI4-Lite gates also take ``axil_reset``,
+because the divider can stop before the AXI4-Lite registers see a divided
+edge in reset, as at power-up, and they can then hold their start values
+when ``s_axil_aresetn`` rises. ``axil_reset`` holds those outputs low up to
+and including the second divided edge counted from the third ``clk`` edge
+after the release, and the registers are 0 from the divided edge before.
+A ready can first be high after the next divided edge, so the master can
+first see one on the ninth or tenth ``clk`` edge after the release (the
+fourth ``s_axil_aclk`` edge if the divider had stopped, the fifth if it
+ran). After ``rst_n`` rises, ``s_px_tready`` stays low up to the second
+``clk`` edge that samples it high, and ``m_pr_tvalid`` stays low until the
+core has a primary to send. At every release the registers behind the gates
+are cleared when the gates open, so the release remains synchronous. No
+other logic sees a raw reset input, and ``axil_reset`` reaches the outputs
+on no timed path, since no change of it passes a gate (constraints
+description, section Exceptions).
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +153,7 @@ other logic sees a raw reset input.
      - ``s_px_tready`` (with ``core_reset``), ``m_pr_tvalid``
    * - ``s_axil_aresetn``
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
-       ``s_axil_arready``, ``s_axil_rvalid``
+       ``s_axil_arready``, ``s_axil_rvalid`` (each with ``axil_reset``)
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

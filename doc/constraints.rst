@@ -163,6 +163,33 @@ Exceptions
        and 4 ns in shift mode. The testbench's ``reset_ports`` run checks the
        outputs low while each reset input is low and on the edges after its
        release. The synchronizer inputs keep their bound.
+   * - ``set_false_path`` from ``u_clock_divider.axil_reset`` to the five
+       AXI4-Lite ready and valid outputs, in
+       ``corbina_ht_axil_reset_gate.sdc``
+     - func, in the layouts of release 1.10
+     - ``axil_reset`` holds these outputs low until a divided edge has
+       cleared the AXI4-Lite registers (clocking description, section
+       Resets), but no change of it reaches a port. It rises only while
+       ``s_axil_aresetn`` already holds the outputs low, and it falls only on
+       a divided edge on which the registers behind the gates are 0 and stay
+       0. Timed as a path from ``clk`` into a port on ``s_axil_aclk``, it
+       would get one core period less the 1,250 ps budget. ``make
+       axil-reset-proof`` proves on the RTL, from any start state, that no
+       change of ``axil_reset`` reaches a port, given the interface's
+       minimum length of ``s_axil_aresetn`` and its assertion at power-up,
+       and shows that the proof fails on dividers that release
+       ``axil_reset`` on the wrong edge. In shift mode the scan chains load
+       ``axil_reset`` on every edge, so the path stays timed there.
+   * - ``set_disable_timing -from CLK -to QN`` on
+       ``u_clock_divider.axil_reset``, in
+       ``corbina_ht_axil_reset_model.sdc``
+     - the hand-off views only, never sign-off or flat timing
+     - The model writer follows arrivals, not exceptions, and gives each
+       output the arcs of one launch clock. With ``axil_reset``'s
+       ``clk``-launched path beside the registers' it took that path, whose
+       clock-to-output delay is up to 48 ps shorter at SS. Since no change of
+       ``axil_reset`` reaches a port, the models leave the path out, and
+       their AXI4-Lite arcs are the registers' own.
    * - ``set_case_analysis 0`` on ``scan_en`` and ``scan_mode``
      - func
      - Scan is off in functional mode. This also ties the scan data ports,

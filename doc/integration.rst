@@ -225,6 +225,14 @@ own constraints. The outputs then fall one gate and the port buffer after
 the reset input, with no bound in the constraints, so a chip that needs one
 times these paths from the layout's parasitics.
 
+From release 1.10 the five AXI4-Lite outputs are also held low by
+``axil_reset``, a ``clk`` register, until the AXI4-Lite registers have been
+cleared. No change of it reaches a port, so the hand-off views carry
+``corbina_ht_axil_reset_gate.sdc``, which removes its paths to those ports
+in functional mode. Apply that file in the functional mode only, after the
+mode's own constraints. The timing models leave the paths out as well, so
+their AXI4-Lite arcs are those of the registers, as before.
+
 To run the memory BIST, clear ``CTRL.ENABLE``, wait for ``STATUS.BUSY`` to
 fall, write 1 to ``BIST_CTRL`` and poll ``BIST_STATUS`` until ``DONE`` is
 set. March C- runs on all twelve macros at once and takes about 20,500

@@ -538,7 +538,8 @@ Both resets are asynchronous inputs. Each passes through a two-stage
 synchronizer on ``clk`` whose flops take the reset on their data input, so
 assertion and release both act on ``clk`` edges. The ready and valid outputs
 of each port are the exception: they are low at once while the port's reset
-input is low, and stay low until the logic behind them has left reset.
+input is low, and stay low until the logic behind them has left reset, also
+at power-up, whatever the registers' start values.
 
 .. list-table::
    :header-rows: 1
@@ -559,8 +560,12 @@ input is low, and stay low until the logic behind them has left reset.
      - 8 ``clk`` cycles (10 ns, four ``s_axil_aclk`` periods)
      - ``CTRL``, ``MODE``, ``STATUS`` error bits, staging and read-back
        registers, the AXI4-Lite channels. Every ready and valid output is low
-       while ``s_axil_aresetn`` is low, and on the first ``clk`` edge after it
-       rises.
+       while ``s_axil_aresetn`` is low and after it rises, up to and
+       including the second divided edge counted from the third ``clk`` edge
+       after the release, on which the AXI4-Lite logic leaves reset. A ready
+       can first be seen high on the ninth or tenth ``clk`` edge after the
+       release (the fourth ``s_axil_aclk`` edge if the divider had stopped,
+       the fifth if it ran), and a response only after its request.
        A malformed beat whose flag would be set up to the fifth or sixth
        ``clk`` edge after the release, counting the first edge that samples
        ``s_axil_aresetn`` high as the first, sets none.

@@ -1261,3 +1261,31 @@ every patched cone, equal to the reference. ``flow/eco_reset.tcl`` then:
 On the four levels it adds 33 to 37 cells and reroutes 81 to 85 nets, with
 the stage's setup and hold at each level's figures before the change within
 0.1 ps (reset-eco-01).
+
+Power-up ECO of release 1.10
+----------------------------
+
+Release 1.10's RTL change (``eco/powerup_rtl.patch``) adds ``!axil_reset``
+to the five AXI4-Lite output gates. It reaches each hand-off layout as a
+second ECO, on release 1.9's layout, in ``powerup/`` under the level's flow
+folder. The same cone script and stage run with their own name, cell prefix
+(``eco110_``) and constraint files, and the level's synthesis of release
+1.10's RTL is the reference. The stage reads
+``corbina_ht_axil_reset_gate.sdc`` as well as the reset gates' file, so it
+leaves ``axil_reset``'s new paths to the ports untimed (constraints
+description, section Exceptions).
+
+On each level the cone script finds the five outputs changed and no
+register input, proves each patched output equal to the reference, and adds
+four three-input gates (AND3, with one NOR3 on ``corbina_ht_4096_metal``)
+and a buffer. ``s_axil_awready`` and ``s_axil_wready`` come from one
+register, so they share a gate, and the buffer drives the second port. The
+edits move the five port buffers onto the new gates, so release 1.9's four
+gates and buffer for those ports drive nothing. The stage takes out such
+cells of the earlier change (``ECO_REPLACES``, prefix ``eco19_``), since a
+floating output leaves an endpoint with no clock, and every other cell stays
+locked and checked. Repair adds nothing. Each ECO adds five cells, removes
+five and reroutes 11 to 14 nets, and the stage's setup and hold stay at the
+figures before the change (powerup-eco-01). The revisions therefore keep the
+cell counts of release 1.9's ECO against the metal revision (37 added on
+``corbina_ht_r14_metal`` and 34 on ``corbina_ht_4096_metal``).

@@ -362,6 +362,56 @@ the supply check stopped on the first ECO of ``corbina_ht_r14_metal``, and
 ``mend`` stopped on that ECO's DEF with no cell allowed to move
 (reset-eco-01).
 
+Power-up runs
+-------------
+
+Release 1.10's bench (``eco/powerup_tb.patch``) watches the AXI4-Lite ports
+of every run from time 0 up to the master's first request. No
+``s_axil_bvalid`` or ``s_axil_rvalid`` may be high on any ``clk`` edge before
+that request, and no ready before the AXI4-Lite logic has left reset, on the
+second divided edge counted from the third ``clk`` edge after
+``s_axil_aresetn`` rises (clocking description, section Resets). The monitor
+reports five checks by name and fails the run. Since sign-off repeats every
+run on the netlists from three random starts and from all ones, it checks the
+real power-up state there too.
+
+The test ``axil_powerup`` holds both resets low from time 0 with
+``s_axil_bready`` and ``s_axil_rready`` high, releases ``s_axil_aresetn``
+after 8 to 10 cycles and ``rst_n`` from three cycles before it to three
+after, by seed, and then reads ``ID`` and writes and reads back ``MODE``. A
+power-up test must start its run, so release 1.10's design files put it
+ahead of ``backpressure``, ``registers`` and ``long_page`` (seeds 2, 1 and
+7, ``rst_n`` one to three cycles earlier), which follow in the same run, and
+the bench keeps twelve runs.
+
+``make powerup-bench`` runs ``axil_powerup`` for seeds 0 to 20, every release
+order, at 6,144 and 4,096 columns, with ``tb/powerup_start.sv`` bound into the
+block. That file, which the sign-off bench does not read, starts the
+synchronizers in reset, the divider stopped with ``axil_reset`` at 0, and the
+AXI4-Lite registers with a response pending and their ready flops at 1, so
+the fault shows as a 1 and not as an unknown. Release 1.9's RTL must fail
+with all five checks named and release 1.10's must pass (84 runs, 25 s). A
+four-state start without that file passes on both, which is why the test
+does not rest on it. From random two-state starts with random release
+orders, release 1.9's RTL failed 17 of 1,500 runs in the four-state
+simulator and 74 of 5,000 in Verilator, and release 1.10's none
+(powerup-eco-01).
+
+``make axil-reset-proof`` proves the false path from ``axil_reset`` to the
+five outputs (constraints description, section Exceptions) on the RTL with
+PDR, over ``reset_sync``, ``clock_divider``, the clock gate's cell model and
+the real ``axil_regs`` with every other input free, from an arbitrary start
+state. It assumes ``scan_mode`` at 0, ``s_axil_aresetn`` low at power-up and
+for at least 8 cycles at a time, and changing just after a ``clk`` edge. For
+each output it shows that whenever ``axil_reset`` changes, another input of
+the gate stays 0 over the ``clk`` cycles before and after the edge, so the
+output neither changes nor glitches. It also shows that the proof fails on a
+divider that releases ``axil_reset`` on any ``clk`` edge and on one that
+releases it on the first divided edge, and it holds the proof's gates and
+connections to ``corbina_ht.sv`` by text. A delay of ``axil_reset`` longer
+than that cycle, and an edge of ``s_axil_aresetn`` within a cycle, lie
+outside the proof.
+
 Results
 -------
 

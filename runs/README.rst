@@ -115,3 +115,4 @@ Records
 - ``reset-eco-01.rst``: the reset faults of release 1.6's RTL, the ECO of the change on the four hand-off layouts, and the faults that the first ECO runs showed
 - ``ci-10.rst``: landing checks with release 1.9's reset bench and lint, and their time
 - ``r19-signoff-01.rst``: whole sign-off of the four hand-off levels with the reset change, and their own checks
+- ``powerup-eco-01.rst``: the power-up fault of release 1.9's RTL, the bench runs that show it, the timing exception and its models, and the ECO on the four release 1.9 layouts

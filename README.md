@@ -194,7 +194,8 @@ sign-off command `signoff`, which judges the block.
 | `make r14-metal`, `d4096-metal` | each release 1.6 revision, built and signed off with its own checks |
 | `make r14-metal-gds`, `d4096-metal-gds`, `r14-metal-checks`, `d4096-metal-checks` | each revision's final layout, and its own checks alone |
 | `make r16-src`, `r16-equivalence` | release 1.6's patched sources, and their proof against release 1.5's RTL at both column counts |
-| `make r19-src`, `reset-bench` | release 1.9's patched sources with each hand-off level's design description, and the two reset tests on release 1.6's RTL (each must fail) and on release 1.9's (each must pass) at both column counts |
+| `make r110-src`, `powerup-bench`, `axil-reset-proof` | release 1.10's patched sources with each hand-off level's design description, the power-up test on release 1.9's RTL (each run must fail) and on release 1.10's (each must pass) at both column counts, and the proof of the `axil_reset` false path with its two bad dividers |
+| `make r19-src`, `reset-bench` | release 1.9's patched sources, and the two reset tests on release 1.6's RTL (each must fail) and on release 1.9's (each must pass) at both column counts |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco`, `gds`, `views` | release 1.0's stages, GDS and hand-off views in `build/flow/` |
 | `make eco-src`, `eco-r11`, `eco-checks`, `eco-bench` | release 1.1's patched sources, ECO, own checks and sweeps in `build/eco/` |
 | `make g900`, `g900-gds`, `g900-checks`, `g900-early` | release 1.2's 900 MHz grade in `build/g900/` |
