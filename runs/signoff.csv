@@ -37,19 +37,19 @@ corbina_ht_4096_metal,bench_cycles,49182
 corbina_ht_4096_metal,bench_pixels_per_cycle,1.9988
 corbina_ht_4096_metal,bench_stream_end_ns,79407.8
 corbina_ht_4096_metal,bench_stream_start_ns,17930.3
-corbina_ht_4096_metal,cell_area_um2,5595.07
+corbina_ht_4096_metal,cell_area_um2,5595.32
 corbina_ht_4096_metal,core_area_um2,54600.6
 corbina_ht_4096_metal,die_area_um2,55629.4
-corbina_ht_4096_metal,excepted_endpoints,50
-corbina_ht_4096_metal,exceptions,9
+corbina_ht_4096_metal,excepted_endpoints,55
+corbina_ht_4096_metal,exceptions,10
 corbina_ht_4096_metal,hold_slack_ns,0.022479
 corbina_ht_4096_metal,max_delays_ns,1.25
 corbina_ht_4096_metal,period_ns,1.25
-corbina_ht_4096_metal,power_mw,42.4369
+corbina_ht_4096_metal,power_mw,42.4371
 corbina_ht_4096_metal,setup_slack_ns,0.047448
-corbina_ht_4096_metal,synth_cells,28539
+corbina_ht_4096_metal,synth_cells,28316
 corbina_ht_4096_metal,timed_endpoints,32286
-corbina_ht_4096_metal,wire_length_um,282113
+corbina_ht_4096_metal,wire_length_um,282458
 corbina_ht_900,bench_cycles,49182
 corbina_ht_900,bench_pixels_per_cycle,1.9988
 corbina_ht_900,bench_stream_end_ns,70641
@@ -88,20 +88,20 @@ corbina_ht_900_r17,bench_cycles,49182
 corbina_ht_900_r17,bench_pixels_per_cycle,1.9988
 corbina_ht_900_r17,bench_stream_end_ns,70641.2
 corbina_ht_900_r17,bench_stream_start_ns,15950.8
-corbina_ht_900_r17,cell_area_um2,5741.2
+corbina_ht_900_r17,cell_area_um2,5741.25
 corbina_ht_900_r17,core_area_um2,73564.8
 corbina_ht_900_r17,die_area_um2,74758.1
-corbina_ht_900_r17,excepted_endpoints,50
-corbina_ht_900_r17,exceptions,9
+corbina_ht_900_r17,excepted_endpoints,55
+corbina_ht_900_r17,exceptions,10
 corbina_ht_900_r17,hold_slack_ns,0.01908
-corbina_ht_900_r17,logic_power_mw,13.8756
+corbina_ht_900_r17,logic_power_mw,13.8757
 corbina_ht_900_r17,max_delays_ns,1.111
 corbina_ht_900_r17,period_ns,1.111
-corbina_ht_900_r17,power_mw,48.6839
+corbina_ht_900_r17,power_mw,48.684
 corbina_ht_900_r17,setup_slack_ns,0.052963
-corbina_ht_900_r17,synth_cells,30038
+corbina_ht_900_r17,synth_cells,29502
 corbina_ht_900_r17,timed_endpoints,33604
-corbina_ht_900_r17,wire_length_um,334562
+corbina_ht_900_r17,wire_length_um,334715
 corbina_ht_900_spares,bench_cycles,49182
 corbina_ht_900_spares,bench_pixels_per_cycle,1.9988
 corbina_ht_900_spares,bench_stream_end_ns,70641.2
@@ -123,20 +123,20 @@ corbina_ht_compact,bench_cycles,49182
 corbina_ht_compact,bench_pixels_per_cycle,1.9988
 corbina_ht_compact,bench_stream_end_ns,79407.8
 corbina_ht_compact,bench_stream_start_ns,17930.3
-corbina_ht_compact,cell_area_um2,5670.83
+corbina_ht_compact,cell_area_um2,5670.89
 corbina_ht_compact,core_area_um2,62983.3
 corbina_ht_compact,die_area_um2,64087.8
-corbina_ht_compact,excepted_endpoints,50
-corbina_ht_compact,exceptions,9
+corbina_ht_compact,excepted_endpoints,55
+corbina_ht_compact,exceptions,10
 corbina_ht_compact,hold_slack_ns,0.019533
-corbina_ht_compact,logic_power_mw,11.8187
+corbina_ht_compact,logic_power_mw,11.8188
 corbina_ht_compact,max_delays_ns,1.25
 corbina_ht_compact,period_ns,1.25
-corbina_ht_compact,power_mw,42.8636
+corbina_ht_compact,power_mw,42.8637
 corbina_ht_compact,setup_slack_ns,0.053479
-corbina_ht_compact,synth_cells,29176
+corbina_ht_compact,synth_cells,28810
 corbina_ht_compact,timed_endpoints,33606
-corbina_ht_compact,wire_length_um,324100
+corbina_ht_compact,wire_length_um,324303
 corbina_ht_r11,bench_cycles,49182
 corbina_ht_r11,bench_pixels_per_cycle,1.9988
 corbina_ht_r11,bench_stream_end_ns,79407.8
@@ -176,17 +176,17 @@ corbina_ht_r14_metal,bench_cycles,49182
 corbina_ht_r14_metal,bench_pixels_per_cycle,1.9988
 corbina_ht_r14_metal,bench_stream_end_ns,79407.8
 corbina_ht_r14_metal,bench_stream_start_ns,17930.3
-corbina_ht_r14_metal,cell_area_um2,5740.32
+corbina_ht_r14_metal,cell_area_um2,5740.38
 corbina_ht_r14_metal,core_area_um2,73564.8
 corbina_ht_r14_metal,die_area_um2,74758.1
-corbina_ht_r14_metal,excepted_endpoints,50
-corbina_ht_r14_metal,exceptions,9
+corbina_ht_r14_metal,excepted_endpoints,55
+corbina_ht_r14_metal,exceptions,10
 corbina_ht_r14_metal,hold_slack_ns,0.02259
-corbina_ht_r14_metal,logic_power_mw,11.8868
+corbina_ht_r14_metal,logic_power_mw,11.8869
 corbina_ht_r14_metal,max_delays_ns,1.25
 corbina_ht_r14_metal,period_ns,1.25
 corbina_ht_r14_metal,power_mw,42.9571
 corbina_ht_r14_metal,setup_slack_ns,0.07385
-corbina_ht_r14_metal,synth_cells,29076
+corbina_ht_r14_metal,synth_cells,29175
 corbina_ht_r14_metal,timed_endpoints,33604
-corbina_ht_r14_metal,wire_length_um,334359
+corbina_ht_r14_metal,wire_length_um,334469
