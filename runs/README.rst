@@ -116,3 +116,5 @@ Records
 - ``ci-10.rst``: landing checks with release 1.9's reset bench and lint, and their time
 - ``r19-signoff-01.rst``: whole sign-off of the four hand-off levels with the reset change, and their own checks
 - ``powerup-eco-01.rst``: the power-up fault of release 1.9's RTL, the bench runs that show it, the timing exception and its models, and the ECO on the four release 1.9 layouts
+- ``ci-11.rst``: landing checks with release 1.10's power-up bench, proof and lint, and their time
+- ``r110-signoff-01.rst``: whole sign-off of the four hand-off levels with the power-up change, and their own checks

@@ -79,3 +79,5 @@ reset-eco-01,eco,32.8,0.0,20.1,0,0,,,16,reset change by ECO on the four hand-off
 ci-10,ci,,,,,,,,16,landing checks with release 1.9's reset bench and lint through .ci/run on clean clones with no HOME: 687b83b failed at the compact placement's early check (reset gates' false path on release 1.8's placement); f798121 passed in 32 min 56 s beside two sign-offs; 332edd2 passed in 29 min 51 s beside one
 r19-signoff-01,signoff,47.4,0.0,19.1,0,0,,,16,whole sign-off with --record and own checks of the four hand-off levels with the reset ECO (worst of the four): SIGNOFF PASS for corbina_ht_compact (+53.5 ps; 42.86 mW) and corbina_ht_900_r17 (+53.0 ps at 1.111 ns; 48.68 mW) at 28bf7f8; corbina_ht_4096_metal (+47.4 ps; 42.44 mW) at 88624ef; corbina_ht_r14_metal (+73.9 ps; 42.96 mW) at 63b2be0 after its 88624ef layout failed own spare reach; own checks pass on all four; same mutant survivors as before
 powerup-eco-01,eco,32.8,0.0,20.1,0,0,,,16,"power-up change by ECO on the four release 1.9 layouts (worst of the four at the stage): axil_powerup fails on release 1.9's RTL from the deposited start for all 21 release orders and passes on release 1.10's at both column counts; random starts fail 17 of 1500 (four-state) and 74 of 5000 (Verilator) on 1.9 and none on 1.10; a multicycle from axil_reset (-267.0 to +983.1 ps) left the models 48 ps short, so a proved false path and a views-only disabled arc; first ECO left release 1.9's five gates floating and they are now removed; 5 cells added and 5 removed, 11 to 14 nets rerouted, stage timing unchanged"
+ci-11,ci,,,,,,,,16,"landing checks with release 1.10's power-up bench, axil_reset proof and lint through .ci/run on a clean clone of 621c635 with no HOME beside one sign-off: pass in 29 min 18 s; 84 power-up runs and 8 reset-bench runs as expected"
+r110-signoff-01,signoff,47.4,0.0,19.1,0,0,,,16,"whole sign-off with --record and own checks of the four hand-off levels with the power-up ECO (worst of the four): SIGNOFF PASS for corbina_ht_r14_metal (+73.9 ps; 42.96 mW), corbina_ht_compact (+53.5 ps; 42.86 mW) and corbina_ht_900_r17 (+53.0 ps at 1.111 ns; 48.68 mW) at 6a0c8c6, and corbina_ht_4096_metal (+47.4 ps; 42.44 mW) at 621c635; every figure equal to release 1.9's; exceptions 10 with 55 endpoints; own checks pass on all four; same mutant survivors"
