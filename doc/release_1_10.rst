@@ -75,3 +75,76 @@ them, takes out release 1.9's four gates and buffer for those ports, which
 then drive nothing, reroutes 11 to 14 nets and leaves every other cell where
 it was (physical description, section Power-up ECO of release 1.10;
 powerup-eco-01).
+
+Every earlier patch and ECO script stays in the build: release 1.10's ECO
+starts from release 1.9's layout of each level, which the build still makes
+from release 1.9's patches and ECO, so no script or patch of this project
+falls out of use with this release.
+
+Results
+-------
+
+Each level was signed off whole with its record and went through its own
+checks (r110-signoff-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``corbina_ht_r14_metal``
+     - ``corbina_ht_compact``
+     - ``corbina_ht_900_r17``
+     - ``corbina_ht_4096_metal``
+   * - verdict
+     - ``SIGNOFF PASS``, own checks pass
+     - ``SIGNOFF PASS``, own checks pass
+     - ``SIGNOFF PASS``, own checks pass
+     - ``SIGNOFF PASS``, own checks pass
+   * - setup at SS
+     - +73.9 ps
+     - +53.5 ps
+     - +53.0 ps at 1,111 ps
+     - +47.4 ps
+   * - hold at FF
+     - +22.6 ps
+     - +19.5 ps
+     - +19.1 ps
+     - +22.5 ps
+   * - power at TT, logic power
+     - 42.96, 11.89 mW
+     - 42.86, 11.82 mW
+     - 48.68, 13.88 mW
+     - 42.44, 11.81 mW
+   * - cells added and removed by the ECO
+     - 5, 5
+     - 5, 5
+     - 5, 5
+     - 5, 5
+
+Every timing and power figure equals release 1.9's, and each level keeps the
+goals of its release. The mutant check shows the same survivors as
+before the change, and the bench passes all 15 of its items on each level,
+among them the three runs that now start with ``axil_powerup``.
+
+What stays open
+---------------
+
+- ``ID`` does not tell a layout with the change from one without it.
+- The false path from ``axil_reset`` rests on a proof on the RTL with
+  ``scan_mode`` at 0 and ``s_axil_aresetn`` changing just after a ``clk``
+  edge. An edge of ``s_axil_aresetn`` within a cycle, and a delay from
+  ``axil_reset`` to the gates longer than a cycle, lie outside it, and no
+  constraint bounds that delay. The proof's gates and connections are held
+  to ``corbina_ht.sv`` by text.
+- The fault shows as a 1 only from the start state that ``make
+  powerup-bench`` binds into the RTL. Sign-off's bench reaches it only from
+  gatesim's random and all-ones starts, and a four-state start passes on
+  release 1.9's RTL too.
+- The monitor judges each run up to the master's first request, so it
+  covers the first power-up of a run; a later reset is judged by
+  ``reset_ports``.
+- ``backpressure``, ``registers`` and ``long_page`` start later under
+  sign-off than in release 1.9, behind ``axil_powerup``.
+- The release bars were not applied, because ``--record`` and ``--release``
+  do not go together, and the seven superseded levels were not signed off
+  again.

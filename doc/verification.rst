@@ -466,6 +466,14 @@ compile.
 Together the runs take about 4.1 s in Verilator, build excluded, against the
 40 s that sign-off allows.
 
+The four hand-off levels run the same twelve under sign-off with release
+1.10's RTL and bench, changed in five: ``backpressure``, ``registers`` and
+``long_page`` run behind ``axil_powerup`` (``+test=axil_powerup
++then=backpressure`` and so on), and ``core_reset`` and ``axil_reset`` are
+followed by ``reset_ports`` and ``window_reset``. Every run passed on each
+level, in Verilator and in gatesim from each of its four start states
+(r110-signoff-01).
+
 Coverage and mutants
 --------------------
 

@@ -15,10 +15,12 @@ of the 800 MHz grade fits a 300 x 250 um slot of the chip's bump grid.
 
 ## Layouts for the chip
 
-The chip takes one of four layouts. Each carries release 1.9's reset change,
-an ECO on the layout named here that holds every ready and valid output low
-while its reset input is low and drops a window request at the AXI4-Lite
-reset (release notes 1.9).
+The chip takes one of four layouts. Each carries two ECOs on the layout
+named here: release 1.9's reset change, which holds every ready and valid
+output low while its reset input is low and drops a window request at the
+AXI4-Lite reset (release notes 1.9), and release 1.10's power-up change,
+which also holds the five AXI4-Lite ready and valid outputs low until the
+AXI4-Lite registers have left reset (release notes 1.10).
 
 | product | level | layout |
 |---|---|---|
@@ -41,11 +43,12 @@ release changed, hands over and leaves open is in its release notes,
 
 ## Targets and results
 
-Every column gives the level's layout with release 1.9's reset ECO, from its
-whole sign-off with the record and its own checks (r19-signoff-01:
-`corbina_ht_compact` and `corbina_ht_900_r17` at commit 28bf7f8,
-`corbina_ht_4096_metal` at 88624ef and `corbina_ht_r14_metal` at
-63b2be0). Where the ECO changed a figure, release 1.8's stands beside it.
+Every column gives the level's layout with release 1.9's reset ECO and
+release 1.10's power-up ECO, from its whole sign-off with the record and its
+own checks (r110-signoff-01: `corbina_ht_r14_metal`, `corbina_ht_compact`
+and `corbina_ht_900_r17` at commit 6a0c8c6, `corbina_ht_4096_metal` at
+621c635). The power-up ECO changed none of the figures shown; where the
+reset ECO changed one, release 1.8's stands beside it.
 Under `corbina_ht_r14_metal` and `corbina_ht_4096_metal`, figures in brackets
 are those of release 1.4's and release 1.5's layouts, which the revisions
 start from (r14-signoff-01 at commit fb68bbc, d4096-signoff-01 at commit
@@ -78,6 +81,7 @@ start from (r14-signoff-01 at commit fb68bbc, d4096-signoff-01 at commit
 | spare cells | a whole group of about ten RVT spares within 30 um of every logic cell | 47 groups, worst reach 29.86 um, five cells of groups 28 and 37 now used | 46 groups, worst reach 29.92 um | 40 groups, worst reach 29.78 um, three cells of group 24 now used | 48 groups, worst reach 29.92 um |
 | metal revision | M1 to M4 and V1 to V3 only, no cell changed | 5 spares, 14 nets rerouted (ceiling 14), V4 to V9, M5 to M9 and Pad unchanged, 0 cells added, moved, resized or removed | not a revision (new layout) | 3 spares, 9 nets rerouted (ceiling 9), the same | not a revision (new layout) |
 | reset change (release 1.9) | every ready and valid output low while its reset input is low, the window request dropped at the AXI4-Lite reset, by ECO on the released layout | 37 cells added (goal at most 37), 0 moved, resized or removed, 90 nets rerouted; the revision's placement, clock tree, pins, pin order and outline kept (frozen check) | 36 cells added, 82 nets rerouted (ECO summary); release 1.1's pin edges and order (frozen check) | 34 cells added (goal at most 34), 0 moved, resized or removed, 83 nets rerouted; the revision's placement, clock tree, pins, pin order and outline kept (frozen check) | 33 cells added, 81 nets rerouted (ECO summary); release 1.1's outline, pins and pin order (frozen check) |
+| power-up change (release 1.10) | every AXI4-Lite ready and valid output low until the AXI4-Lite registers have left reset, no response before a request, by ECO on the released layout | 5 cells added and release 1.9's 5 for those ports removed, 11 nets rerouted (ECO summary); frozen goals against the revision still 37 added, 0 moved, resized or removed, 90 nets rerouted | 5 added, 5 removed, 11 nets rerouted (ECO summary); pin edges and order kept (frozen check) | 5 added, 5 removed, 14 nets rerouted (ECO summary); frozen goals still 34 added, 0 moved, resized or removed, now 85 nets rerouted | 5 added, 5 removed, 11 nets rerouted (ECO summary); outline, pins and pin order kept (frozen check) |
 
 Every timing, power and IR figure rests on the typical-only views of the SRAM
 macros and is an estimate. The kit ships no layout for the memories, so their
@@ -105,16 +109,18 @@ the three mutants that survive. The run names refer to `runs/`.
   three check failures stand in `signoff/pending`, and the chip takes the
   release 1.6 revisions in their place (gate-fault-01).
 - The release bars (`signoff run ... --release`, as under Checking the
-  release) were not applied to release 1.9's layouts: each level's sign-off
-  ran with `--record`, which the command does not take together with
-  `--release`.
+  release) were not applied to release 1.9's or release 1.10's layouts: each
+  level's sign-off ran with `--record`, which the command does not take
+  together with `--release`.
 - Release 1.9 rebuilt the four hand-off layouts and the layouts they start
   from on an empty build folder, with the layouts before the reset change
   equal to release-08's byte for byte, and signed off the four hand-off
   levels with their own checks (r19-signoff-01). The seven superseded levels
   were not signed off again. Their layouts are unchanged since release 1.8's
   rebuild (release-09), which signed off four of them and left `corbina_ht`,
-  `corbina_ht_r11` and `corbina_ht_4096` unfinished.
+  `corbina_ht_r11` and `corbina_ht_4096` unfinished. Release 1.10 signed off
+  the four hand-off levels again with their own checks (r110-signoff-01),
+  and again not the seven superseded levels, which it does not change.
 - The reset inputs reach seven output ports through a gate, and
   `constraints/corbina_ht_reset_gates.sdc` takes those port-to-port paths
   out of timing, because only the reset's assertion passes the gate. The
@@ -122,9 +128,28 @@ the three mutants that survive. The run names refer to `runs/`.
   the constraints (integration notes), and the views check notes the timing
   models' arcs from the reset inputs to those outputs without comparing
   them.
-- The reset change keeps `ID` on every level, so software can't tell a
-  layout with the change from one without it. The layouts without it were
-  never handed to a chip (release notes 1.9).
+- The reset and power-up changes keep `ID` on every level, so software
+  can't tell a layout with them from one without them. The layouts without
+  them were never handed to a chip (release notes 1.9 and 1.10).
+- The false path from `axil_reset` to the five AXI4-Lite outputs
+  (`constraints/corbina_ht_axil_reset_gate.sdc`) rests on a proof on the
+  RTL that holds `scan_mode` at 0 and takes `s_axil_aresetn` as changing
+  just after a `clk` edge. An edge of `s_axil_aresetn` within a cycle, and a
+  delay from `axil_reset` to the gates longer than one cycle, which no
+  constraint bounds, lie outside it. The proof holds its gates and their
+  connections to `corbina_ht.sv` by a text check, not by reading the
+  netlist (verification plan, section Power-up runs).
+- The power-up test shows the fault as a 1 only from the start state of
+  `tb/powerup_start.sv`, which `make powerup-bench` binds into the RTL by the
+  registers' names. Sign-off's bench does not read it, so there the monitor
+  sees the fault only from gatesim's random and all-ones starts, and a
+  four-state start passes on release 1.9's RTL too. The monitor judges each
+  run from time 0 up to the master's first request, so it covers the first
+  power-up of a run and not a later reset, which `reset_ports` checks.
+- Sign-off's `backpressure`, `registers` and `long_page` runs now start with
+  `axil_powerup`, so their own stimulus begins later than in release 1.9,
+  after a release with `rst_n` one to three cycles ahead of
+  `s_axil_aresetn`; their checks are unchanged.
 - The reset ECO proves every cone that it patches, and every register input
   whose support changed. A register input whose support stayed the same is
   compared on simulated values only, and rests on sign-off's equivalence
@@ -219,11 +244,12 @@ The landing checks are run by `make ci`, which `.ci/run` calls on a clean
 checkout. It runs sign-off's design, testbench, coverage and mutant checks,
 the design and testbench checks of release 1.1's, release 1.4's and the
 derivative's configurations and of every level built from release 1.6's RTL,
-the benches that must fail on older RTL, the flow through placement with its
+the benches that must fail on older RTL, the proof of the `axil_reset`
+false path with its two bad dividers, the flow through placement with its
 own checks and equivalence, sign-off's early checks, and the lint of the
 revised RTL with each level's defines, and takes the compact slice through
 its floorplan and global placement with the placement stage's checks and the
-compact floorplan rules. Its time with release 1.9's checks is in ci-10.
+compact floorplan rules. Its time with release 1.10's checks is in ci-11.
 
 ## Documents
 
